@@ -1,0 +1,751 @@
+.. ---------------------------------------------------------------------------
+.. interface.rst   FDE ports, registers, resets and crossings
+.. ---------------------------------------------------------------------------
+
+================================
+FDE Interface Specification
+================================
+
+1. Design
+=========
+
+The FDE block has two clock domains. The core domain runs on ``clk`` (78 MHz)
+and holds the whole data path from the sample inputs on the west edge to the
+bit outputs on the east edge. The fabric domain runs on ``hclk`` (50 MHz) and
+holds the AHB-Lite slave, the register file and the interrupt output on the
+south edge. The two clocks are asynchronous.
+
+Control reaches the core as one CTRL word through a request and acknowledge
+handshake. Status returns to the fabric as snapshots through the same kind of
+handshake, taken again as soon as the previous one has been acknowledged.
+Interrupt events cross as toggles through two-flop synchronizers. Each domain
+also keeps a synchronized flag of the other domain's reset, so that either
+domain can be reset alone.
+
+2. Ports
+========
+
+2.1 Port list
+-------------
+
+The block has the following ports. The edge is the side of the block where the
+pin is placed, and the clock is the one that launches or captures the port.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 5 6 6 7 60
+
+   * - Port
+     - Dir
+     - Width
+     - Edge
+     - Clock
+     - Meaning
+   * - ``clk``
+     - in
+     - 1
+     - west
+     -
+     - Core clock, 12.82 ns, entering at mid-height of the west edge.
+   * - ``smp_valid``
+     - in
+     - 1
+     - west
+     - ``clk``
+     - A sample is present in this cycle. At most one sample every two
+       cycles.
+   * - ``smp_sop``
+     - in
+     - 1
+     - west
+     - ``clk``
+     - With ``smp_valid``, the first sample of a packet's preamble. Ignored
+       without ``smp_valid``.
+   * - ``smp_i``, ``smp_q``
+     - in
+     - 12 each
+     - west
+     - ``clk``
+     - Sample, two's complement, valid with ``smp_valid``.
+   * - ``bit_valid``
+     - out
+     - 1
+     - east
+     - ``clk``
+     - One hard bit in this cycle. High for one cycle at a time, at most once
+       every four cycles.
+   * - ``bit_data``
+     - out
+     - 1
+     - east
+     - ``clk``
+     - The hard bit, valid with ``bit_valid``.
+   * - ``bit_sop``
+     - out
+     - 1
+     - east
+     - ``clk``
+     - With ``bit_valid``, the first bit of a packet's preamble.
+   * - ``hclk``
+     - in
+     - 1
+     - south
+     -
+     - Fabric clock, 20 ns, asynchronous to ``clk``.
+   * - ``hresetn``
+     - in
+     - 1
+     - south
+     - ``hclk``
+     - Fabric reset, active low. Asserted asynchronously and released
+       synchronously to ``hclk`` by the fabric.
+   * - ``hsel``
+     - in
+     - 1
+     - south
+     - ``hclk``
+     - Slave select.
+   * - ``hwrite``
+     - in
+     - 1
+     - south
+     - ``hclk``
+     - Write (1) or read (0), address phase.
+   * - ``hready``
+     - in
+     - 1
+     - south
+     - ``hclk``
+     - The previous transfer on the bus completes in this cycle.
+   * - ``haddr``
+     - in
+     - 12
+     - south
+     - ``hclk``
+     - Byte address in the block's 4 KB window.
+   * - ``htrans``
+     - in
+     - 2
+     - south
+     - ``hclk``
+     - Transfer type (IDLE, BUSY, NONSEQ, SEQ).
+   * - ``hsize``
+     - in
+     - 3
+     - south
+     - ``hclk``
+     - Transfer size. Only 2 (32 bits) is legal.
+   * - ``hwdata``
+     - in
+     - 32
+     - south
+     - ``hclk``
+     - Write data, data phase.
+   * - ``hrdata``
+     - out
+     - 32
+     - south
+     - ``hclk``
+     - Read data, valid in the last cycle of a read's data phase.
+   * - ``hreadyout``
+     - out
+     - 1
+     - south
+     - ``hclk``
+     - The slave's data phase completes in this cycle.
+   * - ``hresp``
+     - out
+     - 1
+     - south
+     - ``hclk``
+     - ERROR (1) or OKAY (0).
+   * - ``irq``
+     - out
+     - 1
+     - south
+     - ``hclk``
+     - Interrupt, active high level.
+   * - ``rst_n``
+     - in
+     - 1
+     - south
+     - async
+     - Core reset, active low. Asserted and released asynchronously. A
+       two-flop synchronizer on ``clk`` releases the core.
+   * - ``scan_en``
+     - in
+     - 1
+     - south
+     -
+     - Scan shift enable. Held low in functional operation.
+   * - ``test_mode``
+     - in
+     - 1
+     - south
+     -
+     - Test mode. Held low in functional operation.
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 8 each
+     - south
+     -
+     - Scan chains 0 to 6 on ``clk`` and chain 7 on ``hclk``.
+
+2.2 Port timing
+---------------
+
+Each synchronous port has the budget below outside the block, counted from the
+clock's rising edge at the pin. Every input is driven by
+``sky130_fd_sc_hd__buf_4`` and every output drives 15 fF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 48
+
+   * - Ports
+     - Clock
+     - Budget outside the block
+   * - ``smp_*``
+     - ``clk``
+     - input delay 5.8 ns
+   * - ``bit_*``
+     - ``clk``
+     - output delay 5.1 ns
+   * - ``hsel``, ``hwrite``, ``hready``, ``haddr``, ``htrans``, ``hsize``,
+       ``hwdata``, ``hresetn``
+     - ``hclk``
+     - input delay 11 ns
+   * - ``hrdata``, ``hreadyout``, ``hresp``, ``irq``
+     - ``hclk``
+     - output delay 10 ns
+   * - every port in scan shift (both clocks at 50 ns)
+     - both
+     - 40% of the period on each side
+
+The west inputs are captured at the pins by a register with no logic in front
+of it, and the east outputs leave from a register with no logic behind it.
+The AHB inputs feed the slave's address-phase decode ahead of its registers.
+``hrdata``, ``hreadyout``, ``hresp`` and ``irq`` each come straight from a
+register, and no path runs from an input to an output.
+
+The sample inputs accept at most one valid sample every two cycles, and the
+block is designed to sustain exactly that rate. A sample sequence with two
+valid samples in consecutive cycles is outside the specification.
+``bit_valid`` is high for single cycles separated by at least three low cycles,
+so the sustained rate is one bit every four cycles (19.5 Mbit/s). ``bit_data``
+and ``bit_sop`` are meaningful only in a cycle with ``bit_valid``.
+
+3. AHB-Lite Port and Registers
+==============================
+
+3.1 Transfers
+-------------
+
+The slave follows AMBA AHB-Lite. An address phase is sampled at a rising
+``hclk`` edge at which ``hsel`` and ``hready`` are both 1. Its data phase
+occupies the following cycle, or more when the slave inserts a wait state.
+Only single 32-bit transfers to word-aligned addresses are served, and bursts
+are served as a sequence of such transfers. ``hburst``, ``hprot`` and
+``hmastlock`` are not connected.
+
+The response to an address phase is decided from the address-phase signals
+alone, as the table shows. The first matching row applies.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Address phase
+     - Response
+   * - ``htrans`` IDLE or BUSY
+     - OKAY with no wait state, no effect
+   * - ``hsize`` other than 2
+     - ERROR
+   * - ``haddr[1:0]`` not 0, or ``haddr`` at or above 0x02C
+     - ERROR
+   * - core-domain register while the core is unavailable (section 4.4)
+     - ERROR
+   * - read, in the data phase of a write
+     - OKAY after one wait state
+   * - any other read
+     - OKAY with no wait state
+   * - any write
+     - OKAY with no wait state
+
+The cycles of each response are given below. Cycle 1 is the cycle after the
+address phase was sampled.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 27 27 26
+
+   * - Response
+     - Cycle 1
+     - Cycle 2
+     - Effect
+   * - OKAY
+     - ``hreadyout`` 1, ``hresp`` 0, ``hrdata`` valid for a read
+     -
+     - a write takes effect at the edge that ends cycle 1
+   * - OKAY after one wait state
+     - ``hreadyout`` 0, ``hresp`` 0
+     - ``hreadyout`` 1, ``hresp`` 0, ``hrdata`` valid
+     - the read returns the value after the preceding write
+   * - ERROR
+     - ``hreadyout`` 0, ``hresp`` 1
+     - ``hreadyout`` 1, ``hresp`` 1
+     - none
+
+The read data of a zero-wait read is taken from the registers at the edge that
+samples the address phase. A write takes effect one edge later, so a read in
+the data phase of a write would see the register before the write. The slave
+therefore adds one wait state to every read whose address phase falls in the
+data phase of a write and takes the read data at the end of that wait state.
+Every read returns the current contents of the register.
+
+``hrdata`` holds the last read data outside a read's data phase and after an
+ERROR. A write to a read-only register, or to the reserved bits of a writable
+one, is ignored and completes with OKAY. Reserved bits read 0.
+
+3.2 Register map
+----------------
+
+The registers below occupy the first 44 bytes of the window. The domain column
+says where the register's contents come from. Fabric registers are served at
+all times. Core registers are copies of the core's status and answer ERROR
+while the core is unavailable (section 4.4).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 9 16 8 13 9 45
+
+   * - Offset
+     - Name
+     - Access
+     - Reset value
+     - Domain
+     - Contents
+   * - 0x000
+     - CTRL
+     - RW
+     - 0x0000_0007
+     - fabric
+     - Enables, delivered to the core (section 5.1)
+   * - 0x004
+     - STATUS
+     - RO
+     - 0x0000_0020
+     - fabric
+     - Page state, estimator and crossing state
+   * - 0x008
+     - IRQ_STATUS
+     - W1C
+     - 0x0000_0000
+     - fabric
+     - Interrupt events, write 1 to clear
+   * - 0x00C
+     - IRQ_ENABLE
+     - RW
+     - 0x0000_0000
+     - fabric
+     - Interrupt enables
+   * - 0x010
+     - PKT_COUNT
+     - RO
+     - 0x0000_0000
+     - core
+     - Packets started, ``st_pkt_count[15:0]`` in [15:0]
+   * - 0x014
+     - EST_ABORTS
+     - RO
+     - 0x0000_0000
+     - core
+     - Estimates abandoned, ``st_abort_count[15:0]`` in [15:0]
+   * - 0x018
+     - NOISE_VAR
+     - RO
+     - 0x0000_0000
+     - core
+     - Noise variance of the latest estimate, ``st_noise_var[15:0]`` in
+       [15:0], scaled as the estimator specifies
+   * - 0x01C
+     - TAP0
+     - RO
+     - 0x0000_0000
+     - core
+     - Predictor tap 0 of the page in use, I in [31:16] and Q in [15:0],
+       Q2.14
+   * - 0x020
+     - TAP1
+     - RO
+     - 0x0000_0000
+     - core
+     - Predictor tap 1 of the page in use, as TAP0. Reads 0 when ``NP_TAPS``
+       is 1.
+   * - 0x024
+     - READY_CYCLES
+     - RO
+     - 0x0000_0000
+     - core
+     - ``st_ready_cycles[11:0]`` in [11:0], cycles of ``clk`` from the last
+       preamble sample to the weights being ready, for the latest completed
+       estimate
+   * - 0x028
+     - ID
+     - RO
+     - 0x4644_450\ *n*
+     - fabric
+     - 0x464445 ("FDE") in [31:8], 0 in [7:4], ``NP_TAPS`` (*n*) in [3:0]
+
+The bits of CTRL are as follows. Each bit reaches the core as one word with
+the others (section 5.1).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 16 76
+
+   * - Bit
+     - Name
+     - Function
+   * - 0
+     - ENABLE
+     - 1: samples are taken. 0: the core ignores ``smp_valid``.
+   * - 1
+     - EQ_ENABLE
+     - 1: the weights of the page in use are applied. 0: unit weight.
+   * - 2
+     - NP_ENABLE
+     - 1: the detector uses the predictor taps. 0: zero taps.
+
+The bits of STATUS are as follows. Bits 0 to 4 come from the status snapshot
+(section 5.2) and read 0 while the core is unavailable.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 18 74
+
+   * - Bit
+     - Name
+     - Function
+   * - 1:0
+     - PAGE_VALID
+     - Weight page 1 and page 0 hold valid weights (``st_page_valid``).
+   * - 2
+     - IN_USE
+     - Index of the page in use (``st_in_use``).
+   * - 3
+     - IN_USE_VALID
+     - A page is in use (``st_in_use_valid``).
+   * - 4
+     - EST_BUSY
+     - The estimator is collecting a preamble or computing (``st_busy``).
+   * - 5
+     - CORE_RESET
+     - The core registers are unavailable: the core is in reset, or no
+       status snapshot has arrived since the fabric's own reset
+       (section 4.4).
+   * - 6
+     - CTRL_PENDING
+     - A CTRL value has still to be delivered to the core, or its transfer
+       has not been acknowledged yet.
+
+The bits of IRQ_STATUS and IRQ_ENABLE are as follows. A core event sets its
+IRQ_STATUS bit, and writing 1 clears it. The enable bit of the same position
+lets the status bit drive ``irq``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 14 20 58
+
+   * - Bit
+     - Name
+     - Core event
+     - Set when
+   * - 0
+     - DONE
+     - ``evt_done``
+     - the weights and taps of a packet are ready (page valid)
+   * - 1
+     - ABORT
+     - ``evt_abort``
+     - a start of packet abandoned an estimate
+   * - 2
+     - SOP
+     - ``evt_sop``
+     - a start of packet was received
+   * - 3
+     - OVERFLOW
+     - ``evt_overflow``
+     - the sample buffer or the output FIFO overran
+   * - 4
+     - SWITCH
+     - ``evt_switch``
+     - the page in use switched
+
+``irq`` is a register loaded at every ``hclk`` edge with the OR of IRQ_STATUS
+AND IRQ_ENABLE, so it follows a change of either register one edge later.
+After a write that clears the last enabled pending bit, ``irq`` falls at the
+second edge after the write's address phase.
+
+4. Resets
+=========
+
+4.1 Both domains
+----------------
+
+``rst_n`` resets the core domain and ``hresetn`` the fabric domain. At power-up
+both are asserted. Each reset must stay asserted for at least four ``hclk``
+cycles (80 ns) for the behaviour in this section.
+
+``rst_n`` is asserted asynchronously and released through a two-flop
+synchronizer. In the text below, C1 is the first rising ``clk`` edge at which
+``rst_n`` is sampled high and C2 the next one. The core leaves reset at C2.
+Because ``rst_n`` is asynchronous to ``clk``, C1 can fall one edge later when
+``rst_n`` rises within the capture window of the first synchronizer flop.
+
+``hresetn`` is released synchronously by the fabric. E1 is the first rising
+``hclk`` edge at which ``hresetn`` is high.
+
+4.2 Reset of the core alone
+---------------------------
+
+A core reset clears the data path, the estimator and both weight pages' valid
+flags. The register file keeps its contents, and CTRL keeps the value last
+written. The core's copy of the CTRL word returns to its default 0x7 until the
+fabric repeats the transfer.
+
+The fabric sees the reset through its flag and does the following:
+
+* It raises no interrupt for any toggle that the reset causes, and events
+  that the core raised within about 160 ns before the reset can be lost.
+* It clears its copies of the core registers to 0, which are the core's own
+  values after reset, and answers ERROR to transfers to them while the core is
+  unavailable (section 4.4). STATUS stays readable and shows CORE_RESET.
+* When the core leaves reset, it repeats the last CTRL transfer if CTRL was
+  written since the fabric's own reset. The core therefore runs on the
+  default 0x7 for a short time after C2 (section 4.5) and then on the written
+  value.
+
+4.3 Reset of the fabric alone
+-----------------------------
+
+A fabric reset returns the register file to its reset values and drops any AHB
+transfer in flight. While ``hresetn`` is low, ``hreadyout`` is 1, ``hresp`` is
+0, ``hrdata`` is 0 and ``irq`` is 0, and no transfer is accepted.
+
+The core keeps running on the CTRL word it last received, so CTRL can read
+0x7 while the core uses another value. Writing CTRL brings the two together
+again. A CTRL transfer that is in flight when ``hresetn`` falls is either
+delivered whole or not at all, and the core never takes a word that was not
+written. Core events raised while the fabric is in reset, or within five
+``hclk`` cycles after E1, are not recorded.
+
+4.4 Core-domain ERROR window
+----------------------------
+
+Transfers to the core registers (PKT_COUNT, EST_ABORTS, NOISE_VAR, TAP0, TAP1
+and READY_CYCLES) complete with ERROR while the core is unavailable. The
+fabric decides this in the address phase from its flag of the core's reset,
+which passes through a catch flop and two ``hclk`` flops. STATUS.CORE_RESET
+shows the same condition. The window is defined below in rising ``hclk``
+edges. H1 is the first rising ``hclk`` edge after the reference event.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 30 27 27
+
+   * - Boundary
+     - Reference event
+     - Last address phase served as before
+     - First address phase served as after
+   * - start
+     - ``rst_n`` falls
+     - H2 (OKAY)
+     - H3 (ERROR)
+   * - end
+     - C2, the core leaves reset
+     - H3 (ERROR)
+     - H4 (OKAY)
+
+When the reference event falls within the capture window of the first flop
+that samples it (about the flop's setup or recovery time before H1), both
+edges of that row move one edge later. Counted from ``rst_n``'s rising edge
+instead of C2, the first OKAY address phase is H5 or H6 (H7 with the
+uncertainty), since C2 lies 25.6 ns to 38.5 ns after ``rst_n`` rises.
+
+After a reset of the fabric alone, the core registers are unavailable until the
+first status snapshot has arrived. Their first OKAY address phase lies between
+E8 and E16, depending on where the core's handshake stood when ``hresetn``
+fell. Software can poll STATUS.CORE_RESET. The fabric registers are served
+from E1.
+
+A transfer whose address phase lies before the window and whose data phase
+overlaps its start completes normally with the copy's contents at its address
+phase.
+
+4.5 First cycles after each reset
+---------------------------------
+
+The first cycles after each reset are given below. The latencies are derived
+in section 5 and measured by the unit test.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Event
+     - Behaviour
+   * - ``hresetn`` released
+     - The address phase at E1 is accepted. Fabric registers are at their
+       reset values, STATUS reads 0x0000_0020 and core registers answer ERROR
+       until the first snapshot (section 4.4).
+   * - ``rst_n`` released
+     - The core's registers leave reset at C2. The first sample taken is the
+       one presented at C2, and the block never accepts a sample presented
+       before it. ``bit_valid`` stays low until the first bit.
+   * - CTRL after ``rst_n``
+     - The core runs on 0x7 from C2. When CTRL was written since the fabric's
+       reset, the written value reaches the core within 300 ns of C2 (24
+       ``clk`` cycles).
+   * - ``rst_n`` asserted
+     - The core's registers are reset at once. Bits already in the output
+       pipeline at the east pins can still leave during the first four
+       ``clk`` cycles of the reset.
+
+5. Crossings
+============
+
+Every signal that passes between the domains goes through ``fde_sync2`` (two
+flops) or is held stable while a synchronized request is seen. The crossings
+are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 14 36 30
+
+   * - Crossing
+     - Direction
+     - Scheme
+     - Width
+   * - CTRL word
+     - fabric to core
+     - held word, toggle request, toggle acknowledge
+     - 3 bits
+   * - status snapshot
+     - core to fabric
+     - held word, toggle request, toggle acknowledge
+     - 97 bits (129 with ``NP_TAPS`` = 2)
+   * - interrupt events
+     - core to fabric
+     - one toggle per event
+     - 5 bits
+   * - core reset flag
+     - core to fabric
+     - catch flop cleared by ``rst_n``, two flops
+     - 1 bit
+   * - fabric reset flag
+     - fabric to core
+     - catch flop cleared by ``hresetn``, two flops
+     - 1 bit
+
+A request, acknowledge or event toggle passes through the two synchronizer
+flops and then two further flops before its detector. A reset flag reaches its
+logic after the catch flop and two flops, so it always arrives before any
+toggle that the same reset changed. While the flag of the other domain is set,
+or during the domain's own reset and the five cycles after it, every detector
+copies its input and raises nothing. An acknowledge is the receiver's copy of
+the request, so a reset of either side can delay a handshake but never stop
+it. In test mode each catch flop is cleared by its own domain's reset.
+
+5.1 CTRL word
+-------------
+
+A write to CTRL updates the fabric's readback copy at once and marks the value
+for delivery. When no transfer is outstanding, the fabric loads the readback
+copy into the held word and toggles the request. The core copies the held
+word into its CTRL copy when it sees the toggle, and returns the toggle as the
+acknowledge. The held word is cleared by neither reset, and only the request,
+the acknowledge and the receiving copy are reset. The receiving copy resets to
+0x7.
+
+A CTRL value written at the edge W (the end of the write's data phase) is
+sent at W+1. The core takes it at the fifth rising ``clk`` edge after W+1, or
+the sixth when W+1 falls within the capture window. STATUS.CTRL_PENDING is set
+from W and clears four or five ``hclk`` edges after the core has taken the
+word, about 180 ns after W.
+
+5.2 Status snapshots
+--------------------
+
+The core loads its status inputs into a held word at one ``clk`` edge and
+toggles a request. The fabric copies the whole word into its copies of
+STATUS bits 0 to 4, PKT_COUNT, EST_ABORTS, NOISE_VAR, TAP0, TAP1 and
+READY_CYCLES at one ``hclk`` edge, and the acknowledge lets the core take the
+next snapshot. A snapshot reaches the registers 80 ns to 140 ns after it is
+taken, and a new one is taken every 10 to 17 ``clk`` cycles, so the data read
+is at most 350 ns old. All fields of one snapshot were taken at the same
+``clk`` edge.
+
+5.3 Events
+----------
+
+Each event input sets a pending bit in the core. Every fourth ``clk`` cycle the
+pending bits are moved into their toggles, so a toggle never changes twice
+within 51 ns and each change is seen by the fabric. Events of one kind that
+arrive within the same four cycles are merged. The fabric sets the IRQ_STATUS
+bit at most 160 ns after the event, and ``irq`` follows one ``hclk`` edge
+later.
+
+6. Requests That Meet
+=====================
+
+The table gives the outcome of every pair of requests that can meet on one
+register or resource.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Requests
+     - Outcome
+   * - Core event and a write of 1 to the same IRQ_STATUS bit, taking effect
+       at the same edge
+     - The event wins and the bit stays set.
+   * - Core event and a write of 1 to another IRQ_STATUS bit
+     - Both take effect.
+   * - Several core events of one kind within four ``clk`` cycles
+     - The bit is set once.
+   * - Core event and a write to IRQ_ENABLE at the same edge
+     - Both take effect, and ``irq`` reflects both one edge later.
+   * - CTRL write while a CTRL transfer is outstanding
+     - The readback copy takes the new value at once. The outstanding transfer
+       completes with the held word, then the newest value is sent as a
+       second transfer. Values written between the two are never delivered.
+   * - CTRL write at the edge at which the fabric sends the held word
+     - The held word takes the previous value, and the new value follows in
+       a second transfer.
+   * - CTRL write while the core is in reset
+     - The readback copy takes the value, and the transfer is sent after the
+       core leaves reset (section 4.2).
+   * - Core reset during a CTRL transfer
+     - The core returns to 0x7 and receives the last written value after it
+       leaves reset.
+   * - Fabric reset during a CTRL transfer
+     - The core keeps its previous word or takes the word in flight whole.
+       The readback copy returns to 0x7.
+   * - Read of a core register while a snapshot is captured
+     - The read returns either the previous or the new snapshot's field,
+       never a mix. Two reads can return fields of different snapshots.
+   * - Read in the data phase of a write to any register
+     - One wait state, and the read returns the value after the write.
+   * - Read of STATUS in the data phase of a CTRL write
+     - One wait state, and CTRL_PENDING reads 1.
+   * - Snapshot capture while the core's reset flag rises
+     - The clear wins and the copies read 0.
+   * - Transfer to a core register whose address phase precedes the ERROR
+       window
+     - It completes with OKAY and the copy's contents at its address phase.
+   * - AHB transfer while ``hresetn`` is low
+     - Not accepted, and no effect.
+   * - Core event while either domain is in reset
+     - Not recorded (sections 4.2 and 4.3).
