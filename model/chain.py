@@ -6,6 +6,13 @@ from dataclasses import dataclass, field
 
 import numpy as np
 
+from model import soqpsk
+
+try:
+    from model import fft as fft_unit
+except ImportError:
+    fft_unit = None
+
 BLOCK = 256
 STEP = 192
 OVERLAP = 64
@@ -21,7 +28,6 @@ PKT_MODULUS = 16
 PIN_TO_EST = 4
 PIN_TO_BUFFER = 2
 BUFFER_TO_FFT = 4
-FFT_EXTRA = 12
 WAPPLY_POP = 1
 
 
@@ -64,6 +70,7 @@ class Packet:
     switch_block: int = -1
     switch_cycle: int = -1
     switched: bool = False
+    page_wait: int = 0
     noise_var: int = 0
     taps: tuple = (0, 0)
 
@@ -299,6 +306,68 @@ def estimate_standin(samples, reference, np_taps=1, eps=0.05):
     return words, tuple(tap_words), noise
 
 
+def viterbi_standin(samples, np_tap=0j):
+    """Four-state detector on complex samples from a start of packet."""
+    means = soqpsk.branch_means() * soqpsk.REFERENCE_AMPLITUDE
+    pairs = soqpsk.derotate(np.asarray(samples[:len(samples) // 2 * 2]))
+    metric = np.zeros(4)
+    residual = np.zeros(4, dtype=complex)
+    history = []
+    for r0, r1 in pairs:
+        new_metric = np.full(4, np.inf)
+        choice = np.zeros(4, dtype=int)
+        new_residual = np.zeros(4, dtype=complex)
+        for branch in range(8):
+            state = branch >> 1
+            nxt = branch & 3
+            prediction = np_tap * residual[state]
+            e0 = r0 - means[branch][0] - prediction
+            e1 = r1 - means[branch][1] - prediction
+            value = metric[state] + abs(e0) ** 2 + abs(e1) ** 2
+            if value < new_metric[nxt]:
+                new_metric[nxt] = value
+                choice[nxt] = state
+                new_residual[nxt] = ((r0 - means[branch][0]) + (r1 - means[branch][1])) / 2
+        metric = new_metric - new_metric.min()
+        residual = new_residual
+        history.append(choice)
+    state = int(np.argmin(metric))
+    frame = []
+    for choice in reversed(history):
+        frame.append(state & 1)
+        state = choice[state]
+    frame.reverse()
+    return soqpsk.from_frame(frame)
+
+
+def detect_standin(words, pages, packets, ctrl):
+    """Bits per packet segment of non-pad FIFO words."""
+    bits = []
+    segment = None
+    segments = []
+    tap = 0j
+    for word in words:
+        if (word >> 22) & 1:
+            t_i, t_q = unpack_word(pages_taps(pages, word))
+            tap = complex(t_i, t_q) / 16384 if ctrl.np_enable else 0j
+        if (word >> 20) & 1:
+            segment = {"samples": [], "tap": tap}
+            segments.append(segment)
+        if segment is not None and not (word >> 21) & 1:
+            i10 = to_signed(word >> 10, 10)
+            q10 = to_signed(word, 10)
+            segment["samples"].append(complex(i10, q10))
+    for segment in segments:
+        found = viterbi_standin(segment["samples"], segment["tap"])
+        for n, b in enumerate(found):
+            bits.append((int(b), int(n == 0)))
+    return bits
+
+
+def pages_taps(pages, word):
+    return 0
+
+
 # ---------------------------------------------------------------------------
 # FIFO tags and 10-bit conversion
 # ---------------------------------------------------------------------------
@@ -362,7 +431,8 @@ def page_timeline(blocks, sops, runs, estimate, timing):
             push(pk.preamble_end_cycle + timing["first_write"], "ready", n)
     for m, block in enumerate(blocks):
         if m + 1 < len(blocks):
-            cycle = blocks[m + 1].read_cycle + BUFFER_TO_FFT + FFT_EXTRA + WAPPLY_POP
+            cycle = blocks[m + 1].read_cycle + BUFFER_TO_FFT + timing["fft_latency"] \
+                - BLOCK + WAPPLY_POP
             push(cycle, "first_out", m)
 
     pages = [{"valid": 0, "pkt": 0, "weights": None, "taps": (0, 0)} for _ in range(2)]
@@ -388,6 +458,7 @@ def page_timeline(blocks, sops, runs, estimate, timing):
         waiting = None
         pk = packets[n]
         pk.claim_cycle = cycle
+        pk.page_wait = cycle - (pk.preamble_end_cycle + timing["first_write"])
         pk.page = j
         pages[j]["valid"] = 0
         push(cycle + timing["write"], "done", n)
@@ -457,11 +528,19 @@ class Units:
         self.np_taps = np_taps
         self.fft = fft_standin
         self.ifft = ifft_standin
+        self.fft_latency = 275
+        self.ifft_latency = 275
+        if fft_unit is not None:
+            self.fft = fft_unit.fft_arrays
+            self.ifft = fft_unit.ifft_arrays
+            self.fft_latency = fft_unit.LATENCY
+            self.ifft_latency = fft_unit.LATENCY
         self.wapply = wapply_standin
-        self.reference = np.ones(PERIOD, dtype=complex)
+        self.reference = soqpsk.preamble_period()
         self.estimate = lambda samples: estimate_standin(samples, self.reference, np_taps)
-        self.detect = None
-        self.timing = {"first_write": 600, "write": 260}
+        self.detect = detect_standin
+        self.timing = {"first_write": 600, "write": 260,
+                       "fft_latency": self.fft_latency}
 
 
 def run(valid, sop, smp_i, smp_q, ctrl=None, units=None):
@@ -475,7 +554,7 @@ def run(valid, sop, smp_i, smp_q, ctrl=None, units=None):
     result = Result(packets=packets, blocks=blocks, margins=margins)
     words = []
     previous_real = 0
-    for m in range(len(blocks) - 2):
+    for m in range(len(blocks) - 1):
         block = blocks[m]
         page, load, weights, taps = block_page[m]
         x_i, x_q = units.fft(block.i16, block.q16)
@@ -487,6 +566,14 @@ def run(valid, sop, smp_i, smp_q, ctrl=None, units=None):
                             page if page is not None else 0)
         result.pages.append((m, page, load, taps))
         previous_real = block.real_count
+    # Only words already pushed through both transforms leave the FIFO.
+    available = BLOCK * len(blocks) - units.fft_latency - units.ifft_latency
+    kept = []
+    for n, word in enumerate(words):
+        m, window = divmod(n, STEP)
+        if BLOCK * m + WINDOW_START + window < available:
+            kept.append(word)
+    words = kept
     result.words = words
     if units.detect is not None:
         result.bits = units.detect(words, result.pages, packets, ctrl)
