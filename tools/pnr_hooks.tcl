@@ -1,0 +1,17 @@
+# ---------------------------------------------------------------------------
+# pnr_hooks.tcl   laypnr settings at fixed points of the flow
+# ---------------------------------------------------------------------------
+# flow/fde/setup.tcl sources this file and calls each hook_NAME where the
+# stage scripts name it. Only laypnr's own commands belong here.
+
+# normal effort keeps a stage within a few minutes at this size
+proc hook_setup {} {
+    set_effort normal
+}
+
+# Timing, repair and reports foretell the sign-off timer once the
+# constraints are read. The port budgets are fixed times, not shares of the
+# period, so they stay as written when a clock is missed.
+proc hook_constraints {} {
+    set_signoff_aim -ports 0
+}
