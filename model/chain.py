@@ -4,20 +4,12 @@
 import heapq
 from dataclasses import dataclass, field
 
-import numpy as np
-
 from model import blockf, det, est, fifo, fft, wapply
 
 BLOCK = 256
 STEP = 192
-OVERLAP = 64
 WINDOW_START = 32
 PREAMBLE = 256
-HOLD = 1145
-IDLE_LIMIT = 384
-PAD_BLOCKS = 3
-BUFFER = 1024
-PKT_MODULUS = 16
 
 # Cycles from the west pins to the block former and to the estimator
 PIN_TO_BLOCKF = 1
@@ -51,6 +43,8 @@ class Packet:
     page_wait: int = 0
     noise_var: int = 0
     taps: tuple = (0, 0)
+    samples: list = field(default_factory=list, repr=False)
+    weights: list = field(default_factory=list, repr=False)
 
 
 @dataclass
@@ -114,6 +108,7 @@ def page_timeline(blocks, sops, runs, units):
         push(cycle, "first_out", m)
 
     pages = wapply.PageTable(units.np_taps)
+    page_weights = {}
     active = None
     waiting = None
     decisions = {}
@@ -164,8 +159,7 @@ def page_timeline(blocks, sops, runs, units):
                 packet.ready_cycles = cycle - packet.preamble_end_cycle
                 packet.weights, packet.taps, packet.noise_var = units.estimate(packet.samples)
                 pages.step(None, 0, 0, 1, packet.pkt, packet.taps[0], packet.taps[1])
-                pages.weights = getattr(pages, "weights", {})
-                pages.weights[packet.page] = packet.weights
+                page_weights[packet.page] = packet.weights
                 active = None
         elif kind == "first_out":
             block = blocks[data]
@@ -180,7 +174,7 @@ def page_timeline(blocks, sops, runs, units):
                         keep_least("switch_after_done", cycle - packet.done_cycle)
                 if waiting is not None:
                     claim(waiting, cycle + 1)
-            weights = pages.weights[page] if in_use_valid else None
+            weights = page_weights[page] if in_use_valid else None
             taps = (pages.tap0[page], pages.tap1[page]) if in_use_valid else (0, 0)
             decisions[data] = (load, page, in_use_valid, weights, taps)
     return packets, decisions, margins
