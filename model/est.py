@@ -14,27 +14,27 @@ BINS = 256
 TAP_DELAYS = [i if i < 24 else i - PERIOD for i in range(PERIOD)]
 SIGMA_MUL = 780
 
-# Cycle table, counted from the first cycle after the preamble's last sample
-START = 3
+# Cycle table, t = 0 in the cycle after the preamble's last sample
 PASS_A = 0
 PASS_B = 96
 PASS_C = 192
 READ_TO_SDF = 4
 SDF_LATENCY = 42
-WEIGHT_LATENCY = 19
-CLAIM = PASS_C + READ_TO_SDF + SDF_LATENCY + WEIGHT_LATENCY - 2
-FIRST_WRITE = CLAIM + 2
-LAST_WRITE = FIRST_WRITE + BINS - 1
-SOLVE_CYCLES = {1: 36, 2: 88}
+WEIGHT_LATENCY = 17
+CLAIM = 254
+FIRST_WRITE = PASS_C + READ_TO_SDF + SDF_LATENCY + WEIGHT_LATENCY + 1
+DONE = {1: 540, 2: 563}
 
 
-def done_cycle(np_taps=1):
+def ready_cycles(np_taps=1):
     """Cycles from the preamble's last sample to est_done, with a free page."""
-    return START + LAST_WRITE + SOLVE_CYCLES[np_taps]
+    return DONE[np_taps] + 2
 
 
 def timing(np_taps=1):
-    return {"first_write": START + CLAIM, "write": done_cycle(np_taps) - START - CLAIM}
+    """Claim and completion offsets for the chain's page timeline."""
+    claim = CLAIM + 2
+    return {"first_write": claim, "write": ready_cycles(np_taps) - claim}
 
 
 # ---------------------------------------------------------------------------
