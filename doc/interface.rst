@@ -446,8 +446,9 @@ The bits of STATUS are as follows. Bits 0 to 4 come from the status snapshot
        (section 4.4).
    * - 6
      - CTRL_PENDING
-     - A CTRL value has still to be delivered to the core, or its transfer
-       has not been acknowledged yet.
+     - A CTRL value waits to be sent to the core, or has been sent and not
+       yet acknowledged. A core reset abandons the acknowledge, and the
+       value is then sent again after the core's release (section 4.2).
 
 The bits of IRQ_STATUS and IRQ_ENABLE are as follows. A core event sets its
 IRQ_STATUS bit, and writing 1 clears it. The enable bit of the same position
@@ -510,7 +511,7 @@ Because ``rst_n`` is asynchronous to ``clk``, C1 can fall one edge later when
 ---------------------------
 
 A core reset clears the data path, the estimator and both weight pages' valid
-flags. The register file keeps its contents, and CTRL keeps the value last
+flags. The fabric registers keep their contents, and CTRL keeps the value last
 written. The core's copy of the CTRL word returns to its default 0x7 until the
 fabric repeats the transfer.
 
@@ -537,8 +538,8 @@ The core keeps running on the CTRL word it last received, so CTRL can read
 0x7 while the core uses another value. Writing CTRL brings the two together
 again. A CTRL transfer that is in flight when ``hresetn`` falls is either
 delivered whole or not at all, and the core never takes a word that was not
-written. Core events raised while the fabric is in reset, or within five
-``hclk`` cycles after E1, are not recorded.
+written. Core events raised while ``hresetn`` is low are not recorded, and
+events raised in the first 100 ns after E1 can be lost.
 
 4.4 Core-domain ERROR window
 ----------------------------
@@ -575,8 +576,8 @@ uncertainty), since C2 lies 25.6 ns to 38.5 ns after ``rst_n`` rises.
 
 After a reset of the fabric alone, the core registers are unavailable until the
 first status snapshot has arrived. Their first OKAY address phase lies between
-E8 and E16, depending on where the core's handshake stood when ``hresetn``
-fell. Software can poll STATUS.CORE_RESET. The fabric registers are served
+E7 and E16, depending on where the core's handshake stood when ``hresetn``
+fell and on the phase of the clocks. Software can poll STATUS.CORE_RESET. The fabric registers are served
 from E1.
 
 A transfer whose address phase lies before the window and whose data phase
@@ -670,9 +671,9 @@ the acknowledge and the receiving copy are reset. The receiving copy resets to
 
 A CTRL value written at the edge W (the end of the write's data phase) is
 sent at W+1. The core takes it at the fifth rising ``clk`` edge after W+1, or
-the sixth when W+1 falls within the capture window. STATUS.CTRL_PENDING is set
-from W and clears four or five ``hclk`` edges after the core has taken the
-word, about 180 ns after W.
+the sixth when W+1 falls within the capture window, so within 100 ns of W.
+STATUS.CTRL_PENDING is set from W and clears when the acknowledge has
+returned, within 240 ns of W.
 
 5.2 Status snapshots
 --------------------
@@ -681,8 +682,8 @@ The core loads its status inputs into a held word at one ``clk`` edge and
 toggles a request. The fabric copies the whole word into its copies of
 STATUS bits 0 to 4, PKT_COUNT, EST_ABORTS, NOISE_VAR, TAP0, TAP1 and
 READY_CYCLES at one ``hclk`` edge, and the acknowledge lets the core take the
-next snapshot. A snapshot reaches the registers 80 ns to 140 ns after it is
-taken, and a new one is taken every 10 to 17 ``clk`` cycles, so the data read
+next snapshot. A snapshot reaches the registers 80 ns to 120 ns after it is
+taken, and a new one is taken every 11 to 16 ``clk`` cycles, so the data read
 is at most 350 ns old. All fields of one snapshot were taken at the same
 ``clk`` edge.
 
