@@ -331,7 +331,8 @@ wrappers.
      - 2
      - 1
 
-The three twiddle multipliers are the largest part, about 2,500 cells each,
-and each butterfly stage takes about 450 cells besides its delay line. The
-longest paths are the product stage of the multipliers and the butterfly
-feeding the SRAM write data.
+The twiddle multipliers are the largest part. Synthesized alone in the same
+way, one multiplier maps to 3,896 cells (267 flip-flops) and a butterfly
+stage with a one-word delay to 562 cells, so the three multipliers take
+about 60% of each unit. The longest paths are the product stage of the
+multipliers and the butterfly that feeds the SRAM write data.
