@@ -184,3 +184,30 @@ def stream(samples, inverse=False):
         out = transform(block)
         words += [(i, q, int(k == 0)) for k, (i, q) in enumerate(out)]
     return words[:count]
+
+
+# ---------------------------------------------------------------------------
+# Accuracy against a floating-point transform
+# ---------------------------------------------------------------------------
+def accuracy(blocks=50, seed=1):
+    """Largest and rms error in LSB, forward on random 12-bit input scaled by
+    8, inverse on the forward model's output."""
+    rng = np.random.default_rng(seed)
+    errors = {"forward": [], "inverse": []}
+    for _ in range(blocks):
+        x = rng.integers(-2048, 2048, (2, BLOCK)) * 8
+        re, im = fft_arrays(x[0], x[1])
+        natural = np.zeros(BLOCK, dtype=complex)
+        natural[REVERSE] = re + 1j * im
+        exact = np.fft.fft(x[0] + 1j * x[1]) / BLOCK
+        errors["forward"].append(np.abs(natural - exact))
+        y_re, y_im = ifft_arrays(re, im)
+        exact = np.fft.ifft(natural) * BLOCK / 16
+        errors["inverse"].append(np.abs(y_re + 1j * y_im - exact))
+    return {name: (float(np.max(e)), float(np.sqrt(np.mean(np.square(e)))))
+            for name, e in errors.items()}
+
+
+if __name__ == "__main__":
+    for name, (largest, rms) in accuracy().items():
+        print("%-8s largest error %.2f LSB, rms %.2f LSB" % (name, largest, rms))
