@@ -239,13 +239,18 @@ gaps from 384 to 1,400 cycles, gave the figures below.
      - 0
      - 0
 
-6. Registers and Timing
-=======================
+6. Registers, Timing and Size
+=============================
 
 The unit has no registers visible to software. Every path runs from a
 register to a register or to the SRAM wrappers' input registers. The longest
 paths are the 11-bit age comparison of the queue head and the 11-bit overflow
 sum, both under 20 gate levels. The unit is not clock gated.
+
+Synthesis by ``tests/unit/glue_synth.sh`` (generic synthesis mapped to
+sky130_fd_sc_hd at the typical corner) gave 1,203 cells, of which 460 are
+flip-flops, against 1,000 planned. The descriptor queue with its completion
+times takes 176 of the flip-flops.
 
 7. Verification
 ===============
