@@ -154,7 +154,8 @@ Y[v], and output position u carries Z[rev(u)], which is y[u].
 
 Stage s (1 to 8) has span D = 256 / 2\ :sup:`s`. For every v whose bit D is
 0 it takes a = Z[v] and b = Z[v + D] and writes Z[v] = S(a + r b) and
-Z[v + D] = S(a - r b). The factor r is 1, except in the even stages where
+Z[v + D] = S(a - r b), where S is the rounding and saturation of section
+3.2. The factor r is 1, except in the even stages where
 bit 2D of v is 1. There r = -j in ``fde_fft`` and r = +j in ``fde_ifft``.
 The rotation is exact, because it only swaps and negates the components of b
 inside the full-width sum.
@@ -244,8 +245,9 @@ in the pipeline are lost.
 
 Latency is counted in input samples, because the pipeline moves only on a
 valid input. The output word of position k of block m leaves in the cycle
-after the valid input of stream sample 256 m + k + 275, counted from 0 at
-position 0 of block 0. That is sample k + 19 of block m + 1. The 275 samples
+after the valid input of stream sample 256 m + k + 275, where valid samples
+are counted from 0 at position 0 of block 0. For k below 237 that is sample
+k + 19 of block m + 1. The 275 samples
 are the 255 of the delays, one output register in each of the 8 stages and
 4 registers in each of the 3 twiddle multipliers. A block therefore leaves
 only while later samples come in.
@@ -336,3 +338,34 @@ way, one multiplier maps to 3,896 cells (267 flip-flops) and a butterfly
 stage with a one-word delay to 562 cells, so the three multipliers take
 about 60% of each unit. The longest paths are the product stage of the
 multipliers and the butterfly that feeds the SRAM write data.
+
+6. Verification
+===============
+
+The model ``model/fft.py`` is bit exact to both units and provides the
+functions below. Words are (I, Q) pairs of integers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Function
+     - Input
+     - Output
+   * - ``fft_block``
+     - 256 samples, natural order
+     - 256 bins, bit-reversed order
+   * - ``ifft_block``
+     - 256 bins, bit-reversed order
+     - 256 samples, natural order
+   * - ``fft_arrays``, ``ifft_arrays``
+     - I and Q arrays
+     - I and Q arrays, orders as above
+   * - ``stream``
+     - valid samples from reset, blocks back to back
+     - output words with their first flag, in order
+
+The unit testbench (``tests/unit/fft.sh``) drives both units with blocks of
+random, tone, constant and full-scale data, paced as 256 valid cycles and 128
+idle ones and then with random gaps, after a lead-in without a first flag. It
+compares every output word and first flag with ``stream`` and checks that no
+output appears in a cycle that did not follow a valid input.
