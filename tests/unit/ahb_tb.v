@@ -175,6 +175,40 @@ module ahb_tb;
         error_first = !hreadyout && hresp;
     end
 
+    // edge at which the core registers last became available
+    integer ready_rise_edge = 0;
+    reg     ready_before    = 1'b0;
+    always @(posedge hclk) begin
+        #0.05;
+        if (dut.core_ready === 1'b1 && !ready_before) begin
+            ready_rise_edge = hedge;
+        end
+        ready_before = hresetn && (dut.core_ready === 1'b1);
+    end
+
+    // an event toggle must hold each level for at least four clk cycles
+    reg  [4:0] toggle_before = 5'd0;
+    real       toggle_time [0:4];
+    integer    bit_index;
+    initial begin
+        for (bit_index = 0; bit_index < 5; bit_index = bit_index + 1) begin
+            toggle_time[bit_index] = -100.0;
+        end
+    end
+    always @(posedge clk) begin
+        #0.1;
+        for (bit_index = 0; bit_index < 5; bit_index = bit_index + 1) begin
+            if (core_rst_n && dut.u_events.toggle_q[bit_index] !== toggle_before[bit_index]) begin
+                if ($realtime - toggle_time[bit_index] < 51.0) begin
+                    failed = failed + 1;
+                    $display("FAIL event toggle changed twice within 51 ns at %0t", $time);
+                end
+                toggle_time[bit_index] = $realtime;
+            end
+        end
+        toggle_before = dut.u_events.toggle_q;
+    end
+
     // irq must stay low while this is set
     reg irq_forbidden = 1'b0;
     always @(posedge irq) begin
@@ -646,17 +680,19 @@ module ahb_tb;
         write_reg(A_IRQ_ENABLE, 32'h0);
         write_reg(A_IRQ_STATUS, 32'h1F);
 
-        // three events in three cycles set the bit once
-        next_clk;
-        evt = 5'b01000;
-        next_clk;
-        next_clk;
-        next_clk;
-        evt = 5'd0;
-        #300;
-        read_reg(A_IRQ_STATUS, 32'h8, "events in a burst set their bit");
-        write_reg(A_IRQ_STATUS, 32'h8);
-        read_reg(A_IRQ_STATUS, 32'h0, "burst bit cleared once");
+        // two or three events in consecutive cycles set the bit once
+        for (k = 2; k <= 3; k = k + 1) begin
+            next_clk;
+            evt = 5'b01000;
+            for (i = 0; i < k; i = i + 1) begin
+                next_clk;
+            end
+            evt = 5'd0;
+            #300;
+            read_reg(A_IRQ_STATUS, 32'h8, "events in a burst set their bit");
+            write_reg(A_IRQ_STATUS, 32'h8);
+            read_reg(A_IRQ_STATUS, 32'h0, "burst bit cleared once");
+        end
         $display("PASS events and interrupt");
 
         // --------------------------------------------------------------
@@ -717,6 +753,11 @@ module ahb_tb;
         check(cfg_count == 2 && cfg_seen[0] === 3'b001 && cfg_seen[1] === 3'b100,
               "outstanding transfer then the newest value");
         write_reg(A_CTRL, 32'h7);
+        next_hclk;
+        transfer(1'b0, A_STATUS, 3'd2, 32'd0);
+        check(last_rdata[6] === 1'b1, "CTRL_PENDING while the transfer is unacknowledged");
+        check(dut.u_regs.ctrl_dirty_q === 1'b0, "CTRL_PENDING read after the send");
+        next_hclk;
         wait_cfg(3'b111);
         $display("PASS CTRL writes while outstanding");
 
@@ -870,7 +911,7 @@ module ahb_tb;
                 @(posedge hclk);
                 #0.1;
             end
-            window_edge = hedge - edge_base + 1;
+            window_edge = ready_rise_edge - edge_base + 1;
             if (window_edge > worst) begin
                 worst = window_edge;
             end

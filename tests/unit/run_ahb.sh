@@ -23,20 +23,30 @@ $root/rtl/fde_rst_sync.v"
 status=0
 for taps in 1 2; do
     log=$out/ahb_tb_np$taps.log
+    build_log=$out/build_np$taps.log
+    rm -f "$log"
+
+    # a build that fails stops the run with its log
     if [ "$simulator" = verilator ]; then
         verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style \
             --top-module ahb_tb -GNP_TAPS=$taps \
-            --Mdir "$out/obj_np$taps" -o ahb_tb $sources > "$out/build_np$taps.log" 2>&1
+            --Mdir "$out/obj_np$taps" -o ahb_tb $sources > "$build_log" 2>&1 \
+            || { cat "$build_log"; exit 1; }
         "$out/obj_np$taps/ahb_tb" > "$log" 2>&1 || true
     else
-        iverilog -g2005 -Wall -s ahb_tb \
-            -Pahb_tb.NP_TAPS=$taps -o "$out/ahb_tb_np$taps.vvp" $sources > "$out/build_np$taps.log" 2>&1
+        iverilog -g2005 -Wall -s ahb_tb -Pahb_tb.NP_TAPS=$taps \
+            -o "$out/ahb_tb_np$taps.vvp" $sources > "$build_log" 2>&1 \
+            || { cat "$build_log"; exit 1; }
         vvp -n "$out/ahb_tb_np$taps.vvp" > "$log" 2>&1 || true
     fi
-    grep -E '^(FAIL|info)' "$log" | head -40
-    grep -E "passed, .* failed" "$log"
-    tail -n 2 "$log"
-    if ! tail -n 1 "$log" | grep -q '^PASS ahb_tb'; then
+
+    # a run passes only with its PASS line and no FAIL line
+    grep -E '^(FAIL|info)' "$log" | head -40 || true
+    grep -E '^[0-9]+ passed, [0-9]+ failed' "$log" || echo "no result line"
+    if grep -q '^PASS ahb_tb' "$log" && ! grep -q '^FAIL' "$log"; then
+        echo "PASS ahb_tb NP_TAPS=$taps ($simulator)"
+    else
+        echo "FAIL ahb_tb NP_TAPS=$taps ($simulator)"
         status=1
     fi
 done
