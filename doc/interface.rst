@@ -571,14 +571,14 @@ edges. H1 is the first rising ``hclk`` edge after the reference event.
 When the reference event falls within the capture window of the first flop
 that samples it (about the flop's setup or recovery time before H1), both
 edges of that row move one edge later. Counted from ``rst_n``'s rising edge
-instead of C2, the first OKAY address phase is H5 or H6 (H7 with the
-uncertainty), since C2 lies 25.6 ns to 38.5 ns after ``rst_n`` rises.
+instead of C2, the first OKAY address phase lies between H5 and H8, because
+C2 follows ``rst_n`` by two or three ``clk`` periods.
 
 After a reset of the fabric alone, the core registers are unavailable until the
 first status snapshot has arrived. Their first OKAY address phase lies between
 E7 and E16, depending on where the core's handshake stood when ``hresetn``
-fell and on the phase of the clocks. Software can poll STATUS.CORE_RESET. The fabric registers are served
-from E1.
+fell and on the phase of the clocks. Software can poll STATUS.CORE_RESET.
+The fabric registers are served from E1.
 
 A transfer whose address phase lies before the window and whose data phase
 overlaps its start completes normally with the copy's contents at its address
