@@ -242,10 +242,10 @@ def run(stream, enable=1, hold=HOLD, tail=None):
         # completed blocks queue
         if completed is not None:
             cbase, acc, kind = completed
-            held_base += STEP
             if len(queue) >= QUEUE_DEPTH:
                 overflow = True
             else:
+                held_base += STEP
                 block = Block(block_count, cbase, kind, complete_cycle=u)
                 acc.copy_into(block)
                 block_count += 1
