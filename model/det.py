@@ -5,13 +5,12 @@ from model import soqpsk
 
 DEPTH = 24
 TAP_SHIFT = 6
-TAP_LIMIT = 511
 RESIDUAL_SHIFT = 3
 RESIDUAL_LIMIT = 127
 PREDICT_SHIFT = 6
-METRIC_SHIFT = 3
-METRIC_LIMIT = 63
-PATH_METRIC_BITS = 16
+METRIC_SHIFT = 4
+METRIC_LIMIT = 31
+PATH_METRIC_BITS = 14
 
 REFERENCES = soqpsk.branch_references()
 
@@ -47,15 +46,6 @@ def pack_word(i, q, sop=0, pad=0, tap_load=0, tap_page=0):
 def tap_fields(word):
     """Detector copy of a Q2.14 tap word: the ten upper bits of each part."""
     return (signed(word >> 16, 16) >> TAP_SHIFT, signed(word, 16) >> TAP_SHIFT)
-
-
-def negate(value):
-    return min(TAP_LIMIT, -value)
-
-
-def frame_taps(tap0, tap1):
-    """Taps for residuals in the rotated frame: tap t times (-j)^t."""
-    return ((tap0[1], negate(tap0[0])), (negate(tap1[0]), negate(tap1[1])))
 
 
 def rotate(i, q, k):
@@ -113,8 +103,8 @@ class Detector:
 
     def load_taps(self, page):
         tap0_word, tap1_word = self.pages[page]
-        tap1 = tap_fields(tap1_word) if self.np_taps == 2 else (0, 0)
-        self.tap0, self.tap1 = frame_taps(tap_fields(tap0_word), tap1)
+        self.tap0 = tap_fields(tap0_word)
+        self.tap1 = tap_fields(tap1_word) if self.np_taps == 2 else (0, 0)
 
     def best_state(self):
         best = 0

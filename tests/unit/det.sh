@@ -17,7 +17,6 @@ rtl_files=(
     rtl/fde_det_branch.v
     rtl/fde_det_clip.v
     rtl/fde_det_limit.v
-    rtl/fde_det_negate.v
 )
 
 # cases and constants must match the model

@@ -68,8 +68,8 @@ def noisy(rng):
     words = det.packet_words(received, pad_after=60)
     words[0] |= 1 << 22
     words[701] |= (1 << 22) | (1 << 23)
-    pages = {0: (tap_word(0.97 + 0.01j), tap_word(-0.34 + 0.02j)),
-             1: (tap_word(0.9 - 0.05j), tap_word(-0.3 - 0.01j))}
+    pages = {0: (tap_word(0.01 - 0.97j), tap_word(0.34 - 0.02j)),
+             1: (tap_word(-0.05 - 0.9j), tap_word(0.3 + 0.01j))}
     expected = {n: det.run(words, n, True, pages) for n in (1, 2)}
     write_case("noisy", words, pages, True, expected)
 
