@@ -8,7 +8,7 @@ STAGES = 8
 WIDTH = 16
 COEFF_ONE = 32767
 COEFF_SHIFT = 15
-LATENCY = 275
+LATENCY = 272
 
 # butterfly stages that halve, counted from 0 in pipeline order
 FORWARD_HALVING = (0, 1, 2, 3, 4, 5, 6, 7)

@@ -245,12 +245,17 @@ in the pipeline are lost.
 
 Latency is counted in input samples, because the pipeline moves only on a
 valid input. The output word of position k of block m leaves in the cycle
-after the valid input of stream sample 256 m + k + 275, where valid samples
-are counted from 0 at position 0 of block 0. For k below 237 that is sample
-k + 19 of block m + 1. The 275 samples
-are the 255 of the delays, one output register in each of the 8 stages and
-4 registers in each of the 3 twiddle multipliers. A block therefore leaves
-only while later samples come in.
+after the valid input of stream sample 256 m + k + 272, where valid samples
+are counted from 0 at position 0 of block 0. For k below 240 that is sample
+k + 16 of block m + 1. The 272 samples are the 255 of the delays, one output
+register in each of the 8 stages and 3 registers in each of the 3 twiddle
+multipliers. A block therefore leaves only while later samples come in.
+
+The two units in series take 544 samples, so the last word of a block's valid
+window (position 223) leaves ``fde_ifft`` with the last sample of the second
+block after it. The three padding blocks that follow a burst therefore bring
+out the window of the block after the last real one, which can still hold
+real samples. The latency must not grow beyond 272.
 
 ``out_valid`` is the ungated flop ``in_valid`` delayed by one cycle, ANDed
 with a primed flag. The primed flag is set when the word of position 0 of
@@ -297,9 +302,7 @@ registers and the logic between them.
    * - multiplier stage 2
      - three 17 x 16 products
    * - multiplier stage 3
-     - two 34-bit sums with the rounding constant
-   * - multiplier stage 4
-     - saturation
+     - two 34-bit sums with the rounding constant, saturation
    * - twiddle ROM, three registers
      - exponent n (k1 + 2 k2), octant lookup, quadrant signs
 
@@ -323,18 +326,18 @@ wrappers.
      - SRAMs
      - Clock gates
    * - ``fde_fft``
-     - 19,234
-     - 3,521
+     - 19,116
+     - 3,407
      - 2
      - 1
    * - ``fde_ifft``
-     - 19,082
-     - 3,521
+     - 18,941
+     - 3,407
      - 2
      - 1
 
 The twiddle multipliers are the largest part. Synthesized alone in the same
-way, one multiplier maps to 3,896 cells (267 flip-flops) and a butterfly
+way, one multiplier maps to 3,862 cells (229 flip-flops) and a butterfly
 stage with a one-word delay to 562 cells, so the three multipliers take
 about 60% of each unit. The longest paths are the product stage of the
 multipliers and the butterfly that feeds the SRAM write data.

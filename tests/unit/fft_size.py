@@ -6,9 +6,9 @@ import re
 import sys
 from pathlib import Path
 
-# Registers written in the RTL are about 3,550 per unit, so a count far below
+# Registers written in the RTL are about 3,440 per unit, so a count far below
 # means that synthesis dropped part of the pipeline.
-MIN_FLOPS = 3450
+MIN_FLOPS = 3350
 MACRO = "sky130_sram_1kbyte_1rw1r_32x256_8"
 CLOCK_GATE = "sky130_fd_sc_hd__sdlclkp"
 
