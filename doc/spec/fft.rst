@@ -307,7 +307,8 @@ registers and the logic between them.
      - exponent n (k1 + 2 k2), octant lookup, quadrant signs
 
 The stage controls (butterfly phase, rotation) are registered, and the
-twiddle exponent is decoded three samples ahead of the data it multiplies.
+twiddle exponent is registered two samples ahead of the data it multiplies,
+so that the ROM's output register is loaded together with that data.
 
 5.2 Size and timing
 -------------------
