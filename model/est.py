@@ -12,6 +12,8 @@ GUARD = 1
 PERIODS = 7
 BINS = 256
 TAP_DELAYS = [i if i < 24 else i - PERIOD for i in range(PERIOD)]
+TAP_FIRST = -4
+TAP_LAST = 11
 SIGMA_MUL = 780
 
 # Cycle table, t = 0 in the cycle after the preamble's last sample
@@ -197,7 +199,8 @@ def estimate_detail(samples, np_taps=1):
     r1 = [0, 0]
     r2 = [0, 0]
     for r in range(8):
-        x = [cmul(taps[i], twiddle(r * TAP_DELAYS[i]), 14) for i in range(PERIOD)]
+        x = [cmul(taps[i], twiddle(r * d), 14) if TAP_FIRST <= d <= TAP_LAST else (0, 0)
+             for i, d in enumerate(TAP_DELAYS)]
         out = sdf(x, 0)
         for pos in range(PERIOD):
             k = 8 * bitrev5(pos) + r
@@ -291,6 +294,8 @@ def reference(samples, np_taps=1, pattern=tables.PATTERN, eps=tables.EPS):
 
     p = np.fft.fft(soqpsk.preamble_period(pattern))
     h = np.fft.ifft(np.fft.fft(s / PERIODS / 1024.0) * np.conj(p) / (np.abs(p) ** 2 + eps))
+    delays = np.array(TAP_DELAYS)
+    h = np.where((delays >= TAP_FIRST) & (delays <= TAP_LAST), h, 0)
     k = np.arange(BINS)
     response = np.exp(-2j * np.pi * np.outer(k, TAP_DELAYS) / BINS) @ h
     weights = np.conj(response) / (np.abs(response) ** 2 + sigma2)

@@ -10,7 +10,7 @@ import numpy as np
 from model import soqpsk
 
 PATTERN = soqpsk.PREAMBLE_PATTERN
-EPS = 0.05
+EPS = 1.0
 R_SHIFT = 9
 R_GAIN = 4096.0 / 224.0
 SEED_BITS = 7

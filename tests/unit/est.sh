@@ -25,7 +25,7 @@ rtl_files=(
 models=("$root"/tb/models/sky130_fd_sc_hd__sdlclkp_4.v)
 status=0
 
-for taps in ${NP_LIST:-1 2}; do
+for taps in ${NP_LIST-1 2}; do
     run=$out/np$taps
     mkdir -p "$run"
 
