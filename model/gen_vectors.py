@@ -238,6 +238,7 @@ def bit_errors(stream, result):
 # Main
 # ---------------------------------------------------------------------------
 SCENARIOS = ("workload", "gaps", "drain", "sop_abort", "odd")
+MIN_MARGIN = 64
 
 
 def build(name, seed, units):
@@ -253,6 +254,7 @@ def main(argv=None):
     parser.add_argument("--seed", type=int, default=SEED)
     parser.add_argument("--out", default=OUT_DIR)
     parser.add_argument("--only", choices=SCENARIOS, action="append")
+    parser.add_argument("--min-margin", type=int, default=MIN_MARGIN)
     args = parser.parse_args(argv)
     command = "python3 -m model.gen_vectors --seed %d" % args.seed
 
@@ -271,6 +273,13 @@ def main(argv=None):
             print("  packet %d pkt %2d %s" % (n, p.pkt, packet_note(p)))
         for n, (sent, found, errors) in enumerate(bit_errors(stream, result)):
             print("  segment %d sent %5d found %5d errors %4d" % (n, sent, found, errors))
+
+        # A decision this close to its limit could fall the other way in the RTL.
+        tight = {key: value for key, value in result.margins.items()
+                 if value is not None and value < args.min_margin}
+        if tight:
+            print("error: %s: timing margins under %d cycles: %s" % (name, args.min_margin, tight))
+            return 1
     return 0
 
 
