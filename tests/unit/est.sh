@@ -56,7 +56,7 @@ if [ "${SYNTH:-1}" = 1 ]; then
             opt_clean;
             tee -o $out/fde_est_np$taps.stat.txt stat -liberty $liberty" > /dev/null \
             || { echo "FAIL fde_est synthesis NP_TAPS=$taps"; status=1; continue; }
-        cells=$(awk '/Number of cells/ {print $NF; exit}' "$out/fde_est_np$taps.stat.txt")
+        cells=$(awk '$NF == "cells" {print $1; exit}' "$out/fde_est_np$taps.stat.txt")
         echo "fde_est NP_TAPS=$taps cells ${cells:-unknown}"
         [ -n "$cells" ] || status=1
     done
