@@ -397,3 +397,34 @@ multipliers, weight pipeline, accumulators). Its enable is high while samples
 are collected and while the counter runs, and ``scan_en`` is its test enable.
 The control state, the counters, the status registers and the weight-write
 outputs are on ``clk``.
+
+8. Size and Timing
+==================
+
+The datapath holds 5,345 flip-flops: the tap store (1,024), the transform's
+delay lines (992), the pipelines of the weight path, and the pipeline stages
+of 20 multipliers (18 with one tap). Every 16-bit multiplier has two stages,
+one for the partial products of each half of its second operand and one for
+their sum. The table gives the cell counts of the unit alone at the slow
+corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - NP_TAPS = 1
+     - NP_TAPS = 2
+   * - ``tests/unit/est.sh``, generic synthesis and mapping
+     - 40,799
+     - 43,800
+   * - synthesis flow, 12.82 ns with 0.38 ns uncertainty, one run of the unit
+     - 28,445
+     - 29,846
+
+Both are far above the 8,000 cells planned for the estimator. The multipliers
+account for most of the difference (about 1,000 to 1,700 cells each in the
+generic run), followed by the tap store with its read and write selection and
+the transform's butterflies. The synthesis flow's run met the period by its
+own layout estimate, with its latest path inside the W32 twiddle multiplier
+(one tap) and from the reciprocal into a weight multiplier (two taps). No
+placed timing has been run.
