@@ -1,0 +1,148 @@
+# ---------------------------------------------------------------------------
+# Makefile   Synthesis and layout of the fde block
+# ---------------------------------------------------------------------------
+# A stage is redone when the content of one of its inputs changes: each
+# stage hashes its inputs into a stamp file that is rewritten only when the
+# hash differs, and its outputs depend on that stamp.
+
+DESIGN    := fde
+BUILD     := build/$(DESIGN)
+NP_TAPS   ?= 1
+THREADS   ?= 4
+RTL       := $(sort $(wildcard rtl/*.v)) $(RTL_EXTRA)
+
+include tools/tools.mk
+
+# ---------------------------------------------------------------------------
+# Kit
+# ---------------------------------------------------------------------------
+PLATFORM_DIR := $(FLOW_HOME)/platforms/sky130hd
+TECH_LEF     := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef
+CELL_LEF     := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef
+CELL_LIB_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+SLOW_LIB     := $(CELL_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib
+SRAM_DIR     := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+SRAMS        := sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8
+DONT_USE     := sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8 sky130_fd_sc_hd__lpflow_*
+
+# run-time copies of the SRAM views (typical only)
+VIEWS      := $(BUILD)/views
+SRAM_LIBS  := $(foreach m,$(SRAMS),$(VIEWS)/$(m).lib)
+SRAM_LEFS  := $(foreach m,$(SRAMS),$(VIEWS)/$(m).lef)
+
+SDC_FUNC   := constraints/fde_func.sdc
+SDC_ALL    := $(wildcard constraints/*.sdc)
+
+NETLIST    := $(BUILD)/synth/$(DESIGN).v
+FLOORPLAN  := $(BUILD)/floorplan/$(DESIGN).odb
+PLACED     := $(BUILD)/place/$(DESIGN).odb
+CLOCKED    := $(BUILD)/clock/$(DESIGN).odb
+
+FLOW_COMMON := flow/fde/setup.tcl $(PNR_HOOKS) tools/tools.mk $(SDC_ALL) $(SRAM_LIBS) $(SRAM_LEFS)
+
+export FLOW_BUILD        := $(BUILD)
+export FLOW_PLATFORM_DIR := $(PLATFORM_DIR)
+export FLOW_TECH_LEF     := $(TECH_LEF)
+export FLOW_CELL_LEF     := $(CELL_LEF)
+export FLOW_MACRO_LEFS   := $(SRAM_LEFS)
+export FLOW_SLOW_LIBS    := $(SLOW_LIB) $(SRAM_LIBS)
+export FLOW_SDC          := $(SDC_FUNC)
+export FLOW_NETLIST      := $(NETLIST)
+export FLOW_THREADS      := $(THREADS)
+export FLOW_HOOKS        := $(PNR_HOOKS)
+
+.PHONY: all views synth floorplan place clock image check check-bad clean FORCE
+all: place
+
+# stamp NAME, FILES, WORDS: hash the files' content and the words
+define stamp
+	@mkdir -p $(dir $(1))
+	@{ sha256sum $(2); echo '$(3)'; } > $(1).new
+	@if cmp -s $(1).new $(1); then rm -f $(1).new; else mv $(1).new $(1); echo "stamp: $(notdir $(1)) changed"; fi
+endef
+
+# ---------------------------------------------------------------------------
+# SRAM views
+# ---------------------------------------------------------------------------
+# The Liberty copy drops the 0.04 ns transition limit of the address and
+# mask pins, which stops slew repair; the SDC holds them instead. The LEF
+# copy gives every input pin a gate area, so that antenna repair sees them.
+views: $(SRAM_LIBS) $(SRAM_LEFS)
+
+$(VIEWS)/%.lib: $(SRAM_DIR)/lib/%_TT_1p8V_25C.lib
+	@mkdir -p $(@D)
+	sed '/^ *max_transition *: *0\.04 *;/d' $< > $@
+
+$(VIEWS)/%.lef: $(SRAM_DIR)/lef/%.lef
+	@mkdir -p $(@D)
+	awk '{ print } /DIRECTION INPUT/ { print "      ANTENNAGATEAREA 0.06 ;" }' $< > $@
+
+# ---------------------------------------------------------------------------
+# Synthesis
+# ---------------------------------------------------------------------------
+synth: $(NETLIST)
+
+$(BUILD)/stamps/synth: FORCE
+	$(call stamp,$@,$(RTL) $(SYNTH_SCRIPT) $(SDC_ALL) $(SLOW_LIB) $(SRAM_LIBS) $(TECH_LEF) $(CELL_LEF),$(NP_TAPS) $(SYNTH_VERSION) $(RTL))
+
+$(NETLIST): $(BUILD)/stamps/synth | views
+	@mkdir -p $(BUILD)/synth
+	SYNTH_RTL="$(RTL)" SYNTH_LIBS="$(SLOW_LIB) $(SRAM_LIBS)" SYNTH_LEFS="$(TECH_LEF) $(CELL_LEF)" \
+	SYNTH_SDC=$(SDC_FUNC) SYNTH_OUT=$(BUILD)/synth SYNTH_DONT_USE="$(DONT_USE)" \
+	NP_TAPS=$(NP_TAPS) SYNTH_THREADS=$(THREADS) \
+	$(SYNTH_RUN) > $(BUILD)/synth/synth.log 2>&1 || { tail -20 $(BUILD)/synth/synth.log; exit 1; }
+	@cat $(BUILD)/synth/cells_by_unit.txt
+
+# ---------------------------------------------------------------------------
+# Layout
+# ---------------------------------------------------------------------------
+floorplan: $(FLOORPLAN)
+
+$(BUILD)/stamps/floorplan: $(NETLIST) FORCE
+	$(call stamp,$@,$(NETLIST) flow/fde/floorplan.tcl flow/fde/pdn.tcl $(FLOW_COMMON),$(PNR_VERSION) $(FLOW_CORE_WIDTH) $(FLOW_CORE_HEIGHT))
+
+$(FLOORPLAN): $(BUILD)/stamps/floorplan
+	@mkdir -p $(@D)
+	$(PNR_RUN) flow/fde/floorplan.tcl > $(@D)/floorplan.log 2>&1 || { tail -30 $(@D)/floorplan.log; exit 1; }
+
+place: $(PLACED)
+
+$(BUILD)/stamps/place: $(FLOORPLAN) FORCE
+	$(call stamp,$@,$(FLOORPLAN) flow/fde/place.tcl $(FLOW_COMMON),$(PNR_VERSION))
+
+$(PLACED): $(BUILD)/stamps/place
+	@mkdir -p $(@D)
+	$(PNR_RUN) flow/fde/place.tcl > $(@D)/place.log 2>&1 || { tail -30 $(@D)/place.log; exit 1; }
+	@cat $(@D)/summary.txt
+
+clock: $(CLOCKED)
+
+$(BUILD)/stamps/clock: $(PLACED) FORCE
+	$(call stamp,$@,$(PLACED) flow/fde/clock.tcl $(FLOW_COMMON),$(PNR_VERSION))
+
+$(CLOCKED): $(BUILD)/stamps/clock
+	@mkdir -p $(@D)
+	$(PNR_RUN) flow/fde/clock.tcl > $(@D)/clock.log 2>&1 || { tail -30 $(@D)/clock.log; exit 1; }
+
+# ---------------------------------------------------------------------------
+# Picture and checks
+# ---------------------------------------------------------------------------
+image: $(BUILD)/place/$(DESIGN).png
+
+$(BUILD)/place/$(DESIGN).png: $(PLACED) flow/fde/image.tcl
+	FLOW_IMAGE_DEF=$(BUILD)/place/$(DESIGN).def FLOW_IMAGE=$@ \
+	$(IMAGE_RUN) flow/fde/image.tcl > $(BUILD)/place/image.log 2>&1 || { tail -20 $(BUILD)/place/image.log; exit 1; }
+
+check: $(PLACED)
+	FLOW_CHECK_DEF=$(BUILD)/place/$(DESIGN).def FLOW_HOOKS= \
+	openroad -no_init -exit tests/flow/check_floorplan.tcl
+
+# the same check on a placed design spoiled by tests/cases/flow_bad_floorplan.tcl must fail
+check-bad: $(PLACED)
+	@if FLOW_CHECK_DEF=$(BUILD)/place/$(DESIGN).def FLOW_HOOKS= FLOW_CHECK_EDIT=tests/cases/flow_bad_floorplan.tcl \
+	    openroad -no_init -exit tests/flow/check_floorplan.tcl; then \
+	    echo "check-bad: the spoiled floorplan passed"; exit 1; \
+	else echo "check-bad: the spoiled floorplan failed, as it must"; fi
+
+clean:
+	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/place $(BUILD)/clock $(BUILD)/stamps $(VIEWS)
