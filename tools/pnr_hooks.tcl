@@ -15,3 +15,10 @@ proc hook_setup {} {
 proc hook_constraints {} {
     set_signoff_aim -ports 0
 }
+
+# The tree builder trades skew for timing unless bounded; the plan allows
+# 0.6 ns of skew on clk.
+proc hook_clock_tree {} {
+    global cts_options
+    lappend cts_options -max_skew 0.6
+}
