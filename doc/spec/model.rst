@@ -102,24 +102,23 @@ per cycle and the CTRL settings. The steps follow.
 2. The estimator's timeline is replayed in cycle order. Each start of packet
    begins a collection of 256 samples, and one arriving before the previous
    packet's ``est_done`` aborts that estimate. The claim falls
-   ``first_write`` cycles after the preamble's last sample (258 cycles) or at
+   ``first_write`` cycles after the preamble's last sample (256 cycles) or at
    the first page switch after it when no page is free, and ``est_done``
-   follows ``write`` cycles later (293 cycles with one predictor tap, 345 with
+   follows ``write`` cycles later (286 cycles with one predictor tap, 309 with
    two).
 3. The page decision of block m is taken at its first transform output. The
-   transform emits bin 0 of block m after input sample 256m + 275, which is
-   position 19 of block m+1, so the decision falls 20 cycles after the read of
+   transform emits bin 0 of block m after input sample 256m + 272, which is
+   position 16 of block m+1, so the decision falls 17 cycles after the read of
    block m+1 begins. The page table of the weight multiplier model then gives
    the page in use, the tap load and whether unit weights apply.
 4. Each block passes through the forward transform, the weight multiply with
    its page's weights (or unit weights when no page is valid or EQ_ENABLE is
    0), the inverse transform and the FIFO conversion with its tags.
 5. Only words already pushed through both transforms reach the FIFO. With a
-   transform latency of 275 input samples, the window words of block m are
-   complete once 6 samples of block m+3 have been read. The three pad blocks
-   after a burst therefore carry every real sample to the detector, followed
-   by at least 154 pad words, which flush the detector's 24-step survivor
-   memory.
+   transform latency of 272 input samples, the window words of block m are
+   complete once block m+2 has been read in full. The three pad blocks after
+   a burst therefore carry every real sample to the detector, followed by at
+   least 160 pad words, which flush the detector's 24-step survivor memory.
 6. The detector model takes the words in order. A tap load takes the taps of
    the page that its block switched to, as they stood at the switch.
 
@@ -147,12 +146,12 @@ and starts in the first cycle after reset. Data bits are random.
      - content
    * - ``workload``
      - ``tworay``, 14 dB
-     - 3,304
+     - 3,302
      - five packets back to back at one sample every two cycles, data 600,
-       500, 144, 700 and 400 bits. The third is short. The fourth packet's
-       preamble ends 793 cycles after the third's ``est_done`` and about 280
+       500, 142, 700 and 400 bits. The third is short. The fourth packet's
+       preamble ends 794 cycles after the third's ``est_done`` and about 290
        cycles before the third's page goes into use, so the fourth estimate
-       waits 26 cycles for a free page.
+       waits 33 cycles for a free page.
    * - ``gaps``
      - ``early``, 16 dB
      - 1,776
@@ -170,7 +169,7 @@ and starts in the first cycle after reset. Data bits are random.
      - ``tworay``, 20 dB
      - 1,559
      - a packet starting right after reset is cut 400 samples after its start
-       of packet, 290 cycles after its preamble's last sample and 261 cycles
+       of packet, 290 cycles after its preamble's last sample and 252 cycles
        before its ``est_done``. The next is cut during its
        preamble (150 samples). Both estimates abort, so the first packets are
        detected with unit weights and zero taps. Two whole packets follow.
@@ -206,16 +205,17 @@ arguments. The table gives the word formats.
 The expected bits are compared in order. Their cycles are not modelled. The
 estimator aborts in ``sop_abort`` (packets 1 and 2) and in ``odd`` (the false
 start, packet 3). The ready time from a preamble's last sample to
-``est_done`` is 551 cycles for every completed estimate, except 577 cycles
+``est_done`` is 542 cycles for every completed estimate, except 575 cycles
 for the fourth packet of ``workload``, which waits for a page. These figures
 come from the estimator's cycle table through the chain's timeline.
 
 Every timing decision in the cases keeps a margin, so that a difference of a
 few cycles between the model's timeline and the RTL cannot change a bit. The
-smallest margins are 261 cycles between an aborting start of packet and the
-``est_done`` it prevents, 283 cycles between an ``est_done`` and the next
-start of packet, and 1,064 cycles between an ``est_done`` and the switch to
-its page.
+smallest margins are 252 cycles between an aborting start of packet and the
+``est_done`` it prevents, 284 cycles between an ``est_done`` and the next
+start of packet, and 1,070 cycles between an ``est_done`` and the switch to
+its page. The generator stops with an error when a margin falls under 64
+cycles (``--min-margin``).
 
 5. Error rate
 =============
@@ -241,27 +241,27 @@ equalization, and with equalization and noise prediction.
    * - ``ideal``
      - 6.0
      - 9,600
-     - 3.65e-03
-     - 1.74e-01
-     - 1.76e-01
+     - 3.75e-03
+     - 4.94e-02
+     - 4.81e-02
    * - ``ideal``
      - 9.0
      - 9,600
      - 1.04e-04
-     - 1.17e-01
-     - 1.19e-01
+     - 1.30e-02
+     - 1.35e-02
    * - ``ideal``
      - 12.0
      - 9,600
      - 0.00e+00
-     - 7.49e-02
-     - 7.39e-02
+     - 2.50e-03
+     - 3.23e-03
    * - ``ideal``
      - 15.0
      - 9,600
      - 0.00e+00
-     - 4.20e-02
-     - 3.93e-02
+     - 1.04e-04
+     - 3.13e-04
    * - ``ideal``
      - no noise
      - 9,600
@@ -272,41 +272,41 @@ equalization, and with equalization and noise prediction.
      - 6.0
      - 9,600
      - 2.47e-01
-     - 2.39e-01
-     - 2.39e-01
+     - 5.66e-02
+     - 4.91e-02
    * - ``tworay``
      - 9.0
      - 9,600
      - 2.46e-01
-     - 1.91e-01
-     - 1.96e-01
+     - 1.35e-02
+     - 1.17e-02
    * - ``tworay``
      - 12.0
      - 9,600
      - 2.48e-01
-     - 1.40e-01
-     - 1.47e-01
+     - 8.33e-04
+     - 1.15e-03
    * - ``tworay``
      - 15.0
      - 9,600
      - 2.52e-01
-     - 8.77e-02
-     - 9.19e-02
+     - 2.08e-04
+     - 3.13e-04
    * - ``tworay``
      - no noise
      - 9,600
-     - 2.83e-01
+     - 2.78e-01
      - 0.00e+00
      - 0.00e+00
 
-The equalized columns are worse than the unequalized ones on the ideal
-channel at every noise level, and on the two-ray channel they improve only
-slowly with Eb/N0. Noise prediction changes the rate by no more than a few
-percent either way. The cause
-is the channel estimate. The preamble pattern puts almost all of its energy
-into 8 of the 32 tones (1, 3, 4, 5 and their negatives), while the tones at
-DC and at plus and minus 2, where the data spectrum peaks, are 20 to 30 dB
-lower. The regularized inverse divides the noise on those tones by their
-small pattern magnitude, so the weights near DC carry large gain and phase
-errors. Without noise, both equalized columns are free of errors on the
-two-ray channel.
+Equalization removes the error floor of about 0.25 that the two-ray channel
+leaves, and reaches 2e-4 at 15 dB. On the ideal channel it costs 5 to 6 dB
+(1.3e-2 at 9 dB against 1e-4 without it). The cause is the channel estimate.
+The preamble pattern puts almost all of its energy into 8 of the 32 tones (1,
+3, 4, 5 and their negatives), while the tones at DC and at plus and minus 2,
+where the data spectrum peaks, are 20 to 30 dB lower. The regularized inverse
+passes the noise on those tones into the weights near DC, and the tap window
+of delays -4 to 11 removes only part of it. Noise prediction lowers the rate
+on the two-ray channel at 6 and 9 dB and raises it slightly at 12 and 15 dB,
+where the differences are 1 to 3 errors in 9,600 bits. Without noise, both
+equalized columns are free of errors on both channels.
