@@ -48,12 +48,18 @@ set_output_delay {*}$core -max $scan_budget $scan_outputs
 set_output_delay {*}$core -min 0.0 $scan_outputs
 
 # ---------------------------------------------------------------------------
-# clk: core reset
+# clk: core reset and test mode
 # ---------------------------------------------------------------------------
 # rst_n is asserted asynchronously and released through the reset
 # synchronizer, so its paths get a bound on their spread and no hold check.
 set_max_delay 10.0 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
+
+# test_mode is held low in functional operation and changes only between
+# modes, so its paths through the reset bypass get a loose bound and no hold
+# check.
+set_max_delay 20.0 -ignore_clock_latency -from [get_ports test_mode]
+set_false_path -hold -from [get_ports test_mode]
 
 # ---------------------------------------------------------------------------
 # hclk: AHB-Lite slave and interrupt
@@ -65,3 +71,8 @@ set_input_delay  {*}$fabric -max 11.0 $ahb_inputs
 set_input_delay  {*}$fabric -min 0.0  $ahb_inputs
 set_output_delay {*}$fabric -max 10.0 $ahb_outputs
 set_output_delay {*}$fabric -min 0.0  $ahb_outputs
+
+# hresetn also clears the core's flag of the fabric reset at once, which is
+# asynchronous to clk. That path counts from the port's 11 ns and gets 5 ns
+# more to reach the flag; the clock-level bound would leave it none.
+set_max_delay 16.0 -ignore_clock_latency -from [get_ports hresetn] -to [get_clocks clk]
