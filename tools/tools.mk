@@ -19,3 +19,6 @@ PNR_HOOKS     := tools/pnr_hooks.tcl
 
 # pictures come from OpenROAD, which reads a DEF but not the layout tool's database
 IMAGE_RUN      = QT_QPA_PLATFORM=offscreen openroad -no_init -exit
+
+# equivalence of a layout netlist with the RTL
+EQUIV_RUN     := tools/equiv.sh
