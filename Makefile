@@ -51,7 +51,7 @@ export FLOW_NETLIST      := $(NETLIST)
 export FLOW_THREADS      := $(THREADS)
 export FLOW_HOOKS        := $(PNR_HOOKS)
 
-.PHONY: all views synth floorplan place clock image check check-bad clean FORCE
+.PHONY: all views synth floorplan place clock image check check-bad equiv bench cases ci clean FORCE
 all: place
 
 # stamp NAME, FILES, WORDS: hash the files' content and the words
@@ -143,6 +143,34 @@ check-bad: $(PLACED)
 	    openroad -no_init -exit tests/flow/check_floorplan.tcl; then \
 	    echo "check-bad: the spoiled floorplan passed"; exit 1; \
 	else echo "check-bad: the spoiled floorplan failed, as it must"; fi
+
+# ---------------------------------------------------------------------------
+# Equivalence of the placed netlist with the RTL
+# ---------------------------------------------------------------------------
+equiv: $(PLACED)
+	$(EQUIV_RUN) $(BUILD)/place/$(DESIGN).v $(BUILD)/equiv $(SLOW_LIB) $(SRAM_LIBS) -- $(RTL)
+
+# ---------------------------------------------------------------------------
+# Verification
+# ---------------------------------------------------------------------------
+SIGNOFF := signoff run signoff/$(DESIGN).toml
+
+bench:
+	tb/run_bench.sh
+
+# the committed cases must be what the model generates now
+cases:
+	python3 -m model.gen_vectors --out $(BUILD)/cases > $(BUILD)/cases.log 2>&1 || { tail -20 $(BUILD)/cases.log; exit 1; }
+	diff -r -q tests/cases/ $(BUILD)/cases/ | grep -v "Only in tests/cases" ; test $$? -eq 1
+
+# the landing checks: function, the flow through placement, equivalence,
+# the early sign-off of the placed layout and the floorplan check
+ci:
+	$(SIGNOFF) --only lock,design,bench --out build/signoff/ci_function
+	$(MAKE) place
+	$(MAKE) check check-bad
+	$(MAKE) equiv
+	$(SIGNOFF) --early $(BUILD)/place/$(DESIGN).def --out build/signoff/ci_early
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/place $(BUILD)/clock $(BUILD)/stamps $(VIEWS)

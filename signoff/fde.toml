@@ -23,10 +23,21 @@ sdc  = ["constraints/fde_shift.sdc"]
 # ---------------------------------------------------------------------------
 # Macros
 # ---------------------------------------------------------------------------
+# The LEF copies give every input pin a gate area, so that antenna repair
+# protects the SRAM pins (make views writes them).
 [[macro]]
 name  = "sky130_sram_1kbyte_1rw1r_32x256_8"
+lef   = "build/fde/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 model = ["tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v"]
 
 [[macro]]
 name  = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef   = "build/fde/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
+
+# ---------------------------------------------------------------------------
+# Timing cases
+# ---------------------------------------------------------------------------
+[[timing.macro_pin]]
+name   = ["*.u_macro/addr0[*]", "*.u_macro/addr1[*]", "*.u_macro/wmask0[*]"]
+reason = "The SRAM views limit these pins to 0.04 ns, which no cell meets. Their setup and hold tables are flat over the whole transition index, so the pins are held to the SDC's 0.75 ns limit."

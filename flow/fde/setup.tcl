@@ -110,6 +110,7 @@ proc write_stage {stage} {
     file mkdir $build_dir/$stage
     write_db  $build_dir/$stage/$design.odb
     write_def $build_dir/$stage/$design.def
+    write_verilog $build_dir/$stage/$design.v
 }
 
 set_thread_count $threads
