@@ -18,12 +18,15 @@
     "rtl/fde_det_refs.v",
     "rtl/fde_det_tree.v",
     "rtl/fde_est.v",
+    "rtl/fde_est_bf.v",
     "rtl/fde_est_cmul.v",
     "rtl/fde_est_cos.v",
     "rtl/fde_est_mul.v",
     "rtl/fde_est_recip.v",
     "rtl/fde_est_rtab.v",
+    "rtl/fde_est_sdf.v",
     "rtl/fde_est_seed.v",
+    "rtl/fde_est_w8.v",
     "rtl/fde_fft.v",
     "rtl/fde_fft_addsub.v",
     "rtl/fde_fft_butterfly.v",

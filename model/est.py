@@ -16,14 +16,16 @@ TAP_FIRST = -4
 TAP_LAST = 11
 SIGMA_MUL = 780
 
-# Cycle table, t = 0 in the cycle after the preamble's last sample. The
-# engine's schedule is fixed, so the first bin leaves the store at t = 251
-# and the last at t = 1032.
-FIRST_BIN = 251
-LAST_BIN = 1032
+# Cycle table, t = 0 in the cycle after the preamble's last sample
+PASS_A = 0
+PASS_B = 96
+PASS_C = 192
+READ_TO_SDF = 4
+SDF_LATENCY = 42
 WEIGHT_LATENCY = 17
-CLAIM = FIRST_BIN + WEIGHT_LATENCY - 1
-DONE = {1: LAST_BIN + 47, 2: LAST_BIN + 70}
+CLAIM = 254
+FIRST_WRITE = PASS_C + READ_TO_SDF + SDF_LATENCY + WEIGHT_LATENCY + 1
+DONE = {1: 540, 2: 563}
 
 
 def ready_cycles(np_taps=1):

@@ -154,7 +154,7 @@ def place_short_packet(seed, units):
     The next preamble must end after the short packet's estimate is done and
     before its page goes into use. The length is chosen from one trial run.
     """
-    trial = 600
+    trial = 203
     stream, link = workload(np.random.default_rng(seed), trial)
     result = chain.run(*stream.render(link), units=units)
     short = result.packets[2]

@@ -26,12 +26,13 @@ bins. Each bin passes through one pipelined reciprocal, which gives the
 weight and the bin's share of the error correlation from which the predictor
 taps are solved.
 
-The datapath shares nothing with the data path. The engine works in place on
-one 32-word store with a single complex multiplier and one butterfly. The
-store holds the period sums during collection, the spectrum and the taps
-between passes, and the working half of each response transform. The weight
-pipeline with one reciprocal and the correlation accumulators take the bins
-from a separate read port of the store.
+The datapath shares nothing with the data path. It consists of a 32-word tap
+store, a 32-point radix-2\ :sup:`2` single-path delay feedback (SDF) transform
+with its own 31 words of delay lines, two general complex multipliers (the
+input multiplier in front of the transform and the W32 twiddle inside it), the
+weight pipeline with one reciprocal, and the correlation accumulators. The
+tap store is needed in addition to the transform's delay lines because each
+of the eight response transforms starts again from the unchanged taps.
 
 The model ``model/est.py`` is bit exact with this section. Its function
 ``estimate_detail`` returns every intermediate result named below, and
@@ -142,8 +143,8 @@ after it.
 3.3 Noise Variance
 ------------------
 
-The energy of the period sums is summed as each sum reaches its final
-value in the last period. The noise variance per complex sample is
+While the period sums leave the tap store for the first transform, their
+energy is summed. The noise variance per complex sample is
 ``v = (E - sum |S[j]|^2 / 7) / 192``, and the estimator keeps it in the units
 of ``|H|^2`` below, where the nominal envelope of 1024 input LSB is 4096::
 
@@ -162,16 +163,16 @@ with truncation. ``sigma2 = 0`` gives ``sm = 0``.
 3.4 Transform Engine
 --------------------
 
-Every transform is the 32-point radix-2\ :sup:`2` decimation-in-frequency
-flow graph below, with natural input order and bit-reversed output order.
-Position t of the result holds bin ``bitrev5(t)``. The stages, with x in
-position order:
+The transform is a 32-point radix-2\ :sup:`2` decimation-in-frequency SDF
+pipeline with natural input order and bit-reversed output order. Input
+position n enters at cycle n of a frame, and the output at position t holds
+bin ``bitrev5(t)``. The stages, with x in position order:
 
 .. list-table::
    :header-rows: 1
 
    * - Stage
-     - Span
+     - Delay
      - Operation on positions (b, b + D) of each block of 2D
    * - 0
      - 16
@@ -196,33 +197,16 @@ position order:
      - sum, difference
 
 Every sum and difference is computed at 17 bits and, with the scale option,
-rounded as ``(v + 1) >> 1``, then saturated to 16 bits. W8^e is
-``cmul(z, twiddle(32 e), 14)``, which equals the eighth-turn rotation with
+rounded as ``(v + 1) >> 1``, then saturated to 16 bits. W8 uses
 ``C = 11585`` (1/sqrt(2) in Q1.14)::
 
     e = 1:  ( sat16((zr + zi)*C + 8192 >> 14),  sat16((zi - zr)*C + 8192 >> 14) )
     e = 2:  ( zi, sat16(-zr) )
     e = 3:  ( sat16((zi - zr)*C + 8192 >> 14),  sat16((-zr - zi)*C + 8192 >> 14) )
 
-With the scale option the transform ``DFT32`` computes
-``(1/32) sum x[n] W32^(nk)``, without it ``sum x[n] W32^(nk)``. The inverse transform swaps the real and
+With the scale option the transform computes ``(1/32) sum x[n] W32^(nk)``,
+without it ``sum x[n] W32^(nk)``. The inverse transform swaps the real and
 imaginary parts at its input and output.
-
-The engine executes the graph one operation at a time. An operation reads
-two words, passes the second operand through the complex multiplier, forms
-the butterfly and writes both results back in place four cycles after it was
-issued. The twiddles go to the multiplier as coefficients, and a stage with no
-twiddle multiplies by ``twiddle(0)``, which is exact. Where both operands of
-stage 2 carry a twiddle, and for the input products of pass C, the operation
-takes two issue cycles, one product for each operand. The store is split into
-two banks by the parity of the address bits, so the two operands of every
-butterfly lie in different banks and each bank needs one read and one write
-port.
-
-Operations issue in stage order. A 32-bit pending mask marks the words whose
-write is still in the pipeline, and an operation waits while one of its
-source words is pending. The results therefore do not depend on the issue
-timing, and the schedule in section 4 is fixed for every packet.
 
 3.5 Channel Taps
 ----------------
@@ -233,7 +217,7 @@ the noiseless unit-amplitude preamble period. Pass B multiplies by the stored
 inverse and transforms back with scaling::
 
     T[m] = cmul(F[m], R[m], 9)
-    h    = swap(DFT32(swap(T), scale))             (16-bit, 4096 = unit tap)
+    h    = swap(SDF(swap(T), scale))               (16-bit, 4096 = unit tap)
 
 The table R is ``round(512 * (4096/224) * conj(P) / (|P|^2 + eps))`` per
 component, with eps = 1.0. The pattern's spectrum is concentrated on tones
@@ -263,20 +247,7 @@ packets on the same channels still detect without error. Echoes longer than
 Pass C runs eight times, r = 0 to 7, without scaling::
 
     x_r[i] = cmul(h[i], twiddle((r * d_i) mod 256), 14)   for -4 <= d_i <= 11, else 0
-    H[8m + r] = DFT32(x_r)[bitrev5^-1(m)]         (16-bit, 4096 = unit gain)
-
-Between pass A and pass B the spectrum is multiplied by R while positions m
-and ``bitrev5(m)`` are exchanged, so pass B starts from natural order. The
-last stage of pass B keeps, for each butterfly (2n, 2n + 1), the output
-that holds a tap with a delay from -4 to 11 and writes it, swapped, to word
-2n. Stage 0 of pass C then only copies or negates its inputs, because 12 of
-its 32 inputs are zero, and each half of the stage-0 output (positions 0 to
-15 and 16 to 31) is transformed on its own in the 16 odd words. The input
-products are formed directly from the taps in the even words, and the
-negation of taps 28 to 31 in the second half saturates as the butterfly
-would. Each half's 16 bins leave through the read port in position order,
-one a cycle, and a word of the next half is written only after its bin has
-been read.
+    H[8m + r] = SDF(x_r)[bitrev5^-1(m)]           (16-bit, 4096 = unit gain)
 
 3.7 Weights
 -----------
@@ -345,62 +316,62 @@ This is the Levinson recursion of the Yule-Walker equations
 
 The estimate is driven by one cycle counter t, which starts at 0 in the
 cycle after the preamble's last sample and stops only while the estimator
-waits for a free page. The engine issues its operations in a fixed order,
-and the pending mask inserts the same wait cycles for every packet, so the
-table holds for every estimate with a free page. It was measured by the unit
-testbench.
+waits for a free page. Every step is decoded from t, and its result is
+registered at the end of that cycle. The table gives the schedule with a
+free page.
 
 .. list-table::
    :header-rows: 1
 
    * - t
      - Step
-   * - 0 to 88
-     - pass A, 89 issue cycles without a wait
-   * - 36 to 59
-     - N7, sigma2 and its serial normalization
-   * - 89 to 120
-     - spectrum times R, exchanged in bit-reversed pairs
-   * - 121 to 209
-     - pass B, the taps left in the even words
-   * - 210 to 1019
-     - pass C, 16 halves, a new half every 50 or 52 cycles
-   * - 251 to 1032
-     - bins leave the store, 16 per half (17 cycles from the store to the
-       weight)
-   * - 267
-     - page claim, ``est_claim`` in cycle 268; the counter holds here until a
+   * - 0 to 31
+     - pass A: period sums from the tap store, through the input multiplier
+       (4 cycles) into the transform (42 cycles), and into the energy sum
+   * - 36 to 38
+     - N7 and sigma2
+   * - 39 to 59
+     - serial normalization of sigma2
+   * - 46 to 77
+     - pass A results written to the tap store at their natural index
+   * - 96 to 127
+     - pass B: spectrum times R, swapped, into the transform
+   * - 142 to 173
+     - channel taps written to the tap store
+   * - 192 to 447
+     - passes C, r = (t - 192) / 32, back to back
+   * - 238 to 493
+     - channel response, one bin a cycle, into the weight pipeline
+       (17 cycles from the transform output to the weight)
+   * - 254
+     - page claim, ``est_claim`` in cycle 255, the counter holds here until a
        page is free
-   * - 268 to 1049
-     - weights, written with ``w_wr_en`` one cycle later
-   * - 1033 to 1054
-     - last correlation sums
-   * - 1055 to 1078
-     - correlations shifted below 2^15, reciprocal of n0 and the first
-       quotient (tap0 with one tap)
-   * - 1079 to 1101
+   * - 255 to 510
+     - weights, written with ``w_wr_en`` in cycles 256 to 511
+   * - 258 to 515
+     - correlation sums
+   * - 516 to 525
+     - correlations shifted below 2^15
+   * - 526 to 539
+     - reciprocal of n0 and the first quotient (tap0 with one tap)
+   * - 540 to 562
      - two taps only: u, v, err, reciprocal of err, tap1, tap0
-   * - 1079 or 1102
+   * - 540 or 563
      - completion, ``est_done`` in the next cycle
 
-``est_done`` follows the preamble's last sample by 1,081 cycles with one tap
-and 1,104 with two, the value that ``st_ready_cycles`` then shows. The limit
-is 1,400 cycles with at least 15% to spare (1,190), so a page wait of up to
-109 cycles (86 with two taps) still meets it. The sum of the squared period
-sums, which the noise variance needs, is formed during collection: each
-final period sum is squared in the cycle after its sample, which carries no
-sample because samples arrive at most every second cycle.
+``est_done`` follows the preamble's last sample by 542 cycles with one tap
+and 565 with two, the value that ``st_ready_cycles`` then shows. The limit is
+1,400 cycles with at least 15% to spare (1,190), so a page wait of up to 648
+cycles (625 with two taps) still meets it.
 
 5. Page Protocol
 ================
 
-The claim step comes just before the first weight write. When t reaches
-it, the estimator takes page 0 if bit 0 of
+When t reaches the claim step, the estimator takes page 0 if bit 0 of
 ``page_free`` is set, else page 1 if bit 1 is set. It asserts ``est_claim``
 for one cycle with ``est_claim_page``, and the first weight write follows two
 cycles later. If no page is free, the counter and the clock gate hold the
-whole datapath at that step, including the engine and the bins in flight,
-and the
+whole datapath at that step, including the transforms in flight, and the
 claim is taken in the first cycle in which a page is free. After the 256th
 write and the taps, ``est_done`` is asserted for one cycle with ``est_pkt``,
 ``est_tap0`` and ``est_tap1``, and ``st_noise_var`` and ``st_ready_cycles``
@@ -421,8 +392,8 @@ claimed is left without ``est_done``, so it stays not valid and free.
 7. Clocking
 ===========
 
-One ``fde_clkgate`` drives every datapath register (store, engine sequencer
-and pending mask, multipliers, weight pipeline, accumulators). Its enable is high while samples
+One ``fde_clkgate`` drives every datapath register (tap store, transform,
+multipliers, weight pipeline, accumulators). Its enable is high while samples
 are collected and while the counter runs, and ``scan_en`` is its test enable.
 The control state, the counters, the status registers and the weight-write
 outputs are on ``clk``.
@@ -430,14 +401,12 @@ outputs are on ``clk``.
 8. Size and Timing
 ==================
 
-The datapath holds about 4,000 flip-flops: the store (1,024), the bin delay
-that keeps H beside the reciprocal (416), the operand and operation
-pipelines of the engine, and the pipeline stages of the multipliers. Every
-16-bit multiplier has two stages, one for the partial products of each half
-of its second operand and one for their sum. The engine's complex multiplier
-registers its operands, the two product stages and the rounded result, and
-the butterfly with the write selection fills the fifth cycle. The table gives
-the cell counts of the unit alone at the slow corner.
+The datapath holds 5,345 flip-flops: the tap store (1,024), the transform's
+delay lines (992), the pipelines of the weight path, and the pipeline stages
+of 20 multipliers (18 with one tap). Every 16-bit multiplier has two stages,
+one for the partial products of each half of its second operand and one for
+their sum. The table gives the cell counts of the unit alone at the slow
+corner.
 
 .. list-table::
    :header-rows: 1
@@ -446,17 +415,16 @@ the cell counts of the unit alone at the slow corner.
      - NP_TAPS = 1
      - NP_TAPS = 2
    * - ``tests/unit/est.sh``, generic synthesis and mapping
-     - 31,936
-     - 34,869
+     - 40,799
+     - 43,800
    * - synthesis flow, 12.82 ns with 0.38 ns uncertainty, one run of the unit
-     - 23,909
-     - 25,575
+     - 28,445
+     - 29,846
 
-Both are still far above the 8,000 cells planned for the estimator. The bin
-path keeps one multiplier for each of its products (two for the weight, one
-each for the error spectrum and the pair average, two or four for the
-correlations) besides the squarer and the reciprocal, and accepts one bin a
-cycle although the engine delivers 16 bins every 50 cycles. The synthesis
-flow's run met the period by its own layout estimate, with its latest path
-from the energy sum into N7 (one tap) and from r0 into ``err`` (two taps).
-No placed timing has been run.
+Both are far above the 8,000 cells planned for the estimator. The multipliers
+account for most of the difference (about 1,000 to 1,700 cells each in the
+generic run), followed by the tap store with its read and write selection and
+the transform's butterflies. The synthesis flow's run met the period by its
+own layout estimate, with its latest path inside the W32 twiddle multiplier
+(one tap) and from the reciprocal into a weight multiplier (two taps). No
+placed timing has been run.

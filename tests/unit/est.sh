@@ -10,6 +10,9 @@ mkdir -p "$out"
 
 rtl_files=(
     "$root"/rtl/fde_est.v
+    "$root"/rtl/fde_est_sdf.v
+    "$root"/rtl/fde_est_bf.v
+    "$root"/rtl/fde_est_w8.v
     "$root"/rtl/fde_est_cmul.v
     "$root"/rtl/fde_est_mul.v
     "$root"/rtl/fde_est_recip.v

@@ -154,7 +154,6 @@ module est_tb;
                     fail("claimed page");
                 else if (page_free[est_claim_page] !== 1'b1)
                     fail("claimed a page that is not free");
-                $display("claim record %0d after %0d cycles", record, cycle - last_sample);
             end
 
             if (w_wr_en) begin
