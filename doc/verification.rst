@@ -1,0 +1,179 @@
+.. ---------------------------------------------------------------------------
+.. verification.rst   Top-level testbench of the FDE block
+.. ---------------------------------------------------------------------------
+
+==========================
+FDE Top-Level Verification
+==========================
+
+1. Testbench
+============
+
+The testbench ``fde_tb`` (``tb/fde_tb.sv``) holds one instance of ``fde``,
+named ``dut``, with its default parameters, and works only through the
+block's ports. It was written from the block specification and the interface
+specification, not from the RTL. It reads the model's cases from
+``tests/cases`` with ``$readmemh``, writes no file and uses no DPI.
+
+``clk`` runs at the period given by ``+period_ns`` (12.82 ns for sign-off) and
+``hclk`` at 20 ns, started 3.37 ns late so that the two clocks drift against
+each other. ``rst_n`` is asserted and released away from any clock edge, and
+``hresetn`` is asserted at any time and released one nanosecond after an
+``hclk`` edge, as the fabric does. Every input changes one nanosecond after the
+edge of its clock, and every output is sampled at the edge.
+
+A case consists of three files written by the model's vector generator, or
+for gaps_eq_off by ``tb/gen_ctrl_cases.py``, which runs the same model with
+EQ_ENABLE clear. The
+``.smp`` file holds one word per valid sample with its cycle number, the
+``.bits`` file the expected output bits in order, and the ``.cfg`` file the
+sample count, the bit count, the CTRL value and the run length. The sample
+player repeats the cycle pattern of the ``.smp`` file exactly.
+
+The bit checker compares ``bit_data`` and ``bit_sop`` at every ``bit_valid``
+with the next expected bit. The comparison is in order and not cycle exact.
+A case passes when every expected bit has left, no further bit follows within
+3,000 cycles, and no two bits are closer than four cycles.
+
+The AHB-Lite master issues queues of transfers back to back, so that the
+address phase of one transfer lies in the data phase of the one before. Every
+queue entry, IDLE and BUSY included, has its response checked cycle by cycle
+against the interface specification:
+
+* IDLE and BUSY get OKAY with no wait state.
+* A read whose address phase lies in the data phase of a served write gets
+  exactly one wait state. Every other served transfer gets none.
+* ERROR takes exactly two cycles, ``hreadyout`` low in the first and high in
+  the second, with ``hresp`` high in both.
+* ``hreadyout`` is high and ``hresp`` low in every cycle with no data phase to
+  the block, including the data phase of another slave.
+
+While ``hresetn`` is held low, ``hreadyout`` must be 1, ``hresp`` 0,
+``hrdata`` 0 and ``irq`` 0 at every ``hclk`` edge. An interrupt service task
+reads and clears IRQ_STATUS whenever ``irq`` is high, and counts each event.
+
+Every run has a watchdog, set from the case's run length. A run ends with the
+line ``BENCH PASS`` or ``BENCH FAIL``, and every failed check prints a line
+starting with ``BENCH FAIL`` with its time.
+
+2. Runs
+=======
+
+The table lists the runs, the case each plays, and what each checks beyond
+the bits of its case. design.json lists them for sign-off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 74
+
+   * - Run
+     - Case
+     - Checks
+   * - ``workload``
+     - workload
+     - Five back-to-back packets at one sample every two cycles on a two-ray
+       channel, including a short packet whose preamble ends before the
+       previous page is in use. Weights ready for every packet, READY_CYCLES
+       against the delay seen at the ports, no overflow. Prints the two
+       figures of section 3.
+   * - ``core_reset``
+     - gaps, gaps_eq_off
+     - ``rst_n`` alone in mid-traffic, right after CTRL is written to 0x6
+       (ENABLE clear). Probes at H2 (OKAY, the value before the reset) and H3
+       (ERROR) after ``rst_n`` falls, and at H3 (ERROR) and H4 (OKAY, 0) after
+       C2. In reset, every core register answers ERROR, STATUS shows
+       CORE_RESET and IRQ_STATUS stays 0. ``irq`` never rises from the reset.
+       After the release, the repeated CTRL keeps samples out (PKT_COUNT and
+       IRQ_STATUS stay 0 under 300 samples). A start of packet sampled at
+       C2 is never taken, one sampled at C3 is. CTRL is then written to 0x5
+       (EQ_ENABLE clear) and the core reset once more, and the equalizer-off
+       case must come out bit for bit with no further CTRL write.
+   * - ``fabric_reset``
+     - gaps, gaps_eq_off
+     - ``hresetn`` alone, six times in mid-traffic at 0 to 5 ``hclk`` edges
+       after a CTRL write, and once in the data phase of a write, which is
+       dropped. At E1 to E5 the fabric registers read their reset values
+       (STATUS 0x20), the core registers answer ERROR before E7 and OKAY from
+       E16. No bit of the case is lost. CTRL written to 0x6, then a fabric
+       reset: CTRL reads 0x7 but the core still ignores samples until CTRL is
+       written again. CTRL written to 0x5, then a fabric reset: the
+       equalizer-off case comes out bit for bit while CTRL reads 0x7.
+   * - ``registers``
+     - odd
+     - Reset value of every register, writable and reserved bits, writes to
+       read-only registers ignored, read after write in back-to-back
+       transfers, CTRL_PENDING, IDLE, BUSY, SEQ, another slave's wait states,
+       ERROR for every other size and for unmapped and unaligned addresses
+       with no effect and ``hrdata`` held. ``irq`` as a level, one edge after
+       IRQ_STATUS and IRQ_ENABLE. A write-one-to-clear swept across a
+       start-of-packet event, with the outcome checked against the edge at
+       which ``irq`` rose. PKT_COUNT and EST_ABORTS after 40 starts of
+       packet. Then the case after a core reset.
+   * - ``sop_abort``
+     - sop_abort
+     - Starts of packet during an estimate and right after reset with no
+       valid page. STATUS shows no valid page before the first packet, and at
+       least one estimate is abandoned.
+   * - ``gaps``
+     - gaps
+     - Random gaps in ``smp_valid``, all shorter than the padding limit.
+   * - ``drain``
+     - drain
+     - Bursts ending at several positions within a block, one of them
+       arriving while padding runs. Every bit leaves.
+   * - ``odd``
+     - odd
+     - An odd-length burst and a false start an odd number of samples before
+       the true one.
+
+Every run that plays a case also checks CTRL against the case's setting,
+PKT_COUNT against the starts of packet sent, the start-of-packet events
+against the same count, and that no overflow event was raised. Where a run
+enables both events, EST_ABORTS must equal the abort events, and every start
+of packet must end in an abort or a weights-ready event.
+
+3. Figures
+==========
+
+The workload run prints two figures.
+
+``bit_rate_mbps`` counts the output bits from the first bit to the last bit of
+the packet before the final one, and divides the number of bit intervals by
+the time between those two bits. The input runs at one sample every two
+cycles until the final packet ends, so the drain by padding after the input
+stops is never measured.
+
+``weights_ready_cycles`` is the largest delay, in ``clk`` cycles, from the edge
+that samples a preamble's last sample at the pins to the rise of ``irq`` with
+IRQ_ENABLE.DONE set. It includes the crossing to the fabric, so it is above
+the READY_CYCLES value of the same packet, which is printed beside it.
+
+4. Running
+==========
+
+``tb/run_bench.sh`` builds the testbench with Verilator into
+``build/bench/obj`` from the files listed in design.json, runs every run that
+design.json lists (or those named on its command line) with
+``+period_ns=12.82``, and prints one verdict line per run with its wall time
+and figures. The logs stay in ``build/bench``. ``+cases=DIR`` reads the cases
+from another directory.
+
+5. Not Checked
+==============
+
+The runs leave out the following, and coverage is expected to miss the
+logic behind them:
+
+* NP_ENABLE = 0. The model gives the same bits with and without the
+  predictor on every case, so a run could not tell the two apart.
+* ``NP_TAPS`` = 2, since the testbench never overrides a parameter.
+* The overflow events of the block former and of the FIFO, which no input
+  within the specification can raise. The OVERFLOW bit is only checked to
+  stay clear.
+* The 4-bit packet number wrapping after 16 packets, and the 16-bit counters
+  wrapping. The longest case has seven packets.
+* The one-edge uncertainty of the reset windows, because every reset edge is
+  placed at least 3 ns from the clock edges.
+* A CTRL write while a transfer is outstanding, beyond the final value
+  reaching the core, and the coherence of one status snapshot.
+* Scan shift and ``test_mode``, which stay low.
