@@ -1,0 +1,348 @@
+#!/usr/bin/env python3
+# ---------------------------------------------------------------------------
+# shift_test.py   Scan shift simulation of a stitched netlist
+# ---------------------------------------------------------------------------
+"""Shift a random pattern through every scan chain of a netlist and check it.
+
+Both clocks run together with scan_en and test_mode held at 1. Every
+scan_out bit is compared with the bit that entered its chain exactly
+chain-length cycles earlier, and at the end every flop must hold the bit
+that its chain position predicts. The exit status is 0 when every chain
+passes, 1 when a chain fails and 2 when the test cannot run.
+"""
+
+import argparse
+import os
+import pathlib
+import random
+import re
+import shutil
+import subprocess
+import sys
+import time
+import traceback
+
+ROOT = pathlib.Path(__file__).resolve().parents[2]
+CELL_MODELS = pathlib.Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "sky130A/libs.ref/sky130_fd_sc_hd/verilog"
+SRAM_MODELS = [
+    ROOT / "tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v",
+    ROOT / "tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v",
+]
+CHAIN_COUNT = 8
+HALF_PERIOD = 10
+
+# ports that stay at a fixed level while shifting
+HELD_PORTS = {
+    "scan_en": 1,
+    "test_mode": 1,
+    "rst_n": 1,
+    "hresetn": 1,
+}
+
+
+class ScanError(Exception):
+    pass
+
+
+# ---------------------------------------------------------------------------
+# Inputs
+# ---------------------------------------------------------------------------
+def read_chains(path):
+    chains = {}
+    for number, line in enumerate(path.read_text().splitlines(), 1):
+        if not line.strip() or line.startswith("#"):
+            continue
+        fields = line.split()
+        if len(fields) != 4 or not fields[0].isdigit() or not fields[1].isdigit():
+            raise ScanError(f"{path}:{number}: cannot read '{line}'")
+        chain, position, instance, domain = int(fields[0]), int(fields[1]), fields[2], fields[3]
+        flops = chains.setdefault(chain, [])
+        if position != len(flops):
+            raise ScanError(f"{path}:{number}: chain {chain} position {position} out of order")
+        if flops and flops[0][1] != domain:
+            raise ScanError(f"{path}:{number}: chain {chain} mixes {flops[0][1]} and {domain}")
+        flops.append((instance.replace("\\", ""), domain))
+    if sorted(chains) != list(range(CHAIN_COUNT)):
+        raise ScanError(f"{path}: chains {sorted(chains)}, expected 0 to {CHAIN_COUNT - 1}")
+    return chains
+
+
+def read_ports(netlist):
+    """Name and width of every port of module fde, from its declarations."""
+    text = netlist.read_text()
+    start = text.find("module fde ")
+    end = text.find("endmodule", start)
+    if start < 0 or end < 0:
+        raise ScanError(f"{netlist}: no module fde")
+    ports = {}
+    for direction, msb, name in re.findall(
+            r"^\s*(input|output)\s+(?:\[(\d+):0\]\s*)?(\w+)\s*;", text[start:end], re.M):
+        ports[name] = (direction, int(msb) + 1 if msb else 1)
+    for name in ("clk", "hclk", "scan_in", "scan_out", *HELD_PORTS):
+        if name not in ports:
+            raise ScanError(f"{netlist}: module fde has no port {name}")
+    if ports["scan_in"][1] != CHAIN_COUNT or ports["scan_out"][1] != CHAIN_COUNT:
+        raise ScanError(f"{netlist}: scan_in and scan_out must be {CHAIN_COUNT} bits wide")
+    return ports
+
+
+def copy_logic(netlist, target):
+    """Copy the netlist without tap, fill and decap cells, which have no pins."""
+    empty = re.compile(r"^\s*sky130_\w+\s+\S+\s*\(\s*\)\s*;\s*$")
+    removed = 0
+    with open(netlist) as source, open(target, "w") as out:
+        for line in source:
+            if empty.match(line):
+                removed += 1
+            else:
+                out.write(line)
+    return removed
+
+
+# ---------------------------------------------------------------------------
+# Testbench
+# ---------------------------------------------------------------------------
+def make_patterns(cycles, toggle, seed):
+    """Random bits that change with the given chance a cycle.
+
+    A low chance keeps the functional logic behind the flops quiet, which
+    sets the simulation time, while every change still tells a chain that is
+    one flop too long or too short.
+    """
+    draw = random.Random(seed)
+    patterns = {}
+    for chain in range(CHAIN_COUNT):
+        bit = draw.randint(0, 1)
+        bits = []
+        for _ in range(cycles):
+            if draw.random() < toggle:
+                bit ^= 1
+            bits.append(bit)
+        patterns[chain] = bits
+    return patterns
+
+
+def escaped(name):
+    return "\\" + name + " "
+
+
+def write_bench(work, ports, chains, patterns, cycles):
+    with open(work / "scan_in.mem", "w") as out:
+        for cycle in range(cycles):
+            value = sum(patterns[chain][cycle] << chain for chain in range(CHAIN_COUNT))
+            out.write(f"{value:02x}\n")
+
+    lines = [
+        "`timescale 1ns / 1ps",
+        "`default_nettype wire",
+        "module scan_tb;",
+        f"    localparam CYCLES = {cycles};",
+        "    reg clk = 1'b0;",
+        "    reg hclk = 1'b0;",
+        f"    reg [{CHAIN_COUNT - 1}:0] scan_in = 0;",
+        f"    wire [{CHAIN_COUNT - 1}:0] scan_out;",
+        f"    reg [{CHAIN_COUNT - 1}:0] stimulus [0:CYCLES-1];",
+        "    integer cycle;",
+        "    integer trace;",
+    ]
+    connections = []
+    for name, (direction, width) in sorted(ports.items()):
+        if name in ("clk", "hclk", "scan_in", "scan_out"):
+            connections.append(f".{name}({name})")
+        elif direction == "input":
+            level = HELD_PORTS.get(name, 0)
+            connections.append(f".{name}({width}'d{level if width == 1 else 0})")
+        else:
+            connections.append(f".{name}()")
+    lines.append("    fde dut (\n        " + ",\n        ".join(connections) + "\n    );")
+    lines += [
+        "    initial begin",
+        '        $readmemh("scan_in.mem", stimulus);',
+        '        trace = $fopen("scan_out.trace", "w");',
+        "        for (cycle = 0; cycle < CYCLES; cycle = cycle + 1) begin",
+        "            scan_in = stimulus[cycle];",
+        f"            #({HALF_PERIOD} - 2);",
+        '            $fwrite(trace, "%b\\n", scan_out);',
+        "            #2;",
+        "            clk = 1'b1;",
+        "            hclk = 1'b1;",
+        f"            #{HALF_PERIOD};",
+        "            clk = 1'b0;",
+        "            hclk = 1'b0;",
+        "        end",
+        f"        #{HALF_PERIOD};",
+        '        $fwrite(trace, "%b\\n", scan_out);',
+        "        $fclose(trace);",
+        '        trace = $fopen("flops.trace", "w");',
+    ]
+    for chain, flops in sorted(chains.items()):
+        for position, (instance, _) in enumerate(flops):
+            lines.append(f'        $fwrite(trace, "{chain} {position} %b\\n", dut.{escaped(instance)}.Q);')
+    lines += [
+        "        $fclose(trace);",
+        '        $display("shift done");',
+        "        $finish;",
+        "    end",
+        "endmodule",
+    ]
+    (work / "scan_tb.v").write_text("\n".join(lines) + "\n")
+
+
+# ---------------------------------------------------------------------------
+# Simulators
+# ---------------------------------------------------------------------------
+# Flops get one unit of clock-to-Q delay and every other cell none, so a
+# flop behind a clock gate or a tree still samples its neighbour's old Q.
+DEFINES = ["FUNCTIONAL", "UNIT_DELAY=#1"]
+
+
+def run(command, work, log, timeout):
+    started = time.time()
+    with open(work / log, "w") as out:
+        try:
+            status = subprocess.run(command, cwd=work, stdout=out, stderr=subprocess.STDOUT,
+                                    timeout=timeout).returncode
+        except subprocess.TimeoutExpired:
+            raise ScanError(f"{command[0]} timed out after {timeout} s, see {work / log}")
+    if status != 0:
+        tail = (work / log).read_text().splitlines()[-15:]
+        raise ScanError(f"{command[0]} exited {status}, see {work / log}:\n" + "\n".join(tail))
+    print(f"shift: {command[0]} took {time.time() - started:.0f} s")
+
+
+def simulate_icarus(work, sources, timeout):
+    command = ["iverilog", "-g2005", "-o", "scan_tb.vvp", "-s", "scan_tb"]
+    command += [f"-D{define}" for define in DEFINES] + [str(source.resolve()) for source in sources]
+    run(command, work, "compile.log", timeout)
+    run(["vvp", "-n", "scan_tb.vvp"], work, "run.log", timeout)
+
+
+def simulate_verilator(work, sources, timeout):
+    command = ["verilator", "--binary", "--timing", "-O1", "-j", "2", "--top-module", "scan_tb",
+               "-Wno-fatal", "-Wno-lint", "-Wno-style", "--x-initial", "unique", "--x-assign", "unique",
+               "-Mdir", "obj", "-o", "scan_tb"]
+    command += [f"-D{define}" for define in DEFINES] + [str(source.resolve()) for source in sources]
+    run(command, work, "compile.log", timeout)
+    run(["obj/scan_tb", "+verilator+rand+reset+2"], work, "run.log", timeout)
+
+
+SIMULATORS = {"icarus": simulate_icarus, "verilator": simulate_verilator}
+
+
+# ---------------------------------------------------------------------------
+# Checks
+# ---------------------------------------------------------------------------
+def read_trace(path, cycles):
+    rows = [line.strip() for line in path.read_text().splitlines() if line.strip()]
+    if len(rows) != cycles + 1 or any(len(row) != CHAIN_COUNT for row in rows):
+        raise ScanError(f"{path}: {len(rows)} rows, expected {cycles + 1} of {CHAIN_COUNT} bits")
+    # the string prints the highest bit first
+    return [[row[CHAIN_COUNT - 1 - chain] for row in rows] for chain in range(CHAIN_COUNT)]
+
+
+def check_stream(pattern, stream, length):
+    """Mismatches of scan_out against the pattern delayed by the chain length."""
+    return [cycle for cycle in range(length, len(stream))
+            if stream[cycle] != str(pattern[cycle - length])]
+
+
+def fitting_length(pattern, stream, longest):
+    for length in range(1, longest + 1):
+        if len(stream) - length >= 64 and not check_stream(pattern, stream, length):
+            return length
+    return None
+
+
+def check_flops(path, chains, patterns, cycles):
+    held = {}
+    for number, line in enumerate(path.read_text().splitlines(), 1):
+        fields = line.split()
+        if len(fields) != 3:
+            raise ScanError(f"{path}:{number}: cannot read '{line}'")
+        held[(int(fields[0]), int(fields[1]))] = fields[2]
+    first_wrong = {}
+    for chain, flops in chains.items():
+        for position, (instance, _) in enumerate(flops):
+            value = held.get((chain, position))
+            if value is None:
+                raise ScanError(f"{path}: no value for chain {chain} position {position}")
+            if value != str(patterns[chain][cycles - 1 - position]):
+                first_wrong[chain] = (position, instance, value)
+                break
+    return first_wrong
+
+
+# ---------------------------------------------------------------------------
+# Main
+# ---------------------------------------------------------------------------
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("--netlist", type=pathlib.Path, required=True)
+    parser.add_argument("--chains", type=pathlib.Path, required=True)
+    parser.add_argument("--work", type=pathlib.Path, required=True)
+    parser.add_argument("--simulator", choices=sorted(SIMULATORS), default="icarus")
+    parser.add_argument("--extra", type=int, default=256, help="cycles checked beyond the longest chain")
+    parser.add_argument("--toggle", type=float, default=0.125, help="chance that a chain's input bit changes")
+    parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--timeout", type=int, default=1200)
+    arguments = parser.parse_args()
+
+    started = time.time()
+    try:
+        chains = read_chains(arguments.chains)
+        ports = read_ports(arguments.netlist)
+        shutil.rmtree(arguments.work, ignore_errors=True)
+        arguments.work.mkdir(parents=True)
+        removed = copy_logic(arguments.netlist, arguments.work / "fde.v")
+
+        lengths = {chain: len(flops) for chain, flops in chains.items()}
+        longest = max(lengths.values())
+        cycles = longest + arguments.extra
+        patterns = make_patterns(cycles, arguments.toggle, arguments.seed)
+        write_bench(arguments.work, ports, chains, patterns, cycles)
+
+        sources = [CELL_MODELS / "primitives.v", CELL_MODELS / "sky130_fd_sc_hd.v", *SRAM_MODELS,
+                   arguments.work / "fde.v", arguments.work / "scan_tb.v"]
+        for source in sources:
+            if not source.exists():
+                raise ScanError(f"missing {source}")
+        print(f"shift: {sum(lengths.values())} flops in {CHAIN_COUNT} chains, {cycles} cycles, "
+              f"{removed} cells without pins left out, {arguments.simulator}")
+        SIMULATORS[arguments.simulator](arguments.work, sources, arguments.timeout)
+
+        streams = read_trace(arguments.work / "scan_out.trace", cycles)
+        first_wrong = check_flops(arguments.work / "flops.trace", chains, patterns, cycles)
+    except ScanError as error:
+        print(f"shift: FAIL: {error}")
+        return 2
+
+    failed = 0
+    print(f"{'chain':>5} {'domain':>6} {'length':>7} {'checked':>8} {'wrong':>6}  result")
+    for chain in range(CHAIN_COUNT):
+        length = lengths[chain]
+        wrong = check_stream(patterns[chain], streams[chain], length)
+        checked = len(streams[chain]) - length
+        note = "pass"
+        if wrong:
+            measured = fitting_length(patterns[chain], streams[chain], longest + arguments.extra // 2)
+            note = (f"FAIL, first at cycle {wrong[0]}, " +
+                    (f"shifts as {measured} flops" if measured is not None else "no chain length fits"))
+        if chain in first_wrong:
+            position, instance, value = first_wrong[chain]
+            note = ("FAIL, " if note == "pass" else note + "; ") + \
+                f"first flop in error at position {position} ({instance})"
+        if note != "pass":
+            failed += 1
+        print(f"{chain:>5} {chains[chain][0][1]:>6} {length:>7} {checked:>8} {len(wrong):>6}  {note}")
+
+    seconds = time.time() - started
+    print(f"shift: {CHAIN_COUNT - failed} passed, {failed} failed, {seconds:.0f} s")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    try:
+        sys.exit(main())
+    except Exception:
+        traceback.print_exc()
+        sys.exit(2)
