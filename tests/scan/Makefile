@@ -19,6 +19,7 @@ SCAN_FLOORPLAN ?= $(BUILD)/floorplan/$(DESIGN).odb
 NETLIST        ?= $(SCAN_DIR)/$(DESIGN)_scan.v
 CHAINS         ?= $(SCAN_DIR)/$(DESIGN)_chains.txt
 BROKEN         := $(SCAN_DIR)/broken/$(DESIGN)_scan.v
+BAD_END        := $(SCAN_DIR)/broken/$(DESIGN)_chains_end.txt
 
 export FLOW_BUILD        := $(BUILD)
 export FLOW_PLATFORM_DIR := $(PLATFORM_DIR)
@@ -33,7 +34,7 @@ export FLOW_HOOKS        := $(PNR_HOOKS)
 export SCAN_FLOORPLAN
 export SCAN_DIR
 
-.PHONY: db shift shift-broken check
+.PHONY: db shift shift-broken shift-bad-end check
 
 # ---------------------------------------------------------------------------
 # Scan database from the floorplan
@@ -69,4 +70,14 @@ shift-broken: $(NETLIST) $(CHAINS)
 	    echo "shift-broken: chain $(BREAK_CHAIN) failed, as it must"; \
 	else echo "shift-broken: the broken chain was not caught (exit $$status)"; exit 1; fi
 
-check: shift shift-broken
+# a chain file whose chain 7 ends on a synchronizer first stage must fail
+shift-bad-end: $(NETLIST) $(CHAINS)
+	$(PYTHON) tests/cases/scan_end_on_first_stage.py --chains $(CHAINS) --out $(BAD_END) --chain 7
+	@$(PYTHON) tests/scan/shift_test.py --netlist $(NETLIST) --chains $(BAD_END) \
+	    --work $(SCAN_DIR)/shift_bad_end $(SHIFT_ARGS) > $(SCAN_DIR)/shift_bad_end.log; \
+	status=$$?; cat $(SCAN_DIR)/shift_bad_end.log; \
+	if [ $$status -eq 1 ] && grep -q '^structure: FAIL: chain 7 ends on' $(SCAN_DIR)/shift_bad_end.log; then \
+	    echo "shift-bad-end: the chain end was refused, as it must"; \
+	else echo "shift-bad-end: the chain end on a first stage was not caught (exit $$status)"; exit 1; fi
+
+check: shift shift-broken shift-bad-end

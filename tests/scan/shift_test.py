@@ -31,6 +31,13 @@ SRAM_MODELS = [
 CHAIN_COUNT = 8
 HALF_PERIOD = 10
 
+# chains 0 to 6 on clk, chain 7 on hclk
+CHAIN_CLOCKS = {chain: "clk" for chain in range(7)} | {7: "hclk"}
+FIRST_STAGES = re.compile(r"\.(meta_q|catch_q)")
+
+# output pins of the kit's cells and of the SRAMs
+OUTPUT_PINS = {"X", "Y", "Q", "Q_N", "GCLK", "HI", "LO", "COUT", "SUM", "Z", "dout0", "dout1"}
+
 # ports that stay at a fixed level while shifting
 HELD_PORTS = {
     "scan_en": 1,
@@ -97,6 +104,76 @@ def copy_logic(netlist, target):
             else:
                 out.write(line)
     return removed
+
+
+# ---------------------------------------------------------------------------
+# Chain structure
+# ---------------------------------------------------------------------------
+def read_cells(netlist):
+    """Master and pin nets of every instance."""
+    instance = re.compile(r"^\s*(sky130_\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", re.M | re.S)
+    pin = re.compile(r"\.(\w+)\(([^()]*)\)")
+    cells = {}
+    for master, name, body in instance.findall(netlist.read_text()):
+        nets = {key: net.strip().lstrip("\\") for key, net in pin.findall(body)}
+        cells[name.lstrip("\\")] = (master, nets)
+    if not cells:
+        raise ScanError(f"{netlist}: no cell instances found")
+    return cells
+
+
+def clock_port(net, drivers, cells, ports):
+    """Follow a clock net back through buffers, inverters and clock gates."""
+    start = net
+    for _ in range(64):
+        if net in ports:
+            return net
+        if net not in drivers:
+            raise ScanError(f"clock net {start} reaches no port (stops at {net})")
+        master, nets = cells[drivers[net]]
+        inputs = [pin for pin in nets if pin not in OUTPUT_PINS]
+        if "CLK" in nets and "GCLK" in nets:
+            net = nets["CLK"]
+        elif len(inputs) == 1:
+            net = nets[inputs[0]]
+        else:
+            raise ScanError(f"clock net {start} passes through {drivers[net]} ({master})")
+    raise ScanError(f"clock net {start} does not end")
+
+
+def check_structure(netlist, ports, chains):
+    """Problems with the chains' clocks, balance and ends, as lines of text."""
+    cells = read_cells(netlist)
+    drivers = {}
+    for name, (_, nets) in cells.items():
+        for pin, net in nets.items():
+            if pin in OUTPUT_PINS and net:
+                drivers[net] = name
+
+    problems = []
+    listed = set()
+    for chain, flops in sorted(chains.items()):
+        for position, (instance, domain) in enumerate(flops):
+            listed.add(instance)
+            if instance not in cells or "SCD" not in cells[instance][1]:
+                problems.append(f"chain {chain} position {position}: {instance} is no scan flop of the netlist")
+                continue
+            clock = clock_port(cells[instance][1].get("CLK", ""), drivers, cells, ports)
+            if clock != CHAIN_CLOCKS[chain] or domain != clock:
+                problems.append(f"chain {chain} position {position}: {instance} is clocked by {clock}, "
+                                f"listed as {domain}, chain on {CHAIN_CLOCKS[chain]}")
+        if FIRST_STAGES.search(flops[-1][0]):
+            problems.append(f"chain {chain} ends on the synchronizer first stage {flops[-1][0]}")
+
+    unlisted = [name for name, (_, nets) in cells.items() if "SCD" in nets and name not in listed]
+    if unlisted:
+        problems.append(f"{len(unlisted)} scan flops are in no chain, such as {unlisted[0]}")
+
+    for clock in set(CHAIN_CLOCKS.values()):
+        lengths = [len(chains[chain]) for chain in chains if CHAIN_CLOCKS[chain] == clock]
+        if max(lengths) - min(lengths) > 1:
+            problems.append(f"chains on {clock} are not balanced within one flop: {lengths}")
+    return problems
 
 
 # ---------------------------------------------------------------------------
@@ -291,6 +368,12 @@ def main():
     try:
         chains = read_chains(arguments.chains)
         ports = read_ports(arguments.netlist)
+        problems = check_structure(arguments.netlist, ports, chains)
+        if problems:
+            for problem in problems:
+                print(f"structure: FAIL: {problem}")
+            return 1
+        print(f"structure: {sum(len(flops) for flops in chains.values())} flops, clocks, balance and chain ends pass")
         shutil.rmtree(arguments.work, ignore_errors=True)
         arguments.work.mkdir(parents=True)
         removed = copy_logic(arguments.netlist, arguments.work / "fde.v")
