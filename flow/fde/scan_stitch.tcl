@@ -66,7 +66,11 @@ foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master findMTerm SCD] eq "NULL" || [$master findMTerm SCE] eq "NULL"} continue
     incr flop_count
-    set clock [clock_root [[$inst findITerm CLK] getNet]]
+    set clock_net [[$inst findITerm CLK] getNet]
+    if {$clock_net eq "NULL"} {
+        error "scan_stitch: [$inst getName] has no clock"
+    }
+    set clock [clock_root $clock_net]
     if {![dict exists $domains $clock]} {
         error "scan_stitch: [$inst getName] is clocked by $clock, which has no chain"
     }
@@ -321,7 +325,7 @@ dict for {chain flops} $chain_flops {
 # ---------------------------------------------------------------------------
 file mkdir [file dirname $scan_chain_file]
 set out [open $scan_chain_file w]
-puts $out [format "# %-5s %8s  %-70s %s" chain position instance domain]
+puts $out [format "%-7s %8s  %-70s %s" "# chain" position instance domain]
 dict for {chain flops} $chain_flops {
     set position 0
     foreach inst $flops {
