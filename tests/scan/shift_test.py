@@ -4,11 +4,8 @@
 # ---------------------------------------------------------------------------
 """Shift a random pattern through every scan chain of a netlist and check it.
 
-Both clocks run together with scan_en and test_mode held at 1. Every
-scan_out bit is compared with the bit that entered its chain exactly
-chain-length cycles earlier, and at the end every flop must hold the bit
-that its chain position predicts. The exit status is 0 when every chain
-passes, 1 when a chain fails and 2 when the test cannot run.
+The exit status is 0 when every chain passes, 1 when one fails and 2 when
+the test cannot run.
 """
 
 import argparse
@@ -179,26 +176,6 @@ def check_structure(netlist, ports, chains):
 # ---------------------------------------------------------------------------
 # Testbench
 # ---------------------------------------------------------------------------
-def make_patterns(cycles, toggle, seed):
-    """Random bits that change with the given chance a cycle.
-
-    A low chance keeps the functional logic behind the flops quiet, which
-    sets the simulation time, while every change still tells a chain that is
-    one flop too long or too short.
-    """
-    draw = random.Random(seed)
-    patterns = {}
-    for chain in range(CHAIN_COUNT):
-        bit = draw.randint(0, 1)
-        bits = []
-        for _ in range(cycles):
-            if draw.random() < toggle:
-                bit ^= 1
-            bits.append(bit)
-        patterns[chain] = bits
-    return patterns
-
-
 def escaped(name):
     return "\\" + name + " "
 
@@ -266,44 +243,28 @@ def write_bench(work, ports, chains, patterns, cycles):
 
 
 # ---------------------------------------------------------------------------
-# Simulators
+# Simulation
 # ---------------------------------------------------------------------------
 # Flops get one unit of clock-to-Q delay and every other cell none, so a
 # flop behind a clock gate or a tree still samples its neighbour's old Q.
 DEFINES = ["FUNCTIONAL", "UNIT_DELAY=#1"]
+SIMULATOR = ROOT / "tools/netlist_sim.sh"
 
 
-def run(command, work, log, timeout):
+def simulate(work, sources, timeout):
+    command = [str(SIMULATOR), "scan_tb", *DEFINES, "--", *[str(source.resolve()) for source in sources]]
     started = time.time()
-    with open(work / log, "w") as out:
+    with open(work / "sim.log", "w") as out:
         try:
             status = subprocess.run(command, cwd=work, stdout=out, stderr=subprocess.STDOUT,
                                     timeout=timeout).returncode
         except subprocess.TimeoutExpired:
-            raise ScanError(f"{command[0]} timed out after {timeout} s, see {work / log}")
-    if status != 0:
-        tail = (work / log).read_text().splitlines()[-15:]
-        raise ScanError(f"{command[0]} exited {status}, see {work / log}:\n" + "\n".join(tail))
-    print(f"shift: {command[0]} took {time.time() - started:.0f} s")
-
-
-def simulate_icarus(work, sources, timeout):
-    command = ["iverilog", "-g2005", "-o", "scan_tb.vvp", "-s", "scan_tb"]
-    command += [f"-D{define}" for define in DEFINES] + [str(source.resolve()) for source in sources]
-    run(command, work, "compile.log", timeout)
-    run(["vvp", "-n", "scan_tb.vvp"], work, "run.log", timeout)
-
-
-def simulate_verilator(work, sources, timeout):
-    command = ["verilator", "--binary", "--timing", "-O1", "-j", "2", "--top-module", "scan_tb",
-               "-Wno-fatal", "-Wno-lint", "-Wno-style", "--x-initial", "unique", "--x-assign", "unique",
-               "-Mdir", "obj", "-o", "scan_tb"]
-    command += [f"-D{define}" for define in DEFINES] + [str(source.resolve()) for source in sources]
-    run(command, work, "compile.log", timeout)
-    run(["obj/scan_tb", "+verilator+rand+reset+2"], work, "run.log", timeout)
-
-
-SIMULATORS = {"icarus": simulate_icarus, "verilator": simulate_verilator}
+            raise ScanError(f"the simulation timed out after {timeout} s, see {work / 'sim.log'}")
+    log = (work / "sim.log").read_text().splitlines()
+    if status != 0 or "shift done" not in log:
+        raise ScanError(f"the simulation exited {status} before the end, see {work / 'sim.log'}:\n" +
+                        "\n".join(log[-15:]))
+    print(f"shift: simulation took {time.time() - started:.0f} s")
 
 
 # ---------------------------------------------------------------------------
@@ -357,9 +318,7 @@ def main():
     parser.add_argument("--netlist", type=pathlib.Path, required=True)
     parser.add_argument("--chains", type=pathlib.Path, required=True)
     parser.add_argument("--work", type=pathlib.Path, required=True)
-    parser.add_argument("--simulator", choices=sorted(SIMULATORS), default="icarus")
     parser.add_argument("--extra", type=int, default=256, help="cycles checked beyond the longest chain")
-    parser.add_argument("--toggle", type=float, default=0.125, help="chance that a chain's input bit changes")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--timeout", type=int, default=1200)
     arguments = parser.parse_args()
@@ -381,7 +340,8 @@ def main():
         lengths = {chain: len(flops) for chain, flops in chains.items()}
         longest = max(lengths.values())
         cycles = longest + arguments.extra
-        patterns = make_patterns(cycles, arguments.toggle, arguments.seed)
+        draw = random.Random(arguments.seed)
+        patterns = {chain: [draw.randint(0, 1) for _ in range(cycles)] for chain in range(CHAIN_COUNT)}
         write_bench(arguments.work, ports, chains, patterns, cycles)
 
         sources = [CELL_MODELS / "primitives.v", CELL_MODELS / "sky130_fd_sc_hd.v", *SRAM_MODELS,
@@ -390,8 +350,8 @@ def main():
             if not source.exists():
                 raise ScanError(f"missing {source}")
         print(f"shift: {sum(lengths.values())} flops in {CHAIN_COUNT} chains, {cycles} cycles, "
-              f"{removed} cells without pins left out, {arguments.simulator}")
-        SIMULATORS[arguments.simulator](arguments.work, sources, arguments.timeout)
+              f"{removed} cells without pins left out")
+        simulate(arguments.work, sources, arguments.timeout)
 
         streams = read_trace(arguments.work / "scan_out.trace", cycles)
         first_wrong = check_flops(arguments.work / "flops.trace", chains, patterns, cycles)
