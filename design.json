@@ -91,7 +91,9 @@
       "+test=sop_abort",
       "+test=gaps",
       "+test=drain",
-      "+test=odd"
+      "+test=odd",
+      "+test=predictor",
+      "+test=wrap"
     ]
   },
   "spec": "doc/specification.rst",

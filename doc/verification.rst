@@ -23,8 +23,8 @@ each other. ``rst_n`` is asserted and released away from any clock edge, and
 edge of its clock, and every output is sampled at the edge.
 
 A case consists of three files written by the model's vector generator, or
-for gaps_eq_off by ``tb/gen_ctrl_cases.py``, which runs the same model with
-EQ_ENABLE clear. The
+for gaps_eq_off, predictor, predictor_np_off and wrap by ``tb/gen_cases.py``,
+which runs the same model on its own streams and CTRL values. The
 ``.smp`` file holds one word per valid sample with its cycle number, the
 ``.bits`` file the expected output bits in order, and the ``.cfg`` file the
 sample count, the bit count, the CTRL value and the run length. The sample
@@ -125,6 +125,16 @@ the bits of its case. design.json lists them for sign-off.
      - odd
      - An odd-length burst and a false start an odd number of samples before
        the true one.
+   * - ``predictor``
+     - predictor, predictor_np_off
+     - Three packets on a close echo at 8 dB, where the predictor changes 53
+       of the 1,776 decisions. TAP0 is not zero afterwards. CTRL is then
+       written to 0x3 (NP_ENABLE clear), the core is reset, and the case
+       with the predictor off must come out bit for bit.
+   * - ``wrap``
+     - wrap
+     - Eighteen packets, so the 4-bit packet number passes through zero.
+       Every packet gets its weights and its page switch.
 
 Every run that plays a case also checks CTRL against the case's setting,
 PKT_COUNT against the starts of packet sent, the start-of-packet events
@@ -164,16 +174,81 @@ from another directory.
 The runs leave out the following, and coverage is expected to miss the
 logic behind them:
 
-* NP_ENABLE = 0. The model gives the same bits with and without the
-  predictor on every case, so a run could not tell the two apart.
 * ``NP_TAPS`` = 2, since the testbench never overrides a parameter.
 * The overflow events of the block former and of the FIFO, which no input
   within the specification can raise. The OVERFLOW bit is only checked to
   stay clear.
-* The 4-bit packet number wrapping after 16 packets, and the 16-bit counters
-  wrapping. The longest case has seven packets.
+* The 16-bit counters wrapping. The longest case has eighteen packets.
 * The one-edge uncertainty of the reset windows, because every reset edge is
   placed at least 3 ns from the clock edges.
 * A CTRL write while a transfer is outstanding, beyond the final value
   reaching the core, and the coherence of one status snapshot.
 * Scan shift and ``test_mode``, which stay low.
+* Two core events of one kind within four ``clk`` cycles, which are merged.
+* Any ``clk`` period other than the one given by ``+period_ns``.
+
+6. Results
+==========
+
+The table gives the result of ``tb/run_bench.sh`` on the committed RTL with
+Verilator 5.046 at ``+period_ns=12.82``. The ten runs took 3 s of wall time
+together, after a build of about seven minutes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 10 14 60
+
+   * - Run
+     - Result
+     - Wall time
+     - Figures and counts
+   * - ``workload``
+     - pass
+     - 0.3 s
+     - ``bit_rate_mbps`` 19.501 over 2,710 bits, ``weights_ready_cycles`` 590
+       (READY_CYCLES 576, for the page-limit packet, which waited for a page)
+   * - ``core_reset``
+     - pass
+     - 0.3 s
+     - 593 of 1,776 bits out before reset A, then 1,776 of gaps_eq_off
+   * - ``fabric_reset``
+     - pass
+     - 0.4 s
+     - 1,776 bits of gaps through eight fabric resets, then gaps_eq_off
+   * - ``registers``
+     - pass
+     - 0.2 s
+     - 40 clears against an event: 22 before it, 18 at or after it, one of
+       them at the same edge
+   * - ``sop_abort``
+     - pass
+     - 0.2 s
+     - 1,559 bits, 2 estimates abandoned
+   * - ``gaps``
+     - pass
+     - 0.2 s
+     - 1,776 bits
+   * - ``drain``
+     - pass
+     - 0.3 s
+     - 3,586 bits
+   * - ``odd``
+     - pass
+     - 0.1 s
+     - 1,794 bits, the false start abandoned
+   * - ``predictor``
+     - pass
+     - 0.3 s
+     - 1,776 bits with the predictor on and 1,776 with it off
+   * - ``wrap``
+     - pass
+     - 0.5 s
+     - 7,956 bits, 18 packets, 18 weights ready
+
+The checks were seen to fail. Against stub units used before the RTL existed,
+the registers run reported stale reads and missing wait states, and with one
+expected bit of the odd case inverted the odd run fails at that bit. On the
+RTL, the workload run caught an estimator revision whose 1,081-cycle latency
+abandoned the page-limit packet, and a power-up reset without a falling edge
+on the core reset left the forward FFT's delay line reading and writing one
+SRAM address at its first block. The runs were not repeated on a netlist.
