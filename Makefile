@@ -51,7 +51,7 @@ export FLOW_NETLIST      := $(NETLIST)
 export FLOW_THREADS      := $(THREADS)
 export FLOW_HOOKS        := $(PNR_HOOKS)
 
-.PHONY: all views synth floorplan place clock image check check-bad equiv bench cases ci clean FORCE
+.PHONY: all views synth floorplan place clock image check check-bad equiv bench cases scan ci clean FORCE
 all: place
 
 # stamp NAME, FILES, WORDS: hash the files' content and the words
@@ -108,7 +108,7 @@ $(FLOORPLAN): $(BUILD)/stamps/floorplan
 place: $(PLACED)
 
 $(BUILD)/stamps/place: $(FLOORPLAN) FORCE
-	$(call stamp,$@,$(FLOORPLAN) flow/fde/place.tcl $(FLOW_COMMON),$(PNR_VERSION))
+	$(call stamp,$@,$(FLOORPLAN) flow/fde/place.tcl flow/fde/scan_replace.tcl flow/fde/scan_stitch.tcl $(FLOW_COMMON),$(PNR_VERSION))
 
 $(PLACED): $(BUILD)/stamps/place
 	@mkdir -p $(@D)
@@ -134,6 +134,8 @@ $(BUILD)/place/$(DESIGN).png: $(PLACED) flow/fde/image.tcl
 	$(IMAGE_RUN) flow/fde/image.tcl > $(BUILD)/place/image.log 2>&1 || { tail -20 $(BUILD)/place/image.log; exit 1; }
 
 check: $(PLACED)
+	FLOW_CHECK_DEF=$(BUILD)/floorplan/$(DESIGN).def FLOW_CHECK_STAGE=floorplan FLOW_HOOKS= \
+	openroad -no_init -exit tests/flow/check_floorplan.tcl
 	FLOW_CHECK_DEF=$(BUILD)/place/$(DESIGN).def FLOW_HOOKS= \
 	openroad -no_init -exit tests/flow/check_floorplan.tcl
 
@@ -163,12 +165,17 @@ cases:
 	python3 -m model.gen_vectors --out $(BUILD)/cases > $(BUILD)/cases.log 2>&1 || { tail -20 $(BUILD)/cases.log; exit 1; }
 	diff -r -q tests/cases/ $(BUILD)/cases/ | grep -v "Only in tests/cases" ; test $$? -eq 1
 
+# shift through every chain of the placed netlist, and see a broken chain fail
+scan: $(PLACED)
+	$(MAKE) -f tests/scan/Makefile shift shift-broken shift-bad-end \
+	    NETLIST=$(BUILD)/place/$(DESIGN).v CHAINS=$(BUILD)/place/scan_chains.txt
+
 # the landing checks: function, the flow through placement, equivalence,
-# the early sign-off of the placed layout and the floorplan check
+# the early sign-off of the placed layout, the floorplan and scan checks
 ci:
-	$(SIGNOFF) --only lock,design,bench --out build/signoff/ci_function
+	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
 	$(MAKE) place
-	$(MAKE) check check-bad
+	$(MAKE) check check-bad scan
 	$(MAKE) equiv
 	$(SIGNOFF) --early $(BUILD)/place/$(DESIGN).def --out build/signoff/ci_early
 

@@ -38,8 +38,9 @@ set_output_delay {*}$core -min 0.0 $east_outputs
 # ---------------------------------------------------------------------------
 # clk: scan and test ports
 # ---------------------------------------------------------------------------
-set scan_inputs  [get_ports {scan_en scan_in[*]}]
-set scan_outputs [get_ports {scan_out[*]}]
+# chains 0 to 6 run on clk, chain 7 on hclk
+set scan_inputs  [get_ports {scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
 set scan_budget  [expr {0.4 * $clk_period}]
 
 set_input_delay  {*}$core -max $scan_budget $scan_inputs
@@ -71,6 +72,14 @@ set_input_delay  {*}$fabric -max 11.0 $ahb_inputs
 set_input_delay  {*}$fabric -min 0.0  $ahb_inputs
 set_output_delay {*}$fabric -max 10.0 $ahb_outputs
 set_output_delay {*}$fabric -min 0.0  $ahb_outputs
+
+# hclk: scan chain 7
+set fabric_scan_budget [expr {0.4 * $hclk_period}]
+
+set_input_delay  {*}$fabric -max $fabric_scan_budget [get_ports {scan_in[7]}]
+set_input_delay  {*}$fabric -min 0.0 [get_ports {scan_in[7]}]
+set_output_delay {*}$fabric -max $fabric_scan_budget [get_ports {scan_out[7]}]
+set_output_delay {*}$fabric -min 0.0 [get_ports {scan_out[7]}]
 
 # hresetn also clears the core's flag of the fabric reset at once, which is
 # asynchronous to clk. That path counts from the port's 11 ns and gets 5 ns

@@ -41,3 +41,12 @@ model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
 [[timing.macro_pin]]
 name   = ["*.u_macro/addr0[*]", "*.u_macro/addr1[*]", "*.u_macro/wmask0[*]"]
 reason = "The SRAM views limit these pins to 0.04 ns, which no cell meets. Their setup and hold tables are flat over the whole transition index, so the pins are held to the SDC's 0.75 ns limit."
+
+# ---------------------------------------------------------------------------
+# Scan
+# ---------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "Scan flip-flops are swapped in after the floorplan and stitched by location after global placement, so the synthesized netlist has no chains and ties scan_out low."

@@ -14,14 +14,15 @@ file mkdir $report_dir
 # Scan flops
 # ---------------------------------------------------------------------------
 # Flops are swapped for scan flops here, ahead of global placement, and
-# stitched by location after it. Until that step exists the chains stay
-# empty and scan_out is tied low in the RTL.
+# stitched by location after it.
+source flow/fde/scan_replace.tcl
 
 # ---------------------------------------------------------------------------
 # Global placement
 # ---------------------------------------------------------------------------
 set_placement_padding -masters $tie_master -left 1 -right 1
 global_placement -timing_driven -density $place_density
+source flow/fde/scan_stitch.tcl
 
 # The partial blockages steer global placement only. Legalization and the
 # placement check take a blockage as closed to the fixed taps under it, so

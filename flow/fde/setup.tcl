@@ -51,11 +51,15 @@ set strip_max_density 20
 # Placement and repair
 # ---------------------------------------------------------------------------
 set target_utilization 0.43
+
+# scan, repair and sizing add about 14 points; a final 68% routed clean on
+# met1 to met4 elsewhere and 74% did not
+set placed_utilization_max 62.0
 set place_density      0.60
 
 # Scan flops are swapped in after the floorplan and stitched after the first
-# global placement; until then the chains are not in the netlist.
-set scan_chains 0
+# global placement: chains 0 to 6 on clk, chain 7 on hclk.
+set scan_chains 8
 
 # ---------------------------------------------------------------------------
 # Routing

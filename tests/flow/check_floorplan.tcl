@@ -61,13 +61,20 @@ foreach inst [$block getInsts] {
         set cell_area [expr {$cell_area + $area}]
     }
 }
-# Taps are left out. The target holds for the synthesized cells, and the
-# placed figure may exceed it by the buffers and sizes of timing repair.
+# Taps are left out. The target holds for the synthesized cells on the
+# floorplan. Scan flops, repair buffers and sizes add to it in placement,
+# which must stay below the density at which met1 to met4 still route.
 set utilization [expr {100.0 * $cell_area / ($core_area - $macro_area)}]
-set low  [expr {100.0 * $target_utilization - 3.0}]
-set high [expr {100.0 * $target_utilization + 6.0}]
+set stage [expr {[info exists ::env(FLOW_CHECK_STAGE)] ? $::env(FLOW_CHECK_STAGE) : "place"}]
+if {$stage eq "floorplan"} {
+    set low  [expr {100.0 * $target_utilization - 3.0}]
+    set high [expr {100.0 * $target_utilization + 3.0}]
+} else {
+    set low  [expr {100.0 * $target_utilization}]
+    set high $placed_utilization_max
+}
 judge [expr {$utilization >= $low && $utilization <= $high}] \
-    [format "utilization over the free area %.1f%%, within %.0f%% to %.0f%%" $utilization $low $high]
+    [format "%s utilization over the free area %.1f%%, within %.0f%% to %.0f%%" $stage $utilization $low $high]
 
 # ---------------------------------------------------------------------------
 # Macros
@@ -172,20 +179,28 @@ judge [expr {$met5_signal == 0}] "no signal wire on met5 ($met5_signal)"
 # ---------------------------------------------------------------------------
 # Scan
 # ---------------------------------------------------------------------------
-set scan_flops 0
-foreach inst [$block getInsts] {
-    if {[string match sky130_fd_sc_hd__sdf* [[$inst getMaster] getName]]} { incr scan_flops }
-}
-if {$scan_chains == 0} {
-    judge [expr {$scan_flops == 0}] "no scan flops before scan insertion ($scan_flops)"
-} else {
-    judge [expr {$scan_flops > 0}] "scan flops for $scan_chains chains ($scan_flops)"
-}
+# The chains themselves (count, balance, clock domain, last stages) are held
+# by the shift test on the placed netlist.
+if {$stage eq "place"} {
+    set scan_flops  0
+    set plain_flops 0
+    foreach inst [$block getInsts] {
+        set master [[$inst getMaster] getName]
+        if {[string match sky130_fd_sc_hd__sdf* $master] || [string match sky130_fd_sc_hd__sedf* $master]} {
+            incr scan_flops
+        } elseif {[regexp {^sky130_fd_sc_hd__(dfrtp|dfxtp|dfstp|dfrbp|dfbbp|dfsbp|dfxbp|edfxtp|dfrtn)_} $master]} {
+            incr plain_flops
+        }
+    }
+    judge [expr {$scan_chains == 8}] "eight chains in the flow's settings ($scan_chains)"
+    judge [expr {$scan_flops > 0 && $plain_flops == 0}] \
+        "every flop a scan flop ($scan_flops scan, $plain_flops plain)"
 
-# ---------------------------------------------------------------------------
-# Legal placement
-# ---------------------------------------------------------------------------
-judge [expr {![catch {check_placement} message]}] "check_placement clean $message"
+    # -----------------------------------------------------------------------
+    # Legal placement
+    # -----------------------------------------------------------------------
+    judge [expr {![catch {check_placement} message]}] "check_placement clean $message"
+}
 
 puts "$passed passed, $failed failed"
 exit [expr {$failed > 0}]
