@@ -1,0 +1,76 @@
+.. ---------------------------------------------------------------------------
+.. runs.rst   Table of layout and sign-off runs
+.. ---------------------------------------------------------------------------
+
+==========
+FDE Runs
+==========
+
+Every run that decided something is listed below, failed ones too, with its
+record. Figures come from the flow's own reports at the slow corner unless the
+record says otherwise. Placement figures are estimates without a clock tree.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 12 10 8 8 8 8 6 10 24
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Cells
+     - Record
+   * - 01
+     - 58bbdbb
+     - synthesis
+     - 0.18
+     -
+     -
+     -
+     -
+     - 79,728
+     - First synthesis (``01-first-synthesis.rst``)
+   * - 02
+     - ac3ebbe
+     - floorplan
+     -
+     -
+     -
+     -
+     -
+     - 80,118
+     - Trial core too small (``02-core-outline.rst``)
+   * - 03
+     - 403f7ca
+     - placement
+     - -0.106
+     - -0.934
+     -
+     - 0
+     -
+     - about 105,000
+     - Placed without scan (``02-core-outline.rst``)
+   * - 04
+     - aea5ffd
+     - clock tree
+     - -1.30
+     - -32.9
+     - 0.12
+     -
+     -
+     -
+     - Tree of 4.8 to 4.9 ns (``03-first-clock-tree.rst``)
+   * - 05
+     - 58bbdbb
+     - placement
+     - 0.309
+     - 0.000
+     -
+     - 0
+     -
+     - 129,417
+     - Scan inserted (``04-scan-placement.rst``)
