@@ -27,7 +27,7 @@ record says otherwise. Placement figures are estimates without a clock tree.
    * - 01
      - 58bbdbb
      - synthesis
-     - 0.18
+     - 0.04
      -
      -
      -
