@@ -1,0 +1,410 @@
+.. ---------------------------------------------------------------------------
+.. specification.rst   FDE block specification and plan
+.. ---------------------------------------------------------------------------
+
+===============================================
+FDE Frequency-Domain Equalizer and Detector
+===============================================
+
+1. Design
+=========
+
+The FDE block is the frequency-domain equalizer and noise-predictive detector
+of a SOQPSK-TG ground-station telemetry receiver. It is built in sky130
+(``sky130_fd_sc_hd`` and ``sky130_sram_macros``) and runs at 78 MHz. Samples
+arrive from the packet-detect front end at two per bit as 12-bit I and Q. They
+are buffered, cut into 256-sample blocks that overlap by 64, transformed,
+multiplied bin by bin by MMSE weights, transformed back and trimmed to the
+192 valid samples of each block. The detector runs a reduced four-state
+SOQPSK-TG trellis with per-survivor noise prediction and sends one hard bit
+every four core cycles (19.5 Mbit/s) to the frame synchronizer on the east
+side. An estimator measures the channel and the noise on each packet's
+preamble and writes the weights and the predictor taps for that packet.
+Control and status are on a 32-bit AHB-Lite port.
+
+The block is laid out flat as one level, ``fde``. The narrowed revision for
+the east neighbour, ``fde_narrow``, is a scripted change of the routed base
+layout with the same netlist (section 9).
+
+The sizing parameter ``NP_TAPS`` sets the number of noise-predictor taps
+(1 or 2). It changes the detector's and estimator's size but not the
+throughput.
+
+2. Clocks, Resets and Modes
+===========================
+
+2.1 Clocks
+----------
+
+The block has two clocks, asynchronous to each other.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Edge
+     - Period
+     - Domain
+   * - ``clk``
+     - west, mid-height
+     - 12.82 ns (78 MHz)
+     - data path, estimator, detector, all SRAMs
+   * - ``hclk``
+     - south
+     - 20 ns (50 MHz)
+     - AHB-Lite slave and register file
+
+Every crossing goes through a synchronizer or a handshake behind a wrapper
+module. The crossings are listed in the interface specification
+(FDE Interface Specification, section 5).
+
+2.2 Timing targets
+------------------
+
+Timing is closed at ss, 1.60 V, 100 C with 5% on-chip variation, and hold at ff
+as well. Setup uncertainty is 0.38 ns on ``clk`` and 0.6 ns on ``hclk``, hold
+uncertainty 50 ps. The SRAMs have a typical view only and are derated by 10%.
+
+The core-clock insertion delay is at most 3.2 ns and the skew within 0.6 ns at
+the slow corner. The neighbours build their trees to the same figure, because
+both data interfaces cross the boundary in one cycle. A tree much faster than
+the neighbours' would break their hold, so the arrival at the port registers
+must also be at least 2.6 ns at the slow corner. The window of 2.6 to 3.2 ns
+holds in both revisions.
+
+2.3 Resets
+----------
+
+``rst_n`` resets the core domain. It is asserted asynchronously and released
+through a two-flop synchronizer on ``clk``. ``hresetn`` resets the fabric
+domain. The fabric asserts it asynchronously and releases it synchronously to
+``hclk``, as AMBA defines it, so it is used directly and timed as an ``hclk``
+input. The outcome of a reset of one domain alone is given in the interface
+specification (section 4).
+
+2.4 Modes
+---------
+
+Two modes are timed. In ``func`` the clocks run at their periods. In ``shift``
+both clocks run at 50 ns (20 MHz) and ``scan_en`` and ``test_mode`` are held at 1.
+In ``test_mode`` the reset synchronizer is bypassed, so ``rst_n`` reaches every
+core register directly, and every clock gate is transparent while ``scan_en``
+is 1.
+
+3. Ports
+========
+
+The ports, their timing and the register map are specified in the interface
+specification (FDE Interface Specification). The port budgets are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Edge
+     - Clock
+     - Budget outside the block
+   * - ``smp_valid``, ``smp_sop``, ``smp_i``, ``smp_q``
+     - west
+     - ``clk``
+     - input delay 5.8 ns
+   * - ``bit_valid``, ``bit_data``, ``bit_sop``
+     - east
+     - ``clk``
+     - output delay 5.1 ns
+   * - AHB inputs, ``hresetn``
+     - south
+     - ``hclk``
+     - input delay 11 ns
+   * - ``hrdata``, ``hreadyout``, ``hresp``, ``irq``
+     - south
+     - ``hclk``
+     - output delay 10 ns
+   * - ``scan_*`` (shift mode: every port)
+     - south
+     - ``clk``, ``hclk``
+     - 40% of the period on each side
+
+The delays count from the mean clock arrival at the registers. Every input is
+driven by ``sky130_fd_sc_hd__buf_4`` and every output drives 15 fF. The west
+inputs and east outputs are registered at the pins. The AHB inputs feed the
+slave's address-phase decode (20 - 11 - 0.6 leaves 8.4 ns for it), and every
+AHB output comes from a register.
+
+4. Data Flow
+============
+
+4.1 Rates
+---------
+
+Samples arrive at most one every two cycles, 39 Msample/s at 78 MHz. Each
+block of 256 samples brings 192 new ones, so at the full input rate a block is
+complete every 384 cycles and the transforms are busy for 256 of them. The
+detector takes two samples per bit and one bit per four cycles, which is
+exactly the full input rate: 19.5 Mbit/s.
+
+4.2 Blocks and windows
+----------------------
+
+Samples are numbered s = 0, 1, ... in the order of the sample buffer. Block m
+holds the 256 samples s = 192m - 64 to 192m + 191, so its new samples are 192m
+to 192m + 191. Its valid window is the block positions 32 to 223, the samples
+192m - 32 to 192m + 159. The MMSE weights are not causal (a strong path behind
+a weak early one gives an equalizer that looks ahead), so 32 outputs are
+discarded at each end of the block rather than 64 at its start. Only the
+window reaches the FIFO.
+
+4.3 Padding
+-----------
+
+The pipelines of the transforms advance only on input, so the last samples of
+a burst leave only when later samples push them out. When no sample has
+arrived for 384 cycles and at least one real sample has arrived since the last
+padding, the block former pads. It completes the open block, if that block
+holds a real sample, and then three whole pad blocks, counting pad samples at
+one every two cycles. Pad samples are never written. A block position past the
+real samples of its block reads as zero. From the block read to the FIFO write
+the data cross two 255-sample delay chains and the pipeline registers of both
+transforms and the weight multiplier, which three pad blocks (768 samples)
+cover at every end position.
+
+A real sample that arrives while padding runs ends the padding at once. An
+open block still being completed completes in that cycle, and a whole pad
+block in progress is dropped. The sample then starts the next block. The real
+samples of every block therefore form a prefix of its 192 new samples, and
+the block's descriptor carries their count. Completing or dropping at once
+keeps block completions at least 382 cycles apart at the rated input, so a
+new burst never brings two blocks at once into the FIFO.
+
+4.4 Start of packet and pairing
+-------------------------------
+
+The sample marked ``smp_sop`` begins a new packet and a new bit. The detector
+restarts its pairing of samples there, and an unpaired sample before it is
+discarded. Where two starts of packet fall within one block's window, only the
+later one restarts the pairing and is marked on ``bit_sop``.
+
+4.5 Page switch and hold-back
+-----------------------------
+
+For a packet whose start of packet is sample S, the first sample after its
+256-sample preamble is S + 256. The first block whose window contains that
+sample switches the weight page to that packet's page, and the detector loads
+that page's predictor taps with the block's first bit.
+
+The block former holds every block for HOLD = 1,145 cycles after its last new
+sample is written before it reads it. A switching block ends at least 32
+samples after the preamble's last sample, and its first bin reaches the weight
+multiplier no earlier than 256 cycles after the read starts (the forward
+transform needs the whole block). The first weighted bin of the block
+therefore comes at least 1,145 + 256 = 1,401 cycles after the preamble's last
+sample, later than the estimator's limit of 1,400 cycles.
+
+The buffer must still hold a block when it is read. At the full input rate
+block m is complete when sample 192m + 191 is written, and its read starts
+1,145 cycles (573 samples) later at sample 192m - 64. The buffer then spans
+829 samples of 1,024. The block former section gives the exact figures.
+
+4.6 FIFO and detector start
+---------------------------
+
+The FIFO presents words to the detector only once a whole block (192 words) is
+stored, and then until it runs empty. At the full input rate the detector then
+never waits. The FIFO section derives the occupancy, which depends on the
+latency of the two transforms in samples.
+
+5. Units
+========
+
+The units are instantiated in ``fde`` as below. The planned cell counts were
+estimated from flip-flops and multipliers. The measured counts are in the run
+records.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Module
+     - Function
+     - Memories
+     - Planned cells
+   * - ``u_blockf``
+     - ``fde_blockf``
+     - input buffer, padding, block reads with hold-back, descriptors
+     - two 512x32
+     - 1,000
+   * - ``u_est``
+     - ``fde_est``
+     - preamble averaging, channel, noise variance, weights, predictor taps
+     - writes the weight SRAM
+     - 8,000
+   * - ``u_fft``
+     - ``fde_fft``
+     - 256-point radix-2\ :sup:`2` SDF transform, bit-reversed out
+     - two 256x32 (delays 128 and 64)
+     - 10,000
+   * - ``u_wapply``
+     - ``fde_wapply``
+     - multiply by the weight of each bin, page table
+     - one 512x32 (two pages)
+     - 2,000
+   * - ``u_ifft``
+     - ``fde_ifft``
+     - 256-point inverse transform, natural order out
+     - two 256x32 (delays 64 and 128)
+     - 10,000
+   * - ``u_fifo``
+     - ``fde_fifo``
+     - valid window to 10-bit words with tags
+     - one 256x32
+     - 500
+   * - ``u_det``
+     - ``fde_det``
+     - four-state trellis with noise prediction
+     - none
+     - 5,000 + 4,000 per tap
+   * - ``u_ahb``
+     - ``fde_ahb``
+     - AHB-Lite slave, registers, crossings
+     - none
+     - 1,000
+
+Every SRAM sits behind a wrapper (``fde_sram_256x32``, ``fde_sram_512x32``).
+Port 0 only writes and port 1 only reads. Every SRAM input comes from a
+register at the macro, and the read data is captured in a register at the
+macro with no logic between. The macros give read data after the falling edge
+of their clock, so that capture has about half a cycle. A read and a write of
+the same address in the same cycle are never issued, and the wrapper asserts
+this in simulation. Clock gates (``fde_clkgate``) stop ``u_fft``, ``u_wapply``,
+``u_ifft`` and ``u_est`` when idle, and a gate drives its unit's SRAM clock pins
+as well as its registers, so a paused delay line stops as a whole.
+
+Each unit has a specification of its own beside this document, with its
+arithmetic, widths, latency and size: Block Former, FFT and Inverse FFT Units,
+Weight Multiplier, Estimator, Output FIFO and Trellis Detector. The reference
+model and its test cases are described in Reference Model and Test Cases.
+
+6. Floorplan
+============
+
+6.1 Outline
+-----------
+
+The eight macros take 1.807 mm2 (three 683.1 x 416.5 um and five 479.8 x
+397.5 um). Utilization is standard-cell area over the core area less the
+macros' footprints. The plan's trial core of 1,850 x 1,480 um was sized for
+0.40 mm2 of standard cells at 43%. The first synthesis measured 0.82 mm2, so
+the core was grown at the same aspect ratio to 2,160 x 1,730 um, which puts
+the synthesized cells at 42.4% of the free area of 1.93 mm2. With a 10 um
+margin the die is 2,180 x 1,752 um (1.25:1, long side east to west). The
+outline is fixed from the measured cell area at RTL freeze.
+
+6.2 Macro placement
+-------------------
+
+The macros stand in three rows with two belts of logic between them. Their
+positions are the plan's, scaled with the core. The coordinates are the lower
+left corners from the core's lower left corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Row
+     - y (um)
+     - Macros, west to east, at x (um)
+     - Orientation
+   * - north
+     - 1,205
+     - block former 0 at 46, block former 1 at 891
+     - MX
+   * - middle
+     - 661
+     - FIFO at 46, FFT delay 128 at 654, FFT delay 64 at 1,261
+     - R0
+   * - south
+     - 92
+     - inverse FFT delay 128 at 46, inverse FFT delay 64 at 654, weights at
+       1,262
+     - R0
+
+The plan's channels between macros were 40 um wide, the belts 69 um, the
+north channel 30 um and the south channel 80 um, and they grew with the core.
+Partial placement blockages cap the density
+of the 40 um gaps at 50%. A macro edge is flush with the core edge or at least
+30 um from it, because rows under 14 um get no tap. Each SRAM has its write
+data on its bottom edge and its read data on its top edge in R0, so the
+orientation sets which belt each port faces. Macros are placed R0, MX, MY or
+R180 only, so their met4 pins stay on horizontal edges.
+
+The data path runs west to east along the upper belt through the forward
+transform, turns in the east beside the weight SRAM, and runs back west along
+the lower belt through the inverse transform into the FIFO. The detector takes
+the FIFO's read edge at the west end of the upper belt, and its three output
+bits cross to the east pins through registers along the north channel. The
+estimator and the AHB slave sit in the south channel beside the south pins and
+the weight SRAM's write edge.
+
+6.3 East strip
+--------------
+
+The narrowed revision gives up a strip of 3% of the die width (65 um at the
+present outline) along the east edge. No macro or south pin lies in that strip, every macro ends at
+least 30 um west of it, and a partial placement blockage keeps its cell
+density low from the first layout on.
+
+6.4 Layers
+----------
+
+Signals route on met1 to met4. met5 carries only the supply grid.
+
+7. Clock, Power and Scan
+========================
+
+7.1 Clock
+---------
+
+The core clock enters at mid-height of the west edge and runs on a buffered
+trunk to the centre of the macro field, from which the tree is balanced over
+the flip-flops and the sixteen SRAM clock pins together. The arrival at the
+registers lies between 2.6 and 3.2 ns at the slow corner with at most 0.6 ns of
+skew. ``hclk`` enters at the south edge and has its own small tree.
+
+7.2 Power
+---------
+
+The grid has met1 rails, met4 straps over the standard-cell areas and met5
+straps at the chip grid's pitch over the whole block, macros included. The
+SRAMs' met4 rings join the met5 straps through a macro grid. The static IR
+drop must stay within 2% of each rail with 4 mW in every SRAM.
+
+7.3 Scan
+--------
+
+Scan uses eight chains. Chains 0 to 6 hold the ``clk`` flip-flops, balanced
+within one flip-flop of each other, and chain 7 holds the ``hclk`` flip-flops,
+so no chain crosses a clock domain and no lockup latch is needed. Flip-flops
+are replaced by scan flip-flops after the floorplan and stitched by location
+after global placement. No chain ends on a synchronizer's first stage.
+
+8. Narrowed Revision
+====================
+
+After the base revision signs off, the east neighbour takes the east strip.
+``fde_narrow`` is made by a scripted change of the routed base layout. The
+east edge and the east pins move west by the strip width and keep their y
+coordinates, order and spacing. The SRAMs, the clock entry and the west and
+south pins do not move. Cells inside the strip are moved west and legalized,
+the touched nets are rerouted, and at most 25% of the standard cells are moved
+or added. The netlist stays equivalent to the frozen RTL. At the present outline
+and cell area the utilization over the reduced free area is 0.82 / (2,095 x
+1,730 um - 1.807 mm2), about 45%, and every other target holds.
+
+9. Verification
+===============
+
+The reference model in ``model/`` is bit exact with the RTL unit by unit. It
+generates the test vectors in ``tests/cases/``, each file naming its
+generator, and reports the bit error rate with and without equalization. The
+self-checking testbench is written from this specification and the interface
+specification, and its runs are listed in the verification plan (FDE
+Verification Plan).
