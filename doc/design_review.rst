@@ -31,51 +31,57 @@ test or run has been made on the current design and what it showed.
      - Blocker
      - The channel is estimated in the 32-tone domain with a stored
        regularized inverse of the pattern's spectrum.
-     - Model error-rate table with and without equalization; workload run on a
-       two-ray case. Open.
+     - Model error-rate table (Reference Model and Test Cases): on the two-ray
+       channel at 9 dB equalization lowers the error rate from 0.25 to
+       1.4e-2. On the ideal channel it costs about 5 dB, because the preamble
+       barely excites DC and the tones next to it; listed as a weakness. The
+       workload run on a two-ray case passes bit for bit.
    * - R2
      - Two multiply-accumulate units need about 144L + 344 cycles for L taps,
        over the 1,400-cycle limit.
      - Blocker
      - DFT, inverse, inverse DFT and eight twiddled DFTs on a radix-2 engine
        with two complex multipliers; cycle table in the estimator section.
-     - ``weights_ready_cycles`` of the workload run against 1,400. Open.
+     - Workload run: 590 cycles at the ports, 576 inside. Closed.
    * - R3
      - An AHB slave with every input registered cannot give a zero-wait OKAY to
        IDLE, nor start ERROR in the first data-phase cycle.
      - Blocker
      - Inputs feed the address-phase decode ahead of its registers, outputs
        stay registered.
-     - Registers run; port budgets in sign-off timing. Open.
+     - Registers run and the register-file unit test pass, with zero-wait
+       IDLE and BUSY and the two-cycle ERROR. Port budgets in sign-off timing
+       are still to be run.
    * - R4
      - A west turn of the data path crowds the FFTs' short delay lines and
        multipliers into about 0.11 mm2 of free area.
      - Blocker
      - The turn is in the east lakes beside the weight SRAM; the detector takes
        the FIFO's read edge in the west.
-     - First placed layout: density and congestion per region, in a run
-       record. Open.
+     - Placement runs 03 and 05: no global-route overflow and no congested
+       GCell (runs records 02 and 04). Closed for placement; routing open.
    * - R5
      - The first preamble period carries the previous packet's tail, so the
        noise variance reads 5.3 dB high on a two-ray channel.
      - Serious
      - Period 1 is a guard; sums run over periods 2 to 8.
-     - Model comparison of estimated and true noise variance; workload run.
-       Open.
+     - Workload run with back-to-back packets on the two-ray channel passes.
+       The model's comparison of estimated and true noise variance has not
+       been run.
    * - R6
      - A delay line that pauses its registers while its SRAM clock runs
        re-latches the held address and corrupts one word per pause.
      - Serious
      - The unit's clock gate drives its SRAM clock pins too.
-     - Workload run crosses a pause in every block, bit for bit against the
-       model; FFT unit test with pauses. Open.
+     - Workload run (a pause in every block) and the FFT unit test with paced
+       and random pauses pass bit for bit. Closed.
    * - R7
      - At the end of a burst about 575 samples stay inside the transforms and
        the FIFO.
      - Serious
      - After 384 idle cycles the block former pads the open block and sends
        three pad blocks (see C4).
-     - Gaps-and-drain run. Open.
+     - Drain run: every input bit leaves. Closed.
    * - R8
      - A reset of one domain alone toggles the crossing flops and raises
        spurious events, or leaves the core on a configuration CTRL does not
@@ -83,7 +89,7 @@ test or run has been made on the current design and what it showed.
      - Serious
      - Reset flags of the other domain, quiet toggle detectors, CTRL repeated
        when the core leaves reset.
-     - Core-reset and fabric-reset runs. Open.
+     - Core-reset and fabric-reset runs pass. Closed.
    * - R9
      - With ``hresetn`` through a synchronizer the first transfer after release
        completes while the slave is still in reset; the core-reset ERROR window
@@ -91,34 +97,39 @@ test or run has been made on the current design and what it showed.
      - Serious
      - ``hresetn`` is released synchronously by the fabric and timed as an
        ``hclk`` input; the ERROR window is defined in ``hclk`` edges.
-     - First-access checks in the core-reset and fabric-reset runs. Open.
+     - First-access checks in the core-reset and fabric-reset runs pass.
+       Closed.
    * - R10
      - A packet whose preamble ends before the previous page is in use
        overwrites the pending page.
      - Serious
      - A page is free only when neither in use nor valid; the estimator holds
        its first write until one is.
-     - Workload run with a packet at the page limit. Open.
+     - Workload run: the page-limit packet waits 33 cycles for a free page
+       and is ready after 576 cycles. Closed.
    * - R11
      - A fabric reset during a CTRL transfer changes the held word inside the
        core's capture window.
      - Serious
      - Held crossing words are reset by neither domain; only request and
        acknowledge flops are reset.
-     - Fabric-reset run during a CTRL transfer; crossings check. Open.
+     - Fabric-reset run and the register-file unit test (a fabric reset at
+       eight offsets of a CTRL transfer) pass. The sign-off crossings check is
+       still to be run.
    * - R12
      - With two predictor taps the detector's multiply stage needs about
        13.4 ns at ss against 10.7 ns.
      - Serious
      - Prediction in carry-save form into the subtract stage; the second tap's
        product computed a step ahead for every predecessor.
-     - Placed timing at ss of the detector recursion for one and two taps.
-       Open.
+     - Run 05 (one tap): the detector's worst path has +0.320 ns at ss. Two
+       taps have not been placed.
    * - R13
      - The estimator needs 7,000 to 8,000 cells, not 4,500.
      - Serious
      - Planned at 8,000 cells; the total corrected to about 41,500.
-     - Cell count per unit at the first synthesis. Open.
+     - Run 01: the estimator measured 31,252 cells, more than the corrected
+       plan; the cause is recorded there. Closed.
    * - C1
      - Channel taps before the marked start (a half-sample timing offset puts
        a main tap at delay -1) appear as delay 31 in the circular inverse DFT
@@ -126,8 +137,9 @@ test or run has been made on the current design and what it showed.
      - Serious
      - The tap window is centred: indices 24 to 31 are delays -8 to -1, and
        the twiddles use the signed delay.
-     - Estimator unit test and model with a half-sample offset and an early
-       path. Open.
+     - Estimator unit test with a half-sample offset and an early path passes
+       bit for bit. The window was narrowed to delays -4 to 11, which lowered
+       the error count tenfold at 10 dB. Closed.
    * - C2
      - Reset flags set asynchronously inside a running domain can give a
        one-cycle AHB ERROR or a mixed CTRL load.
@@ -135,29 +147,31 @@ test or run has been made on the current design and what it showed.
      - The asynchronously set flop only catches the reset; two more flops of
        the receiving clock come before any logic, and the toggle detectors are
        two stages later still.
-     - Register-file unit test and the core-reset run; crossings check. Open.
+     - Register-file unit test (no one-cycle ERROR in 40 resets at random
+       points) and the core-reset run pass. The crossings check is still to
+       be run.
    * - C3
      - The core-clock tree has no lower latency bound, so a fast tree can
        break hold at a neighbour that assumed the common 3.2 ns figure.
      - Serious
      - Clock arrival at the port registers must lie between 2.6 and 3.2 ns at
        the slow corner, in both revisions.
-     - Insertion-delay script after the clock tree. Not built yet.
+     - Clock-arrival script after the clock tree. Not built yet.
    * - C4
      - Two pad blocks do not push the last samples of some bursts out of the
        transforms once their pipeline registers are counted.
      - Serious
      - Three pad blocks; a real sample arriving during padding starts the next
        block not yet begun.
-     - Block-former unit test at every end position; gaps-and-drain run.
-       Open.
+     - Block-former unit test at all 192 end positions and the drain run
+       pass. Closed.
    * - C5
      - After an odd number of samples the next packet is paired half a bit
        out of step.
      - Serious
      - The sample marked ``smp_sop`` always begins a new bit; an unpaired
        sample before it is discarded.
-     - Odd run (odd-length burst, false start at an odd offset). Open.
+     - Odd run passes. Closed.
    * - C6
      - Discarding the first 64 outputs of each block suits only a causal
        filter; the MMSE weights look ahead, so about ten bits per block are
@@ -165,5 +179,5 @@ test or run has been made on the current design and what it showed.
      - Serious
      - Block positions 32 to 223 are the valid window, with 32 discarded at
        each end.
-     - Workload run on a channel whose strong path follows a weak first one.
-       Open.
+     - Gaps and odd runs on the early-path channel (a weak path 1.5 samples
+       ahead of the strong one) pass. Closed.
