@@ -135,8 +135,9 @@ test or run has been made on the current design and what it showed.
        a main tap at delay -1) appear as delay 31 in the circular inverse DFT
        and corrupt seven bins in eight.
      - Serious
-     - The tap window is centred: indices 24 to 31 are delays -8 to -1, and
-       the twiddles use the signed delay.
+     - The taps are read as signed delays: the window keeps delays -4 to 11
+       of the circular inverse transform, and the twiddles use the signed
+       delay.
      - Estimator unit test with a half-sample offset and an early path passes
        bit for bit. The window was narrowed to delays -4 to 11, which lowered
        the error count tenfold at 10 dB. Closed.
