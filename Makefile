@@ -51,7 +51,7 @@ export FLOW_NETLIST      := $(NETLIST)
 export FLOW_THREADS      := $(THREADS)
 export FLOW_HOOKS        := $(PNR_HOOKS)
 
-.PHONY: all views synth floorplan place clock image check check-bad equiv bench cases scan ci clean FORCE
+.PHONY: all views synth floorplan place clock image check check-bad equiv bench cases scan check-stage-bad ci clean FORCE
 all: place
 
 # stamp NAME, FILES, WORDS: hash the files' content and the words
@@ -108,7 +108,7 @@ $(FLOORPLAN): $(BUILD)/stamps/floorplan
 place: $(PLACED)
 
 $(BUILD)/stamps/place: $(FLOORPLAN) FORCE
-	$(call stamp,$@,$(FLOORPLAN) flow/fde/place.tcl flow/fde/scan_replace.tcl flow/fde/scan_stitch.tcl $(FLOW_COMMON),$(PNR_VERSION))
+	$(call stamp,$@,$(FLOORPLAN) flow/fde/place.tcl flow/fde/scan_replace.tcl flow/fde/scan_stitch.tcl flow/fde/checks.tcl $(FLOW_COMMON),$(PNR_VERSION))
 
 $(PLACED): $(BUILD)/stamps/place
 	@mkdir -p $(@D)
@@ -146,6 +146,14 @@ check-bad: $(PLACED)
 	    echo "check-bad: the spoiled floorplan passed"; exit 1; \
 	else echo "check-bad: the spoiled floorplan failed, as it must"; fi
 
+# the stage checks must refuse constraints that name a missing port
+check-stage-bad: $(PLACED)
+	@if FLOW_CHECK_STAGE=place FLOW_SDC=tests/cases/flow_bad_constraint.sdc \
+	    $(PNR_RUN) flow/fde/check_stage.tcl > $(BUILD)/place/check_stage_bad.log 2>&1; then \
+	    echo "check-stage-bad: the dangling constraint passed"; exit 1; \
+	else grep "stage check:" $(BUILD)/place/check_stage_bad.log | head -3; \
+	    echo "check-stage-bad: the dangling constraint failed, as it must"; fi
+
 # ---------------------------------------------------------------------------
 # Equivalence of the placed netlist with the RTL
 # ---------------------------------------------------------------------------
@@ -175,7 +183,7 @@ scan: $(PLACED)
 ci:
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
 	$(MAKE) place
-	$(MAKE) check check-bad scan
+	$(MAKE) check check-bad check-stage-bad scan
 	$(MAKE) equiv
 	$(SIGNOFF) --early $(BUILD)/place/$(DESIGN).def --out build/signoff/ci_early
 

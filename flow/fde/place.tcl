@@ -43,6 +43,7 @@ repair_timing -setup
 detailed_placement
 
 write_stage place
+source flow/fde/checks.tcl
 
 # ---------------------------------------------------------------------------
 # Reports
