@@ -181,7 +181,7 @@ scan: $(PLACED)
 # the landing checks: function, the flow through placement, equivalence,
 # the early sign-off of the placed layout, the floorplan and scan checks
 ci:
-	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
+	$(SIGNOFF) --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci_function
 	$(MAKE) place
 	$(MAKE) check check-bad check-stage-bad scan
 	$(MAKE) equiv
