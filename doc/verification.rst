@@ -106,9 +106,11 @@ the bits of its case. design.json lists them for sign-off.
        ERROR for every other size and for unmapped and unaligned addresses
        with no effect and ``hrdata`` held. ``irq`` as a level, one edge after
        IRQ_STATUS and IRQ_ENABLE. A write-one-to-clear swept across a
-       start-of-packet event, with the outcome checked against the edge at
-       which ``irq`` rose. PKT_COUNT and EST_ABORTS after 40 starts of
-       packet. Then the case after a core reset.
+       start-of-packet event and then aimed at the edge at which the event
+       sets its bit, with the outcome checked against the edge at which
+       ``irq`` rose, and the abort bit beside it kept. PKT_COUNT and
+       EST_ABORTS after the sweep's starts of packet. Then the case after a
+       core reset.
    * - ``sop_abort``
      - sop_abort
      - Starts of packet during an estimate and right after reset with no
@@ -218,7 +220,7 @@ together, after a build of about seven minutes.
    * - ``registers``
      - pass
      - 0.2 s
-     - 40 clears against an event: 22 before it, 18 at or after it, one of
+     - 24 clears against an event: 8 before it, 16 at or after it, 6 of
        them at the same edge
    * - ``sop_abort``
      - pass
@@ -252,3 +254,10 @@ RTL, the workload run caught an estimator revision whose 1,081-cycle latency
 abandoned the page-limit packet, and a power-up reset without a falling edge
 on the core reset left the forward FFT's delay line reading and writing one
 SRAM address at its first block. The runs were not repeated on a netlist.
+
+The sign-off command with ``--only design,bench,coverage`` passed on the same
+RTL: every run, both figures, and line and branch coverage of at least 90%.
+It lists 38 points that no run reaches. Most of them are saturation arms of
+the multipliers, the FFT adders and the estimator, the estimator's second-tap
+steps, the third entry of the descriptor queues in the weight multiplier and
+the FIFO, and the ``test_mode`` arms of the reset synchronizer and flags.
