@@ -65,7 +65,7 @@ shift-broken: $(NETLIST) $(CHAINS)
 	    --out $(BROKEN) --chain $(BREAK_CHAIN) --position $(BREAK_POSITION)
 	@$(PYTHON) tests/scan/shift_test.py --netlist $(BROKEN) --chains $(CHAINS) \
 	    --work $(SCAN_DIR)/shift_broken $(SHIFT_ARGS) > $(SCAN_DIR)/shift_broken.log; \
-	status=$$?; cat $(SCAN_DIR)/shift_broken.log; \
+	status=$$?; grep -E 'FAIL' $(SCAN_DIR)/shift_broken.log; \
 	if [ $$status -eq 1 ] && grep -Eq '^ +$(BREAK_CHAIN) .*FAIL' $(SCAN_DIR)/shift_broken.log; then \
 	    echo "shift-broken: chain $(BREAK_CHAIN) failed, as it must"; \
 	else echo "shift-broken: the broken chain was not caught (exit $$status)"; exit 1; fi
