@@ -1,4 +1,6 @@
-<!-- README.md   FDE block: what it is, status and how to build -->
+<!-- ---------------------------------------------------------------------------
+     README.md   FDE block: what it is, status and how to build
+     --------------------------------------------------------------------------- -->
 
 # FDE: frequency-domain equalizer and SOQPSK-TG detector
 
