@@ -93,7 +93,8 @@
       "+test=drain",
       "+test=odd",
       "+test=predictor",
-      "+test=wrap"
+      "+test=wrap",
+      "+test=limits"
     ]
   },
   "spec": "doc/specification.rst",

@@ -22,13 +22,14 @@ each other. ``rst_n`` is asserted and released away from any clock edge, and
 ``hclk`` edge, as the fabric does. Every input changes one nanosecond after the
 edge of its clock, and every output is sampled at the edge.
 
-A case consists of three files written by the model's vector generator, or
-for gaps_eq_off, predictor, predictor_np_off and wrap by ``tb/gen_cases.py``,
-which runs the same model on its own streams and CTRL values. The
-``.smp`` file holds one word per valid sample with its cycle number, the
-``.bits`` file the expected output bits in order, and the ``.cfg`` file the
-sample count, the bit count, the CTRL value and the run length. The sample
-player repeats the cycle pattern of the ``.smp`` file exactly.
+A case consists of three files written by the model's vector generator. The
+cases gaps_eq_off, predictor, predictor_np_off, wrap, loud and pad_race come
+from ``tb/gen_cases.py``, which runs the same model on streams and CTRL
+values of its own. The ``.smp`` file holds one word per valid sample with its
+cycle number, the ``.bits`` file the expected output bits in order, and the
+``.cfg`` file the sample count, the bit count, the CTRL value and the run
+length. The sample player repeats the cycle pattern of the ``.smp`` file
+exactly.
 
 The bit checker compares ``bit_data`` and ``bit_sop`` at every ``bit_valid``
 with the next expected bit. The comparison is in order and not cycle exact.
@@ -137,6 +138,11 @@ the bits of its case. design.json lists them for sign-off.
      - wrap
      - Eighteen packets, so the 4-bit packet number passes through zero.
        Every packet gets its weights and its page switch.
+   * - ``limits``
+     - loud, pad_race
+     - Three packets at an envelope of 1,536 LSB, the top of the front end's
+       range, on the strong-echo channel. After a core reset, four bursts
+       whose next burst arrives while the open block is still being padded.
 
 Every run that plays a case also checks CTRL against the case's setting,
 PKT_COUNT against the starts of packet sent, the start-of-packet events
@@ -167,8 +173,11 @@ the READY_CYCLES value of the same packet, which is printed beside it.
 ``build/bench/obj`` from the files listed in design.json, runs every run that
 design.json lists (or those named on its command line) with
 ``+period_ns=12.82``, and prints one verdict line per run with its wall time
-and figures. The logs stay in ``build/bench``. ``+cases=DIR`` reads the cases
-from another directory.
+and figures. The logs stay in ``build/bench``. Two plusargs, passed through
+``BENCH_ARGS``, help when a run fails: ``+cases=DIR`` reads the cases from
+another directory, and ``+ahb_trace`` prints the bus at every ``hclk`` edge of
+a transfer queue. ``python3 tb/gen_cases.py`` writes the testbench's own
+cases again.
 
 5. Not Checked
 ==============
