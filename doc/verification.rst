@@ -202,8 +202,8 @@ logic behind them:
 ==========
 
 The table gives the result of ``tb/run_bench.sh`` on the committed RTL with
-Verilator 5.046 at ``+period_ns=12.82``. The ten runs took 3 s of wall time
-together, after a build of about seven minutes.
+Verilator 5.046 at ``+period_ns=12.82``. The eleven runs took 3 s of wall
+time together, after a build of seven to ten minutes.
 
 .. list-table::
    :header-rows: 1
@@ -253,8 +253,12 @@ together, after a build of about seven minutes.
      - 1,776 bits with the predictor on and 1,776 with it off
    * - ``wrap``
      - pass
-     - 0.5 s
+     - 0.4 s
      - 7,956 bits, 18 packets, 18 weights ready
+   * - ``limits``
+     - pass
+     - 0.3 s
+     - 1,476 bits of loud, then 2,055 bits of pad_race
 
 The checks were seen to fail. Against stub units used before the RTL existed,
 the registers run reported stale reads and missing wait states, and with one
@@ -264,9 +268,32 @@ abandoned the page-limit packet, and a power-up reset without a falling edge
 on the core reset left the forward FFT's delay line reading and writing one
 SRAM address at its first block. The runs were not repeated on a netlist.
 
-The sign-off command with ``--only design,bench,coverage`` passed on the same
-RTL: every run, both figures, and line and branch coverage of at least 90%.
-It lists 38 points that no run reaches. Most of them are saturation arms of
-the multipliers, the FFT adders and the estimator, the estimator's second-tap
-steps, the third entry of the descriptor queues in the weight multiplier and
-the FIFO, and the ``test_mode`` arms of the reset synchronizer and flags.
+The sign-off command passed its ``design``, ``bench``, ``coverage`` and
+``mutants`` checks on the same RTL: every run, both figures, line and branch
+coverage of at least 90%, and the mutant bars (27 of 30 caught over all
+modules, 15 of 20 in control logic). Coverage lists 37 points that no run
+reaches. Most of them are saturation arms of the multipliers, the FFT adders
+and the estimator, the estimator's second-tap steps, the third entry of the
+descriptor queues in the weight multiplier and the FIFO, and the
+``test_mode`` arms of the reset synchronizer and flags. The surviving
+mutants are listed below with the reason no run can see them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Mutant
+     - Why it survives
+   * - SRAM wrapper enables with their reset lost (inverse FFT stage 8 read,
+       weight SRAM write)
+     - The simulator starts every register at 0, which is the reset value.
+   * - Forward FFT stage 1 write enable stuck on at the macro
+     - The macro writes the held word to the held address again.
+   * - Detector branch clip and residual limit stuck at full scale
+     - No case drives the detector into its clipping range.
+   * - FIFO descriptor queue at two entries
+     - The queue never holds more than one block's descriptor.
+   * - Block former write clash inverted
+     - A clash needs an input rate above the specification's.
+   * - Estimator page claim outside an estimate
+     - It clears the flag of a page that is already free.
