@@ -122,8 +122,8 @@ test or run has been made on the current design and what it showed.
      - Serious
      - Prediction in carry-save form into the subtract stage; the second tap's
        product computed a step ahead for every predecessor.
-     - Run 05 (one tap): the detector's worst path has +0.320 ns at ss. Two
-       taps have not been placed.
+     - Placed timing at ss: the detector's worst path has +0.320 ns with one
+       tap (run 05) and +0.275 ns with two (run 06). Closed for placement.
    * - R13
      - The estimator needs 7,000 to 8,000 cells, not 4,500.
      - Serious

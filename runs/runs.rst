@@ -74,3 +74,13 @@ record says otherwise. Placement figures are estimates without a clock tree.
      -
      - 129,417
      - Scan inserted (``04-scan-placement.rst``)
+   * - 06
+     - 258c3c5
+     - placement
+     - 0.273
+     - 0.000
+     -
+     - 0
+     -
+     - 135,327
+     - Two predictor taps (``05-two-taps.rst``)
