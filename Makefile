@@ -51,7 +51,7 @@ export FLOW_NETLIST      := $(NETLIST)
 export FLOW_THREADS      := $(THREADS)
 export FLOW_HOOKS        := $(PNR_HOOKS)
 
-.PHONY: all views synth floorplan place clock image check check-bad equiv bench cases scan check-stage-bad ci clean FORCE
+.PHONY: all views synth floorplan place clock image check check-bad equiv bench cases scan check-stage-bad xprop ci clean FORCE
 all: place
 
 # stamp NAME, FILES, WORDS: hash the files' content and the words
@@ -179,15 +179,27 @@ scan: $(PLACED)
 	$(MAKE) -f tests/scan/Makefile shift shift-broken shift-bad-end \
 	    NETLIST=$(BUILD)/place/$(DESIGN).v CHAINS=$(BUILD)/place/scan_chains.txt
 
+# four-state RTL simulation: no control output unknown after reset, and a run
+# with the fabric reset left unknown must fail
+XPROP_SOURCES := $(RTL) tb/models/*.v tests/xprop/xprop_tb.sv
+
+xprop:
+	@mkdir -p $(BUILD)/xprop
+	$(SIM4_RUN) xprop_tb 1 -- $(XPROP_SOURCES) > $(BUILD)/xprop/run.log 2>&1 || { tail -20 $(BUILD)/xprop/run.log; exit 1; }
+	@grep "^xprop:" $(BUILD)/xprop/run.log
+	@if $(SIM4_RUN) xprop_tb 1 +no_fabric_reset -- $(XPROP_SOURCES) > $(BUILD)/xprop/bad.log 2>&1; then \
+	    echo "xprop: the unknown fabric reset passed"; exit 1; \
+	else echo "xprop: the unknown fabric reset failed, as it must"; fi
+
 # the landing checks: function, the flow through placement, equivalence,
 # the early sign-off of the placed layout, the floorplan and scan checks
 ci:
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci_function
 	$(MAKE) place
-	$(MAKE) check check-bad check-stage-bad scan
+	$(MAKE) xprop check check-bad check-stage-bad scan
 	$(MAKE) equiv
 	$(SIGNOFF) --early $(BUILD)/place/$(DESIGN).def --out build/signoff/ci_early
-	@echo "ci: 8 passed, 0 failed"
+	@echo "ci: 9 passed, 0 failed"
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/place $(BUILD)/clock $(BUILD)/stamps $(VIEWS)

@@ -22,3 +22,6 @@ IMAGE_RUN      = QT_QPA_PLATFORM=offscreen openroad -no_init -exit
 
 # equivalence of a layout netlist with the RTL
 EQUIV_RUN     := tools/equiv.sh
+
+# four-state simulation of a testbench
+SIM4_RUN      := tools/sim4.sh
