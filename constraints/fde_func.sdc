@@ -56,11 +56,9 @@ set_output_delay {*}$core -min 0.0 $scan_outputs
 set_max_delay 10.0 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
-# test_mode is held low in functional operation and changes only between
-# modes, so its paths through the reset bypass get a loose bound and no hold
-# check.
-set_max_delay 20.0 -ignore_clock_latency -from [get_ports test_mode]
-set_false_path -hold -from [get_ports test_mode]
+# test_mode is held low in functional operation; it only selects the reset
+# bypass of scan, which the shift mode times
+set_case_analysis 0 [get_ports test_mode]
 
 # ---------------------------------------------------------------------------
 # hclk: AHB-Lite slave and interrupt
