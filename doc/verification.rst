@@ -266,7 +266,12 @@ expected bit of the odd case inverted the odd run fails at that bit. On the
 RTL, the workload run caught an estimator revision whose 1,081-cycle latency
 abandoned the page-limit packet, and a power-up reset without a falling edge
 on the core reset left the forward FFT's delay line reading and writing one
-SRAM address at its first block. The runs were not repeated on a netlist.
+SRAM address at its first block.
+
+The sign-off command's ``gatesim`` check ran all eleven runs on the
+synthesized netlist from three random start states and from all ones, and
+every run passed. The routed netlist did not exist yet, so that half of the
+check was not run.
 
 The sign-off command passed its ``design``, ``bench``, ``coverage`` and
 ``mutants`` checks on the same RTL: every run, both figures, line and branch
