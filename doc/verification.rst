@@ -97,8 +97,9 @@ the bits of its case. design.json lists them for sign-off.
        (STATUS 0x20), the core registers answer ERROR before E7 and OKAY from
        E16. No bit of the case is lost. CTRL written to 0x6, then a fabric
        reset: CTRL reads 0x7 but the core still ignores samples until CTRL is
-       written again. CTRL written to 0x5, then a fabric reset: the
-       equalizer-off case comes out bit for bit while CTRL reads 0x7.
+       written again. CTRL written to 0x5, a core reset to clear the data
+       path, then a fabric reset: the equalizer-off case comes out bit for
+       bit while CTRL reads 0x7.
    * - ``registers``
      - odd
      - Reset value of every register, writable and reserved bits, writes to
