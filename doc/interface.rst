@@ -601,17 +601,18 @@ in section 5 and measured by the unit test.
        reset values, STATUS reads 0x0000_0020 and core registers answer ERROR
        until the first snapshot (section 4.4).
    * - ``rst_n`` released
-     - The core's registers leave reset at C2. The first sample taken is the
-       one presented at C2, and the block never accepts a sample presented
-       before it. ``bit_valid`` stays low until the first bit.
+     - The core's registers leave reset at C2. The sample register at the
+       pins is reset with them, so the first sample taken is the one sampled
+       at C3, and the block never accepts a sample sampled before it.
+       ``bit_valid`` stays low until the first bit.
    * - CTRL after ``rst_n``
      - The core runs on 0x7 from C2. When CTRL was written since the fabric's
        reset, the written value reaches the core within 300 ns of C2 (24
        ``clk`` cycles).
    * - ``rst_n`` asserted
-     - The core's registers are reset at once. Bits already in the output
-       pipeline at the east pins can still leave during the first four
-       ``clk`` cycles of the reset.
+     - The core's registers are reset at once. The valid flags of the output
+       pipeline are reset too, so ``bit_valid`` falls with the reset and no
+       further bit leaves.
 
 5. Crossings
 ============
@@ -685,7 +686,9 @@ READY_CYCLES at one ``hclk`` edge, and the acknowledge lets the core take the
 next snapshot. A snapshot reaches the registers 80 ns to 120 ns after it is
 taken, and a new one is taken every 11 to 16 ``clk`` cycles, so the data read
 is at most 350 ns old. All fields of one snapshot were taken at the same
-``clk`` edge.
+``clk`` edge. An event can therefore reach IRQ_STATUS before the snapshot
+that shows its figures: software that reads READY_CYCLES, NOISE_VAR or the
+taps on the weights-ready interrupt waits 400 ns first.
 
 5.3 Events
 ----------
