@@ -77,6 +77,14 @@ judge [expr {$utilization >= $low && $utilization <= $high}] \
     [format "%s utilization over the free area %.1f%%, within %.0f%% to %.0f%%" $stage $utilization $low $high]
 
 # ---------------------------------------------------------------------------
+# Outline
+# ---------------------------------------------------------------------------
+# about 1.25:1 with the long side east to west
+set aspect [expr {$die_width / $die_height}]
+judge [expr {$aspect >= 1.20 && $aspect <= 1.30}] \
+    [format "outline %.1f x %.1f um, aspect %.3f, within 1.20 to 1.30" $die_width $die_height $aspect]
+
+# ---------------------------------------------------------------------------
 # Macros
 # ---------------------------------------------------------------------------
 set macro_count 0
