@@ -48,6 +48,15 @@ set_input_delay  {*}$core -min 0.0 $scan_inputs
 set_output_delay {*}$core -max $scan_budget $scan_outputs
 set_output_delay {*}$core -min 0.0 $scan_outputs
 
+# scan_en is held low in functional operation. The layout flow leaves it
+# free (fde_scan_enable_free), so that the chains' paths get hold repair, and
+# drops its setup here, because the shift mode times it at 20 MHz.
+if {[info exists ::fde_scan_enable_free] && $::fde_scan_enable_free} {
+    set_false_path -setup -from [get_ports scan_en]
+} else {
+    set_case_analysis 0 [get_ports scan_en]
+}
+
 # ---------------------------------------------------------------------------
 # clk: core reset and test mode
 # ---------------------------------------------------------------------------

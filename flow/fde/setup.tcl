@@ -97,6 +97,7 @@ proc read_libraries {} {
 
 proc read_constraints {} {
     global sdc_file platform_dir dont_use signal_layers clock_layers
+    set ::fde_scan_enable_free 1
     read_sdc $sdc_file
     source $platform_dir/setRC.tcl
     set_dont_use $dont_use
