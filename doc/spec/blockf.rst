@@ -196,16 +196,16 @@ sample every two cycles.
      - 1,145
      - ``HOLD``
    * - ``fft_first`` to the first FFT output
-     - 276
-     - FFT latency of 275 samples, the next block's read starting at the
+     - 273
+     - FFT latency of 272 samples, the next block's read starting at the
        earliest 256 cycles later, plus the output cycle
    * - total
-     - 1,487
+     - 1,484
      - earliest page decision in the weight multiplier
 
 The estimator sees the sample two cycles after the write and has 1,400 cycles
-from then, so its page is valid by cycle u + 1,403. The margin is 84 cycles,
-and the smallest ``HOLD`` that meets the limit is 1,061.
+from then, so its page is valid by cycle u + 1,403. The margin is 81 cycles,
+and the smallest ``HOLD`` that meets the limit is 1,064.
 
 5. Buffer Occupancy
 ===================

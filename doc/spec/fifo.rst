@@ -97,7 +97,7 @@ The word format is given below. Window position i is block position minus 32.
 ------------------------
 
 The forwarded descriptor arrives with the block's first inverse FFT input,
-which is 275 samples ahead of its first output. It waits in a two-entry queue
+which is 272 samples ahead of its first output. It waits in a two-entry queue
 and is popped with ``in_first``. The previous block's REAL_COUNT is kept for
 the PAD rule and resets to 0, as does the descriptor in use. A pop from an
 empty queue gives a zero descriptor.
@@ -137,14 +137,14 @@ two transforms in samples, window position p of block m leaves the inverse
 FFT during the read of block m + 2 when p + L - 512 < 256, and during the read
 of block m + 3 otherwise.
 
-With L = 550 (275 samples in each transform), positions 32 to 217 arrive in
-the last 186 cycles of read m + 2 and positions 218 to 223 in the first 6
-cycles of read m + 3. The start rule starts the detector on block m at that
-point, 64 cycles before block m + 1's first 186 words arrive at one a cycle.
-Over the 250 cycles until they are all in, 125 words leave, so the peak is
-192 + 186 - 125 = 253 words. The detector keeps pace afterwards, so the peak
-repeats with every block. With L of 544 or less every block arrives within one
-read, and the peak falls to about 195 words.
+With L = 544 (272 samples in each transform) every window position arrives
+within one read, and the detector keeps pace with each block from its start,
+so the peak is about 195 words. With L = 550 (275 samples in each transform,
+an earlier design of the transforms) positions 218 to 223 would arrive only in
+the first 6 cycles of read m + 3, the start rule would start the detector 64
+cycles before block m + 1's first 186 words, and the peak would reach
+192 + 186 - 125 = 253 words. The transforms were therefore held to 272
+samples.
 
 The runs of ``python3 -m model.glue_margins`` (a sustained burst, and bursts
 ending at 8 positions of a block followed by new bursts after 10 gaps from
@@ -166,9 +166,8 @@ ending at 8 positions of a block followed by new bursts after 10 gaps from
      - 190
      - 256
 
-The requirement that the peak stay below 256 is met with L = 550 by 6 words
-of the SRAM. A detector that starts or pops later than one word every two
-cycles from ``out_valid`` would use that margin.
+At L = 544 the peak stays 64 words below the SRAM's 256, and the model's
+sustained run gives 195 words in all (192 in the SRAM), as the table shows.
 
 5. Timing and Size
 ==================

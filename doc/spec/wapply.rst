@@ -122,7 +122,7 @@ the flags as they were at the start of the cycle. When updates meet on one
 page, ``est_done`` wins over a clear from ``est_claim`` or a switch.
 
 The descriptor queue has two entries, which is enough while the FFT latency
-is under 512 samples (it is 275). A pop from an empty queue gives a zero
+is under 512 samples (it is 272). A pop from an empty queue gives a zero
 descriptor, and a push to a full queue is dropped.
 
 4. Data Path
