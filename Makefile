@@ -169,10 +169,16 @@ SIGNOFF := signoff run signoff/$(DESIGN).toml
 bench:
 	tb/run_bench.sh
 
-# the committed cases must be what the model generates now
+# the committed cases must be what the model's and the testbench's
+# generators write now
+CASES_DIR ?= tests/cases
+
 cases:
+	@rm -rf $(BUILD)/cases
+	@mkdir -p $(BUILD)/cases
 	python3 -m model.gen_vectors --out $(BUILD)/cases > $(BUILD)/cases.log 2>&1 || { tail -20 $(BUILD)/cases.log; exit 1; }
-	diff -r -q tests/cases/ $(BUILD)/cases/ | grep -v "Only in tests/cases" ; test $$? -eq 1
+	python3 tb/gen_cases.py --out $(BUILD)/cases >> $(BUILD)/cases.log 2>&1 || { tail -20 $(BUILD)/cases.log; exit 1; }
+	diff -r -q $(CASES_DIR)/ $(BUILD)/cases/ | grep -v "Only in $(CASES_DIR)" ; test $$? -eq 1
 
 # shift through every chain of the placed netlist, and see a broken chain fail
 scan: $(PLACED)
