@@ -21,6 +21,7 @@ TECH_LEF     := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef
 CELL_LEF     := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef
 CELL_LIB_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 SLOW_LIB     := $(CELL_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib
+FAST_LIB     := $(CELL_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib
 SRAM_DIR     := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 SRAMS        := sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8
 DONT_USE     := sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8 sky130_fd_sc_hd__lpflow_*
@@ -37,6 +38,8 @@ NETLIST    := $(BUILD)/synth/$(DESIGN).v
 FLOORPLAN  := $(BUILD)/floorplan/$(DESIGN).odb
 PLACED     := $(BUILD)/place/$(DESIGN).odb
 CLOCKED    := $(BUILD)/clock/$(DESIGN).odb
+ROUTED     := $(BUILD)/route/$(DESIGN).odb
+FINAL_GDS  := $(BUILD)/final/$(DESIGN).gds
 
 FLOW_COMMON := flow/fde/setup.tcl $(PNR_HOOKS) tools/tools.mk $(SDC_ALL) $(SRAM_LIBS) $(SRAM_LEFS)
 
@@ -46,6 +49,7 @@ export FLOW_TECH_LEF     := $(TECH_LEF)
 export FLOW_CELL_LEF     := $(CELL_LEF)
 export FLOW_MACRO_LEFS   := $(SRAM_LEFS)
 export FLOW_SLOW_LIBS    := $(SLOW_LIB) $(SRAM_LIBS)
+export FLOW_FAST_LIBS    := $(FAST_LIB) $(SRAM_LIBS)
 export FLOW_SDC          := $(SDC_FUNC)
 export FLOW_NETLIST      := $(NETLIST)
 export FLOW_THREADS      := $(THREADS)
@@ -118,11 +122,56 @@ $(PLACED): $(BUILD)/stamps/place
 clock: $(CLOCKED)
 
 $(BUILD)/stamps/clock: $(PLACED) FORCE
-	$(call stamp,$@,$(PLACED) flow/fde/clock.tcl $(FLOW_COMMON),$(PNR_VERSION))
+	$(call stamp,$@,$(PLACED) flow/fde/clock.tcl flow/fde/corners.tcl $(FAST_LIB) $(FLOW_COMMON),$(PNR_VERSION))
 
 $(CLOCKED): $(BUILD)/stamps/clock
 	@mkdir -p $(@D)
 	$(PNR_RUN) flow/fde/clock.tcl > $(@D)/clock.log 2>&1 || { tail -30 $(@D)/clock.log; exit 1; }
+	@cat $(@D)/summary.txt
+
+route: $(ROUTED)
+
+$(BUILD)/stamps/route: $(CLOCKED) FORCE
+	$(call stamp,$@,$(CLOCKED) flow/fde/route.tcl flow/fde/corners.tcl $(FAST_LIB) $(FLOW_COMMON),$(PNR_VERSION))
+
+$(ROUTED): $(BUILD)/stamps/route
+	@mkdir -p $(@D)
+	$(PNR_RUN) flow/fde/route.tcl > $(@D)/route.log 2>&1 || { tail -30 $(@D)/route.log; exit 1; }
+	@cat $(@D)/summary.txt
+
+# GDS of the routed layout: the kit's cells and the SRAMs merged by KLayout
+gds: $(FINAL_GDS)
+
+CELL_GDS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
+SRAM_GDS := $(foreach m,$(SRAMS),$(SRAM_DIR)/gds/$(m).gds)
+
+$(BUILD)/stamps/gds: $(ROUTED) FORCE
+	$(call stamp,$@,$(ROUTED) flow/fde/gds.py $(CELL_GDS) $(SRAM_GDS) $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS),$(PYTHON_EXE))
+
+$(FINAL_GDS): $(BUILD)/stamps/gds
+	@mkdir -p $(@D)
+	cp $(BUILD)/route/$(DESIGN).def $(@D)/$(DESIGN).def
+	cp $(BUILD)/route/$(DESIGN).v $(@D)/$(DESIGN).v
+	$(PYTHON_EXE) flow/fde/gds.py --def $(@D)/$(DESIGN).def --out $@ \
+	    --lef $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS) --gds $(CELL_GDS) $(SRAM_GDS) \
+	    > $(@D)/gds.log 2>&1 || { tail -20 $(@D)/gds.log; exit 1; }
+	@tail -3 $(@D)/gds.log
+
+# ---------------------------------------------------------------------------
+# Clock arrival
+# ---------------------------------------------------------------------------
+# Arrival and skew of clk at every register and SRAM clock pin, on the tree's
+# layout; arrival-bad must fail on a window narrower than the tree's spread.
+ARRIVAL_DEF    ?= $(BUILD)/clock/$(DESIGN).def
+ARRIVAL_RUN     = FLOW_HOOKS= ARRIVAL_DEF=$(ARRIVAL_DEF) openroad -no_init -exit tests/flow/clock_arrival.tcl
+
+arrival: $(CLOCKED)
+	$(ARRIVAL_RUN)
+
+arrival-bad: $(CLOCKED)
+	@if ARRIVAL_WINDOW="2.9 3.0" $(ARRIVAL_RUN); then \
+	    echo "arrival-bad: the 2.9 to 3.0 ns window passed"; exit 1; \
+	else echo "arrival-bad: the 2.9 to 3.0 ns window failed, as it must"; fi
 
 # ---------------------------------------------------------------------------
 # Picture and checks
@@ -208,4 +257,4 @@ ci:
 	@echo "ci: 9 passed, 0 failed"
 
 clean:
-	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/place $(BUILD)/clock $(BUILD)/stamps $(VIEWS)
+	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/place $(BUILD)/clock $(BUILD)/route $(BUILD)/final $(BUILD)/stamps $(VIEWS)

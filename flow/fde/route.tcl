@@ -1,0 +1,124 @@
+# ---------------------------------------------------------------------------
+# route.tcl   Global and detailed routing, antennas and fill
+# ---------------------------------------------------------------------------
+source flow/fde/setup.tcl
+source flow/fde/corners.tcl
+
+read_corner_libraries
+read_stage clock
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+
+set report_dir $build_dir/route
+file mkdir $report_dir
+
+# ---------------------------------------------------------------------------
+# Global route
+# ---------------------------------------------------------------------------
+# met1 gives up tracks to pin access and the rails, so the global router is
+# held back there. Cuts of 0.45 and 0.35 on met1 and met2 with 0.1 above, as
+# on smaller blocks, overflowed by 9,311 tracks in the north channel and the
+# channels round the tap; 0.1 on met1 alone left 8.
+set_global_routing_layer_adjustment met1 0.10
+set_global_routing_layer_adjustment met2 0.0
+set_global_routing_layer_adjustment met3 0.0
+set_global_routing_layer_adjustment met4 0.0
+set_placement_padding -masters $tie_master -left 1 -right 1
+
+proc route_overflow {report} {
+    set overflow 0
+    if {[file exists $report]} {
+        set file [open $report]
+        while {[gets $file line] >= 0} {
+            if {[regexp {capacity:(\d+) usage:(\d+)} $line -> capacity usage]} {
+                incr overflow [expr {max(0, $usage - $capacity)}]
+            }
+        }
+        close $file
+    }
+    return $overflow
+}
+
+file delete -force $report_dir/congestion.rpt
+global_route -allow_congestion -congestion_report_file $report_dir/congestion.rpt
+
+# ---------------------------------------------------------------------------
+# Repair on global routes
+# ---------------------------------------------------------------------------
+# Setup was repaired on the tree. Here the routes' own loads are repaired,
+# and hold, which the routes move at the fast corner.
+set hold_margin 0.02
+
+estimate_parasitics -global_routing
+repair_design
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+
+file delete -force $report_dir/congestion.rpt
+global_route -allow_congestion -congestion_report_file $report_dir/congestion.rpt
+set overflow [route_overflow $report_dir/congestion.rpt]
+if {$overflow > 0} {
+    error "route: global route overflows by $overflow tracks"
+}
+
+# ---------------------------------------------------------------------------
+# Antennas
+# ---------------------------------------------------------------------------
+set diode_master sky130_fd_sc_hd__diode_2
+repair_antennas $diode_master -ratio_margin 30
+detailed_placement
+
+# ---------------------------------------------------------------------------
+# Detailed route
+# ---------------------------------------------------------------------------
+set_thread_count $threads
+detailed_route -bottom_routing_layer [lindex $signal_layers 0] -top_routing_layer [lindex $signal_layers end] \
+    -output_drc $report_dir/drc.rpt
+
+# ---------------------------------------------------------------------------
+# Fill
+# ---------------------------------------------------------------------------
+filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
+global_connect
+check_placement
+
+write_stage route
+
+# ---------------------------------------------------------------------------
+# Reports
+# ---------------------------------------------------------------------------
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 3 \
+    > $report_dir/setup_paths.rpt
+report_checks -path_delay min -group_path_count 5 -digits 3 > $report_dir/hold_paths.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/electrical.rpt
+report_wire_length -summary > $report_dir/wire_length.rpt
+
+set antennas [check_antennas -report_file $report_dir/antenna.rpt]
+set violations 0
+if {[file exists $report_dir/drc.rpt]} {
+    set file [open $report_dir/drc.rpt]
+    while {[gets $file line] >= 0} {
+        if {[string match "*violation type*" $line]} { incr violations }
+    }
+    close $file
+}
+
+set wire 0.0
+set file [open $report_dir/wire_length.rpt]
+while {[gets $file line] >= 0} {
+    if {[regexp -nocase {total[^0-9]*([0-9.]+)} $line -> length]} { set wire $length }
+}
+close $file
+
+set summary [open $report_dir/summary.txt w]
+puts $summary [format "%-22s %12s %12s" figure slow fast]
+foreach name {setup_wns_ns setup_tns_ns hold_wns_ns hold_tns_ns} slow_value [corner_figures slow] fast_value [corner_figures fast] {
+    puts $summary [format "%-22s %12.3f %12.3f" $name $slow_value $fast_value]
+}
+puts $summary [format "%-22s %12d" route_overflow $overflow]
+puts $summary [format "%-22s %12.0f" wire_length_um $wire]
+puts $summary [format "%-22s %12d" router_violations $violations]
+puts $summary [format "%-22s %12d" antenna_violations $antennas]
+close $summary
