@@ -249,12 +249,13 @@ xprop:
 # the landing checks: function, the flow through placement, equivalence,
 # the early sign-off of the placed layout, the floorplan and scan checks
 ci:
+	$(MAKE) cases
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci_function
 	$(MAKE) place
 	$(MAKE) xprop check check-bad check-stage-bad scan
 	$(MAKE) equiv
 	$(SIGNOFF) --early $(BUILD)/place/$(DESIGN).def --out build/signoff/ci_early
-	@echo "ci: 9 passed, 0 failed"
+	@echo "ci: 10 passed, 0 failed"
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/place $(BUILD)/clock $(BUILD)/route $(BUILD)/final $(BUILD)/stamps $(VIEWS)
