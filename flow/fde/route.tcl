@@ -16,11 +16,11 @@ file mkdir $report_dir
 # ---------------------------------------------------------------------------
 # Global route
 # ---------------------------------------------------------------------------
-# met1 gives up tracks to pin access and the rails, so the global router is
-# held back there. Cuts of 0.45 and 0.35 on met1 and met2 with 0.1 above, as
-# on smaller blocks, overflowed by 9,311 tracks in the north channel and the
-# channels round the tap; 0.1 on met1 alone left 8.
-set_global_routing_layer_adjustment met1 0.10
+# The global router runs on the full track capacity. Cuts of 0.45 and 0.35
+# on met1 and met2 with 0.1 above, as on smaller blocks, overflowed by 9,311
+# tracks in the north channel and the channels round the tap, and 0.1 on
+# met1 alone still left 8 on gcells at the SRAM corners.
+set_global_routing_layer_adjustment met1 0.0
 set_global_routing_layer_adjustment met2 0.0
 set_global_routing_layer_adjustment met3 0.0
 set_global_routing_layer_adjustment met4 0.0
@@ -46,12 +46,13 @@ global_route -allow_congestion -congestion_report_file $report_dir/congestion.rp
 # ---------------------------------------------------------------------------
 # Repair on global routes
 # ---------------------------------------------------------------------------
-# Setup was repaired on the tree. Here the routes' own loads are repaired,
-# and hold, which the routes move at the fast corner.
-set hold_margin 0.02
+# The timing aim already holds back what switching neighbours take from
+# hold, so no margin is added on top (RSZ-9967).
+set hold_margin 0.0
 
 estimate_parasitics -global_routing
 repair_design
+repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 
@@ -89,6 +90,7 @@ write_stage route
 # Reports
 # ---------------------------------------------------------------------------
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $report_dir/$design.spef
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 3 \
     > $report_dir/setup_paths.rpt
 report_checks -path_delay min -group_path_count 5 -digits 3 > $report_dir/hold_paths.rpt
@@ -105,10 +107,15 @@ if {[file exists $report_dir/drc.rpt]} {
     close $file
 }
 
+# the drawn wires, summed over the layers of the report's second table
 set wire 0.0
+set drawn 0
 set file [open $report_dir/wire_length.rpt]
 while {[gets $file line] >= 0} {
-    if {[regexp -nocase {total[^0-9]*([0-9.]+)} $line -> length]} { set wire $length }
+    if {[string match "*Detailed route wire length*" $line]} { set drawn 1 }
+    if {$drawn && [regexp {^(\S+)\s+([0-9.]+)um} $line -> layer length]} {
+        set wire [expr {$wire + $length}]
+    }
 }
 close $file
 
