@@ -162,8 +162,13 @@ $(FINAL_GDS): $(BUILD)/stamps/gds
 # ---------------------------------------------------------------------------
 # Arrival and skew of clk at every register and SRAM clock pin, on the tree's
 # layout; arrival-bad must fail on a window narrower than the tree's spread.
+# On the routed layout: ARRIVAL_DEF=$(BUILD)/final/$(DESIGN).def and
+# ARRIVAL_RCX=$(RCX_MAX), extracted with the kit's slow rules.
+RCX_MAX        := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
 ARRIVAL_DEF    ?= $(BUILD)/clock/$(DESIGN).def
-ARRIVAL_RUN     = FLOW_HOOKS= ARRIVAL_DEF=$(ARRIVAL_DEF) openroad -no_init -exit tests/flow/clock_arrival.tcl
+ARRIVAL_RCX    ?=
+ARRIVAL_RUN     = FLOW_HOOKS= ARRIVAL_DEF=$(ARRIVAL_DEF) ARRIVAL_RCX=$(ARRIVAL_RCX) \
+                  openroad -no_init -exit tests/flow/clock_arrival.tcl
 
 arrival: $(CLOCKED)
 	$(ARRIVAL_RUN)

@@ -210,11 +210,13 @@ proc bisect {points size span} {
            [bisect [lrange $sorted $half end] $size $span]
 }
 
-# a buffer at x y that drives the pins of points; returns {input x y}
+# A buffer at x y that drives the pins of points; returns {input x y}. Its
+# net is not named after it, because a SPEF node name of the form NAME:N then
+# reads as a pin of the instance.
 proc add_driver {name master x y points} {
     global block dbu vdd vss tree_cells
     set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-    set net  [odb::dbNet_create $block $name]
+    set net  [odb::dbNet_create $block ${name}_out]
     $net setSigType CLOCK
     [$inst findITerm X] connect $net
     foreach point $points {

@@ -31,10 +31,14 @@ set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 
-if {[info exists ::env(ARRIVAL_SPEF_SLOW)] && $::env(ARRIVAL_SPEF_SLOW) ne ""} {
+if {[info exists ::env(ARRIVAL_RCX)] && $::env(ARRIVAL_RCX) ne ""} {
+    define_process_corner -ext_model_index 0 extraction
+    extract_parasitics -ext_model_file $::env(ARRIVAL_RCX)
+    set parasitics "extracted with [file tail $::env(ARRIVAL_RCX)]"
+} elseif {[info exists ::env(ARRIVAL_SPEF_SLOW)] && $::env(ARRIVAL_SPEF_SLOW) ne ""} {
     read_spef -corner slow $::env(ARRIVAL_SPEF_SLOW)
     read_spef -corner fast $::env(ARRIVAL_SPEF_FAST)
-    set parasitics "extracted"
+    set parasitics "read from SPEF"
 } else {
     source $::env(FLOW_PLATFORM_DIR)/setRC.tcl
     estimate_parasitics -placement
