@@ -231,6 +231,18 @@ register, and no path runs from an input to an output.
 The sample inputs accept at most one valid sample every two cycles, and the
 block is designed to sustain exactly that rate. A sample sequence with two
 valid samples in consecutive cycles is outside the specification.
+
+A faster input for long enough overruns the sample buffer, and the output
+FIFO behind it. A sample that would overwrite a sample still needed, a block
+that finds the block queue full and a word that finds the FIFO full are
+dropped, and every loss raises ``evt_overflow``, which sets
+IRQ_STATUS.OVERFLOW. ``bit_valid`` keeps its spacing. The bits of the packet
+in progress when the overrun starts, and of any packet that overlaps it, are
+undefined in value and in number, because a block written after a dropped
+one can overwrite samples of the blocks still waiting for their read. A
+packet whose bits have all left before the overrun starts is not affected. A
+packet that starts after the input has been idle for at least 3,000 cycles is
+processed as if no overrun had happened.
 ``bit_valid`` is high for single cycles separated by at least three low cycles,
 so the sustained rate is one bit every four cycles (19.5 Mbit/s). ``bit_data``
 and ``bit_sop`` are meaningful only in a cycle with ``bit_valid``.

@@ -175,6 +175,12 @@ then not written. A block that completes while four are queued is dropped
 and its slots count as free. Either event gives one ``evt_overflow`` pulse in
 the next cycle.
 
+The base still advances past a dropped block, so the next block is written
+behind the dropped one while ``held_base`` counts only the queued blocks. Its
+writes can then reach samples of the oldest queued block without a further
+event. The data of an overrun are therefore undefined until the buffer has
+drained, as the interface specification states for the ports.
+
 4. Hold-back Derivation
 =======================
 
