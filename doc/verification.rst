@@ -23,18 +23,20 @@ each other. ``rst_n`` is asserted and released away from any clock edge, and
 edge of its clock, and every output is sampled at the edge.
 
 A case consists of three files written by the model's vector generator. The
-cases gaps_eq_off, predictor, predictor_np_off, wrap, loud and pad_race come
-from ``tb/gen_cases.py``, which runs the same model on streams and CTRL
-values of its own. The ``.smp`` file holds one word per valid sample with its
-cycle number, the ``.bits`` file the expected output bits in order, and the
-``.cfg`` file the sample count, the bit count, the CTRL value and the run
-length. The sample player repeats the cycle pattern of the ``.smp`` file
-exactly.
+cases gaps_eq_off, predictor, predictor_np_off, wrap, loud, pad_race,
+late_abort, impulse, overrun and overrun_tail come from ``tb/gen_cases.py``,
+which runs the same model on streams and CTRL values of its own. The ``.smp``
+file holds one word per valid sample with its cycle number, the ``.bits`` file
+the expected output bits in order, and the ``.cfg`` file the sample count, the
+bit count, the CTRL value and the run length. The sample player repeats the
+cycle pattern of the ``.smp`` file exactly.
 
 The bit checker compares ``bit_data`` and ``bit_sop`` at every ``bit_valid``
 with the next expected bit. The comparison is in order and not cycle exact.
-A case passes when every expected bit has left, no further bit follows within
-3,000 cycles, and no two bits are closer than four cycles.
+An entry of 4 in a ``.bits`` file lets every bit up to the next ``bit_sop``
+pass unchecked. It is used only where the design leaves the model's
+reach (section 5). A case passes when every expected bit has left, no further
+bit follows within 3,000 cycles, and no two bits are closer than four cycles.
 
 The AHB-Lite master issues queues of transfers back to back, so that the
 address phase of one transfer lies in the data phase of the one before. Every
@@ -114,10 +116,14 @@ the bits of its case. design.json lists them for sign-off.
        EST_ABORTS after the sweep's starts of packet. Then the case after a
        core reset.
    * - ``sop_abort``
-     - sop_abort
+     - sop_abort, late_abort
      - Starts of packet during an estimate and right after reset with no
        valid page. STATUS shows no valid page before the first packet, and at
-       least one estimate is abandoned.
+       least one estimate is abandoned. After a core reset, a start of packet
+       reaches the estimator one cycle before the page claim of the packet
+       before it (254 cycles after that packet's last preamble sample). While
+       the next preamble is collected, STATUS must still show page 0 of the
+       first packet as valid, and exactly one estimate is abandoned.
    * - ``gaps``
      - gaps
      - Random gaps in ``smp_valid``, all shorter than the padding limit.
@@ -140,16 +146,31 @@ the bits of its case. design.json lists them for sign-off.
      - Eighteen packets, so the 4-bit packet number passes through zero.
        Every packet gets its weights and its page switch.
    * - ``limits``
-     - loud, pad_race
+     - loud, pad_race, impulse, overrun
      - Three packets at an envelope of 1,536 LSB, the top of the front end's
        range, on the strong-echo channel. After a core reset, four bursts
        whose next burst arrives while the open block is still being padded.
+       After another, impulse: three packets at an envelope of 128 LSB (18 dB
+       below nominal) on two equal rays two samples apart, each with 38
+       full-scale hits of 9 samples in its data. The equalized hits exceed
+       the 10-bit range of the FIFO words, and with predictor taps of about
+       0.5 the branch errors reach the detector's clip. After a third,
+       overrun: a packet, 3,000 idle cycles, 778 samples at one a cycle,
+       and one more sample 420 cycles later that finds the sample buffer
+       full while four blocks wait and the fifth is dropped, then 3,000
+       idle cycles and a packet. At least one overflow event must be raised,
+       and the bits of both packets must come out exactly.
 
 Every run that plays a case also checks CTRL against the case's setting,
 PKT_COUNT against the starts of packet sent, the start-of-packet events
-against the same count, and that no overflow event was raised. Where a run
-enables both events, EST_ABORTS must equal the abort events, and every start
-of packet must end in an abort or a weights-ready event.
+against the same count, and that no overflow event was raised, except in the
+overrun cases, which must raise one. Where a run enables both events,
+EST_ABORTS must equal the abort events, and every start of packet must end in
+an abort or a weights-ready event.
+
+The run ``overrun_tail`` is not in design.json. It plays overrun_tail, the
+overrun case with 599 further samples at the rated rate after the lost one,
+and is kept because it fails (section 6).
 
 3. Figures
 ==========
@@ -180,6 +201,11 @@ another directory, and ``+ahb_trace`` prints the bus at every ``hclk`` edge of
 a transfer queue. ``python3 tb/gen_cases.py`` writes the testbench's own
 cases again.
 
+``make cases`` runs both generators into ``build/fde/cases`` and fails when
+any file differs from the committed one in ``tests/cases`` (``CASES_DIR``
+names another directory). It was seen to fail with one expected bit of
+impulse inverted in a copy of the cases.
+
 5. Not Checked
 ==============
 
@@ -187,9 +213,10 @@ The runs leave out the following, and coverage is expected to miss the
 logic behind them:
 
 * ``NP_TAPS`` = 2, since the testbench never overrides a parameter.
-* The overflow events of the block former and of the FIFO, which no input
-  within the specification can raise. The OVERFLOW bit is only checked to
-  stay clear.
+* The bits from an overrun up to the next start of packet. The model
+  follows the sample buffer through the overrun but not the FIFO, which
+  overruns as well, so those bits are not checked. The overflow event is
+  only checked to be raised, not counted.
 * The 16-bit counters wrapping. The longest case has eighteen packets.
 * The one-edge uncertainty of the reset windows, because every reset edge is
   placed at least 3 ns from the clock edges.
@@ -203,8 +230,8 @@ logic behind them:
 ==========
 
 The table gives the result of ``tb/run_bench.sh`` on the committed RTL with
-Verilator 5.046 at ``+period_ns=12.82``. The eleven runs took 3 s of wall
-time together, after a build of seven to ten minutes.
+Verilator 5.046 at ``+period_ns=12.82``. The eleven runs took 3.5 s of wall
+time together, after a build of eleven to fourteen minutes.
 
 .. list-table::
    :header-rows: 1
@@ -216,7 +243,7 @@ time together, after a build of seven to ten minutes.
      - Figures and counts
    * - ``workload``
      - pass
-     - 0.3 s
+     - 0.2 s
      - ``bit_rate_mbps`` 19.501 over 2,710 bits, ``weights_ready_cycles`` 590
        (READY_CYCLES 576, for the page-limit packet, which waited for a page)
    * - ``core_reset``
@@ -229,13 +256,14 @@ time together, after a build of seven to ten minutes.
      - 1,776 bits of gaps through eight fabric resets, then gaps_eq_off
    * - ``registers``
      - pass
-     - 0.2 s
+     - 0.1 s
      - 24 clears against an event: 8 before it, 16 at or after it, 6 of
        them at the same edge
    * - ``sop_abort``
      - pass
      - 0.2 s
-     - 1,559 bits, 2 estimates abandoned
+     - 1,559 bits, 2 estimates abandoned, then 1,375 bits of late_abort
+       with 1 abandoned and page 0 valid during the next preamble
    * - ``gaps``
      - pass
      - 0.2 s
@@ -250,7 +278,7 @@ time together, after a build of seven to ten minutes.
      - 1,794 bits, the false start abandoned
    * - ``predictor``
      - pass
-     - 0.3 s
+     - 0.2 s
      - 1,776 bits with the predictor on and 1,776 with it off
    * - ``wrap``
      - pass
@@ -258,8 +286,10 @@ time together, after a build of seven to ten minutes.
      - 7,956 bits, 18 packets, 18 weights ready
    * - ``limits``
      - pass
-     - 0.3 s
-     - 1,476 bits of loud, then 2,055 bits of pad_race
+     - 0.4 s
+     - 1,476 bits of loud, 2,055 of pad_race, 1,776 of impulse, and 1,284
+       checked bits of overrun with 322 unchecked between its packets and 23
+       overflow events
 
 The checks were seen to fail. Against stub units used before the RTL existed,
 the registers run reported stale reads and missing wait states, and with one
@@ -267,22 +297,44 @@ expected bit of the odd case inverted the odd run fails at that bit. On the
 RTL, the workload run caught an estimator revision whose 1,081-cycle latency
 abandoned the page-limit packet, and a power-up reset without a falling edge
 on the core reset left the forward FFT's delay line reading and writing one
-SRAM address at its first block.
+SRAM address at its first block. A first form of the late_abort check, which
+expected both pages valid at the end of the case, failed on the RTL because a
+page switch clears the valid flag of the page it leaves. The check now reads
+page 0 while the next preamble is collected.
 
-The sign-off command's ``gatesim`` check ran all eleven runs on the
-synthesized netlist from three random start states and from all ones, and
-every run passed. The routed netlist did not exist yet, so that half of the
-check was not run.
+The run ``overrun_tail`` fails, and is kept as a listed miss of the design.
+At 93,605 ns the sample buffer's wrapper ``u_blockf.u_buffer0`` stops the
+simulation on its assertion that no read and write of one address are issued
+in the same cycle, which the block specification states for every SRAM. The
+fifth block of the overrun is dropped, but the base still advances past it,
+so the rated samples that follow are written into the slots of the oldest
+queued block while it is read. The model shows the same collision at cycle
+7,237 of the case. The overrun case of ``limits`` stops after the lost
+sample and meets no collision.
 
-The sign-off command passed its ``design``, ``bench``, ``coverage`` and
-``mutants`` checks on the same RTL: every run, both figures, line and branch
-coverage of at least 90%, and the mutant bars (27 of 30 caught over all
-modules, 15 of 20 in control logic). Coverage lists 37 points that no run
-reaches. Most of them are saturation arms of the multipliers, the FFT adders
-and the estimator, the estimator's second-tap steps, the third entry of the
-descriptor queues in the weight multiplier and the FIFO, and the
-``test_mode`` arms of the reset synchronizer and flags. The surviving
-mutants are listed below with the reason no run can see them.
+The sign-off command's ``gatesim`` check ran the eleven runs of an earlier
+revision of the testbench on the synthesized netlist from three random start
+states and from all ones, and every run passed. It has not been run with the
+late_abort, impulse and overrun cases. The routed netlist did not exist yet.
+
+The sign-off command (``signoff run signoff/fde.toml --only
+lock,design,bench,coverage,mutants -j 8``, output in
+``build/signoff/mut2``) passed its ``lock``, ``design``, ``bench``,
+``coverage`` and ``mutants`` checks in 7 minutes 50 seconds. Every run
+passed with both figures. Line coverage is 96.5% (1,456 of 1,509) and branch
+coverage 96.5% (835 of 865), against 95.8% and 95.6% before these cases. The
+31 points that no run reaches are mostly saturation arms of the multipliers,
+the FFT adders and the estimator, the estimator's second-tap steps, the third
+entry of the descriptor queues in the weight multiplier and the FIFO, and the
+``test_mode`` arms of the reset synchronizer and flags.
+
+The mutant check caught 28 of 30 over all modules (27 before) and 16 of 20 in
+control logic (15 before), with 3 more proved equivalent. The impulse case
+caught the detector's branch clip, and late_abort the estimator's page claim
+outside an estimate. The FIFO rounding's saturation stuck off, a survivor of
+an earlier draw, was not drawn this time. With it applied to the model, the
+impulse case changes 231 of its 1,776 bits, but it was not run on the RTL.
+The remaining survivors are listed below with the reason no run can see them.
 
 .. list-table::
    :header-rows: 1
@@ -290,16 +342,35 @@ mutants are listed below with the reason no run can see them.
 
    * - Mutant
      - Why it survives
-   * - SRAM wrapper enables with their reset lost (inverse FFT stage 8 read,
-       weight SRAM write)
-     - The simulator starts every register at 0, which is the reset value.
+   * - Inverse FFT stage 8 read enable with its reset lost (set aside by the
+       earlier draw, a survivor in this one)
+     - The earlier run set it aside, by the sign-off's own analysis, as a
+       read that no output uses. That analysis did not conclude in this run.
+       The extra read comes at the first clock after a reset, within the
+       priming of the first block, which the sequencer never reports.
+   * - Weight SRAM write enable with its reset lost
+     - A reset during a weight write lets that write, or the held word, land
+       at the first clock after the release. Every estimate writes all 256
+       words of its page before the page becomes valid, so no output reads
+       that word.
    * - Forward FFT stage 1 write enable stuck on at the macro
-     - The macro writes the held word to the held address again.
-   * - Detector branch clip and residual limit stuck at full scale
-     - No case drives the detector into its clipping range.
-   * - FIFO descriptor queue at two entries
-     - The queue never holds more than one block's descriptor.
-   * - Block former write clash inverted
-     - A clash needs an input rate above the specification's.
-   * - Estimator page claim outside an estimate
-     - It clears the flag of a page that is already free.
+     - The stage writes in every cycle it advances, so the only extra write
+       is the held word at the first clock after a reset. The first block
+       writes that slot again before the stage reads it.
+   * - Detector residual limit of branch 6, low side
+     - The reference sum of branch 6 is -510, so the limited value is never
+       below -64 for any pair of 10-bit words. The low saturation that the
+       mutant changes is unreachable.
+   * - FIFO descriptor queue, condition of the two-entry case inverted
+     - It acts only when a descriptor is pushed and popped in one cycle. The
+       push comes with the inverse transform's first input of a block and the
+       pop with its first output, 16 inputs into the next block, so the two
+       never meet at any input rate.
+   * - Block former write clash, sample condition inverted
+     - The mutant writes the lost sample of the overrun case instead of
+       dropping it, and raises the same event with the dropped block. The
+       changed bits lie between the overrun and the next start of packet,
+       where the FIFO overruns as well and the bits are not checked. Any
+       other clash needs a block to complete in the cycle in which the
+       oldest waiting block starts its read, and the full queue drops such a
+       block.
