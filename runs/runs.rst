@@ -84,3 +84,33 @@ record says otherwise. Placement figures are estimates without a clock tree.
      -
      - 135,327
      - Two predictor taps (``05-two-taps.rst``)
+   * - 07
+     - 0e7ecaa
+     - clock tree
+     - -2.797
+     - -550.2
+     - 0.110
+     -
+     -
+     -
+     - Builder's tree after scan, 5.1 to 5.2 ns (``06-clock-tree.rst``)
+   * - 08
+     - e0ba1d4
+     - clock tree
+     - 0.011
+     - 0.000
+     - 0.250
+     -
+     -
+     - 128,484 placed
+     - Tree by script (``06-clock-tree.rst``)
+   * - 09
+     - 4a44611
+     - routed, GDS
+     - -0.834
+     - -206.7
+     - 0.324
+     - 0
+     - 0
+     -
+     - Route and GDS (``07-route-and-gds.rst``)

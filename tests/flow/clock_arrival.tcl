@@ -31,9 +31,15 @@ set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 
+# Extraction annotates no corner of a session with two, so its result is
+# written out and read back into each.
 if {[info exists ::env(ARRIVAL_RCX)] && $::env(ARRIVAL_RCX) ne ""} {
+    set spef [file rootname $::env(ARRIVAL_DEF)]_arrival.spef
     define_process_corner -ext_model_index 0 extraction
     extract_parasitics -ext_model_file $::env(ARRIVAL_RCX)
+    write_spef $spef
+    read_spef -corner slow $spef
+    read_spef -corner fast $spef
     set parasitics "extracted with [file tail $::env(ARRIVAL_RCX)]"
 } elseif {[info exists ::env(ARRIVAL_SPEF_SLOW)] && $::env(ARRIVAL_SPEF_SLOW) ne ""} {
     read_spef -corner slow $::env(ARRIVAL_SPEF_SLOW)
@@ -43,6 +49,20 @@ if {[info exists ::env(ARRIVAL_RCX)] && $::env(ARRIVAL_RCX) ne ""} {
     source $::env(FLOW_PLATFORM_DIR)/setRC.tcl
     estimate_parasitics -placement
     set parasitics "estimated from placement"
+}
+
+# Nets without loads stay unannotated; a clock net must not.
+if {$parasitics ne "estimated from placement"} {
+    with_output_to_variable annotation report_parasitic_annotation -report_unannotated
+    set bare {}
+    foreach line [split $annotation \n] {
+        set name [string trim $line]
+        if {[regexp {^(clk|clkbuf_|clk_)} $name] || [string match *u_icg/GCLK $name]} { lappend bare $name }
+    }
+    if {[llength $bare]} {
+        puts "clock_arrival: FAIL, [llength $bare] clock drivers have no parasitics, first [lindex $bare 0]"
+        exit 1
+    }
 }
 
 # ---------------------------------------------------------------------------
