@@ -94,7 +94,8 @@
       "+test=odd",
       "+test=predictor",
       "+test=wrap",
-      "+test=limits"
+      "+test=limits",
+      "+test=overrun_tail"
     ]
   },
   "spec": "doc/specification.rst",

@@ -238,9 +238,10 @@ that finds the block queue full and a word that finds the FIFO full are
 dropped, and every loss raises ``evt_overflow``, which sets
 IRQ_STATUS.OVERFLOW. ``bit_valid`` keeps its spacing. The bits of the packet
 in progress when the overrun starts, and of any packet that overlaps it, are
-undefined in value and in number, because a block written after a dropped
-one can overwrite samples of the blocks still waiting for their read. A
-packet whose bits have all left before the overrun starts is not affected. A
+undefined in value and in number. A block that finds the queue full leaves
+its buffer slots to the next block, so no write reaches a sample of a block
+still waiting for its read. A packet whose bits have all left before the
+overrun starts is not affected. A
 packet that starts after the input has been idle for at least 3,000 cycles is
 processed as if no overrun had happened.
 ``bit_valid`` is high for single cycles separated by at least three low cycles,

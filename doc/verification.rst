@@ -168,9 +168,9 @@ overrun cases, which must raise one. Where a run enables both events,
 EST_ABORTS must equal the abort events, and every start of packet must end in
 an abort or a weights-ready event.
 
-The run ``overrun_tail`` is not in design.json. It plays overrun_tail, the
-overrun case with 599 further samples at the rated rate after the lost one,
-and is kept because it fails (section 6).
+The run ``overrun_tail`` plays overrun_tail, the overrun case with 599
+further samples at the rated rate after the lost one, so that the rated input
+meets the reads of the blocks queued during the overrun.
 
 3. Figures
 ==========
@@ -302,15 +302,15 @@ expected both pages valid at the end of the case, failed on the RTL because a
 page switch clears the valid flag of the page it leaves. The check now reads
 page 0 while the next preamble is collected.
 
-The run ``overrun_tail`` fails, and is kept as a listed miss of the design.
-At 93,605 ns the sample buffer's wrapper ``u_blockf.u_buffer0`` stops the
-simulation on its assertion that no read and write of one address are issued
-in the same cycle, which the block specification states for every SRAM. The
-fifth block of the overrun is dropped, but the base still advances past it,
-so the rated samples that follow are written into the slots of the oldest
-queued block while it is read. The model shows the same collision at cycle
-7,237 of the case. The overrun case of ``limits`` stops after the lost
-sample and meets no collision.
+The run ``overrun_tail`` first failed. At 93,605 ns the sample buffer's
+wrapper ``u_blockf.u_buffer0`` stopped the simulation on its assertion that no
+read and write of one address are issued in the same cycle. The fifth block of
+the overrun was dropped, but the base still advanced past it, so the rated
+samples that followed were written into the slots of the oldest queued block
+while it was read. The model showed the same collision at cycle 7,237 of the
+case. The block former now leaves a dropped block's slots to the next block,
+in the RTL and the model, and the run passes. The block former's unit tests
+and every other run pass unchanged, and no case file changed.
 
 The sign-off command's ``gatesim`` check ran the eleven runs of an earlier
 revision of the testbench on the synthesized netlist from three random start

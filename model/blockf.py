@@ -156,10 +156,14 @@ def run(stream, enable=1, hold=HOLD, tail=None):
         int_open = real and pad_active and pad_open
         int_whole = real and pad_active and not pad_open
         completed = None
+        # a block completing into a full queue is dropped, and the next block
+        # takes its slots: the base moves on only for a queued block
+        q_full = len(queue) >= QUEUE_DEPTH
+        step = 0 if q_full else STEP
 
         if real:
             if int_open:
-                wpos = STEP
+                wpos = step
             elif int_whole:
                 wpos = 0
             else:
@@ -175,7 +179,7 @@ def run(stream, enable=1, hold=HOLD, tail=None):
                 cur = nxt
                 cur.real_count = 0
                 nxt = Accumulator()
-                base = (base + STEP) % BUFFER
+                base = (base + step) % BUFFER
                 fill = 0
             elif int_whole:
                 fill = 0
@@ -195,7 +199,7 @@ def run(stream, enable=1, hold=HOLD, tail=None):
                 cur = nxt
                 cur.real_count = 0
                 nxt = Accumulator()
-                base = (base + STEP) % BUFFER
+                base = (base + step) % BUFFER
                 fill = 0
 
             if sop:
@@ -211,7 +215,7 @@ def run(stream, enable=1, hold=HOLD, tail=None):
                 cur = nxt
                 cur.real_count = 0
                 nxt = Accumulator()
-                base = (base + STEP) % BUFFER
+                base = (base + step) % BUFFER
                 fill = 0
 
         # padding state

@@ -175,11 +175,13 @@ then not written. A block that completes while four are queued is dropped
 and its slots count as free. Either event gives one ``evt_overflow`` pulse in
 the next cycle.
 
-The base still advances past a dropped block, so the next block is written
-behind the dropped one while ``held_base`` counts only the queued blocks. Its
-writes can then reach samples of the oldest queued block without a further
-event. The data of an overrun are therefore undefined until the buffer has
-drained, as the interface specification states for the ports.
+A dropped block leaves its slots to the next block: the base moves on only
+for a queued block, and a real sample that completes an open block into a
+full queue is written at position 0 of the same base. The accounting of
+``held_base`` then stays exact through an overrun, and no write reaches a
+sample of a queued block. The descriptors of the blocks around a dropped one
+are not meaningful, so the data of an overrun are undefined until the buffer
+has drained, as the interface specification states for the ports.
 
 4. Hold-back Derivation
 =======================
