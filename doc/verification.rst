@@ -230,8 +230,9 @@ logic behind them:
 ==========
 
 The table gives the result of ``tb/run_bench.sh`` on the committed RTL with
-Verilator 5.046 at ``+period_ns=12.82``. The eleven runs took 3.5 s of wall
-time together, after a build of eleven to fourteen minutes.
+Verilator 5.046 at ``+period_ns=12.82``. The first eleven runs took 3.5 s of
+wall time together, after a build of eleven to fourteen minutes on a loaded
+machine.
 
 .. list-table::
    :header-rows: 1
@@ -290,6 +291,12 @@ time together, after a build of eleven to fourteen minutes.
      - 1,476 bits of loud, 2,055 of pad_race, 1,776 of impulse, and 1,284
        checked bits of overrun with 322 unchecked between its packets and 23
        overflow events
+   * - ``overrun_tail``
+     - pass
+     - 0.3 s
+     - 664 checked bits with 621 unchecked in the overrun span and 23
+       overflow events, once the block former left a dropped block's slots
+       to the next block
 
 The checks were seen to fail. Against stub units used before the RTL existed,
 the registers run reported stale reads and missing wait states, and with one
@@ -317,7 +324,12 @@ revision of the testbench on the synthesized netlist from three random start
 states and from all ones, and every run passed. It has not been run with the
 late_abort, impulse and overrun cases. The routed netlist did not exist yet.
 
-The sign-off command (``signoff run signoff/fde.toml --only
+With the twelve runs and the block former's change, the same sign-off checks
+(output in ``build/signoff/fn3``) passed again: line coverage 96.5%, branch
+coverage 96.5%, 28 of 30 mutants caught over all modules and 16 of 20 in
+control logic, with the same six survivors.
+
+Before that change, the sign-off command (``signoff run signoff/fde.toml --only
 lock,design,bench,coverage,mutants -j 8``, output in
 ``build/signoff/mut2``) passed its ``lock``, ``design``, ``bench``,
 ``coverage`` and ``mutants`` checks in 7 minutes 50 seconds. Every run
