@@ -114,3 +114,13 @@ record says otherwise. Placement figures are estimates without a clock tree.
      - 0
      -
      - Route and GDS (``07-route-and-gds.rst``)
+   * - 10
+     - 4a44611
+     - sign-off
+     - 1.148
+     -
+     - -0.249
+     - 0
+     - 23
+     - 1.10 mm2 of cells
+     - First full sign-off, run 09's layout (``08-signoff-full1.rst``)

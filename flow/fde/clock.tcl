@@ -23,6 +23,9 @@ set port_x      [expr {[$port_box xMin] / double($dbu)}]
 set port_y      [expr {([$port_box yMin] + [$port_box yMax]) / 2.0 / $dbu}]
 set core        [$block getCoreArea]
 set core_x0     [expr {[$core xMin] / double($dbu)}]
+set core_x1     [expr {[$core xMax] / double($dbu)}]
+set core_y0     [expr {[$core yMin] / double($dbu)}]
+set core_y1     [expr {[$core yMax] / double($dbu)}]
 
 set macro_boxes {}
 foreach inst [$block getInsts] {
@@ -313,9 +316,17 @@ set slower_masters {
 }
 
 # Sectors and regions stop at the 8x clock buffer, whose edge still suits
-# the next level; leaves may go to the 4x one. A leaf is judged by its first
-# sample_size pins, which lie within 120 um of each other.
+# the next level. Sign-off holds register clock pins to 150 ps of slew at
+# tt, which a leaf meets with the 16x buffer up to 28 pins, the 8x one up to
+# 12 and the 4x one up to 6; leaves given the 4x buffer on every load broke
+# it on 2,068 pins. A leaf is judged by its first sample_size pins, which
+# lie within 120 um of each other.
 set sample_size 4
+set leaf_limits {
+    6   sky130_fd_sc_hd__clkbuf_4
+    12  sky130_fd_sc_hd__clkbuf_8
+    28  sky130_fd_sc_hd__clkbuf_16
+}
 set_propagated_clock [get_clocks clk]
 estimate_parasitics -placement
 
@@ -336,9 +347,11 @@ proc slow_arrival {inst most} {
     return $latest
 }
 
-proc balance {cells slowest most} {
+# cells is a list of {instance slowest_master}
+proc balance {cells most} {
     global slower_masters balance_step balance_share
-    set masters [lrange $slower_masters 0 [lsearch $slower_masters $slowest]]
+    set slowest [dict create {*}[concat {*}$cells]]
+    set cells [dict keys $slowest]
     set times {}
     foreach inst $cells {
         dict set times $inst [slow_arrival $inst $most]
@@ -347,6 +360,7 @@ proc balance {cells slowest most} {
     set target [lindex $sorted [expr {int($balance_share * ([llength $sorted] - 1))}]]
     set changed 0
     dict for {inst time} $times {
+        set masters [lrange $slower_masters 0 [lsearch $slower_masters [dict get $slowest $inst]]]
         set original [$inst getMaster]
         set choice [lsearch $masters [$original getName]]
         while {$time < $target - $balance_step && $choice < [llength $masters] - 1} {
@@ -366,9 +380,18 @@ proc balance {cells slowest most} {
         $changed [llength $cells] $balance_step $target [lindex $sorted end]]
 }
 
-balance $sector_cells sky130_fd_sc_hd__clkbuf_8 64
-balance $region_cells sky130_fd_sc_hd__clkbuf_8 64
-balance $leaf_cells sky130_fd_sc_hd__clkbuf_4 $sample_size
+balance [lmap inst $sector_cells {list $inst sky130_fd_sc_hd__clkbuf_8}] 64
+balance [lmap inst $region_cells {list $inst sky130_fd_sc_hd__clkbuf_8}] 64
+
+set leaf_choices {}
+foreach inst $leaf_cells {
+    set pins [expr {[llength [[[$inst findITerm X] getNet] getITerms]] - 1}]
+    foreach {most master} $leaf_limits {
+        if {$pins <= $most} break
+    }
+    lappend leaf_choices [list $inst $master]
+}
+balance $leaf_choices $sample_size
 detailed_placement
 
 foreach inst [concat $trunk $tap_cells $tree_cells] {
@@ -396,6 +419,36 @@ detailed_placement
 set ::clock_tree_built 1
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
+
+# ---------------------------------------------------------------------------
+# Port buffers
+# ---------------------------------------------------------------------------
+# Every switching port meets a buffer. The router's own port buffering
+# leaves out ports that have a delay and a driving cell, which sign-off
+# then finds wired straight into logic, and repair takes out buffers that
+# are not held.
+set port_master sky130_fd_sc_hd__buf_4
+set port_buffers 0
+foreach port [$block getBTerms] {
+    set net [$port getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$port getName] in {clk hclk}} continue
+    set buffered 1
+    foreach pin [$net getITerms] {
+        set master [[$pin getInst] getMaster]
+        if {![string match *__buf_* [$master getName]] && ![string match *__clkbuf_* [$master getName]]} {
+            set buffered 0
+        }
+    }
+    if {$buffered} continue
+    set box [$port getBBox]
+    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2.0 / $dbu, $core_x0 + 5.0), $core_x1 - 5.0)}]
+    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2.0 / $dbu, $core_y0 + 5.0), $core_y1 - 5.0)}]
+    set buffer [insert_buffer -buffer_cell $port_master -net [$net getName] -location [list $x $y] \
+        -buffer_name port_buffer -net_name port_net]
+    set_dont_touch [get_cells [$buffer getName]]
+    incr port_buffers
+}
+puts "clock: $port_buffers ports given a buffer"
 
 # ---------------------------------------------------------------------------
 # Repair at both corners
