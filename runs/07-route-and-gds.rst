@@ -77,9 +77,11 @@ of the last repair drive 128 fF at a slew of 2.35 ns at ss, over the
 0.75 ns limit, because hold repair ran after the last repair of limits; and
 19 AHB ports (``haddr`` and others) meet logic without a buffer, because
 the router's port buffering leaves out ports with a delay and a driving
-cell. The route stage now repairs limits once more after hold, and the
-clock stage puts a buffer on every port that lacks one. Both changes were
-made after run 10 and are not yet routed or signed off.
+cell. The clock stage now puts a held buffer on every port that lacks one.
+A second repair of limits after hold repair was tried on the route stage;
+it left a 2x buffer with 4.8 ns of delay on a long net of the estimator
+(setup -4.847 ns at ss by the router's reading) and was taken out again,
+so the two hold buffers stay open.
 
 OpenROAD's own extraction of the routed DEF, in a session that has both
 corners, annotated no net: the clock then read 1.5 to 2.1 ns, which is the

@@ -142,9 +142,9 @@ The layout checks that fail come from the clock and route stages:
   balancing had given leaves of up to 28 pins the 4x clock buffer. Leaves
   are now held to the 16x buffer above 12 pins and to the 8x one above 6.
 * ``electrical``: two hold buffers of the route stage's last repair drive
-  128 fF at 2.35 ns of slew; the route stage now repairs limits after hold.
-  19 AHB ports meet logic without a buffer; the clock stage now buffers
-  every such port.
+  128 fF at 2.35 ns of slew, which stays open (record 07). 19 AHB ports
+  meet logic without a buffer; the clock stage now buffers every such
+  port.
 * ``drc``: 23 markers of npc.2 (NPC spacing under 0.27 um), at
   (2112.86, 621.78), (2069.62, 648.98), (1886.08, 1339.86) and 20 more. The
   three looked at each sit where an ``and2_0`` abuts an ``o21ai_0`` or a
