@@ -21,6 +21,10 @@ set_clock_uncertainty -hold  0.05 [get_clocks hclk]
 set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports test_mode]
 
+# The tester holds the core reset inactive while it shifts, or no chain on
+# clk could move.
+set_case_analysis 1 [get_ports rst_n]
+
 source constraints/fde_common.sdc
 
 source /opt/signoff/sdc.tcl
