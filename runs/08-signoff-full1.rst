@@ -172,6 +172,15 @@ sign-off extracted, reads 2.429 to 3.732 ns at ss with 1.303 ns of skew and
 fails (record 06). Sign-off's own clock checks do not hold the 2.6 to
 3.2 ns window.
 
-Run 11 rebuilt the layout with the leaf and port fixes above on the
-netlist of the day. Its figures are in the table of runs; it had no full
-sign-off.
+Run 11 rebuilt the layout with the leaf and port fixes above, on the
+netlist and constraints of the day, and had only the timing checks of
+sign-off (``--only slack,electrical,clocks``, 8 min 55 s, in
+``build/signoff/it3``). ``clocks`` passed 16 of 16 and ``slack`` 48 of 48,
+the shift-mode removal included (setup +0.654 ns, hold +0.090 ns), and the
+port buffer item passed. ``electrical`` still failed, now on 156 pins of
+long data nets at ss, up to 2.16 ns of slew (``antbuf69576/A``,
+``rebuffer7886/A``) and 464 fF on ``rebuffer7885/Y``; the router's own
+reading of that layout was -5.666 ns of setup at ss, on a 208 um net
+beside the clock tap that sign-off does not find slow. DRC, LVS and the
+rest were not run on it. The layout of run 09, which had the full sign-off,
+is kept in ``build/fde/full1``.

@@ -124,3 +124,13 @@ record says otherwise. Placement figures are estimates without a clock tree.
      - 23
      - 1.10 mm2 of cells
      - First full sign-off, run 09's layout (``08-signoff-full1.rst``)
+   * - 11
+     - 1f37cb9
+     - routed, timing sign-off only
+     - 0.654
+     -
+     - 0.090
+     - 0
+     -
+     -
+     - Leaf and port fixes; slew fails on 156 pins (``08-signoff-full1.rst``)
