@@ -55,7 +55,7 @@ export FLOW_NETLIST      := $(NETLIST)
 export FLOW_THREADS      := $(THREADS)
 export FLOW_HOOKS        := $(PNR_HOOKS)
 
-.PHONY: all views synth floorplan place clock image check check-bad equiv bench cases scan check-stage-bad xprop ci clean FORCE
+.PHONY: all views synth floorplan place clock image check check-bad equiv bench cases scan check-stage-bad xprop ci scan-final signoff clean FORCE
 all: place
 
 # stamp NAME, FILES, WORDS: hash the files' content and the words
@@ -261,6 +261,24 @@ ci:
 	$(MAKE) equiv
 	$(SIGNOFF) --early $(BUILD)/place/$(DESIGN).def --out build/signoff/ci_early
 	@echo "ci: 10 passed, 0 failed"
+
+# ---------------------------------------------------------------------------
+# Whole sign-off
+# ---------------------------------------------------------------------------
+# Every stage to GDS, then the project's own checks of what the sign-off
+# command does not measure, then the command itself. Every step runs, and
+# the target fails if any of them failed.
+scan-final: $(FINAL_GDS)
+	$(MAKE) -f tests/scan/Makefile shift \
+	    NETLIST=$(BUILD)/final/$(DESIGN).v CHAINS=$(BUILD)/place/scan_chains.txt
+
+signoff: $(FINAL_GDS)
+	@status=0; \
+	$(MAKE) xprop check || status=1; \
+	$(MAKE) scan-final || status=1; \
+	$(MAKE) arrival ARRIVAL_DEF=$(BUILD)/final/$(DESIGN).def ARRIVAL_RCX=$(RCX_MAX) || status=1; \
+	$(SIGNOFF) -j 8 --out build/signoff/$(DESIGN) || status=1; \
+	exit $$status
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/place $(BUILD)/clock $(BUILD)/route $(BUILD)/final $(BUILD)/stamps $(VIEWS)

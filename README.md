@@ -17,44 +17,53 @@ each packet's preamble and writes the weights and predictor taps. Control and
 status are on an AHB-Lite port on a 50 MHz fabric clock. The specification is
 `doc/specification.rst`, the ports and registers are in `doc/interface.rst`.
 
-![Placed layout, run 05](doc/img/fde_placed.png)
+![Routed layout, run 09](doc/img/fde_routed.png)
 
 ## Targets and results
 
-The figures come from the runs named in the last column (`runs/runs.rst`),
-at commit 58bbdbb for layout and at the commit of this README for the bench.
-The block is **not signed off**: it has been placed with scan, and the clock
-tree, routing and the whole sign-off run are still open.
+The figures come from the runs named in the last column (`runs/runs.rst`).
+Run 10 is the first whole sign-off (`signoff run signoff/fde.toml`) of the
+routed layout of run 09 (commit 4a44611); the bench figures are from the
+function checks at commit 379630e. The block is **not signed off**: run 10
+ended in SIGNOFF FAIL, and `signoff/pending` lists every open item with its
+figure.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at ss, 1.60 V, 100 C, 5% OCV, 0.38 ns uncertainty | 12.82 ns | setup WNS +0.309 ns, TNS 0 (placement estimate, no tree) | 05 |
-| Hold at ss and ff, 50 ps uncertainty | >= 0 | not yet timed with a tree | open |
-| Fabric clock, 0.6 ns uncertainty | 20 ns | met in the same placement estimate | 05 |
-| Modes | functional and scan shift at 20 MHz | constraints for both; early sign-off on the placed layout | CI |
-| Core-clock arrival at the registers at ss | 2.6 to 3.2 ns, skew <= 0.6 ns | 4.82 to 4.92 ns, skew 96 ps (before scan) | 04, open |
+| Core clock at ss, 1.60 V, 100 C, 5% OCV, 0.38 ns uncertainty | 12.82 ns | setup slack +1.148 ns at ss, +2.897 at tt, +3.567 at ff | 10 |
+| Hold, 50 ps uncertainty | >= 0 at every corner | functional +0.435 ns at ss, +0.103 ns at ff; shift -0.249 ns at ss (removal at the reset synchronizer, since held off by the shift constraints, not re-run) | 10 |
+| Fabric clock, 0.6 ns uncertainty | 20 ns | included in the slack above | 10 |
+| Modes | functional and scan shift at 20 MHz | both timed at ss, tt and ff | 10 |
+| Core-clock arrival at the registers at ss | 2.6 to 3.2 ns, skew <= 0.6 ns | mean 3.31 ns, skew 1.30 ns, port skew 0.62 ns | 10, open |
+| Clock slew at the registers, tt | <= 150 ps | 306 ps on 2,068 of 15,536 pins | 10, open |
 | Throughput | >= 19.5 Mbit/s | 19.501 Mbit/s | bench workload |
 | Estimator, preamble end to weights ready | <= 1,400 cycles | 590 cycles at the ports, 576 internal | bench workload |
-| Outline | about 1.25:1 | die 2,180 x 1,750 um (1.25:1) | 05 |
+| Outline | about 1.25:1 | die 2,180 x 1,752 um (1.245:1) | 10 |
 | Starting utilization over the free area | 43% | 42.4% | 05 |
-| Layers | signals met1 to met4, met5 supply only | held by the floorplan check | 05 |
-| Static IR drop, 4 mW a SRAM | <= 2% a rail | not run | open |
+| Layers | signals met1 to met4, met5 supply only | no signal wire on met5 | 10 |
+| Static IR drop, 4 mW a SRAM | <= 2% a rail | 0.034% VDD, 0.041% VSS | 10 |
+| DRC, LVS, antennas, routing | clean | LVS, antennas and routing clean; 23 npc.2 DRC markers | 10, open |
 | Size | about 38,000 cells | 79,728 cells (`NP_TAPS` = 1) | 01 |
 | Narrowed revision | 3% strip, about 48% utilization | not started | open |
 
 ## What is closed and what is open
 
 Closed: the specification and interface specification, the bit-exact model
-with its test vectors, the full RTL, the self-checking bench (every run
-passes, line and branch coverage above 90% in the sign-off coverage check),
-constraints for both modes, synthesis, the floorplan of the plan with the
-power grid, scan insertion in eight chains with a shift test, placement
-within the period at ss, and equivalence of the placed netlist with the RTL.
+with its test vectors, the full RTL, the self-checking bench (twelve runs
+pass; 96.5% of lines and branches covered; 28 of 30 and 16 of 20 mutants
+caught), constraints for both modes, synthesis, the floorplan with the power
+grid, scan insertion in eight chains with a shift test, placement, a clock
+tree built by script, routing with no overflow, router or antenna violation,
+GDS, LVS, the crossings and structure checks, IR drop and functional setup
+and hold at every corner.
 
-Open, listed in `signoff/pending` with figures: the clock tree and its
-insertion delay, routing, GDS, DRC and LVS, IR drop, hold and the fast
-corner, the whole sign-off run, the narrowed revision and the size against
-38,000 cells (`runs/01-first-synthesis.rst` gives the cause).
+Open, listed in `signoff/pending` with figures: the clock arrival window and
+skew, the clock slew at the registers, 23 npc.2 DRC markers, the electrical
+limits on two hold buffers and the unbuffered AHB inputs, a whole sign-off
+run on the present RTL and constraints (the block former's overrun fix and
+the shift constraints came after run 10), the recorded sign-off figures, the
+size against 38,000 cells (`runs/01-first-synthesis.rst` gives the cause)
+and the narrowed revision. RTL freeze has not been declared.
 
 ## Building and testing
 
