@@ -71,14 +71,19 @@ The test command, which CI runs from a clean checkout, is
 
     make ci
 
-It runs the sign-off checks of the function (`lock`, `design`, `bench`,
-`coverage`, `mutants`), the flow through placement with scan, the floorplan
-and scan checks, the equivalence of the placed netlist with the RTL and the
-early sign-off of the placed layout. Other targets: `make synth`,
-`make floorplan`, `make place`, `make clock`, `make image`, `make bench`
-(every bench run, quickly), `make cases` (the committed test vectors equal the
-model's), `make equiv`, `make scan`. Results go to `build/`, which should be a
-link to a folder outside the checkout.
+It checks that the committed test cases are what the model writes, runs the
+sign-off checks of the function (`lock`, `design`, `bench`, `coverage`,
+`mutants`), the flow through placement with scan and its stage checks, the
+four-state check of the outputs after reset, the floorplan and scan checks
+(each also on a spoiled input that must fail), the equivalence of the placed
+netlist with the RTL and the early sign-off of the placed layout.
+
+`make signoff` builds every stage to GDS (`synth`, `floorplan`, `place`,
+`clock`, `route`, `gds`), runs the project's own checks (`xprop`, `check`,
+`scan-final`, `arrival`) and then the whole sign-off. Other targets:
+`make bench` (every bench run, quickly), `make cases`, `make equiv`,
+`make scan`, `make image`. Results go to `build/`, which should be a link to
+a folder outside the checkout.
 
 Required tools: the sign-off command `signoff` (the project's sign-off), the
 team's synthesis, layout, simulation and equivalence tools (`tools/README.rst`
