@@ -50,8 +50,8 @@ test or run has been made on the current design and what it showed.
      - Inputs feed the address-phase decode ahead of its registers, outputs
        stay registered.
      - Registers run and the register-file unit test pass, with zero-wait
-       IDLE and BUSY and the two-cycle ERROR. Port budgets in sign-off timing
-       are still to be run.
+       IDLE and BUSY and the two-cycle ERROR. Run 10 met the AHB port budgets
+       at every corner. Closed.
    * - R4
      - A west turn of the data path crowds the FFTs' short delay lines and
        multipliers into about 0.11 mm2 of free area.
@@ -59,7 +59,8 @@ test or run has been made on the current design and what it showed.
      - The turn is in the east lakes beside the weight SRAM; the detector takes
        the FIFO's read edge in the west.
      - Placement runs 03 and 05: no global-route overflow and no congested
-       GCell (runs records 02 and 04). Closed for placement; routing open.
+       GCell. Run 09 routed with no overflow and no router violation.
+       Closed.
    * - R5
      - The first preamble period carries the previous packet's tail, so the
        noise variance reads 5.3 dB high on a two-ray channel.
@@ -114,8 +115,8 @@ test or run has been made on the current design and what it showed.
      - Held crossing words are reset by neither domain; only request and
        acknowledge flops are reset.
      - Fabric-reset run and the register-file unit test (a fabric reset at
-       eight offsets of a CTRL transfer) pass. The sign-off crossings check is
-       still to be run.
+       eight offsets of a CTRL transfer) pass, and the sign-off crossings
+       check passes (run 10). Closed.
    * - R12
      - With two predictor taps the detector's multiply stage needs about
        13.4 ns at ss against 10.7 ns.
@@ -149,15 +150,17 @@ test or run has been made on the current design and what it showed.
        the receiving clock come before any logic, and the toggle detectors are
        two stages later still.
      - Register-file unit test (no one-cycle ERROR in 40 resets at random
-       points) and the core-reset run pass. The crossings check is still to
-       be run.
+       points), the core-reset run and the sign-off crossings check (run 10)
+       pass. Closed.
    * - C3
      - The core-clock tree has no lower latency bound, so a fast tree can
        break hold at a neighbour that assumed the common 3.2 ns figure.
      - Serious
      - Clock arrival at the port registers must lie between 2.6 and 3.2 ns at
        the slow corner, in both revisions.
-     - Clock-arrival script after the clock tree. Not built yet.
+     - Clock-arrival script after the clock tree, seen to fail on a narrowed
+       window. On run 09's routed layout it reads 2.43 to 3.73 ns with
+       1.30 ns of skew at ss, so the window is not met. Open.
    * - C4
      - Two pad blocks do not push the last samples of some bursts out of the
        transforms once their pipeline registers are counted.
