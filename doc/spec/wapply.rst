@@ -209,5 +209,5 @@ free flags, events) with ``Wapply``. Three seeds each run with ``NP_TAPS`` 1
 and 2. The stimulus has blocks with and without gaps between bins, pauses of
 0 to 300 cycles, random and extreme bins and weights, descriptors pushed 1 to
 200 cycles ahead, switches to matching, non-matching and in-use pages, and
-``cfg_eq_enable`` changes, while an estimator agent claims free pages, writes
+``cfg_eq_enable`` changes, while a stand-in for the estimator claims free pages, writes
 256 weights with random gaps and completes.

@@ -228,7 +228,7 @@ def wapply_case(seed, np_taps, blocks=14):
                 desc |= (1 << 17) | (rng.randrange(16) << 18)
             inp.update(desc_valid=1, desc=desc)
 
-        # estimator agent: claim, 256 writes, done
+        # estimator stand-in: claim, 256 writes, done
         free = unit.pages.free()
         if est_state == "wait":
             est_timer -= 1
