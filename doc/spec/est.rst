@@ -221,9 +221,9 @@ inverse and transforms back with scaling::
 
 The table R is ``round(512 * (4096/224) * conj(P) / (|P|^2 + eps))`` per
 component, with eps = 1.0. The pattern's spectrum is concentrated on tones
-1, 3, 4 and 5 and their mirror images (|P|^2 up to 223, mean 32). Tone 0 is
+1, 3, 4 and 5 and their mirror images (``|P|^2`` up to 223, mean 32). Tone 0 is
 20 dB below the mean (0.30), and tones 9 to 23 are below 0.06, so the
-estimate of those tones is mostly noise amplified by 1/|P|. A small eps
+estimate of those tones is mostly noise amplified by ``1/|P|``. A small eps
 (0.05 was tried) keeps every tone unbiased but leaves that noise in all 32
 taps, and the weights near DC then vary by a factor of two to four at
 Eb/N0 = 15 dB. With eps = 1.0 the weak tones are pulled toward zero, and the
