@@ -363,11 +363,17 @@ Signals route on met1 to met4. met5 carries only the supply grid.
 7.1 Clock
 ---------
 
-The core clock enters at mid-height of the west edge and runs on a buffered
-trunk to the centre of the macro field, from which the tree is balanced over
-the flip-flops and the sixteen SRAM clock pins together. The arrival at the
-registers lies between 2.6 and 3.2 ns at the slow corner with at most 0.6 ns of
-skew. ``hclk`` enters at the south edge and has its own small tree.
+The core clock enters at mid-height of the west edge and runs on a trunk of
+two 16x buffers down the west channel and along the lower belt to a tap
+beside the centre of the macro field. The four clock gates stand at the tap,
+beside a buffer for the free registers, so that all five branches start from
+one point. Each branch is built by script in four levels (roots, sectors,
+regions and leaves) over the flip-flops and the sixteen SRAM clock pins, and
+balanced by sizing its early buffers down. The tree builder's own tree, which
+split every level in two and hung each gate deep in the free tree, reached
+5.1 ns. The arrival at the registers must lie between 2.6 and 3.2 ns at the
+slow corner with at most 0.6 ns of skew. ``hclk`` enters at the south edge
+and has its own small tree from the tree builder.
 
 7.2 Power
 ---------
