@@ -22,3 +22,10 @@ proc hook_clock_tree {} {
     global cts_options
     lappend cts_options -max_skew 0.6
 }
+
+# The database keeps the sign-off aim of the flow, which puts its factors on
+# every delay (1.15 on late data here). The hand-off views end it, so their
+# delays are those of the kit's tables and the constraints.
+proc hook_views {} {
+    set_signoff_aim -off
+}
