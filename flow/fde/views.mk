@@ -5,26 +5,26 @@
 
 $(if $(ROUTED),,$(error views.mk: include it after the layout stages of the Makefile))
 
-HANDOFF        := $(BUILD)/handoff
-HANDOFF_STAGE  := $(notdir $(patsubst %/,%,$(dir $(ROUTED))))
-RCX_DIR        := $(PDK_ROOT)/sky130A/libs.tech/openlane
-CORNERS        := ss tt ff
-CHECK_PARTS    := abstract $(CORNERS) shift
+HANDOFF         := $(BUILD)/handoff
+HANDOFF_STAGE   := $(notdir $(patsubst %/,%,$(dir $(ROUTED))))
+HANDOFF_RCX_DIR := $(PDK_ROOT)/sky130A/libs.tech/openlane
+HANDOFF_CORNERS := ss tt ff
+HANDOFF_CHECKS  := abstract $(HANDOFF_CORNERS) shift
 
 # ---------------------------------------------------------------------------
 # Corners
 # ---------------------------------------------------------------------------
-CORNER_LIB_ss  := $(CELL_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib
-CORNER_LIB_tt  := $(CELL_LIB_DIR)/sky130_fd_sc_hd__tt_025C_1v80.lib
-CORNER_LIB_ff  := $(CELL_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib
-CORNER_RCX_ss  := $(RCX_DIR)/rules.openrcx.sky130A.max.calibre
-CORNER_RCX_tt  := $(RCX_DIR)/rules.openrcx.sky130A.nom.calibre
-CORNER_RCX_ff  := $(RCX_DIR)/rules.openrcx.sky130A.min.calibre
+CORNER_LIB_ss   := $(CELL_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib
+CORNER_LIB_tt   := $(CELL_LIB_DIR)/sky130_fd_sc_hd__tt_025C_1v80.lib
+CORNER_LIB_ff   := $(CELL_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib
+CORNER_RCX_ss   := $(HANDOFF_RCX_DIR)/rules.openrcx.sky130A.max.calibre
+CORNER_RCX_tt   := $(HANDOFF_RCX_DIR)/rules.openrcx.sky130A.nom.calibre
+CORNER_RCX_ff   := $(HANDOFF_RCX_DIR)/rules.openrcx.sky130A.min.calibre
 
-HANDOFF_VIEWS  := $(addprefix $(HANDOFF)/$(DESIGN), .gds .lef .v _pg.v _func.sdc _shift.sdc \
-                  $(foreach corner,$(CORNERS),_$(corner).lib _$(corner).spef))
+HANDOFF_VIEWS   := $(addprefix $(HANDOFF)/$(DESIGN), .gds .lef .v _pg.v _func.sdc _shift.sdc \
+                   $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef))
 
-.PHONY: handoff handoff-check handoff-check-bad $(addprefix handoff-check-,$(CHECK_PARTS))
+.PHONY: handoff handoff-check handoff-check-bad $(addprefix handoff-check-,$(HANDOFF_CHECKS))
 
 # ---------------------------------------------------------------------------
 # Views
@@ -34,7 +34,7 @@ handoff: $(HANDOFF_VIEWS)
 	@ls -l $^
 
 $(BUILD)/stamps/handoff: $(ROUTED) $(FINAL_GDS) FORCE
-	$(call stamp,$@,$(ROUTED) $(FINAL_GDS) flow/fde/views.tcl $(foreach corner,$(CORNERS),$(CORNER_LIB_$(corner)) $(CORNER_RCX_$(corner))) $(FLOW_COMMON),$(PNR_VERSION) $(HANDOFF_STAGE))
+	$(call stamp,$@,$(ROUTED) $(FINAL_GDS) flow/fde/views.tcl $(foreach corner,$(HANDOFF_CORNERS),$(CORNER_LIB_$(corner)) $(CORNER_RCX_$(corner))) $(FLOW_COMMON),$(PNR_VERSION) $(HANDOFF_STAGE))
 
 # views_session CORNER, MODE: one layout session writes the views of a corner
 define views_session
@@ -64,20 +64,20 @@ $(HANDOFF)/$(DESIGN).gds: $(BUILD)/stamps/handoff
 # Each view but the GDS is read into a fresh OpenROAD session, and the
 # netlist with one corner's SPEF at a time. handoff-check-bad must fail on a
 # copy whose fast model is cut in half.
-VIEWS_CHECK = VIEWS_DIR=$(1) VIEWS_PART=$(2) VIEWS_CORNERS="$(3)" \
-              VIEWS_CELL_LIBS="$(foreach corner,$(3),$(CORNER_LIB_$(corner)))" VIEWS_SRAM_LIBS="$(SRAM_LIBS)" \
-              openroad -no_init -exit tests/flow/check_views.tcl
+HANDOFF_CHECK = VIEWS_DIR=$(1) VIEWS_PART=$(2) VIEWS_CORNERS="$(3)" \
+                VIEWS_CELL_LIBS="$(foreach corner,$(3),$(CORNER_LIB_$(corner)))" VIEWS_SRAM_LIBS="$(SRAM_LIBS)" \
+                openroad -no_init -exit tests/flow/check_views.tcl
 
-handoff-check: $(addprefix handoff-check-,$(CHECK_PARTS))
+handoff-check: $(addprefix handoff-check-,$(HANDOFF_CHECKS))
 
 handoff-check-abstract: $(HANDOFF_VIEWS)
-	$(call VIEWS_CHECK,$(HANDOFF),abstract,$(CORNERS))
+	$(call HANDOFF_CHECK,$(HANDOFF),abstract,$(HANDOFF_CORNERS))
 
-$(addprefix handoff-check-,$(CORNERS)): handoff-check-%: $(HANDOFF_VIEWS)
-	$(call VIEWS_CHECK,$(HANDOFF),functional,$*)
+$(addprefix handoff-check-,$(HANDOFF_CORNERS)): handoff-check-%: $(HANDOFF_VIEWS)
+	$(call HANDOFF_CHECK,$(HANDOFF),functional,$*)
 
 handoff-check-shift: $(HANDOFF_VIEWS)
-	$(call VIEWS_CHECK,$(HANDOFF),shift,ss)
+	$(call HANDOFF_CHECK,$(HANDOFF),shift,ss)
 
 handoff-check-bad: $(HANDOFF_VIEWS)
 	@rm -rf $(HANDOFF)_bad
@@ -85,7 +85,7 @@ handoff-check-bad: $(HANDOFF_VIEWS)
 	@for view in $(HANDOFF_VIEWS); do ln -s $$(realpath $$view) $(HANDOFF)_bad/; done
 	@rm $(HANDOFF)_bad/$(DESIGN)_ff.lib
 	@head -c $$(( $$(stat -c %s $(HANDOFF)/$(DESIGN)_ff.lib) / 2 )) $(HANDOFF)/$(DESIGN)_ff.lib > $(HANDOFF)_bad/$(DESIGN)_ff.lib
-	@if $(call VIEWS_CHECK,$(HANDOFF)_bad,abstract,$(CORNERS)) > $(HANDOFF)_bad/check.log 2>&1; then \
+	@if $(call HANDOFF_CHECK,$(HANDOFF)_bad,abstract,$(HANDOFF_CORNERS)) > $(HANDOFF)_bad/check.log 2>&1; then \
 	    echo "handoff-check-bad: the truncated fast model passed"; exit 1; \
 	else grep -m1 -i "error\|FAIL" $(HANDOFF)_bad/check.log; \
 	    echo "handoff-check-bad: the truncated fast model failed, as it must"; fi
