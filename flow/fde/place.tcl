@@ -20,7 +20,7 @@ source flow/fde/scan_replace.tcl
 # ---------------------------------------------------------------------------
 # Global placement
 # ---------------------------------------------------------------------------
-set_placement_padding -masters $tie_master -left 1 -right 1
+set_placement_padding -masters $padded_masters -left 1 -right 1
 global_placement -timing_driven -density $place_density
 source flow/fde/scan_stitch.tcl
 

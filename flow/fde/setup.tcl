@@ -19,6 +19,12 @@ set threads      $::env(FLOW_THREADS)
 set sram_masters {sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8}
 set tap_master   sky130_fd_sc_hd__tapvpwrvgnd_1
 set tie_master   sky130_fd_sc_hd__conb_1
+
+# Cells whose NPC layer reaches their edge in a shape that leaves a gap under
+# the 0.27 um spacing rule next to some neighbours (npc.2): the tie cell, and
+# and2_0 beside o21ai, buf_1, clkbuf_1 and a32oi_1 (23 markers in run 10).
+# Each legalization keeps one site free on both sides of them.
+set padded_masters {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0}
 set site         unithd
 
 set dont_use {
