@@ -21,7 +21,7 @@ gds   = "$build/narrow/fde.gds"
 [frozen]
 start  = "$build/route/fde.def"
 keep   = ["logic", "pin_order"]
-reason = "The narrowed revision is the routed base with its east strip given up: the netlist stays that of the frozen RTL up to antenna diodes, and every pin keeps its edge and order."
+reason = "The narrowed revision is the routed base with its east strip given up. Its netlist stays that of the frozen RTL up to antenna diodes, and every pin keeps its edge and order."
 
 # ---------------------------------------------------------------------------
 # Modes

@@ -1,5 +1,5 @@
 # ---------------------------------------------------------------------------
-# narrow.mk   Narrowed revision: stage, GDS and checks
+# narrow.mk   Stage, GDS and checks of the narrowed revision
 # ---------------------------------------------------------------------------
 # Included by the top-level Makefile after its layout targets. The narrowed
 # layout is made from the routed base layout, which is never rebuilt here.

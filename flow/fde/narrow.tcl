@@ -95,8 +95,8 @@ source $platform_dir/make_tracks.tcl
 # ---------------------------------------------------------------------------
 # Cells of the east band
 # ---------------------------------------------------------------------------
-# Each cut row is packed anew from the band's west end to the new core edge:
-# cells keep their order and widths, and the free space between them shrinks
+# Each cut row is packed anew from the band's west end to the new core edge.
+# Cells keep their order and widths, and the free space between them shrinks
 # by one factor a row. Clusters thus stay together. Legalizing the strip's
 # cells into the nearest free sites instead tore the inverse transform's
 # first multiplier apart and cost 3 ns of setup by the router's timing.
@@ -229,7 +229,7 @@ source flow/fde/pdn.tcl
 # ---------------------------------------------------------------------------
 # The legalizer leaves legal cells where they stand. Placed cells stay
 # movable, so that base cells that lack the free site beside a padded cell
-# move too; the clock tree and the taps outside the band are locked.
+# move too. The clock tree and the taps outside the band are locked.
 proc legalize {movable} {
     global padded_masters
     set locked {}

@@ -55,8 +55,8 @@ proc box_list {box} {
 # ---------------------------------------------------------------------------
 # Outline
 # ---------------------------------------------------------------------------
-# The strip is rounded as the floorplan rounds it: its west edge, the new
-# east edge, lies on the site grid.
+# The strip is rounded as the floorplan rounds it, so that its west edge,
+# the new east edge, lies on the site grid.
 set base_die  [$base getDieArea]
 set base_core [$base getCoreArea]
 set die       [$block getDieArea]
@@ -107,7 +107,7 @@ judge [expr {$macro_count == 8 && $narrow_macros == 8}] "eight SRAMs in both lay
 # Pins
 # ---------------------------------------------------------------------------
 # Sides are taken from the base. West and south pins, the clock among them,
-# keep their shapes; east pins move west by exactly the strip.
+# keep their shapes, and east pins move west by exactly the strip.
 proc pin_side {bterm die} {
     set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
@@ -180,7 +180,7 @@ judge [expr {![llength $extra]}] "no port added ($extra)"
 # Moved and added cells
 # ---------------------------------------------------------------------------
 # Standard cells are every cell but macros and fill, taps and diodes
-# included; the share is taken of the base's count.
+# included, and the share is taken of the base's count.
 set base_place {}
 foreach inst [$base getInsts] {
     set master [$inst getMaster]
@@ -213,7 +213,7 @@ judge [expr {$base_cells > 0 && $share <= 25.0}] \
 # ---------------------------------------------------------------------------
 # Utilization over the reduced free area
 # ---------------------------------------------------------------------------
-# As for the base, the target is for the synthesized cells; placed cells,
+# As for the base, the target is for the synthesized cells. Placed cells,
 # taps left out, must stay below the density at which met1 to met4 route.
 set core_area  [expr {[$core dx] / $dbu * [$core dy] / $dbu}]
 set macro_area 0.0
