@@ -24,7 +24,7 @@ Control and status are on a 32-bit AHB-Lite port.
 
 The block is laid out flat as one level, ``fde``. The narrowed revision for
 the east neighbour, ``fde_narrow``, is a scripted change of the routed base
-layout with the same netlist (section 9).
+layout with the same netlist (section 8).
 
 The sizing parameter ``NP_TAPS`` sets the number of noise-predictor taps
 (1 or 2). It changes the detector's and estimator's size but not the
@@ -404,6 +404,9 @@ the touched nets are rerouted, and at most 25% of the standard cells are moved
 or added. The netlist stays equivalent to the frozen RTL. At the present outline
 and cell area the utilization over the reduced free area is 0.82 / (2,095 x
 1,730 um - 1.807 mm2), about 45%, and every other target holds.
+
+The outline of the revision, the script that makes it and its limits are
+given in Narrowed Revision, a specification of its own beside this document.
 
 9. Verification
 ===============
