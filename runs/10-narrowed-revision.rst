@@ -28,7 +28,8 @@ the strip's edge and was torn apart. Its nets grew up to 26-fold, from 1.8 to
 The stage now packs each row of a 100 um band anew. The band's and the
 strip's cells keep their order, and the free space between them shrinks by
 one factor a row. The band goes from 66% to 79% full, 36 rows overflow into
-their neighbours, and setup stays at the base's figure. A band of 130 um gave
+their neighbours, and setup and hold stay at the base's figures, so the stage
+runs no timing repair. A band of 130 um gave
 the same slack (-2.621 ns) but moved 20,319 cells against 15,945 (trial
 runs in which only the band's cells could move).
 

@@ -12,8 +12,8 @@ Narrowed Revision ``fde_narrow``
 ``fde_narrow`` is the routed base layout of ``fde`` with the east strip given
 up to the east neighbour. It has the same netlist, up to antenna diodes, and is
 made by a script on the base's routed database (``flow/fde/narrow.tcl``, stage
-``narrow``), so that the base's placement, tree and wiring are kept wherever
-the strip does not reach. The SRAMs, the clock entry and the west and south
+``narrow``), so that the base's placement, tree and wiring are kept outside
+the strip and the band of 100 um west of it (section 4). The SRAMs, the clock entry and the west and south
 pins stay where they are. The east edge and the three east pins move west by
 the strip width.
 
