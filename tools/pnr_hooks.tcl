@@ -10,10 +10,12 @@ proc hook_setup {} {
 }
 
 # Timing, repair and reports foretell the sign-off timer once the
-# constraints are read. The port budgets are fixed times, not shares of the
-# period, so they stay as written when a clock is missed.
+# constraints are read, and estimated wires foretell the extraction with the
+# kit's slow rules, which sign-off uses. The port budgets are fixed times,
+# not shares of the period, so they stay as written when a clock is missed.
 proc hook_constraints {} {
     set_signoff_aim -ports 0
+    set_extraction_rules_file $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
 }
 
 # The tree builder trades skew for timing unless bounded; the plan allows
