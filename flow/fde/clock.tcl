@@ -63,13 +63,13 @@ set west_x [expr {($core_x0 + $field_x0) / 2.0}]
 # ---------------------------------------------------------------------------
 # Trunk
 # ---------------------------------------------------------------------------
-# Buffers stand evenly along the path, the first at the port and the last at
-# the tap, at most trunk_span apart. Each stage costs about 0.4 ns at ss, and
-# one 16x buffer drives the whole path round the macros well within the slew
-# limit. The plain 16x buffer is used on the long nets of the tree because
-# it is 50 ps faster than the clock buffer at ss.
+# Buffers stand evenly along the path, the first at the port, at most
+# trunk_span apart. The last one drives the tap cells straight, since a
+# buffer at the tap cost 0.44 ns for a fanout of five behind the slow edge
+# of the long wire. The plain 16x buffer is used on the long nets of the
+# tree because it is 50 ps faster than the clock buffer at ss.
 set trunk_master sky130_fd_sc_hd__buf_16
-set trunk_span   1800.0
+set trunk_span   900.0
 set trunk_path   [list $west_x $port_y  $west_x $belt_y  $tap_x $tap_y]
 
 proc path_point {path distance} {
@@ -92,13 +92,14 @@ set trunk_stages [expr {int(ceil($trunk_length / $trunk_span))}]
 
 set net   [[$clock_port getNet] getName]
 set trunk {}
-for {set stage 0} {$stage <= $trunk_stages} {incr stage} {
+for {set stage 0} {$stage < $trunk_stages} {incr stage} {
     set location [path_point $trunk_path [expr {$stage * $trunk_length / $trunk_stages}]]
     set buffer [insert_buffer -buffer_cell $trunk_master -net $net -location $location \
         -buffer_name clk_trunk_$stage -net_name clk_trunk_$stage]
     set buffer [$block findInst [$buffer getName]]
     lappend trunk $buffer
     set net [[[$buffer findITerm X] getNet] getName]
+    [$block findNet $net] setSigType CLOCK
 }
 set tap_net [$block findNet $net]
 puts [format "clock: trunk of %d buffers over %.0f um to the tap at (%.1f, %.1f)" \
@@ -108,10 +109,10 @@ puts [format "clock: trunk of %d buffers over %.0f um to the tap at (%.1f, %.1f)
 # Clock gates at the tap
 # ---------------------------------------------------------------------------
 # The four clock gates stand in a column at the tap, so that each gated
-# branch starts where the free one does. The free branch starts with a small
-# clock buffer in their place, which comes nearest to the gate's delay.
+# branch starts where the free one does. The free branch starts with a 16x
+# buffer in their place, and its leaves take up the difference.
 set gate_master       sky130_fd_sc_hd__sdlclkp_4
-set free_start_master sky130_fd_sc_hd__clkbuf_4
+set free_start_master sky130_fd_sc_hd__buf_16
 set row_height 2.72
 set tap_cells  {}
 set branches   {}
@@ -295,40 +296,55 @@ foreach {branch root_net} $branches {
         $branch [llength $sinks] [llength $leaves] [llength $regions] [llength $sectors] $root_count]
 }
 
-set_placement_padding -masters $tie_master -left 1 -right 1
+set_placement_padding -masters $padded_masters -left 1 -right 1
 detailed_placement
 
 # ---------------------------------------------------------------------------
 # Balance
 # ---------------------------------------------------------------------------
-# Sector wires run from 0.2 to 1.7 mm and leaves drive from one to 28 pins,
-# so the sectors, regions and leaves that the clock reaches early are given
-# smaller buffers until they come within balance_step of the arrival that
-# balance_share of their level reach at ss. Aiming at the latest instead
-# pulled every leaf up to the few late ones, 0.3 ns over the limit.
-set balance_step  0.06
-set balance_share 0.8
+# Every buffer above the leaves stays a 16x buffer, since a smaller one on
+# a long wire slows the next level by its edge as much as by its delay.
+# The leaves are aimed at one arrival at ss: an early leaf is first given a
+# smaller buffer within its slew limit, then a delay cell ahead of it. Sign-off
+# holds register clock pins to 150 ps of slew at tt, which a leaf meets with
+# the 16x buffer up to 28 pins, the 8x one up to 12 and the 4x one up to 6.
+# A leaf is judged by its first sample_size pins, which lie within 120 um of
+# each other.
+set sample_size  4
+set leaf_step    0.05
+set leaf_window  0.35
+set leaf_limits {
+    6   sky130_fd_sc_hd__clkbuf_4
+    12  sky130_fd_sc_hd__clkbuf_8
+    28  sky130_fd_sc_hd__clkbuf_16
+}
 set slower_masters {
     sky130_fd_sc_hd__buf_16
     sky130_fd_sc_hd__clkbuf_16
     sky130_fd_sc_hd__clkbuf_8
     sky130_fd_sc_hd__clkbuf_4
 }
-
-# Sectors and regions stop at the 8x clock buffer, whose edge still suits
-# the next level. Sign-off holds register clock pins to 150 ps of slew at
-# tt, which a leaf meets with the 16x buffer up to 28 pins, the 8x one up to
-# 12 and the 4x one up to 6; leaves given the 4x buffer on every load broke
-# it on 2,068 pins. A leaf is judged by its first sample_size pins, which
-# lie within 120 um of each other.
-set sample_size 4
-set leaf_limits {
-    6   sky130_fd_sc_hd__clkbuf_4
-    12  sky130_fd_sc_hd__clkbuf_8
-    28  sky130_fd_sc_hd__clkbuf_16
+set delay_masters {
+    sky130_fd_sc_hd__clkbuf_1
+    sky130_fd_sc_hd__clkbuf_2
+    sky130_fd_sc_hd__clkdlybuf4s15_2
+    sky130_fd_sc_hd__clkdlybuf4s18_2
+    sky130_fd_sc_hd__clkdlybuf4s25_2
+    sky130_fd_sc_hd__clkdlybuf4s50_2
 }
+
+# The registers must see the clock between 2.6 and 3.2 ns at ss, so no leaf
+# is aimed earlier than arrival_floor.
+set arrival_floor 2.85
+
+# Arrivals are read on global routes. The estimate from placed wires put
+# the latest leaf 0.2 ns early.
 set_propagated_clock [get_clocks clk]
-estimate_parasitics -placement
+foreach layer {met1 met2 met3 met4} {
+    set_global_routing_layer_adjustment $layer 0.0
+}
+global_route -allow_congestion
+estimate_parasitics -global_routing
 
 # the latest arrival over the first few loads of a buffer
 proc slow_arrival {inst most} {
@@ -347,56 +363,115 @@ proc slow_arrival {inst most} {
     return $latest
 }
 
-# cells is a list of {instance slowest_master}
-proc balance {cells most} {
-    global slower_masters balance_step balance_share
-    set slowest [dict create {*}[concat {*}$cells]]
-    set cells [dict keys $slowest]
-    set times {}
-    foreach inst $cells {
-        dict set times $inst [slow_arrival $inst $most]
-    }
-    set sorted [lsort -real [dict values $times]]
-    set target [lindex $sorted [expr {int($balance_share * ([llength $sorted] - 1))}]]
-    set changed 0
-    dict for {inst time} $times {
-        set masters [lrange $slower_masters 0 [lsearch $slower_masters [dict get $slowest $inst]]]
-        set original [$inst getMaster]
-        set choice [lsearch $masters [$original getName]]
-        while {$time < $target - $balance_step && $choice < [llength $masters] - 1} {
-            set previous [$inst getMaster]
-            incr choice
-            $inst swapMaster [[ord::get_db] findMaster [lindex $masters $choice]]
-            set later [slow_arrival $inst $most]
-            if {$later > $target} {
-                $inst swapMaster $previous
-                break
-            }
-            set time $later
-        }
-        if {[$inst getMaster] ne $original} { incr changed }
-    }
-    puts [format "clock: balanced %d of %d buffers to within %.2f ns of %.3f ns, latest %.3f ns" \
-        $changed [llength $cells] $balance_step $target [lindex $sorted end]]
+# a delay cell between a leaf and its region
+proc insert_delay {leaf master} {
+    global block vdd vss tree_cells
+    set input  [$leaf findITerm A]
+    set source [$input getNet]
+    set name   [$leaf getName]_delay
+    set inst   [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+    set net    [odb::dbNet_create $block ${name}_out]
+    $net setSigType CLOCK
+    $input disconnect
+    $input connect $net
+    [$inst findITerm X] connect $net
+    [$inst findITerm A] connect $source
+    foreach pin {VPWR VPB} { [$inst findITerm $pin] connect $vdd }
+    foreach pin {VGND VNB} { [$inst findITerm $pin] connect $vss }
+    $inst setLocation {*}[$leaf getLocation]
+    $inst setPlacementStatus PLACED
+    lappend tree_cells $inst
+    return $inst
 }
 
-balance [lmap inst $sector_cells {list $inst sky130_fd_sc_hd__clkbuf_8}] 64
-balance [lmap inst $region_cells {list $inst sky130_fd_sc_hd__clkbuf_8}] 64
+# Each pass slows every leaf that is still early by one step and reads the
+# arrivals once after all the changes, since a timing update after each
+# single change took most of an hour. A step that overshoots the target by
+# more than the leaf was short of it is taken back.
+proc measure {insts} {
+    global sample_size
+    set times {}
+    foreach inst $insts {
+        dict set times $inst [slow_arrival $inst $sample_size]
+    }
+    return $times
+}
 
-set leaf_choices {}
+set times  [measure $leaf_cells]
+set latest [tcl::mathfunc::max {*}[dict values $times]]
+set target [expr {max($arrival_floor, $latest - $leaf_window)}]
+
+set steps {}
 foreach inst $leaf_cells {
     set pins [expr {[llength [[[$inst findITerm X] getNet] getITerms]] - 1}]
-    foreach {most master} $leaf_limits {
+    foreach {most slowest} $leaf_limits {
         if {$pins <= $most} break
     }
-    lappend leaf_choices [list $inst $master]
+    set masters [lrange $slower_masters 1 [lsearch $slower_masters $slowest]]
+    dict set steps $inst [concat [lmap master $masters {list size $master}] \
+                                 [lmap master $delay_masters {list delay $master}]]
 }
-balance $leaf_choices $sample_size
+
+set delays  {}
+set resized 0
+for {set pass 0} {$pass < 12} {incr pass} {
+    set moved {}
+    set undo  {}
+    dict for {inst time} $times {
+        if {$time >= $target - $leaf_step || ![llength [dict get $steps $inst]]} continue
+        lassign [lindex [dict get $steps $inst] 0] kind master
+        dict set steps $inst [lrange [dict get $steps $inst] 1 end]
+        if {$kind eq "size"} {
+            dict set undo $inst [list size [$inst getMaster]]
+            $inst swapMaster [[ord::get_db] findMaster $master]
+        } elseif {[dict exists $delays $inst]} {
+            set delay [dict get $delays $inst]
+            dict set undo $inst [list delay [$delay getMaster]]
+            $delay swapMaster [[ord::get_db] findMaster $master]
+        } else {
+            dict set delays $inst [insert_delay $inst $master]
+            dict set undo $inst [list first {}]
+        }
+        lappend moved $inst
+    }
+    if {![llength $moved]} break
+    set later [measure $moved]
+    dict for {inst time} $later {
+        lassign [dict get $undo $inst] kind previous
+        set overshoot [expr {$time - $target > $target - [dict get $times $inst]}]
+        if {$time > $target + $leaf_step && $overshoot && $kind ne "first"} {
+            if {$kind eq "size"} {
+                $inst swapMaster $previous
+            } else {
+                [dict get $delays $inst] swapMaster $previous
+            }
+            dict set steps $inst {}
+            continue
+        }
+        dict set times $inst $time
+    }
+}
+foreach inst $leaf_cells {
+    if {[$inst getMaster] ne [[ord::get_db] findMaster $leaf_master]} { incr resized }
+}
+set delayed [dict size $delays]
+set times [measure $leaf_cells]
+set earliest [tcl::mathfunc::min {*}[dict values $times]]
+set latest   [tcl::mathfunc::max {*}[dict values $times]]
+puts [format "clock: leaves aimed at %.3f ns, %d resized, %d given a delay cell, now %.3f to %.3f ns" \
+    $target $resized $delayed $earliest $latest]
 detailed_placement
 
+# Repair must leave the tree alone: a wire buffer that the route stage put
+# on the trunk cost 0.5 ns.
+[$clock_port getNet] setDoNotTouch 1
 foreach inst [concat $trunk $tap_cells $tree_cells] {
     $inst setPlacementStatus FIRM
     set_dont_touch [get_cells [$inst getName]]
+    foreach pin {X GCLK} {
+        set output [$inst findITerm $pin]
+        if {$output ne "NULL" && [$output getNet] ne "NULL"} { [$output getNet] setDoNotTouch 1 }
+    }
 }
 
 # ---------------------------------------------------------------------------
