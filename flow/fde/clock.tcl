@@ -312,7 +312,7 @@ detailed_placement
 # each other.
 set sample_size  4
 set leaf_step    0.05
-set leaf_window  0.35
+set leaf_window  0.25
 set leaf_limits {
     6   sky130_fd_sc_hd__clkbuf_4
     12  sky130_fd_sc_hd__clkbuf_8
@@ -325,11 +325,10 @@ set slower_masters {
     sky130_fd_sc_hd__clkbuf_4
 }
 set delay_masters {
-    sky130_fd_sc_hd__clkbuf_1
     sky130_fd_sc_hd__clkbuf_2
-    sky130_fd_sc_hd__clkdlybuf4s15_2
     sky130_fd_sc_hd__clkdlybuf4s18_2
     sky130_fd_sc_hd__clkdlybuf4s25_2
+    sky130_fd_sc_hd__clkdlybuf4s25_1
     sky130_fd_sc_hd__clkdlybuf4s50_2
 }
 
@@ -365,7 +364,7 @@ proc slow_arrival {inst most} {
 
 # a delay cell between a leaf and its region
 proc insert_delay {leaf master} {
-    global block vdd vss tree_cells
+    global block vdd vss
     set input  [$leaf findITerm A]
     set source [$input getNet]
     set name   [$leaf getName]_delay
@@ -380,8 +379,17 @@ proc insert_delay {leaf master} {
     foreach pin {VGND VNB} { [$inst findITerm $pin] connect $vss }
     $inst setLocation {*}[$leaf getLocation]
     $inst setPlacementStatus PLACED
-    lappend tree_cells $inst
     return $inst
+}
+
+proc remove_delay {leaf delay} {
+    set input  [$leaf findITerm A]
+    set net    [$input getNet]
+    set source [[$delay findITerm A] getNet]
+    odb::dbInst_destroy $delay
+    $input disconnect
+    odb::dbNet_destroy $net
+    $input connect $source
 }
 
 # Each pass slows every leaf that is still early by one step and reads the
@@ -439,11 +447,14 @@ for {set pass 0} {$pass < 12} {incr pass} {
     dict for {inst time} $later {
         lassign [dict get $undo $inst] kind previous
         set overshoot [expr {$time - $target > $target - [dict get $times $inst]}]
-        if {$time > $target + $leaf_step && $overshoot && $kind ne "first"} {
+        if {$time > $target + $leaf_step && $overshoot} {
             if {$kind eq "size"} {
                 $inst swapMaster $previous
-            } else {
+            } elseif {$kind eq "delay"} {
                 [dict get $delays $inst] swapMaster $previous
+            } else {
+                remove_delay $inst [dict get $delays $inst]
+                dict unset delays $inst
             }
             dict set steps $inst {}
             continue
@@ -455,6 +466,7 @@ foreach inst $leaf_cells {
     if {[$inst getMaster] ne [[ord::get_db] findMaster $leaf_master]} { incr resized }
 }
 set delayed [dict size $delays]
+lappend tree_cells {*}[dict values $delays]
 set times [measure $leaf_cells]
 set earliest [tcl::mathfunc::min {*}[dict values $times]]
 set latest   [tcl::mathfunc::max {*}[dict values $times]]
