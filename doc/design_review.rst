@@ -159,8 +159,9 @@ test or run has been made on the current design and what it showed.
      - Clock arrival at the port registers must lie between 2.6 and 3.2 ns at
        the slow corner, in both revisions.
      - Clock-arrival script after the clock tree, seen to fail on a narrowed
-       window. On run 09's routed layout it reads 2.43 to 3.73 ns with
-       1.30 ns of skew at ss, so the window is not met. Open.
+       window. On run 18's routed layout it reads 3.15 to 3.68 ns with
+       0.53 ns of skew at ss (0.25 ns at ff), so the skew is met and the upper
+       bound is missed by 0.48 ns (record 11). Open.
    * - C4
      - Two pad blocks do not push the last samples of some bursts out of the
        transforms once their pipeline registers are counted.
