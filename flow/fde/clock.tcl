@@ -307,15 +307,16 @@ detailed_placement
 # The leaves are aimed at one arrival at ss: an early leaf is first given a
 # smaller buffer within its slew limit, then a delay cell ahead of it. Sign-off
 # holds register clock pins to 150 ps of slew at tt, which a leaf meets with
-# the 16x buffer up to 28 pins, the 8x one up to 12 and the 4x one up to 6.
+# the 16x buffer up to 28 pins, the 8x one up to 8 and the 4x one up to 3.
+# Run 18's 4x leaves reached 174 ps with five pins over 100 um.
 # A leaf is judged by its first sample_size pins, which lie within 120 um of
 # each other.
 set sample_size  4
 set leaf_step    0.05
 set leaf_window  0.25
 set leaf_limits {
-    6   sky130_fd_sc_hd__clkbuf_4
-    12  sky130_fd_sc_hd__clkbuf_8
+    3   sky130_fd_sc_hd__clkbuf_4
+    8   sky130_fd_sc_hd__clkbuf_8
     28  sky130_fd_sc_hd__clkbuf_16
 }
 set slower_masters {
