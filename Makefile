@@ -39,6 +39,7 @@ FLOORPLAN  := $(BUILD)/floorplan/$(DESIGN).odb
 PLACED     := $(BUILD)/place/$(DESIGN).odb
 CLOCKED    := $(BUILD)/clock/$(DESIGN).odb
 ROUTED     := $(BUILD)/route/$(DESIGN).odb
+REPAIRED   := $(BUILD)/eco/$(DESIGN).odb
 FINAL_GDS  := $(BUILD)/final/$(DESIGN).gds
 
 FLOW_COMMON := flow/fde/setup.tcl $(PNR_HOOKS) tools/tools.mk $(SDC_ALL) $(SRAM_LIBS) $(SRAM_LEFS)
@@ -55,7 +56,7 @@ export FLOW_NETLIST      := $(NETLIST)
 export FLOW_THREADS      := $(THREADS)
 export FLOW_HOOKS        := $(PNR_HOOKS)
 
-.PHONY: all views synth floorplan place clock image check check-bad equiv bench cases scan check-stage-bad xprop ci scan-final signoff clean FORCE
+.PHONY: all views synth floorplan place clock route eco gds image check check-bad equiv bench cases scan check-stage-bad xprop ci scan-final signoff clean FORCE
 all: place
 
 # stamp NAME, FILES, WORDS: hash the files' content and the words
@@ -137,6 +138,19 @@ $(BUILD)/stamps/route: $(CLOCKED) FORCE
 $(ROUTED): $(BUILD)/stamps/route
 	@mkdir -p $(@D)
 	$(PNR_RUN) flow/fde/route.tcl > $(@D)/route.log 2>&1 || { tail -30 $(@D)/route.log; exit 1; }
+	@cat $(@D)/summary.txt
+
+# Last repairs of limits and hold on the extracted routes, with the touched
+# nets routed again. Run 21 left 17 slew misses of 141 but lengthened two
+# estimator paths by 7 ns, so the GDS is still written from the route stage.
+eco: $(REPAIRED)
+
+$(BUILD)/stamps/eco: $(ROUTED) FORCE
+	$(call stamp,$@,$(ROUTED) flow/fde/eco.tcl flow/fde/corners.tcl $(FAST_LIB) $(FLOW_COMMON),$(PNR_VERSION))
+
+$(REPAIRED): $(BUILD)/stamps/eco
+	@mkdir -p $(@D)
+	$(PNR_RUN) flow/fde/eco.tcl > $(@D)/eco.log 2>&1 || { tail -30 $(@D)/eco.log; exit 1; }
 	@cat $(@D)/summary.txt
 
 # GDS of the routed layout: the kit's cells and the SRAMs merged by KLayout
@@ -281,4 +295,11 @@ signoff: $(FINAL_GDS)
 	exit $$status
 
 clean:
-	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/place $(BUILD)/clock $(BUILD)/route $(BUILD)/final $(BUILD)/stamps $(VIEWS)
+	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/place $(BUILD)/clock $(BUILD)/route $(BUILD)/eco \
+	    $(BUILD)/final $(BUILD)/narrow $(BUILD)/handoff $(BUILD)/stamps $(VIEWS)
+
+# ---------------------------------------------------------------------------
+# Narrowed revision and hand-off views
+# ---------------------------------------------------------------------------
+include flow/fde/narrow.mk
+include flow/fde/views.mk

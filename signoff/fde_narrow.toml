@@ -19,7 +19,7 @@ gds   = "$build/narrow/fde.gds"
 # The outline and the east pins move west by the strip, so outline and pins
 # are not kept. Cells are moved, diodes and taps added, and nets rerouted.
 [frozen]
-start  = "$build/route/fde.def"
+start  = "$build/final/fde.def"
 keep   = ["logic", "pin_order"]
 reason = "The narrowed revision is the routed base with its east strip given up. Its netlist stays that of the frozen RTL up to antenna diodes, and every pin keeps its edge and order."
 

@@ -42,7 +42,7 @@ $(NARROW_GDS): $(BUILD)/stamps/narrow-gds
 # What sign-off does not measure: cells moved or added, SRAMs and pins
 # against the base, the outline and the utilization. narrow-check-bad must
 # see the check fail on a moved SRAM and clock pin, and on a missing base.
-NARROW_BASE  = $(BUILD)/route/$(DESIGN).def
+NARROW_BASE  = $(BUILD)/final/$(DESIGN).def
 NARROW_CHECK = FLOW_CHECK_DEF=$(BUILD)/narrow/$(DESIGN).def FLOW_CHECK_SYNTH=$(NETLIST) FLOW_HOOKS= \
                openroad -no_init -exit tests/flow/check_narrow.tcl
 
