@@ -321,8 +321,11 @@ and every other run pass unchanged, and no case file changed.
 
 The sign-off command's ``gatesim`` check ran the eleven runs of an earlier
 revision of the testbench on the synthesized netlist from three random start
-states and from all ones, and every run passed. It has not been run with the
-late_abort, impulse and overrun cases. The routed netlist did not exist yet.
+states and from all ones, and every run passed. In the whole sign-off of run
+18 (output in ``build/signoff/full2``) it ran the twelve present runs on the
+synthesized and the routed netlists, and every run passed, as did ``bench``,
+``coverage`` (96.5% of lines and branches) and ``mutants`` (28 of 30 over all
+modules, 16 of 20 in control logic).
 
 With the twelve runs and the block former's change, the same sign-off checks
 (output in ``build/signoff/fn3``) passed again: line coverage 96.5%, branch

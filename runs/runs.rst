@@ -134,3 +134,73 @@ record says otherwise. Placement figures are estimates without a clock tree.
      -
      -
      - Leaf and port fixes; slew fails on 156 pins (``08-signoff-full1.rst``)
+   * - 12
+     - 296f5d0
+     - routed
+     - -1.142
+     -
+     - 0.268
+     - 0
+     -
+     - 80,683 synthesized
+     - Frozen RTL; trunk fix, balance on global routes (``09-rtl-freeze.rst``, ``11-clock-balance.rst``)
+   * - 13
+     - 1a788c4
+     - narrowed, partial sign-off
+     - 0.660
+     -
+     - 0.084
+     - 0
+     -
+     - 12.4% moved
+     - Narrowed revision from run 11 (``10-narrowed-revision.rst``)
+   * - 14
+     - 296f5d0
+     - routed
+     - -5.724
+     - -875.1
+     - -0.111
+     - 0
+     -
+     -
+     - Wide clock wires, sectors on the gates (``11-clock-balance.rst``)
+   * - 15
+     - d55cd25
+     - routed
+     - -10.711
+     - -1,351.3
+     - -0.047
+     - 0
+     -
+     -
+     - As 14 with calibrated estimates (``11-clock-balance.rst``)
+   * - 16
+     - d55cd25
+     - routed
+     - -3.746
+     - -776.0
+     - 0.038
+     - 0
+     -
+     -
+     - Leaf balance within 0.45 ns (``11-clock-balance.rst``)
+   * - 17
+     - b00656a
+     - routed
+     - -2.580
+     - -403.6
+     - 0.007
+     - 0
+     -
+     -
+     - Leaf balance within 0.35 ns (``11-clock-balance.rst``)
+   * - 18
+     - 380e9fc
+     - sign-off
+     - 1.119
+     -
+     - 0.088
+     - 0
+     - 0
+     - 1.11 mm2 of cells
+     - Second full sign-off, route stage's layout (``12-signoff-full2.rst``)
