@@ -103,3 +103,17 @@ IR drop, the logic checks other than ``frozen``, the clock and electrical
 checks and the whole sign-off were not run. The synthesized cells of run 12
 take 45.3% of the reduced free area against the requirement's 48%. Global routing left
 39 tracks of overflow, which detailed routing cleared.
+
+Run 22 made the narrowed revision again from the final base, run 19, with
+``make narrow narrow-gds narrow-check narrow-check-bad`` at commit 8d2f580
+(3 min 24 s for all four). It moved 17,293 and added 117 of 131,658 standard
+cells (13.2%), removed 131 taps, rerouted 15,676 nets and left no router or
+antenna violation. The router reads the same timing as the base's
+(setup -2.153 ns at ss, hold +0.026 ns at ff, against -2.152 and +0.027).
+The narrowed check passed all 165 items and failed, as it must, on a moved
+SRAM and on a missing base. Utilization over the reduced free area is 45.3%
+for the synthesized cells and 61.5% for the placed cells. A whole sign-off
+of the narrowed layout (``signoff run signoff/fde_narrow.toml``, output in
+``build/signoff/fde_narrow``) was started beside the base's; its result is in
+the README when it ended before this record was written, and it is listed as
+open otherwise.

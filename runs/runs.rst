@@ -204,3 +204,43 @@ record says otherwise. Placement figures are estimates without a clock tree.
      - 0
      - 1.11 mm2 of cells
      - Second full sign-off, route stage's layout (``12-signoff-full2.rst``)
+   * - 19
+     - c108454
+     - routed
+     - -4.386
+     - -576.2
+     - 0.044
+     - 0
+     -
+     -
+     - Clock leaves held to their slew at tt (``12-signoff-full2.rst``)
+   * - 20
+     - c108454
+     - sign-off
+     - 1.062
+     -
+     - 0.082
+     - 0
+     - 0
+     - 1.12 mm2 of cells
+     - Whole sign-off of run 19 with ``--record`` (``12-signoff-full2.rst``)
+   * - 21
+     - c108454
+     - ECO on run 19
+     - -7.688
+     - -665.2
+     - 0.055
+     - 0
+     -
+     -
+     - Slew misses 141 to 17, two paths lengthened (``12-signoff-full2.rst``)
+   * - 22
+     - 8d2f580
+     - narrowed from run 19
+     - -2.153
+     - -538.2
+     - 0.026
+     - 34
+     -
+     - 13.2% moved
+     - Narrowed revision on the final base (``10-narrowed-revision.rst``)

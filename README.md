@@ -17,53 +17,59 @@ each packet's preamble and writes the weights and predictor taps. Control and
 status are on an AHB-Lite port on a 50 MHz fabric clock. The specification is
 `doc/specification.rst`, the ports and registers are in `doc/interface.rst`.
 
-![Routed layout, run 09](doc/img/fde_routed.png)
+![Routed layout, run 19](doc/img/fde_routed.png)
 
 ## Targets and results
 
 The figures come from the runs named in the last column (`runs/runs.rst`).
-Run 10 is the first whole sign-off (`signoff run signoff/fde.toml`) of the
-routed layout of run 09 (commit 4a44611); the bench figures are from the
-function checks at commit 379630e. The block is **not signed off**: run 10
-ended in SIGNOFF FAIL, and `signoff/pending` lists every open item with its
-figure.
+Run 20 is the whole sign-off (`signoff run signoff/fde.toml --record`) of
+run 19's routed layout, built at commit c108454 from the RTL frozen at
+979e98f; the bench, coverage and mutant figures are from the same run. The
+block is **not signed off**: run 20 ended in SIGNOFF FAIL (27 checks passed; clocks failed on the slew of two register clock pins at tt, which is now listed; electrical open), and
+`signoff/pending` lists every open item with its figure. The design is one
+flat level, so no flat timing across a hierarchy applies.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at ss, 1.60 V, 100 C, 5% OCV, 0.38 ns uncertainty | 12.82 ns | setup slack +1.148 ns at ss, +2.897 at tt, +3.567 at ff | 10 |
-| Hold, 50 ps uncertainty | >= 0 at every corner | functional +0.435 ns at ss, +0.103 ns at ff; shift -0.249 ns at ss (removal at the reset synchronizer, since held off by the shift constraints, not re-run) | 10 |
-| Fabric clock, 0.6 ns uncertainty | 20 ns | included in the slack above | 10 |
-| Modes | functional and scan shift at 20 MHz | both timed at ss, tt and ff | 10 |
-| Core-clock arrival at the registers at ss | 2.6 to 3.2 ns, skew <= 0.6 ns | mean 3.31 ns, skew 1.30 ns, port skew 0.62 ns | 10, open |
-| Clock slew at the registers, tt | <= 150 ps | 306 ps on 2,068 of 15,536 pins | 10, open |
-| Throughput | >= 19.5 Mbit/s | 19.501 Mbit/s | bench workload |
-| Estimator, preamble end to weights ready | <= 1,400 cycles | 590 cycles at the ports, 576 internal | bench workload |
-| Outline | about 1.25:1 | die 2,180 x 1,752 um (1.245:1) | 10 |
-| Starting utilization over the free area | 43% | 42.4% | 05 |
-| Layers | signals met1 to met4, met5 supply only | no signal wire on met5 | 10 |
-| Static IR drop, 4 mW a SRAM | <= 2% a rail | 0.034% VDD, 0.041% VSS | 10 |
-| DRC, LVS, antennas, routing | clean | LVS, antennas and routing clean; 23 npc.2 DRC markers | 10, open |
-| Size | about 38,000 cells | 79,728 cells (`NP_TAPS` = 1) | 01 |
-| Narrowed revision | 3% strip, about 48% utilization | not started | open |
+| Core clock at ss, 1.60 V, 100 C, 5% OCV, 0.38 ns uncertainty | 12.82 ns | setup slack +1.062 ns at ss, +2.930 at tt, +3.616 at ff | 20 |
+| Hold, 50 ps uncertainty | >= 0 at every corner | functional +0.368 ns at ss, +0.179 at tt, +0.082 at ff; shift the same or better | 20 |
+| Fabric clock, 0.6 ns uncertainty | 20 ns | included in the slack above | 20 |
+| Modes | functional and scan shift at 20 MHz | both timed at ss, tt and ff, all 48 slack items pass | 20 |
+| Core-clock insertion delay at ss | <= 3.2 ns | 3.12 to 3.64 ns at the registers and SRAM clock pins | 20, open |
+| Core-clock skew | <= 0.6 ns | 0.524 ns at ss, 0.228 ns at ff | 20 |
+| Clock slew at the registers, tt | <= 150 ps | 163.7 ps on 2 of 15,536 pins | 20, open |
+| Slew, load and fanout limits | met | slew misses on 144 pins of long data nets at ss | 20, open |
+| Throughput | >= 19.5 Mbit/s | 19.501 Mbit/s | 20 |
+| Estimator, preamble end to weights ready | <= 1,400 cycles | 590 cycles | 20 |
+| Outline | about 1.25:1, long side east-west | die 2,180.40 x 1,751.68 um, core 2,160.16 x 1,729.92 um (1.249:1) | 12 |
+| Starting utilization over the free area | 43% | 42.6% (822,105 um2 of synthesized cells) | 12 |
+| Layers | signals met1 to met4, met5 supply only | no signal wire on met5 | 20 |
+| Static IR drop, 4 mW a SRAM | <= 2% a rail | 0.041% (0.75 mV) | 20 |
+| DRC, LVS, antennas, routing | clean | DRC (0 markers), LVS, antennas and routing clean | 20 |
+| Size | about 38,000 cells | 80,683 synthesized cells (`NP_TAPS` = 1) | 12, open |
+| Narrowed revision | 3% strip, at most 25% of cells moved or added, about 48% utilization | 13.2% moved or added, 45.3% of the reduced free area, RUN22_VERDICT | 22, open |
 
 ## What is closed and what is open
 
 Closed: the specification and interface specification, the bit-exact model
-with its test vectors, the full RTL, the self-checking bench (twelve runs
-pass; 96.5% of lines and branches covered; 28 of 30 and 16 of 20 mutants
-caught), constraints for both modes, synthesis, the floorplan with the power
-grid, scan insertion in eight chains with a shift test, placement, a clock
-tree built by script, routing with no overflow, router or antenna violation,
-GDS, LVS, the crossings and structure checks, IR drop and functional setup
-and hold at every corner.
+with its test vectors, the RTL (frozen at 979e98f, `runs/09-rtl-freeze.rst`),
+the self-checking bench (twelve runs pass on the RTL and on the synthesized
+and routed netlists; 96.5% of lines and branches covered; 28 of 30 and 16 of
+20 mutants caught), constraints for both modes, synthesis, the floorplan with
+the power grid, scan in eight chains with a shift test of the routed netlist,
+placement, the clock tree built by script with its skew within 0.6 ns,
+routing with no overflow, router or antenna violation, GDS, DRC, LVS, the
+crossings and structure checks, equivalence, IR drop, setup and hold in both
+modes at every corner, the narrowed revision's stage and its own checks, and
+the hand-off views (`make handoff`).
 
-Open, listed in `signoff/pending` with figures: the clock arrival window and
-skew, the clock slew at the registers, 23 npc.2 DRC markers, the electrical
-limits on two hold buffers and the unbuffered AHB inputs, a whole sign-off
-run on the present RTL and constraints (the block former's overrun fix and
-the shift constraints came after run 10), the recorded sign-off figures, the
-size against 38,000 cells (`runs/01-first-synthesis.rst` gives the cause)
-and the narrowed revision. RTL freeze has not been declared.
+Open, listed in `signoff/pending` with figures: the upper bound of the clock
+insertion delay (3.64 ns against 3.2, `runs/11-clock-balance.rst`), the
+clock slew of two register pins at tt, the slew of long data nets, the size
+against 38,000 cells (`runs/01-first-synthesis.rst`) and the narrowed
+revision's sign-off. The ECO stage (`make eco`, run 21) removed most of the
+slew misses but lengthened two estimator paths, so the GDS is still written
+from the route stage.
 
 ## Building and testing
 
@@ -80,10 +86,14 @@ netlist with the RTL and the early sign-off of the placed layout.
 
 `make signoff` builds every stage to GDS (`synth`, `floorplan`, `place`,
 `clock`, `route`, `gds`), runs the project's own checks (`xprop`, `check`,
-`scan-final`, `arrival`) and then the whole sign-off. Other targets:
-`make bench` (every bench run, quickly), `make cases`, `make equiv`,
-`make scan`, `make image`. Results go to `build/`, which should be a link to
-a folder outside the checkout.
+`scan-final`, `arrival`) and then the whole sign-off. The narrowed revision
+is `make narrow narrow-gds narrow-check` with its own sign-off configuration
+(`signoff/fde_narrow.toml`), and `make handoff` writes the hand-off views
+(GDS, abstract LEF, netlists, SPEF and Liberty at ss, tt and ff, SDC of both
+modes; `doc/integration.rst`). Other targets: `make eco`, `make bench`
+(every bench run, quickly), `make cases`, `make equiv`, `make scan`,
+`make image`. Results go to `build/`, which should be a link to a folder
+outside the checkout.
 
 Required tools: the sign-off command `signoff` (the project's sign-off), the
 team's synthesis, layout, simulation and equivalence tools (`tools/README.rst`
@@ -100,7 +110,7 @@ OpenROAD, KLayout and Python 3 with NumPy, and the sky130A PDK with
 | `model/` | bit-exact Python model and the test-vector generator |
 | `tests/` | test vectors (`cases/`), unit tests, flow and scan checks |
 | `constraints/` | SDC by mode |
-| `flow/` | floorplan, grid, placement, scan and clock scripts |
+| `flow/` | floorplan, grid, placement, scan, clock, routing, ECO, narrowed-revision and hand-off scripts |
 | `tools/` | everything that names the team's tools |
 | `signoff/` | sign-off configuration, locked limits and open items |
 | `doc/` | specification, interface, verification plan, design review |
