@@ -141,12 +141,14 @@ $(ROUTED): $(BUILD)/stamps/route
 	@cat $(@D)/summary.txt
 
 # Last repairs of limits and hold on the extracted routes, with the touched
-# nets routed again. Run 21 left 17 slew misses of 141 but lengthened two
-# estimator paths by 7 ns, so the GDS is still written from the route stage.
+# nets routed again. The electrical check is not yet met after it, so the GDS
+# is still written from the route stage (record 12).
+RCX_MIN := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.min.calibre
+
 eco: $(REPAIRED)
 
 $(BUILD)/stamps/eco: $(ROUTED) FORCE
-	$(call stamp,$@,$(ROUTED) flow/fde/eco.tcl flow/fde/corners.tcl $(FAST_LIB) $(FLOW_COMMON),$(PNR_VERSION))
+	$(call stamp,$@,$(ROUTED) flow/fde/eco.tcl flow/fde/corners.tcl $(FAST_LIB) $(RCX_MAX) $(RCX_MIN) $(FLOW_COMMON),$(PNR_VERSION))
 
 $(REPAIRED): $(BUILD)/stamps/eco
 	@mkdir -p $(@D)

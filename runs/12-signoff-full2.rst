@@ -64,13 +64,48 @@ pin count does not show. A leaf that drives an SRAM clock pin needs at least
 the 8x buffer. The slew misses are on long data nets that detailed routing
 made longer than the global routes on which the route stage last repaired.
 
-Run 21 ran the ECO stage (``make eco``) on run 19's routed database. In two
-rounds of repair on its own extraction with the kit's slow rules, with the
-touched nets routed again, the slew misses at ss fell from 141 to 17 and
-the load misses from 5 to 2, with no router or antenna violation. Two new
-buffers on rerouted estimator nets took 3.3 and 3.7 ns, and the router's
-setup figure at ss fell from -3.46 to -7.69 ns. The GDS is therefore still
-written from the route stage, and the ECO's result was not signed off.
+Run 21 ran a draft of the ECO stage (``make eco``) on run 19's routed
+database. In two rounds of repair on its own extraction with the kit's slow
+rules, with the touched nets routed again, the slew misses at ss fell from
+141 to 17 and the load misses from 5 to 2, with no router or antenna
+violation. Two new buffers on rerouted estimator nets took 3.3 and 3.7 ns,
+and the router's setup figure at ss fell from -3.46 to -7.69 ns.
+
+The committed stage (``flow/fde/eco.tcl``) resizes first, buffers with a
+20% slew margin only in the first round, holds the second round to sizing
+and to the layout's starting worst slack, and extracts the fast corner with
+the kit's minimum rules. On a copy of run 11's routed layout it took 21 min
+34 s on four threads, and sign-off (``--only electrical,slack``) read the
+following. It has not been run on run 19.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before
+     - After the ECO stage
+   * - slew misses at ss (pins, of them on the clock tree)
+     - 156 (17)
+     - 45 (17)
+   * - worst slew at ss (ns)
+     - 2.16
+     - 2.80
+   * - load misses at ss
+     - 11, worst 464 fF
+     - 5, worst 535 fF
+   * - setup slack at ss (ns)
+     - +0.654
+     - +1.043
+   * - hold slack at ff (ns)
+     - +0.090
+     - +0.088
+
+The remaining data nets cross the junction of the lower belt with the gap
+between the two middle-row SRAMs, where the clock tap stands and global
+routing already asks 132% of the tracks. Rerouted there, a net of 183 um
+span took 2.3 mm of wire round an SRAM, which no sizing repairs. The GDS is
+therefore still written from the route stage. Room for routes at the tap
+junction, in the floorplan or by moving the tap, is the fix to try.
 
 The project's own checks on run 19's final DEF pass, except the clock
 arrival window: the scan shift of the routed netlist through all eight
