@@ -113,7 +113,14 @@ antenna violation. The router reads the same timing as the base's
 The narrowed check passed all 165 items and failed, as it must, on a moved
 SRAM and on a missing base. Utilization over the reduced free area is 45.3%
 for the synthesized cells and 61.5% for the placed cells. A whole sign-off
-of the narrowed layout (``signoff run signoff/fde_narrow.toml``, output in
-``build/signoff/fde_narrow``) was started beside the base's; its result is in
-the README when it ended before this record was written, and it is listed as
-open otherwise.
+of the narrowed layout (``signoff run signoff/fde_narrow.toml -j 6``) was
+started beside the base's and was killed by the machine after 19 minutes,
+with lock, design, size, structure, crossings, placement, grid, antenna,
+bench, equiv, macros, parasitics, slack (all 48 items), corners and coverage
+passed and electrical failing on the base's long nets (153 slew misses at
+ss). A second run with ``--only
+frozen,placement,macros,grid,routing,antenna,clocks,power,ir`` (20 min 18 s,
+``build/signoff/fde_narrow_layout``) passed eight checks, frozen among them,
+and left clocks open on the base's two leaf pins at 163.7 ps at tt. DRC,
+LVS, gatesim, mutants, rtl and the record were not run on the narrowed
+layout.

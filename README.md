@@ -47,7 +47,7 @@ flat level, so no flat timing across a hierarchy applies.
 | Static IR drop, 4 mW a SRAM | <= 2% a rail | 0.041% (0.75 mV) | 20 |
 | DRC, LVS, antennas, routing | clean | DRC (0 markers), LVS, antennas and routing clean | 20 |
 | Size | about 38,000 cells | 80,683 synthesized cells (`NP_TAPS` = 1) | 12, open |
-| Narrowed revision | 3% strip, at most 25% of cells moved or added, about 48% utilization | 13.2% moved or added, 45.3% of the reduced free area, RUN22_VERDICT | 22, open |
+| Narrowed revision | 3% strip, at most 25% of cells moved or added, about 48% utilization | 13.2% moved or added, 45.3% of the reduced free area; frozen, slack, routing, grid, IR drop and 18 other checks pass, DRC and LVS not yet run | 22, open |
 
 ## What is closed and what is open
 
