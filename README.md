@@ -35,8 +35,8 @@ flat level, so no flat timing across a hierarchy applies.
 | Hold, 50 ps uncertainty | >= 0 at every corner | functional +0.368 ns at ss, +0.179 at tt, +0.082 at ff; shift the same or better | 20 |
 | Fabric clock, 0.6 ns uncertainty | 20 ns | included in the slack above | 20 |
 | Modes | functional and scan shift at 20 MHz | both timed at ss, tt and ff, all 48 slack items pass | 20 |
-| Core-clock insertion delay at ss | <= 3.2 ns | 3.12 to 3.64 ns at the registers and SRAM clock pins | 20, open |
-| Core-clock skew | <= 0.6 ns | 0.524 ns at ss, 0.228 ns at ff | 20 |
+| Core-clock insertion delay at ss | <= 3.2 ns | 3.12 to 3.64 ns at the registers and SRAM clock pins (project's arrival script) | 19, open |
+| Core-clock skew | <= 0.6 ns | 0.524 ns at ss, 0.228 ns at ff (project's arrival script; sign-off 0.533 ns) | 19, 20 |
 | Clock slew at the registers, tt | <= 150 ps | 163.7 ps on 2 of 15,536 pins | 20, open |
 | Slew, load and fanout limits | met | slew misses on 144 pins of long data nets at ss | 20, open |
 | Throughput | >= 19.5 Mbit/s | 19.501 Mbit/s | 20 |
@@ -61,15 +61,16 @@ placement, the clock tree built by script with its skew within 0.6 ns,
 routing with no overflow, router or antenna violation, GDS, DRC, LVS, the
 crossings and structure checks, equivalence, IR drop, setup and hold in both
 modes at every corner, the narrowed revision's stage and its own checks, and
-the hand-off views (`make handoff`).
+the hand-off views (`make handoff`, written for run 19 in 1 min 51 s).
 
 Open, listed in `signoff/pending` with figures: the upper bound of the clock
 insertion delay (3.64 ns against 3.2, `runs/11-clock-balance.rst`), the
 clock slew of two register pins at tt, the slew of long data nets, the size
 against 38,000 cells (`runs/01-first-synthesis.rst`) and the narrowed
-revision's sign-off. The ECO stage (`make eco`, run 21) removed most of the
-slew misses but lengthened two estimator paths, so the GDS is still written
-from the route stage.
+revision's DRC, LVS and whole sign-off. The ECO stage (`make eco`) took the
+slew misses at ss from 156 to 45 on a copy of run 11's layout with setup
+still met, but has not closed the electrical check nor been run on run 19,
+so the GDS is still written from the route stage (`runs/12-signoff-full2.rst`).
 
 ## Building and testing
 
