@@ -31,3 +31,10 @@ proc hook_clock_tree {} {
 proc hook_views {} {
     set_signoff_aim -off
 }
+
+# The router's own antenna cure may hang load gates on a net, placed where
+# rows have room, so it is held to metal bridges and the stage adds diodes.
+proc hook_detailed_route {} {
+    global route_options
+    lappend route_options -bridge_antennas
+}
