@@ -287,23 +287,37 @@ global_route -end_incremental -allow_congestion -congestion_report_file $report_
 # ---------------------------------------------------------------------------
 # Antennas
 # ---------------------------------------------------------------------------
+# Diodes alone, since the netlist must stay the base's apart from them.
 set diode_master sky130_fd_sc_hd__diode_2
-repair_antennas $diode_master -ratio_margin 30
 
-# new diodes alone, with every routed cell locked
-set diodes {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq $diode_master && ![dict exists $base_place [$inst getName]]} {
-        lappend diodes $inst [$inst getPlacementStatus]
+# new diodes legalized alone, with every routed cell locked
+proc add_diodes {} {
+    global block diode_master base_place
+    repair_antennas $diode_master -ratio_margin 30 -diode_only
+    set diodes {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] eq $diode_master && ![dict exists $base_place [$inst getName]]} {
+            lappend diodes $inst [$inst getPlacementStatus]
+        }
     }
+    legalize $diodes
 }
-legalize $diodes
+
+add_diodes
 
 # ---------------------------------------------------------------------------
 # Detailed route
 # ---------------------------------------------------------------------------
-detailed_route -bottom_routing_layer [lindex $signal_layers 0] -top_routing_layer [lindex $signal_layers end] \
-    -output_drc $report_dir/drc.rpt
+set route_options [list -bottom_routing_layer [lindex $signal_layers 0] \
+    -top_routing_layer [lindex $signal_layers end] -output_drc $report_dir/drc.rpt]
+run_hook detailed_route
+detailed_route {*}$route_options
+
+for {set round 0} {$round < 3} {incr round} {
+    if {[check_antennas] == 0} break
+    add_diodes
+    detailed_route {*}$route_options
+}
 
 # ---------------------------------------------------------------------------
 # Fill

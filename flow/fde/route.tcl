@@ -50,8 +50,12 @@ global_route -allow_congestion -congestion_report_file $report_dir/congestion.rp
 # hold, so no margin is added on top (RSZ-9967).
 set hold_margin 0.0
 
+# Detailed routing lengthens some long nets past their estimate, so repair
+# keeps a fifth of the slew and load limits in hand.
+set limit_margin 20
+
 estimate_parasitics -global_routing
-repair_design
+repair_design -slew_margin $limit_margin -cap_margin $limit_margin
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
@@ -66,16 +70,29 @@ if {$overflow > 0} {
 # ---------------------------------------------------------------------------
 # Antennas
 # ---------------------------------------------------------------------------
+# Antennas are mended with diodes alone. Load gates hung on a net in their
+# place stood up to 630 um from it in run 19, and such nets broke the slew
+# limit by up to 1.3 ns at ss.
 set diode_master sky130_fd_sc_hd__diode_2
-repair_antennas $diode_master -ratio_margin 30
+repair_antennas $diode_master -ratio_margin 30 -diode_only
 detailed_placement
 
 # ---------------------------------------------------------------------------
 # Detailed route
 # ---------------------------------------------------------------------------
 set_thread_count $threads
-detailed_route -bottom_routing_layer [lindex $signal_layers 0] -top_routing_layer [lindex $signal_layers end] \
-    -output_drc $report_dir/drc.rpt
+set route_options [list -bottom_routing_layer [lindex $signal_layers 0] \
+    -top_routing_layer [lindex $signal_layers end] -output_drc $report_dir/drc.rpt]
+run_hook detailed_route
+detailed_route {*}$route_options
+
+# what the router left of the antenna faults, mended again with diodes
+for {set round 0} {$round < 3} {incr round} {
+    if {[check_antennas] == 0} break
+    repair_antennas $diode_master -ratio_margin 30 -diode_only
+    detailed_placement
+    detailed_route {*}$route_options
+}
 
 # ---------------------------------------------------------------------------
 # Fill
