@@ -308,7 +308,9 @@ detailed_placement
 # smaller buffer within its slew limit, then a delay cell ahead of it. Sign-off
 # holds register clock pins to 150 ps of slew at tt, which a leaf meets with
 # the 16x buffer up to 28 pins, the 8x one up to 8 and the 4x one up to 3.
-# Run 18's 4x leaves reached 174 ps with five pins over 100 um.
+# Run 18's 4x leaves reached 174 ps with five pins over 100 um, and run
+# 20's 164 ps with three pins, one of them an SRAM clock pin, so a leaf that
+# drives an SRAM keeps the 8x buffer at least.
 # A leaf is judged by its first sample_size pins, which lie within 120 um of
 # each other.
 set sample_size  4
@@ -413,8 +415,15 @@ set target [expr {max($arrival_floor, $latest - $leaf_window)}]
 set steps {}
 foreach inst $leaf_cells {
     set pins [expr {[llength [[[$inst findITerm X] getNet] getITerms]] - 1}]
+    set macro_load 0
+    foreach pin [[[$inst findITerm X] getNet] getITerms] {
+        if {[$pin isInputSignal] && [[[$pin getInst] getMaster] isBlock]} { set macro_load 1 }
+    }
     foreach {most slowest} $leaf_limits {
         if {$pins <= $most} break
+    }
+    if {$macro_load && $slowest eq "sky130_fd_sc_hd__clkbuf_4"} {
+        set slowest sky130_fd_sc_hd__clkbuf_8
     }
     set masters [lrange $slower_masters 1 [lsearch $slower_masters $slowest]]
     dict set steps $inst [concat [lmap master $masters {list size $master}] \
