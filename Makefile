@@ -282,8 +282,10 @@ ci:
 # Whole sign-off
 # ---------------------------------------------------------------------------
 # Every stage to GDS, then the project's own checks of what the sign-off
-# command does not measure, then the command itself. Every step runs, and
-# the target fails if any of them failed.
+# command does not measure, then the command itself, and the same for the
+# narrowed revision built on that layout. Every step runs, and the target
+# fails if any of them failed. The two sign-off runs go one after the
+# other, since together they need more memory than the machine has.
 scan-final: $(FINAL_GDS)
 	$(MAKE) -f tests/scan/Makefile shift \
 	    NETLIST=$(BUILD)/final/$(DESIGN).v CHAINS=$(BUILD)/place/scan_chains.txt
@@ -293,7 +295,10 @@ signoff: $(FINAL_GDS)
 	$(MAKE) xprop check || status=1; \
 	$(MAKE) scan-final || status=1; \
 	$(MAKE) arrival ARRIVAL_DEF=$(BUILD)/final/$(DESIGN).def ARRIVAL_RCX=$(RCX_MAX) || status=1; \
-	$(SIGNOFF) -j 8 --out build/signoff/$(DESIGN) || status=1; \
+	$(SIGNOFF) -j 8 --record --out build/signoff/$(DESIGN) || status=1; \
+	$(MAKE) narrow-gds narrow-check || status=1; \
+	signoff run signoff/$(DESIGN)_narrow.toml -D build=$(BUILD) -j 8 --record \
+	    --out build/signoff/$(DESIGN)_narrow || status=1; \
 	exit $$status
 
 clean:
