@@ -38,3 +38,15 @@ proc hook_detailed_route {} {
     global route_options
     lappend route_options -bridge_antennas
 }
+
+# Repair of limits on the extracted routed layout. Under the aim's share of
+# 1.15 on data paths the repair's timer read setup at ss 3.6 ns below
+# sign-off on run 24's layout and took back every round; at 0.9 it read
+# +0.71 ns against sign-off's +1.40 ns and kept them (run 28).
+proc hook_routed_repair {} {
+    global rcx_rules limit_margin route_options
+    set_signoff_aim -share 0.9 -ports 0
+    repair_routed_timing -skip_antennas -extract_args [list -ext_model_file $rcx_rules] \
+        -design_args [list -slew_margin $limit_margin -cap_margin $limit_margin] -route_args $route_options
+}
+
