@@ -40,6 +40,7 @@ PLACED     := $(BUILD)/place/$(DESIGN).odb
 CLOCKED    := $(BUILD)/clock/$(DESIGN).odb
 ROUTED     := $(BUILD)/route/$(DESIGN).odb
 REPAIRED   := $(BUILD)/eco/$(DESIGN).odb
+LAYOUT     := $(REPAIRED)
 FINAL_GDS  := $(BUILD)/final/$(DESIGN).gds
 
 FLOW_COMMON := flow/fde/setup.tcl $(PNR_HOOKS) tools/tools.mk $(SDC_ALL) $(SRAM_LIBS) $(SRAM_LEFS)
@@ -140,15 +141,14 @@ $(ROUTED): $(BUILD)/stamps/route
 	$(PNR_RUN) flow/fde/route.tcl > $(@D)/route.log 2>&1 || { tail -30 $(@D)/route.log; exit 1; }
 	@cat $(@D)/summary.txt
 
-# Last repairs of limits and hold on the extracted routes, with the touched
-# nets routed again. The electrical check is not yet met after it, so the GDS
-# is still written from the route stage (record 12).
-RCX_MIN := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.min.calibre
+# Last repairs of limits on the extracted routes, with the touched nets
+# routed again (record 13). LAYOUT, the repaired layout, feeds the GDS, the
+# narrowed revision and the hand-off views.
 
 eco: $(REPAIRED)
 
 $(BUILD)/stamps/eco: $(ROUTED) FORCE
-	$(call stamp,$@,$(ROUTED) flow/fde/eco.tcl flow/fde/corners.tcl $(FAST_LIB) $(RCX_MAX) $(RCX_MIN) $(FLOW_COMMON),$(PNR_VERSION))
+	$(call stamp,$@,$(ROUTED) flow/fde/eco.tcl flow/fde/corners.tcl $(FAST_LIB) $(RCX_MAX) $(FLOW_COMMON),$(PNR_VERSION))
 
 $(REPAIRED): $(BUILD)/stamps/eco
 	@mkdir -p $(@D)
@@ -161,13 +161,13 @@ gds: $(FINAL_GDS)
 CELL_GDS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
 SRAM_GDS := $(foreach m,$(SRAMS),$(SRAM_DIR)/gds/$(m).gds)
 
-$(BUILD)/stamps/gds: $(ROUTED) FORCE
-	$(call stamp,$@,$(ROUTED) flow/fde/gds.py $(CELL_GDS) $(SRAM_GDS) $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS),$(PYTHON_EXE))
+$(BUILD)/stamps/gds: $(LAYOUT) FORCE
+	$(call stamp,$@,$(LAYOUT) flow/fde/gds.py $(CELL_GDS) $(SRAM_GDS) $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS),$(PYTHON_EXE))
 
 $(FINAL_GDS): $(BUILD)/stamps/gds
 	@mkdir -p $(@D)
-	cp $(BUILD)/route/$(DESIGN).def $(@D)/$(DESIGN).def
-	cp $(BUILD)/route/$(DESIGN).v $(@D)/$(DESIGN).v
+	cp $(basename $(LAYOUT)).def $(@D)/$(DESIGN).def
+	cp $(basename $(LAYOUT)).v $(@D)/$(DESIGN).v
 	$(PYTHON_EXE) flow/fde/gds.py --def $(@D)/$(DESIGN).def --out $@ \
 	    --lef $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS) --gds $(CELL_GDS) $(SRAM_GDS) \
 	    > $(@D)/gds.log 2>&1 || { tail -20 $(@D)/gds.log; exit 1; }

@@ -2,7 +2,7 @@
 # narrow.mk   Stage, GDS and checks of the narrowed revision
 # ---------------------------------------------------------------------------
 # Included by the top-level Makefile after its layout targets. The narrowed
-# layout is made from the routed base layout, which is never rebuilt here.
+# layout is made from the repaired base layout, which is never rebuilt here.
 
 NARROWED   := $(BUILD)/narrow/$(DESIGN).odb
 NARROW_GDS := $(BUILD)/narrow/$(DESIGN).gds
@@ -14,8 +14,8 @@ NARROW_GDS := $(BUILD)/narrow/$(DESIGN).gds
 # ---------------------------------------------------------------------------
 narrow: $(NARROWED)
 
-$(BUILD)/stamps/narrow: $(ROUTED) FORCE
-	$(call stamp,$@,$(ROUTED) flow/fde/narrow.tcl flow/fde/pdn.tcl flow/fde/corners.tcl $(FAST_LIB) $(FLOW_COMMON),$(PNR_VERSION))
+$(BUILD)/stamps/narrow: $(LAYOUT) FORCE
+	$(call stamp,$@,$(LAYOUT) flow/fde/narrow.tcl flow/fde/pdn.tcl flow/fde/corners.tcl $(FAST_LIB) $(FLOW_COMMON),$(PNR_VERSION))
 
 $(NARROWED): $(BUILD)/stamps/narrow
 	@mkdir -p $(@D)

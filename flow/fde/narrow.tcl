@@ -5,7 +5,7 @@ source flow/fde/setup.tcl
 source flow/fde/corners.tcl
 
 read_corner_libraries
-read_stage route
+read_stage eco
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]

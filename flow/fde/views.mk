@@ -3,10 +3,10 @@
 # ---------------------------------------------------------------------------
 # Included by the Makefile after its layout stages, whose names it uses.
 
-$(if $(ROUTED),,$(error views.mk: include it after the layout stages of the Makefile))
+$(if $(LAYOUT),,$(error views.mk: include it after the layout stages of the Makefile))
 
 HANDOFF         := $(BUILD)/handoff
-HANDOFF_STAGE   := $(notdir $(patsubst %/,%,$(dir $(ROUTED))))
+HANDOFF_STAGE   := $(notdir $(patsubst %/,%,$(dir $(LAYOUT))))
 HANDOFF_RCX_DIR := $(PDK_ROOT)/sky130A/libs.tech/openlane
 HANDOFF_CORNERS := ss tt ff
 HANDOFF_CHECKS  := abstract $(HANDOFF_CORNERS) shift
@@ -33,8 +33,8 @@ handoff: $(HANDOFF_VIEWS)
 	@for view in $^; do test -s $$view || { echo "handoff: $$view is missing or empty"; exit 1; }; done
 	@ls -l $^
 
-$(BUILD)/stamps/handoff: $(ROUTED) $(FINAL_GDS) FORCE
-	$(call stamp,$@,$(ROUTED) $(FINAL_GDS) flow/fde/views.tcl $(foreach corner,$(HANDOFF_CORNERS),$(CORNER_LIB_$(corner)) $(CORNER_RCX_$(corner))) $(FLOW_COMMON),$(PNR_VERSION) $(HANDOFF_STAGE))
+$(BUILD)/stamps/handoff: $(LAYOUT) $(FINAL_GDS) FORCE
+	$(call stamp,$@,$(LAYOUT) $(FINAL_GDS) flow/fde/views.tcl $(foreach corner,$(HANDOFF_CORNERS),$(CORNER_LIB_$(corner)) $(CORNER_RCX_$(corner))) $(FLOW_COMMON),$(PNR_VERSION) $(HANDOFF_STAGE))
 
 # views_session CORNER, MODE: one layout session writes the views of a corner
 define views_session
