@@ -163,6 +163,7 @@ set region_size     12
 set region_span     450.0
 set sector_size     2
 set far_distance    1000.0
+set sector_reach    1400.0
 set root_size       10
 set macro_clearance 8.0
 set vdd [$block findNet VDD]
@@ -260,6 +261,28 @@ foreach {branch root_net} $branches {
     foreach region $regions {
         lappend region_cells [[lindex $region 0] getInst]
     }
+
+    # A region further than sector_reach from the tap is drawn towards it
+    # along its row, so that its sector wire stays within the slew limit at
+    # ss. Run 24's sector wires of 1.4 to 2.3 mm reached 0.77 to 0.91 ns at
+    # the region buffers against the limit of 0.75, and a relay buffer on
+    # them (run 23) cost 0.29 ns of insertion delay. The longer region net
+    # costs about what the shorter sector wire saves. Drawn to 1,200 um
+    # (run 32) or 1,300 um (run 34), the region nets grew long enough to
+    # break the skew limit.
+    set drawn {}
+    foreach region $regions {
+        lassign $region input x y
+        set distance [expr {abs($x - $tap_x) + abs($y - $tap_y)}]
+        if {$distance > $sector_reach} {
+            set path [list $x $y $tap_x $y $tap_x $tap_y]
+            lassign [clear_point {*}[path_point $path [expr {$distance - $sector_reach}]]] x y
+            [$input getInst] setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+            set region [list $input $x $y]
+        }
+        lappend drawn $region
+    }
+    set regions $drawn
 
     # Sector buffers stand in rows below the tap. A region far from the tap
     # gets a sector buffer of its own, since that wire alone is a full load.

@@ -24,7 +24,9 @@ file mkdir $report_dir
 # and load, routes the changed nets again and takes back a round that costs
 # setup slack. The clock network keeps the dont_touch of the clock stage.
 set rcx_rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
-set limit_margin 10
+# Sign-off's extraction read a data pin at 0.753 ns after a repair that
+# kept 10% of the limits in hand (run 31).
+set limit_margin 15
 set diode_master sky130_fd_sc_hd__diode_2
 
 set_thread_count $threads
