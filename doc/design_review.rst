@@ -159,9 +159,9 @@ test or run has been made on the current design and what it showed.
      - Clock arrival at the port registers must lie between 2.6 and 3.2 ns at
        the slow corner, in both revisions.
      - Clock-arrival script after the clock tree, seen to fail on a narrowed
-       window. On run 18's routed layout it reads 3.15 to 3.68 ns with
-       0.53 ns of skew at ss (0.25 ns at ff), so the skew is met and the upper
-       bound is missed by 0.48 ns (record 11). Open.
+       window. On run 35's routed layout it reads 3.11 to 3.61 ns with
+       0.50 ns of skew at ss (0.23 ns at ff), so the skew is met and the upper
+       bound is missed by 0.41 ns (records 11 and 13). Open.
    * - C4
      - Two pad blocks do not push the last samples of some bursts out of the
        transforms once their pipeline registers are counted.

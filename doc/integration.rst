@@ -56,7 +56,9 @@ Both data interfaces cross the boundary in one cycle, so the neighbours and
 this block build their core-clock trees to the same insertion delay. The
 block's arrival at its port registers lies between 2.6 and 3.2 ns at the slow
 corner, and the neighbours must be built to the same window. This figure is
-not yet met (the first tree gave 4.8 to 4.9 ns, run 04).
+not yet met. On run 35's layout the west port registers see the clock at
+3.34 to 3.49 ns at ss and the east ones at 3.26 to 3.36 ns, and the latest
+register in the block at 3.61 ns.
 
 4. Resets and Test
 ==================

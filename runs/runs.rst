@@ -244,3 +244,133 @@ record says otherwise. Placement figures are estimates without a clock tree.
      -
      - 13.2% moved
      - Narrowed revision on the final base (``10-narrowed-revision.rst``)
+   * - 23
+     - 9511e06 + relays
+     - clock tree
+     - -1.357
+     - -307.7
+     - 0.050
+     -
+     -
+     - 1,941 clock cells
+     - Relay buffers on long sector wires, latest leaf 3.750 ns, stopped (``13-antennas-and-leaves.rst``)
+   * - 24
+     - 98d771b
+     - route, partial sign-off
+     - 1.396
+     - 0
+     - 0.093
+     - 0
+     - not run
+     -
+     - Diode-only antenna repair, 8x SRAM leaves; slew misses 144 to 71 by sign-off (``13-antennas-and-leaves.rst``)
+   * - 25
+     - 98d771b + wide wires
+     - route, partial sign-off
+     - 0.957
+     - 0
+     - 0.063
+     - 0
+     - not run
+     -
+     - Double-width sector wires, arrival 3.735 ns, 123 slew misses (``13-antennas-and-leaves.rst``)
+   * - 26
+     - 98d771b
+     - narrowed from run 24
+     - -1.773
+     - -306.7
+     - 0.032
+     - 41
+     - not run
+     - 13.57% moved
+     - Narrowed revision, placed cells 62.6% of the reduced free area against the check's 62% (``13-antennas-and-leaves.rst``)
+   * - 27
+     - 22302e5
+     - make signoff from a clean checkout
+     - 1.396
+     - 0
+     - 0.093
+     - 0
+     - 0
+     - 1.13 mm2 of cells
+     - SIGNOFF OPEN, 28 checks pass, electrical open (``14-signoff-release.rst``)
+   * - 28
+     - 22302e5 + routed repair
+     - ECO trial on run 24
+     - 0.708
+     - 0
+     - 0.093
+     - 0
+     - not run
+     -
+     - Routed repair at a share of 0.9, slew misses 71 to 6 (``13-antennas-and-leaves.rst``)
+   * - 29
+     - 8a6072a
+     - ECO stage on run 24
+     - 0.708
+     - 0
+     - 0.093
+     - 0
+     - not run
+     - 211 cells added
+     - Same layout as run 28; antenna, equivalence, placement pass (``13-antennas-and-leaves.rst``)
+   * - 30
+     - 8a6072a + inverter tree
+     - clock tree
+     - -1.103
+     -
+     - 0.042
+     -
+     -
+     -
+     - Inverters below the gates, latest leaf 3.490 ns, stopped (``13-antennas-and-leaves.rst``)
+   * - 31
+     - 8a6072a + regions drawn to 1,400 um
+     - ECO, partial sign-off
+     - 0.086
+     - 0
+     - 0.106
+     - 0
+     - not run
+     - 320 cells added
+     - Two slew misses at ss, arrival 3.114 to 3.614 ns (``13-antennas-and-leaves.rst``)
+   * - 32
+     - 8a6072a + regions drawn to 1,200 um
+     - ECO, arrival
+     -
+     -
+     -
+     - 0
+     - not run
+     - 521 cells added
+     - Arrival 3.178 to 3.821 ns, skew 0.643 ns (``13-antennas-and-leaves.rst``)
+   * - 33
+     - bda7979
+     - ECO, partial sign-off
+     - 0.079
+     - 0
+     - 0.084
+     - 0
+     - not run
+     - 223 cells added
+     - Regions drawn to 1,400 um, one clock pin at 0.771 ns, arrival 3.113 to 3.610 ns (``13-antennas-and-leaves.rst``)
+   * - 34
+     - bda7979 at 1,300 um
+     - ECO, partial sign-off
+     -
+     - 0
+     -
+     - 0
+     - not run
+     - 491 cells added
+     - Three clock pins over, skew 0.611 ns (``13-antennas-and-leaves.rst``)
+   * - 36
+     - bda7979 + inverter pairs
+     - ECO, arrival
+     -
+     -
+     -
+     - 0
+     - not run
+     - 445 cells added
+     - Far sectors and regions as inverter pairs, skew 0.723 ns (``13-antennas-and-leaves.rst``)
