@@ -369,10 +369,13 @@ beside the centre of the macro field. The second buffer drives the tap cells
 directly. The four clock gates stand at the tap, beside a 16x buffer for the
 free registers, so that all five branches start from one point. Each branch
 is built by script in four levels of 16x buffers (roots, sectors, regions and
-leaves) over the flip-flops and the sixteen SRAM clock pins. The leaves are
+leaves) over the flip-flops and the sixteen SRAM clock pins. A region
+buffer further than 1,400 um from the tap is drawn towards it along its row,
+so that no sector wire is longer than the slew limit allows. The leaves are
 balanced on global routes to within 0.25 ns of the latest leaf at ss, by a
 smaller leaf buffer where its slew at tt allows and then by a delay cell
-ahead of the leaf. The tree builder's own tree, which split every level in two
+ahead of the leaf. A leaf that drives an SRAM clock pin keeps at least the
+8x clock buffer. The tree builder's own tree, which split every level in two
 and hung each gate deep in the free tree, reached 5.1 ns. The arrival at the
 registers must lie between 2.6 and 3.2 ns at the slow corner with at most
 0.6 ns of skew. ``hclk`` enters at the south edge and has its own small tree
