@@ -374,3 +374,23 @@ record says otherwise. Placement figures are estimates without a clock tree.
      - not run
      - 445 cells added
      - Far sectors and regions as inverter pairs, skew 0.723 ns (``13-antennas-and-leaves.rst``)
+   * - 35
+     - 1dd3bed
+     - make signoff from a clean checkout
+     - 0.079
+     - 0
+     - 0.084
+     - 0
+     - 0
+     - 1.12 mm2 of cells
+     - SIGNOFF OPEN, 28 checks pass, one clock pin open in electrical; narrowed revision SIGNOFF OPEN, 29 checks pass (``14-signoff-release.rst``)
+   * - 37
+     - 1dd3bed + setup kept in hand
+     - ECO on run 35, partial sign-off
+     - 0.568
+     - 0
+     - 0.084
+     - 0
+     - not run
+     - 220 cells added
+     - 0.3 ns of setup kept in the routed repair; one data pin left at 0.766 ns (``14-signoff-release.rst``)

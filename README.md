@@ -17,37 +17,40 @@ each packet's preamble and writes the weights and predictor taps. Control and
 status are on an AHB-Lite port on a 50 MHz fabric clock. The specification is
 `doc/specification.rst`, the ports and registers are in `doc/interface.rst`.
 
-![Routed layout, run 19](doc/img/fde_routed.png)
+![Routed layout, run 35](doc/img/fde_routed.png)
 
 ## Targets and results
 
 The figures come from the runs named in the last column (`runs/runs.rst`).
-Run 20 is the whole sign-off (`signoff run signoff/fde.toml --record`) of
-run 19's routed layout, built at commit c108454 from the RTL frozen at
-979e98f; the bench, coverage and mutant figures are from the same run. The
-block is **not signed off**: run 20 ended in SIGNOFF FAIL (27 checks passed; clocks failed on the slew of two register clock pins at tt, which is now listed; electrical open), and
-`signoff/pending` lists every open item with its figure. The design is one
-flat level, so no flat timing across a hierarchy applies.
+Run 35 is `make signoff THREADS=8` from a clean checkout at commit 1dd3bed:
+every stage from synthesis through the ECO stage to GDS, the project's own
+checks, the whole sign-off of the base with `--record` (which wrote
+`runs/signoff.csv`), and the narrowed revision with its own sign-off. The
+block is **not signed off**: the base ended in SIGNOFF OPEN (28 checks
+pass, and electrical is open on one clock pin), the narrowed revision the
+same (29 checks pass), and `signoff/pending` lists every
+open item with its figure. The design is one flat level, so no flat timing
+across a hierarchy applies.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at ss, 1.60 V, 100 C, 5% OCV, 0.38 ns uncertainty | 12.82 ns | setup slack +1.062 ns at ss, +2.930 at tt, +3.616 at ff | 20 |
-| Hold, 50 ps uncertainty | >= 0 at every corner | functional +0.368 ns at ss, +0.179 at tt, +0.082 at ff; shift the same or better | 20 |
-| Fabric clock, 0.6 ns uncertainty | 20 ns | included in the slack above | 20 |
-| Modes | functional and scan shift at 20 MHz | both timed at ss, tt and ff, all 48 slack items pass | 20 |
-| Core-clock insertion delay at ss | <= 3.2 ns | 3.12 to 3.64 ns at the registers and SRAM clock pins (project's arrival script) | 19, open |
-| Core-clock skew | <= 0.6 ns | 0.524 ns at ss, 0.228 ns at ff (project's arrival script; sign-off 0.533 ns) | 19, 20 |
-| Clock slew at the registers, tt | <= 150 ps | 163.7 ps on 2 of 15,536 pins | 20, open |
-| Slew, load and fanout limits | met | slew misses on 144 pins of long data nets at ss | 20, open |
-| Throughput | >= 19.5 Mbit/s | 19.501 Mbit/s | 20 |
-| Estimator, preamble end to weights ready | <= 1,400 cycles | 590 cycles | 20 |
+| Core clock at ss, 1.60 V, 100 C, 5% OCV, 0.38 ns uncertainty | 12.82 ns | setup slack +0.079 ns at ss, +2.999 at tt, +3.674 at ff | 35 |
+| Hold, 50 ps uncertainty | >= 0 at every corner | +0.397 ns at ss, +0.200 at tt, +0.084 at ff, both modes | 35 |
+| Fabric clock, 0.6 ns uncertainty | 20 ns | included in the slack above | 35 |
+| Modes | functional and scan shift at 20 MHz | both timed at ss, tt and ff, all 48 slack items pass; shift setup +7.171 ns at ss | 35 |
+| Core-clock insertion delay at ss | <= 3.2 ns | 3.113 to 3.610 ns at the registers and SRAM clock pins (project's arrival script) | 35, open |
+| Core-clock skew | <= 0.6 ns | 0.498 ns at ss (project's arrival script), 0.510 ns by sign-off | 35 |
+| Clock slew at the registers, tt | <= 150 ps | 125.7 ps | 35 |
+| Slew, load and fanout limits | met | one clock region input at 0.771 ns of slew at ss (limit 0.75); no data pin over a limit | 35, open |
+| Throughput | >= 19.5 Mbit/s | 19.501 Mbit/s | 35 |
+| Estimator, preamble end to weights ready | <= 1,400 cycles | 590 cycles | 35 |
 | Outline | about 1.25:1, long side east-west | die 2,180.40 x 1,751.68 um, core 2,160.16 x 1,729.92 um (1.249:1) | 12 |
 | Starting utilization over the free area | 43% | 42.6% (822,105 um2 of synthesized cells) | 12 |
-| Layers | signals met1 to met4, met5 supply only | no signal wire on met5 | 20 |
-| Static IR drop, 4 mW a SRAM | <= 2% a rail | 0.041% (0.75 mV) | 20 |
-| DRC, LVS, antennas, routing | clean | DRC (0 markers), LVS, antennas and routing clean | 20 |
+| Layers | signals met1 to met4, met5 supply only | no signal wire on met5 | 35 |
+| Static IR drop, 4 mW a SRAM | <= 2% a rail | 0.041% (0.75 mV) | 35 |
+| DRC, LVS, antennas, routing | clean | DRC (0 markers), LVS, antennas and routing clean | 35 |
 | Size | about 38,000 cells | 80,683 synthesized cells (`NP_TAPS` = 1) | 12, open |
-| Narrowed revision | 3% strip, at most 25% of cells moved or added, about 48% utilization | 13.2% moved or added, 45.3% of the reduced free area; frozen, slack, routing, grid, IR drop and 18 other checks pass, DRC and LVS not yet run | 22, open |
+| Narrowed revision | 3% strip, at most 25% of cells moved or added, about 48% utilization | 13.54% of standard cells moved or added, synthesized cells 45.3% of the reduced free area (61.7% placed); SIGNOFF OPEN with 29 checks passed, DRC and LVS clean, setup +0.076 ns at ss, electrical open on the same clock pin as the base | 35, open |
 
 ## What is closed and what is open
 
@@ -57,20 +60,22 @@ the self-checking bench (twelve runs pass on the RTL and on the synthesized
 and routed netlists; 96.5% of lines and branches covered; 28 of 30 and 16 of
 20 mutants caught), constraints for both modes, synthesis, the floorplan with
 the power grid, scan in eight chains with a shift test of the routed netlist,
-placement, the clock tree built by script with its skew within 0.6 ns,
-routing with no overflow, router or antenna violation, GDS, DRC, LVS, the
-crossings and structure checks, equivalence, IR drop, setup and hold in both
-modes at every corner, the narrowed revision's stage and its own checks, and
-the hand-off views (`make handoff`, written for run 19 in 1 min 51 s).
+placement, the clock tree built by script with its skew within 0.6 ns and
+its clock slew within 150 ps, routing with no overflow, router or antenna
+violation, the ECO stage that repairs slew and load on the extracted
+routes, GDS, DRC, LVS, the crossings and structure checks, equivalence, IR
+drop, setup and hold in both modes at every corner, `make signoff` from a
+clean checkout, the narrowed revision's stage, and the hand-off views
+(`make handoff`, written for run 35 and read back by `make handoff-check`).
 
 Open, listed in `signoff/pending` with figures: the upper bound of the clock
-insertion delay (3.64 ns against 3.2, `runs/11-clock-balance.rst`), the
-clock slew of two register pins at tt, the slew of long data nets, the size
-against 38,000 cells (`runs/01-first-synthesis.rst`) and the narrowed
-revision's DRC, LVS and whole sign-off. The ECO stage (`make eco`) took the
-slew misses at ss from 156 to 45 on a copy of run 11's layout with setup
-still met, but has not closed the electrical check nor been run on run 19,
-so the GDS is still written from the route stage (`runs/12-signoff-full2.rst`).
+insertion delay (3.61 ns against 3.2, `runs/11-clock-balance.rst` and
+`runs/13-antennas-and-leaves.rst`), the slew of one clock region input at
+the end of a 2.3 mm sector wire (0.771 ns against 0.75 at ss), the size
+against 38,000 cells (`runs/01-first-synthesis.rst`), and the narrowed revision, which
+carries the base's open clock pin and arrival.
+Setup at ss is met with little in hand (+0.079 ns), since the ECO stage
+spends about 0.7 ns of it on the slew repairs (`runs/14-signoff-release.rst`).
 
 ## Building and testing
 
@@ -86,12 +91,14 @@ four-state check of the outputs after reset, the floorplan and scan checks
 netlist with the RTL and the early sign-off of the placed layout.
 
 `make signoff` builds every stage to GDS (`synth`, `floorplan`, `place`,
-`clock`, `route`, `gds`), runs the project's own checks (`xprop`, `check`,
-`scan-final`, `arrival`) and then the whole sign-off. The narrowed revision
-is `make narrow narrow-gds narrow-check` with its own sign-off configuration
-(`signoff/fde_narrow.toml`), and `make handoff` writes the hand-off views
+`clock`, `route`, `eco`, `gds`), runs the project's own checks (`xprop`,
+`check`, `scan-final`, `arrival`) and the whole sign-off with `--record`,
+then builds the narrowed revision (`narrow`, `narrow-gds`, `narrow-check`)
+and runs its sign-off (`signoff/fde_narrow.toml`). The two sign-off runs go
+one after the other, since together they need more memory than a 48 GB
+machine has. `make handoff` writes the hand-off views
 (GDS, abstract LEF, netlists, SPEF and Liberty at ss, tt and ff, SDC of both
-modes; `doc/integration.rst`). Other targets: `make eco`, `make bench`
+modes; `doc/integration.rst`). Other targets: `make bench`
 (every bench run, quickly), `make cases`, `make equiv`, `make scan`,
 `make image`. Results go to `build/`, which should be a link to a folder
 outside the checkout.
