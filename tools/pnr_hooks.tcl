@@ -13,8 +13,13 @@ proc hook_setup {} {
 # constraints are read, and estimated wires foretell the extraction with the
 # kit's slow rules, which sign-off uses. The port budgets are fixed times,
 # not shares of the period, so they stay as written when a clock is missed.
+# Sign-off times by the tables on extracted wires, with no crosstalk, so
+# the aim is the one for tables alone (share 1, coupling 1, ports 0). The
+# default share of 1.15 on late data and its crosstalk term added 3.09 ns
+# to sign-off's worst path of run 35, and had the stages read setup 2.8 to
+# 4.0 ns below sign-off of the same layout.
 proc hook_constraints {} {
-    set_signoff_aim -ports 0
+    set_signoff_aim -placed
     set_extraction_rules_file $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
 }
 
@@ -26,8 +31,8 @@ proc hook_clock_tree {} {
 }
 
 # The database keeps the sign-off aim of the flow, which puts its factors on
-# every delay (1.15 on late data here). The hand-off views end it, so their
-# delays are those of the kit's tables and the constraints.
+# every delay. The hand-off views end it, so their delays are those of the
+# kit's tables and the constraints.
 proc hook_views {} {
     set_signoff_aim -off
 }
@@ -39,13 +44,13 @@ proc hook_detailed_route {} {
     lappend route_options -bridge_antennas
 }
 
-# Repair of limits on the extracted routed layout. Under the aim's share of
-# 1.15 on data paths the repair's timer read setup at ss 3.6 ns below
-# sign-off on run 24's layout and took back every round; at 0.9 it read
-# +0.71 ns against sign-off's +1.40 ns and kept them (run 28).
+# Repair of limits on the extracted routed layout, under the aim of
+# hook_constraints. A share of 0.9 on top of the crosstalk term, which this
+# stage had before, reads the same as the tables on run 35's repaired
+# layout but 0.6 ns low on its routed one, and a share under 1 with the
+# crosstalk term off would read data faster than the tables.
 proc hook_routed_repair {} {
     global rcx_rules limit_margin route_options
-    set_signoff_aim -share 0.9 -ports 0
     repair_routed_timing -skip_antennas -extract_args [list -ext_model_file $rcx_rules] \
         -design_args [list -slew_margin $limit_margin -cap_margin $limit_margin] -route_args $route_options
 }
