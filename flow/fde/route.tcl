@@ -106,8 +106,13 @@ write_stage route
 # ---------------------------------------------------------------------------
 # Reports
 # ---------------------------------------------------------------------------
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+# Timing keeps the global-route estimates until an extraction is read back,
+# so the reports read the routes extracted with the kit's slow rules, which
+# sign-off uses, as the ECO stage does.
+set rcx_rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
+extract_parasitics -ext_model_file $rcx_rules
 write_spef $report_dir/$design.spef
+read_spef $report_dir/$design.spef
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 3 \
     > $report_dir/setup_paths.rpt
 report_checks -path_delay min -group_path_count 5 -digits 3 > $report_dir/hold_paths.rpt
