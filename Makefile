@@ -57,7 +57,7 @@ export FLOW_NETLIST      := $(NETLIST)
 export FLOW_THREADS      := $(THREADS)
 export FLOW_HOOKS        := $(PNR_HOOKS)
 
-.PHONY: all views synth floorplan place clock route eco gds image check check-bad equiv bench cases scan check-stage-bad xprop ci scan-final signoff clean FORCE
+.PHONY: all views synth floorplan place clock route eco gds image area-classes area-classes-bad check check-bad equiv bench cases scan check-stage-bad xprop ci scan-final signoff clean FORCE
 all: place
 
 # stamp NAME, FILES, WORDS: hash the files' content and the words
@@ -193,6 +193,28 @@ arrival-bad: $(CLOCKED)
 	@if ARRIVAL_WINDOW="2.9 3.0" $(ARRIVAL_RUN); then \
 	    echo "arrival-bad: the 2.9 to 3.0 ns window passed"; exit 1; \
 	else echo "arrival-bad: the 2.9 to 3.0 ns window failed, as it must"; fi
+
+# ---------------------------------------------------------------------------
+# Area by origin
+# ---------------------------------------------------------------------------
+# Standard-cell area of every stage's database against the synthesized
+# netlist, split by the step that added or changed the cells. The target
+# reads the build as it stands and builds nothing, so a missing stage fails.
+AREA_STAGES := floorplan place clock route eco
+AREA_RUN     = FLOW_AREA_STAGE=$(1) $(PNR_RUN) flow/fde/area_classes.tcl > $(BUILD)/area_$(1).log 2>&1
+
+area-classes:
+	@for stage in $(AREA_STAGES); do \
+	    $(call AREA_RUN,$$stage) || { tail -5 $(BUILD)/area_$$stage.log; exit 1; }; \
+	    sed -n '/^area classes of stage/,$$p' $(BUILD)/area_$$stage.log; echo; \
+	done
+
+# a stage without a database must fail
+area-classes-bad:
+	@if $(call AREA_RUN,missing); then \
+	    echo "area-classes-bad: the missing stage passed"; exit 1; \
+	else grep "area classes:" $(BUILD)/area_missing.log | head -1; \
+	    echo "area-classes-bad: the missing stage failed, as it must"; fi
 
 # ---------------------------------------------------------------------------
 # Picture and checks
