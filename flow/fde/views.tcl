@@ -8,7 +8,7 @@ source flow/fde/setup.tcl
 set corner  $::env(FLOW_VIEWS_CORNER)
 set mode    [expr {[info exists ::env(FLOW_VIEWS_MODE)]  ? $::env(FLOW_VIEWS_MODE)  : "func"}]
 set stage   [expr {[info exists ::env(FLOW_VIEWS_STAGE)] ? $::env(FLOW_VIEWS_STAGE) : "route"}]
-set out_dir $build_dir/handoff
+set out_dir [expr {[info exists ::env(FLOW_VIEWS_DIR)]   ? $::env(FLOW_VIEWS_DIR)   : "$build_dir/handoff"}]
 set spef    $out_dir/${design}_$corner.spef
 file mkdir $out_dir
 

@@ -50,6 +50,53 @@ if {$part eq "abstract"} {
     }
     puts "check_views: LEF block [$master getName], [llength $signal_pins] signal pins, VDD and VSS on met5, obstructions on [lsort -unique $blocked]"
 
+    # ---------------------------------------------------------------------------
+    # Pin table against the abstract
+    # ---------------------------------------------------------------------------
+    # Each row's point must lie on the LEF pin's shape on the row's layer and
+    # within 1 um of the row's edge of the outline.
+    set dbu    [[[ord::get_db] getTech] getDbUnitsPerMicron]
+    set width  [expr {[$master getWidth] / double($dbu)}]
+    set height [expr {[$master getHeight] / double($dbu)}]
+    set table  [open $views/${design}_pins.csv]
+    set header {}
+    set listed {}
+    while {[gets $table line] >= 0} {
+        if {[string match "#*" $line]} continue
+        if {$header eq ""} {
+            set header $line
+            if {$header ne "name,edge,layer,x_um,y_um"} { fail "the pin table starts with $header" }
+            continue
+        }
+        set fields [split $line ,]
+        if {[llength $fields] != 5} { fail "pin table line '$line' has [llength $fields] fields" }
+        lassign $fields name edge layer x y
+        if {![string is double -strict $x] || ![string is double -strict $y]} { fail "pin table line '$line' has no coordinates" }
+        if {$edge ni {west east south north}} { fail "pin table line '$line' names no edge" }
+        if {$name in $listed} { fail "pin $name is listed twice in the pin table" }
+        lappend listed $name
+        set term [$master findMTerm $name]
+        if {$term eq "NULL" || $name ni $signal_pins} { fail "pin $name of the pin table is not a signal pin of the LEF" }
+        set on_shape 0
+        foreach pin [$term getMPins] {
+            foreach box [$pin getGeometry] {
+                if {[[$box getTechLayer] getName] ne $layer} continue
+                if {$x * $dbu >= [$box xMin] && $x * $dbu <= [$box xMax] && $y * $dbu >= [$box yMin] && $y * $dbu <= [$box yMax]} {
+                    set on_shape 1
+                }
+            }
+        }
+        if {!$on_shape} { fail "pin $name at ($x, $y) on $layer lies on no shape of the LEF pin" }
+        set distance [dict get [dict create west $x east [expr {$width - $x}] south $y north [expr {$height - $y}]] $edge]
+        if {$distance > 1.0} { fail "pin $name at ($x, $y) lies $distance um from the $edge edge" }
+    }
+    close $table
+    if {$header eq ""} { fail "the pin table is empty" }
+    foreach name $signal_pins {
+        if {$name ni $listed} { fail "pin $name of the LEF is not in the pin table" }
+    }
+    puts [format "check_views: pin table, %d pins on their LEF shapes and edges, outline %.2f x %.2f um" [llength $listed] $width $height]
+
     define_corners {*}$corners
     foreach corner $corners {
         read_liberty -corner $corner $views/${design}_$corner.lib
