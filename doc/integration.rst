@@ -9,91 +9,246 @@ FDE Integration Notes
 1. Block
 ========
 
-The FDE block is one flat hard block, ``fde``, with eight SRAMs inside. The
-outline at run 05 is a die of 2,180 x 1,752 um with the core 10 um inside it.
-The block is delivered in two revisions with the same netlist: the base
-revision and the narrowed one, which gives up a strip of 3% of the die width
-along the east edge to the neighbour (section 7).
+The FDE block is one flat hard block, ``fde``, with eight SRAMs inside. It
+is delivered in two revisions with the same netlist up to antenna diodes:
+the base revision and the narrowed revision ``fde_narrow``, which gives up a
+strip along the east edge to the east neighbour (section 8). Both revisions
+keep the cell name ``fde``.
+
+Every figure in these notes comes from run 35, which is ``make signoff``
+from a clean checkout at commit 1dd3bed. The tables in sections 1 to 3 are
+generated from the hand-off views of that run's routed layouts, and
+``make integration-tables RUN=n`` writes them again from the views of a
+later run. The block is not
+signed off. Its open items are listed with their figures in section 9.
+
+.. include:: generated/outline.rst
+
+The strip is 3% of the base's die width rounded up to whole placement sites,
+as the specification gives it (Narrowed Revision ``fde_narrow``). No macro
+and no south pin lies in it.
 
 2. Pins
 =======
 
-The pins are grouped by edge. The table gives the grouping. The exact pin
-shapes and coordinates are those of the block's DEF and LEF.
+The signal pins sit on the west, south and east edges, and none on the
+north edge. The supplies are given in section 6. The pin positions below are
+read from each revision's routed DEF by the pin table generator, and every
+pin is listed in the ``_pins.csv`` view of its revision (section 7). Pin
+coordinates must be taken from those views, since the clock entry and other
+pins can move between runs.
 
-.. list-table::
-   :header-rows: 1
-
-   * - Edge
-     - Pins
-     - Layer
-   * - west
-     - ``clk`` at mid-height, ``smp_valid``, ``smp_sop``, ``smp_i``, ``smp_q``
-     - met3
-   * - east
-     - ``bit_valid``, ``bit_data``, ``bit_sop`` near mid-height
-     - met3
-   * - south
-     - ``hclk``, ``hresetn``, the AHB-Lite signals, ``irq``, ``rst_n``,
-       ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``, all outside the
-       east strip
-     - met2
-   * - north
-     - none
-     -
+.. include:: generated/pins.rst
 
 3. Clocks and Timing at the Boundary
 ====================================
 
-``clk`` (12.82 ns) and ``hclk`` (20 ns) are asynchronous to each other. Every
-crossing is inside the block. The budgets outside the block are those of the
-specification: 5.8 ns before the samples reach the west pins, 5.1 ns after the
-bits leave the east pins, 11 ns for the AHB inputs and 10 ns for the AHB
-outputs on ``hclk``. They count from the mean clock arrival at the block's
-registers.
+3.1 Clocks and port budgets
+---------------------------
 
-Both data interfaces cross the boundary in one cycle, so the neighbours and
-this block build their core-clock trees to the same insertion delay. The
-block's arrival at its port registers lies between 2.6 and 3.2 ns at the slow
-corner, and the neighbours must be built to the same window. This figure is
-not yet met. On run 35's layout the west port registers see the clock at
-3.34 to 3.49 ns at ss and the east ones at 3.26 to 3.36 ns, and the latest
-register in the block at 3.61 ns.
+``clk`` (12.82 ns) and ``hclk`` (20 ns) are asynchronous to each other, and
+every crossing between them is inside the block. The budgets outside the
+block are those of the specification. They count from the mean clock
+arrival at the block's registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Budget outside the block
+   * - ``smp_*``
+     - ``clk``
+     - input delay 5.8 ns
+   * - ``bit_*``
+     - ``clk``
+     - output delay 5.1 ns
+   * - AHB-Lite inputs, ``hresetn``
+     - ``hclk``
+     - input delay 11 ns
+   * - ``hrdata``, ``hreadyout``, ``hresp``, ``irq``
+     - ``hclk``
+     - output delay 10 ns
+
+3.2 Port timing of the views
+----------------------------
+
+The timing models give the port arcs below for each corner. Each corner's
+model is written in a layout session of its own (section 7). The tables are
+read from the models by ``doc/generated/integration_tables.py``.
+
+.. include:: generated/port_timing.rst
+
+A negative setup time means that the data may arrive after the clock edge at
+the pin, and a negative hold time that it may change before that edge,
+because the clock reaches the block's registers later than the data does.
+
+The models are written under the functional constraints with ``scan_en``
+and ``test_mode`` held low, so they carry no arc of those two pins. They
+keep the constraints' derates and uncertainty, but not the path exceptions
+that have a ``-to``, which are the bounds on the crossings between the
+clocks. ``hresetn`` therefore has arcs against ``clk``, where the block
+bounds it to 16 ns from the port, and the top must time that crossing as the
+block does. The scan shift mode is timed from the netlist, the SPEF and
+``fde_shift.sdc``.
+
+3.3 Clock arrival window
+------------------------
+
+Both data interfaces cross the boundary in one cycle, and their budgets
+count from the mean clock arrival. The block and its west and east
+neighbours must therefore build their core-clock trees to the same window.
+The arrival at the registers must lie between 2.6 and 3.2 ns at ss, with at
+most 0.6 ns of skew. The upper bound keeps the one-cycle paths across the
+boundary within the port budgets. The floor of 2.6 ns protects the
+neighbours' hold, because a tree much faster than theirs would launch data
+into their registers before their own clock has arrived.
+
+The window is not yet met. The table gives run 35's figures at ss.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Window
+     - Base, run 35
+     - Narrowed, run 35
+   * - arrival at the registers and SRAM clock pins, project's arrival script
+     - 2.6 to 3.2 ns
+     - 3.113 to 3.610 ns (open)
+     - not measured, same tree as the base
+   * - skew, project's arrival script
+     - at most 0.6 ns
+     - 0.498 ns
+     - not measured
+   * - skew, sign-off
+     - at most 0.6 ns
+     - 0.510 ns
+     - 0.510 ns
+   * - mean latency, sign-off
+     -
+     - 3.389 ns
+     - 3.391 ns
+
+The latest registers lie about 2.3 mm from the clock tap. The insertion
+delay in the port timing tables is read from the models at an ideal edge on
+the pin, so it differs from the arrival script's figure, which is the one
+judged against the window.
 
 4. Resets and Test
 ==================
 
-``rst_n`` may be asserted at any time and released asynchronously. The block
-synchronizes its release. ``hresetn`` must be released synchronously to
-``hclk``, as AMBA requires. Either may be asserted alone, and the interface
-specification gives the outcome. Each must be held low for at least 80 ns.
+4.1 Resets
+----------
 
-``test_mode`` is held low in operation. In scan shift ``test_mode`` and
-``scan_en`` are high, both clocks run at 20 MHz, and eight chains run from
+``rst_n`` resets the core domain. It may be asserted at any time and is
+released asynchronously, and the block synchronizes its release on ``clk``.
+``hresetn`` resets the fabric domain. It must be released synchronously to
+``hclk``, as AMBA requires, and is timed as an ``hclk`` input. Each must be
+held low for at least 80 ns (four ``hclk`` cycles). At power-up both are
+asserted.
+
+Either reset may be asserted alone. The table lists what the ports show
+while one domain is in reset and after it. The interface specification
+gives the full behaviour and the cycle counts (FDE Interface
+Specification, section 4).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Reset
+     - Ports of the reset domain
+     - Ports of the other domain
+   * - ``rst_n`` alone
+     - ``bit_valid`` falls with the reset and no further bit leaves. The
+       core leaves reset at C2, the second rising ``clk`` edge at which
+       ``rst_n`` is sampled high, and the first sample taken is the one
+       sampled at C3.
+     - The AHB-Lite port keeps serving. Transfers to the core registers
+       complete with ERROR (``hresp`` = 1) while the core is unavailable,
+       STATUS shows CORE_RESET, and no interrupt is raised for the reset.
+       When the core leaves reset, the fabric repeats the last CTRL
+       transfer if CTRL was written since the fabric's own reset.
+   * - ``hresetn`` alone
+     - ``hreadyout`` is 1, ``hresp`` 0, ``hrdata`` 0 and ``irq`` 0, and no
+       transfer is accepted. The register file returns to its reset
+       values.
+     - The core keeps running on the CTRL word it last received, and
+       ``bit_*`` go on as before. Core events raised while ``hresetn`` is
+       low are not recorded. After release the core registers answer ERROR
+       until the first status snapshot, and their first OKAY address phase
+       lies between the 7th and the 16th rising ``hclk`` edge at which
+       ``hresetn`` is high.
+
+4.2 Test
+--------
+
+``test_mode`` and ``scan_en`` are held low in operation. In scan shift
+both are high, both clocks run at 20 MHz, and eight chains run from
 ``scan_in[k]`` to ``scan_out[k]``: chains 0 to 6 on ``clk`` (2,189 or 2,190
-flip-flops each) and chain 7 on ``hclk`` (207 flip-flops).
+flip-flops each) and chain 7 on ``hclk`` (207 flip-flops). In ``test_mode``
+the reset synchronizer is bypassed, so ``rst_n`` reaches every core register
+directly.
 
 5. Power
 ========
 
+The power below is that of sign-off at tt (``tt_025C_1v80`` with the
+nominal extraction), with the switching activity of the workload testbench
+over 248.8 us of simulated time. The static IR drop is computed with 4 mW in
+every SRAM, as the specification sets it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Base, run 35
+     - Narrowed, run 35
+   * - total power at tt
+     - 131.5 mW
+     - 131.7 mW
+   * - SRAMs
+     - 52.0 mW
+     - 52.0 mW
+   * - clock network
+     - 23.5 mW
+     - 23.5 mW
+   * - leakage
+     - 0.10 mW
+     - 0.10 mW
+   * - worst static IR drop in the block
+     - 0.75 mV (0.041%)
+     - 0.75 mV (0.041%)
+
+The specification gives the block 2% of each rail for its static IR drop.
+Run 35's drop of 0.041% takes about 2% of that share. The drop in the chip
+grid up to the block's straps comes on top of it.
+
+6. Supplies
+===========
+
 The block has one supply pair, VDD and VSS, on its met5 straps at the chip
 grid's pitch. Signals never use met5. The SRAM supplies (``vccd1``,
-``vssd1``) join the same nets inside the block. The static IR drop limit of
-the specification, 2% of each rail, is the block's share alone. The drop in
-the chip grid up to the block's straps comes on top of it.
+``vssd1``) join the same nets inside the block.
 
-6. Views
+7. Views
 ========
 
-The hand-off views are written from the routed layout by ``make handoff``
-into ``build/fde/handoff/``. The timing models and the SPEF are written
-once for each corner, each corner in a layout session of its own, because a
-session that holds several corners gives the fast model the slow corner's
-delays. The SDC files, the LEF and the netlists are written at the slow
-corner, since the port budgets count from the mean clock arrival at ss.
-``make handoff-check`` reads every view but the GDS back into OpenROAD.
+7.1 Files
+---------
 
-The table lists the views.
+``make handoff`` writes the views of both revisions from their routed
+layouts, the base into ``build/fde/handoff/`` and the narrowed revision
+into ``build/fde/handoff_narrow/``, with the same file names. The routed
+layouts themselves are build products of ``make signoff``. The timing models
+and the SPEF are written once for each corner, each corner in a layout
+session of its own, because a session that holds several corners gives the
+fast model the slow corner's delays and hides its hold misses. The SDC
+files, the LEF and the netlists are written at the slow corner, since the
+port budgets count from the mean clock arrival at ss.
+
+The table lists the views of each revision.
 
 .. list-table::
    :header-rows: 1
@@ -104,10 +259,13 @@ The table lists the views.
      - The full layout, with the kit's cells and the SRAMs merged and the
        pin shapes on the drawing datatype as well as the pin datatype.
    * - ``fde.lef``
-     - The abstract. It contains the outline of 2,180.40 x 1,751.68 um, the
-       138 signal pins (met3 on the west and east edges, met2 on the south
-       edge), VDD and VSS as supply pins on the met5 straps, and
-       obstructions over the whole outline on every layer up to met5.
+     - The abstract. It contains the outline, the 138 signal pins (met3 on
+       the west and east edges, met2 on the south edge), VDD and VSS as
+       supply pins on the met5 straps, and obstructions over the whole
+       outline on every layer up to met5.
+   * - ``fde_pins.csv``
+     - Every signal pin with its edge, layer and centre in um, read from
+       the routed DEF by ``flow/fde/pin_table.py``.
    * - ``fde.v``
      - The netlist without supply connections. Fill and tap cells are left
        out, since they have no timing view.
@@ -149,60 +307,68 @@ as the next table shows.
      - ``min``
      - typical
 
-The views of run 11's routed layout give the figures in the next table.
-The arcs are read from the models at no load and an ideal clock edge. The
-slack is that of the netlist with the corner's SPEF under ``fde_func.sdc``.
+7.2 SRAM timing
+---------------
 
-.. list-table::
-   :header-rows: 1
+The SRAMs have a typical view only (1.8 V, 25 C), which serves every corner
+with the derate of 10% that the constraints give them. No input or output
+of the block reaches an SRAM without a register between them, so the port
+arcs of the models do not rest on the SRAM view. Every figure that includes
+a path through an SRAM at ss or ff is an estimate: the minimum period of
+``clk`` in the ss and ff models, and the setup and hold slack of the netlist
+with the ss or ff SPEF.
 
-   * - Corner
-     - ``clk`` to ``bit_data`` (ns)
-     - ``clk`` insertion (ns)
-     - ``clk`` minimum period (ns)
-     - Setup slack (ns)
-     - Hold slack (ns)
-   * - ss
-     - 5.91
-     - 2.66 to 3.75
-     - 12.10
-     - +0.719
-     - +0.428
-   * - tt
-     - 3.21
-     - 1.46 to 2.05
-     - 6.43
-     - +2.841
-     - +0.186
-   * - ff
-     - 2.06
-     - 0.95 to 1.32
-     - 4.34
-     - +3.530
-     - +0.092
+7.3 Read-back check
+-------------------
 
-The SRAMs have a typical view only (1.8 V, 25 C), which serves every
-corner with the derate of 10% that the constraints give them. No input or
-output of the block reaches an SRAM without a register between them, so
-the arcs of the models at the ports do not rest on the SRAM view. The
-minimum period of ``clk`` in the ss and ff models, and any timing of the
-netlist with the ss or ff SPEF, include paths through the SRAMs and are
-therefore estimates.
+``make handoff-check`` reads every view of both revisions back into a fresh
+session. It checks the abstract's pins, supplies and obstructions, each row
+of the pin table against its LEF pin shape and edge, every model's pins
+against the LEF, the clock-to-output arc falling from ss to ff, the netlist
+with each corner's SPEF and ``fde_func.sdc``, the power netlist with
+``fde_shift.sdc``, and the GDS's top cell, outline, pin labels and pin metal
+against the abstract and the pin table. ``make handoff-check-bad`` shows the
+check failing on a truncated fast model, on a pin table with one pin moved
+by 5 um and on a truncated GDS.
 
-The models are written under ``fde_func.sdc`` with ``scan_en`` and
-``test_mode`` held low, so they carry no arcs of those two pins, and the
-scan shift mode is timed from the netlist, the SPEF and
-``fde_shift.sdc``. They keep the constraints' derates and uncertainty,
-but not the path exceptions that have a ``-to``, which are the bounds on the
-crossings between the clocks. Note that ``hresetn`` therefore has setup and
-hold arcs against ``clk``, where the block bounds it to 16 ns from the port,
-and the top must time that crossing as the block does.
-
-7. Narrowed Revision
+8. Narrowed Revision
 ====================
 
 In the narrowed revision the east edge and the east pins move west by the
 strip width, and the east pins keep their y coordinates, order and spacing.
 The SRAMs, the clock entry and the west and south pins keep their
 coordinates, so the neighbours to the west and south see no change. The
-narrowed revision is not built yet.
+tables of sections 1 and 2 give both revisions' outlines and pins. In run
+35 the narrowed revision moved or added 13.54% of the standard cells, and
+its sign-off read +0.076 ns of setup slack at ss and +0.084 ns of hold slack
+at ff, against +0.079 and +0.084 ns for the base.
+
+9. Open Items
+=============
+
+The block's open items are those of the sign-off's pending list. The table
+gives each with its run 35 figure.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 20 55
+
+   * - Item
+     - Revision
+     - Run 35
+   * - clock arrival
+     - both
+     - 3.113 to 3.610 ns at ss against 2.6 to 3.2 ns (section 3.3). The
+       narrowed revision keeps the base's tree.
+   * - slew of one clock region input
+     - both
+     - 0.771 ns at ss against 0.75 ns on ``clk_est_region_30/A``, at the end
+       of a 2,312 um sector wire round the north-row SRAMs.
+   * - size
+     - both
+     - 80,683 synthesized cells against about 38,000.
+   * - narrowed revision
+     - ``fde_narrow``
+     - 13.54% of cells moved or added (at most 25%), synthesized cells at
+       45.3% of the reduced free area against about 48%. It carries the two
+       clock items above.

@@ -47,7 +47,7 @@ CORNER_RCX_ff   := $(HANDOFF_RCX_DIR)/rules.openrcx.sky130A.min.calibre
 HANDOFF_VIEWS   := $(addprefix $(HANDOFF)/$(DESIGN), .gds .lef .v _pg.v _func.sdc _shift.sdc _pins.csv \
                    $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef))
 
-.PHONY: handoff handoff-views handoff-check handoff-check-views handoff-check-bad $(addprefix handoff-check-,$(HANDOFF_CHECKS))
+.PHONY: handoff handoff-views integration-tables handoff-check handoff-check-views handoff-check-bad $(addprefix handoff-check-,$(HANDOFF_CHECKS))
 
 # ---------------------------------------------------------------------------
 # Views
@@ -89,6 +89,13 @@ $(HANDOFF)/$(DESIGN).gds: $(HANDOFF_STAMP)
 $(HANDOFF)/$(DESIGN)_pins.csv: $(HANDOFF_STAMP) flow/fde/pin_table.py
 	@mkdir -p $(@D)
 	python3 flow/fde/pin_table.py --def $(HANDOFF_DEF) --out $@
+
+# Outline, pin and port timing tables of the integration notes, from the
+# views of both revisions. RUN names the run that made the views.
+integration-tables: handoff
+	@test -n "$(RUN)" || { echo "integration-tables: give RUN, the run that made the views"; exit 1; }
+	python3 doc/generated/integration_tables.py --run $(RUN) --out doc/generated \
+	    --base $(HANDOFF_DIR_$(DESIGN)) --narrow $(HANDOFF_DIR_$(DESIGN)_narrow)
 
 # ---------------------------------------------------------------------------
 # Read-back checks

@@ -65,8 +65,9 @@ its clock slew within 150 ps, routing with no overflow, router or antenna
 violation, the ECO stage that repairs slew and load on the extracted
 routes, GDS, DRC, LVS, the crossings and structure checks, equivalence, IR
 drop, setup and hold in both modes at every corner, `make signoff` from a
-clean checkout, the narrowed revision's stage, and the hand-off views
-(`make handoff`, written for run 35 and read back by `make handoff-check`).
+clean checkout, the narrowed revision's stage, and the hand-off views of
+both revisions (`make handoff`, written from run 35's layouts and read back
+by `make handoff-check`).
 
 Open, listed in `signoff/pending` with figures: the upper bound of the clock
 insertion delay (3.61 ns against 3.2, `runs/11-clock-balance.rst` and
@@ -96,12 +97,25 @@ netlist with the RTL and the early sign-off of the placed layout.
 then builds the narrowed revision (`narrow`, `narrow-gds`, `narrow-check`)
 and runs its sign-off (`signoff/fde_narrow.toml`). The two sign-off runs go
 one after the other, since together they need more memory than a 48 GB
-machine has. `make handoff` writes the hand-off views
-(GDS, abstract LEF, netlists, SPEF and Liberty at ss, tt and ff, SDC of both
-modes; `doc/integration.rst`). Other targets: `make bench`
+machine has. `make handoff` writes the hand-off views of both revisions
+(GDS, abstract LEF, pin table from the routed DEF, plain and power netlists,
+SPEF and Liberty at ss, tt and ff, SDC of both modes; `doc/integration.rst`),
+`make handoff-check` reads every one of them back, and `make
+handoff-check-bad` sees that check fail on damaged copies. `make
+integration-tables RUN=n` writes the outline, pin and port timing tables of
+`doc/integration.rst` from the views of run n. Other targets: `make bench`
 (every bench run, quickly), `make cases`, `make equiv`, `make scan`,
 `make image`. Results go to `build/`, which should be a link to a folder
-outside the checkout.
+outside the checkout. The routed databases and views are build products and
+are never committed. The table gives the target that makes each.
+
+| Build product | Folder under `build/fde/` | Target |
+|---|---|---|
+| repaired routed layout of the base (database, DEF, netlist, SPEF) | `eco/` | `make eco`, part of `make signoff` |
+| base GDS and its DEF and netlist | `final/` | `make gds`, part of `make signoff` |
+| narrowed layout and its GDS | `narrow/` | `make narrow narrow-gds`, part of `make signoff` |
+| hand-off views of the base | `handoff/` | `make handoff` |
+| hand-off views of the narrowed revision | `handoff_narrow/` | `make handoff` |
 
 Required tools: the sign-off command `signoff` (the project's sign-off), the
 team's synthesis, layout, simulation and equivalence tools (`tools/README.rst`
