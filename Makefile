@@ -325,7 +325,7 @@ signoff: $(FINAL_GDS)
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/place $(BUILD)/clock $(BUILD)/route $(BUILD)/eco \
-	    $(BUILD)/final $(BUILD)/narrow $(BUILD)/handoff $(BUILD)/handoff_narrow $(BUILD)/stamps $(VIEWS)
+	    $(BUILD)/final $(BUILD)/narrow $(BUILD)/handoff $(BUILD)/handoff_narrow $(BUILD)/handoff_bad $(BUILD)/handoff_narrow_bad $(BUILD)/stamps $(VIEWS)
 
 # ---------------------------------------------------------------------------
 # Narrowed revision and hand-off views

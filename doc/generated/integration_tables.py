@@ -126,7 +126,7 @@ def table(group, library):
 
 def at(indices, rows, second=None):
     """Table value at the first index, interpolated along the second."""
-    first_row = rows[0] if len(rows) > 1 or len(indices) > 1 else rows[0]
+    first_row = rows[0]
     if second is None or len(indices) < 2:
         return first_row[0]
     axis = indices[1]
