@@ -26,6 +26,8 @@ set core_x0     [expr {[$core xMin] / double($dbu)}]
 set core_x1     [expr {[$core xMax] / double($dbu)}]
 set core_y0     [expr {[$core yMin] / double($dbu)}]
 set core_y1     [expr {[$core yMax] / double($dbu)}]
+set die_box     [$block getDieArea]
+set strip_x0    [expr {[$die_box xMax] / double($dbu) * (1.0 - $east_strip_share)}]
 
 set macro_boxes {}
 foreach inst [$block getInsts] {
@@ -38,39 +40,96 @@ set field_x0 [tcl::mathfunc::min {*}[lmap box $macro_boxes {lindex $box 0}]]
 set field_x1 [tcl::mathfunc::max {*}[lmap box $macro_boxes {lindex $box 2}]]
 set field_centre_x [expr {($field_x0 + $field_x1) / 2.0}]
 
-# The clock port faces the middle row, so the trunk runs down the west
-# channel and along the lower belt, since no buffer can stand on a macro. The
-# tap sits where the belt meets the gap of the middle row nearest the centre
-# of the field. Placed inside the gap, the tap left 100 clock nets only its
-# two ends to leave by, and global routing overflowed there; the junction
-# opens four ways.
-set middle_row [lsort -real -index 0 [lmap box $macro_boxes {
-    expr {[lindex $box 1] < $port_y && [lindex $box 3] > $port_y ? $box : [continue]}
-}]]
-set south_row [lmap box $macro_boxes {expr {[lindex $box 3] < $port_y ? $box : [continue]}}]
+# rows of macros, south to north, each sorted west to east
+set rows {}
+foreach bottom [lsort -real -unique [lmap box $macro_boxes {lindex $box 1}]] {
+    lappend rows [lsort -real -index 0 [lmap box $macro_boxes {
+        expr {[lindex $box 1] == $bottom ? $box : [continue]}
+    }]]
+}
+if {[llength $rows] != 3} { error "clock: [llength $rows] macro rows, not three" }
+lassign $rows south_row middle_row north_row
+proc row_bottom {row} { tcl::mathfunc::min {*}[lmap box $row {lindex $box 1}] }
+proc row_top {row}    { tcl::mathfunc::max {*}[lmap box $row {lindex $box 3}] }
+proc row_gaps {row} {
+    set gaps {}
+    foreach west [lrange $row 0 end-1] east [lrange $row 1 end] {
+        lappend gaps [list [lindex $west 2] [lindex $east 0]]
+    }
+    return $gaps
+}
 
-set tap_x {}
-foreach west [lrange $middle_row 0 end-1] east [lrange $middle_row 1 end] {
-    set gap_x [expr {([lindex $west 2] + [lindex $east 0]) / 2.0}]
-    if {$tap_x eq "" || abs($gap_x - $field_centre_x) < abs($tap_x - $field_centre_x)} {
-        set tap_x $gap_x
+# The tree runs in the four horizontal corridors: the south channel, the
+# lower belt, the upper belt and the north channel.
+set corridor_y [dict create \
+    south [expr {($core_y0 + [row_bottom $south_row]) / 2.0}] \
+    lower [expr {([row_top $south_row] + [row_bottom $middle_row]) / 2.0}] \
+    upper [expr {([row_top $middle_row] + [row_bottom $north_row]) / 2.0}] \
+    north [expr {([row_top $north_row] + $core_y1) / 2.0}]]
+
+# Spines stand in the gaps that the middle and south rows share, and the
+# root in the one nearest the centre of the field, halfway up the middle
+# row. No gap crosses the north row as well, so the north channel is fed up
+# the north row's gaps and past its east end.
+set spines {}
+foreach middle_gap [row_gaps $middle_row] {
+    foreach south_gap [row_gaps $south_row] {
+        set x0 [expr {max([lindex $middle_gap 0], [lindex $south_gap 0])}]
+        set x1 [expr {min([lindex $middle_gap 1], [lindex $south_gap 1])}]
+        if {$x1 - $x0 >= 20.0} { lappend spines [expr {($x0 + $x1) / 2.0}] }
     }
 }
-set belt_y [expr {([tcl::mathfunc::max {*}[lmap box $south_row {lindex $box 3}]] + [lindex $middle_row 0 1]) / 2.0}]
-set tap_y  $belt_y
-set west_x [expr {($core_x0 + $field_x0) / 2.0}]
+if {![llength $spines]} { error "clock: no gap is shared by the middle and south rows" }
+set root_x [lindex [lsort -real -command {apply {{a b} {
+    global field_centre_x
+    expr {abs($a - $field_centre_x) < abs($b - $field_centre_x) ? -1 : 1}
+}}} $spines] 0]
+set root_y [expr {([row_bottom $middle_row] + [row_top $middle_row]) / 2.0}]
+set north_feeds [lmap gap [row_gaps $north_row] {expr {([lindex $gap 0] + [lindex $gap 1]) / 2.0}}]
+lappend north_feeds [expr {[tcl::mathfunc::max {*}[lmap box $north_row {lindex $box 2}]] + 40.0}]
+
+# stations, each {x y corridor}, where the spines and feeds meet the corridors
+set stations [dict create]
+foreach corridor {south lower upper} {
+    set index 0
+    foreach x $spines {
+        dict set stations ${corridor}_$index [list $x [dict get $corridor_y $corridor] $corridor]
+        incr index
+    }
+}
+set index 0
+set north_names {}
+foreach feed $north_feeds {
+    dict set stations north_$index [list $feed [dict get $corridor_y north] north]
+    lappend north_names north_$index
+    incr index
+}
+# The lakes east of each row hold the transforms' short delay lines, over
+# 4,000 flip-flops, so each lake gets a station at its centre, whose wires
+# then stay within the lake.
+foreach row $rows corridor {lake_south lake_middle lake_north} {
+    set x0 [expr {[tcl::mathfunc::max {*}[lmap box $row {lindex $box 2}]] + 8.0}]
+    set x1 [expr {$strip_x0 - 20.0}]
+    if {$x1 - $x0 < 100.0} continue
+    dict set stations $corridor [list [expr {($x0 + $x1) / 2.0}] \
+        [expr {([row_bottom $row] + [row_top $row]) / 2.0}] $corridor]
+}
+
+puts [format "clock: spines at x %s, root at (%.1f, %.1f), north feeds at x %s" \
+    [join [lmap x $spines {format %.1f $x}] ", "] $root_x $root_y \
+    [join [lmap feed $north_feeds {format %.1f $feed}] ", "]]
 
 # ---------------------------------------------------------------------------
 # Trunk
 # ---------------------------------------------------------------------------
-# Buffers stand evenly along the path, the first at the port, at most
-# trunk_span apart. The last one drives the tap cells straight, since a
-# buffer at the tap cost 0.44 ns for a fanout of five behind the slow edge
-# of the long wire. The plain 16x buffer is used on the long nets of the
-# tree because it is 50 ps faster than the clock buffer at ss.
+# The port stands at the lower belt's height, so the trunk runs straight
+# along the belt to the spine and up it to the root. Buffers stand evenly
+# along it, the first at the port, at most trunk_span apart. The plain 16x buffer is used on the
+# long nets of the tree because it is 50 ps faster than the clock buffer at
+# ss.
 set trunk_master sky130_fd_sc_hd__buf_16
-set trunk_span   900.0
-set trunk_path   [list $west_x $port_y  $west_x $belt_y  $tap_x $tap_y]
+set trunk_span   1600.0
+set trunk_path   [list $port_x $port_y $root_x $port_y $root_x $root_y]
 
 proc path_point {path distance} {
     foreach {x0 y0} [lrange $path 0 end-2] {x1 y1} [lrange $path 2 end] {
@@ -88,7 +147,7 @@ set trunk_length 0.0
 foreach {x0 y0} [lrange $trunk_path 0 end-2] {x1 y1} [lrange $trunk_path 2 end] {
     set trunk_length [expr {$trunk_length + abs($x1 - $x0) + abs($y1 - $y0)}]
 }
-set trunk_stages [expr {int(ceil($trunk_length / $trunk_span))}]
+set trunk_stages [expr {max(1, int(ceil($trunk_length / $trunk_span)))}]
 
 set net   [[$clock_port getNet] getName]
 set trunk {}
@@ -101,81 +160,53 @@ for {set stage 0} {$stage < $trunk_stages} {incr stage} {
     set net [[[$buffer findITerm X] getNet] getName]
     [$block findNet $net] setSigType CLOCK
 }
-set tap_net [$block findNet $net]
-puts [format "clock: trunk of %d buffers over %.0f um to the tap at (%.1f, %.1f)" \
-    [llength $trunk] $trunk_length $tap_x $tap_y]
+set root_net [$block findNet $net]
+puts [format "clock: trunk of %d buffers over %.0f um to the root" [llength $trunk] $trunk_length]
 
 # ---------------------------------------------------------------------------
-# Clock gates at the tap
+# Branches
 # ---------------------------------------------------------------------------
-# The four clock gates stand in a column at the tap, so that each gated
-# branch starts where the free one does. The free branch starts with a 16x
-# buffer in their place, and its leaves take up the difference.
-set gate_master       sky130_fd_sc_hd__sdlclkp_4
-set free_start_master sky130_fd_sc_hd__buf_16
-set row_height 2.72
-set tap_cells  {}
-set branches   {}
-set offset 1
+# The clock gates move down the tree: every head of a gated branch is a
+# clone of its unit's gate, sharing its enables, and drives a few leaves,
+# so a gate takes the place of a buffer level instead of adding one to
+# every path. The gate reaches 150 ps of slew at tt at about 47 fF, three
+# leaves' inputs and their wire. The heads of the free branch are buffers
+# of about the gate's delay.
+set gate_master      sky130_fd_sc_hd__sdlclkp_4
+set free_head_master sky130_fd_sc_hd__clkbuf_8
+set branches [list free $root_net]
+set gates {}
 foreach inst [$block getInsts] {
     if {![string match *dlclkp* [[$inst getMaster] getName]]} continue
     if {[[$inst getMaster] getName] ne $gate_master} {
         $inst swapMaster [[ord::get_db] findMaster $gate_master]
     }
-    $inst setLocation [expr {round($tap_x * $dbu)}] [expr {round(($tap_y + $offset * $row_height) * $dbu)}]
-    $inst setPlacementStatus PLACED
-    lappend tap_cells $inst
     set unit [string range [lindex [split [$inst getName] .] 0] 2 end]
     lappend branches $unit [[$inst findITerm GCLK] getNet]
-    incr offset
+    dict set gates $unit $inst
+    [$inst findITerm CLK] disconnect
 }
-puts "clock: [llength $tap_cells] clock gates moved to the tap"
+puts "clock: [dict size $gates] clock gates to clone"
 
-# insert_buffer leaves the loads on the old net and drives it from a new one
-set free_start [insert_buffer -buffer_cell $free_start_master -net [$tap_net getName] \
-    -location [list $tap_x [expr {$tap_y - $row_height}]] -buffer_name clk_free_start -net_name clk_free]
-set free_start [$block findInst [$free_start getName]]
-set tap_net    [[$free_start findITerm A] getNet]
-foreach gate $tap_cells {
-    [$gate findITerm CLK] connect $tap_net
-}
-lappend tap_cells $free_start
-if {[llength [$tap_net getITerms]] != [llength $tap_cells] + 1} {
-    error "clock: the tap net has [llength [$tap_net getITerms]] pins, not [expr {[llength $tap_cells] + 1}]"
-}
-set branches [linsert $branches 0 free [[$free_start findITerm X] getNet]]
-
-# ---------------------------------------------------------------------------
-# Branches
-# ---------------------------------------------------------------------------
-# The tree builder makes a two-way tree, nine or ten levels below a root in
-# the centre of this core, which leaves no room for the trunk and the gates
-# under the 3.2 ns limit. Each branch is therefore built here with wide
-# fanout: a root at the tap, sector buffers at the tap that drive the long
-# wires, region buffers and leaves. Each level splits its loads in halves
-# across their longer side until a group fits its driver in count and span,
-# so that groups stay compact and alike in load.
 set wire_master     sky130_fd_sc_hd__buf_16
-set leaf_master     sky130_fd_sc_hd__buf_16
+set leaf_master     sky130_fd_sc_hd__clkbuf_16
 set leaf_size       28
 set leaf_span       120.0
-set region_size     12
-set region_span     450.0
-set sector_size     2
-set far_distance    1000.0
-set sector_reach    1400.0
-set root_size       10
+set head_size       3
+set head_span       80.0
+set corridor_size   16
+set corridor_span   450.0
+set relay_size      8
 set macro_clearance 8.0
 set vdd [$block findNet VDD]
 set vss [$block findNet VSS]
 set tree_cells {}
-set sector_cells {}
-set region_cells {}
 set leaf_cells {}
 
-# a buffer site clear of the macros and their halo
+# a buffer site clear of the macros, their halo and the east strip
 proc clear_point {x y} {
-    global macro_boxes macro_clearance
+    global macro_boxes macro_clearance strip_x0
+    set x [expr {min($x, $strip_x0 - 20.0)}]
     foreach box $macro_boxes {
         lassign $box x0 y0 x1 y1
         set x0 [expr {$x0 - $macro_clearance}]
@@ -215,11 +246,24 @@ proc bisect {points size span} {
            [bisect [lrange $sorted $half end] $size $span]
 }
 
+proc connect_supply {inst} {
+    global vdd vss
+    foreach pin {VPWR VPB} { [$inst findITerm $pin] connect $vdd }
+    foreach pin {VGND VNB} { [$inst findITerm $pin] connect $vss }
+}
+
+proc place_cell {inst x y} {
+    global dbu tree_cells
+    $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $inst setPlacementStatus PLACED
+    lappend tree_cells $inst
+}
+
 # A buffer at x y that drives the pins of points; returns {input x y}. Its
-# net is not named after it, because a SPEF node name of the form NAME:N then
-# reads as a pin of the instance.
+# net is not named after it, because a SPEF node name of the form NAME:N
+# then reads as a pin of the instance.
 proc add_driver {name master x y points} {
-    global block dbu vdd vss tree_cells
+    global block
     set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
     set net  [odb::dbNet_create $block ${name}_out]
     $net setSigType CLOCK
@@ -227,97 +271,166 @@ proc add_driver {name master x y points} {
     foreach point $points {
         [lindex $point 0] connect $net
     }
-    foreach pin {VPWR VPB} { [$inst findITerm $pin] connect $vdd }
-    foreach pin {VGND VNB} { [$inst findITerm $pin] connect $vss }
-    $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
-    $inst setPlacementStatus PLACED
-    lappend tree_cells $inst
+    connect_supply $inst
+    place_cell $inst $x $y
     list [$inst findITerm A] $x $y
 }
 
-proc add_level {name master points size span} {
-    set drivers {}
-    set index 0
-    foreach group [bisect $points $size $span] {
-        lappend drivers [add_driver ${name}_$index $master {*}[clear_point {*}[centroid $group]] $group]
-        incr index
+# a clone of gate at x y that drives the pins of points
+proc add_clone {gate name x y points} {
+    global block
+    set inst [odb::dbInst_create $block [$gate getMaster] $name]
+    foreach pin {GATE SCE} {
+        [$inst findITerm $pin] connect [[$gate findITerm $pin] getNet]
     }
-    return $drivers
+    set net [odb::dbNet_create $block ${name}_out]
+    $net setSigType CLOCK
+    [$inst findITerm GCLK] connect $net
+    foreach point $points {
+        [lindex $point 0] connect $net
+    }
+    connect_supply $inst
+    place_cell $inst $x $y
+    list [$inst findITerm CLK] $x $y
 }
 
-set row 0
-foreach {branch root_net} $branches {
+set heads {}
+foreach {branch branch_net} $branches {
     set sinks {}
-    foreach pin [$root_net getITerms] {
+    foreach pin [$branch_net getITerms] {
         if {![$pin isInputSignal]} continue
         lassign [$pin getAvgXY] found x y
         lappend sinks [list $pin [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
     }
-    set leaves  [add_level clk_${branch}_leaf $leaf_master $sinks $leaf_size $leaf_span]
-    set regions [add_level clk_${branch}_region $wire_master $leaves $region_size $region_span]
-    foreach leaf $leaves {
+    set leaves {}
+    foreach group [bisect $sinks $leaf_size $leaf_span] {
+        set leaf [add_driver clk_${branch}_leaf_[llength $leaves] $leaf_master {*}[clear_point {*}[centroid $group]] $group]
+        lappend leaves $leaf
         lappend leaf_cells [[lindex $leaf 0] getInst]
     }
-    foreach region $regions {
-        lappend region_cells [[lindex $region 0] getInst]
-    }
 
-    # A region further than sector_reach from the tap is drawn towards it
-    # along its row, so that its sector wire stays within the slew limit at
-    # ss. Run 24's sector wires of 1.4 to 2.3 mm reached 0.77 to 0.91 ns at
-    # the region buffers against the limit of 0.75, and a relay buffer on
-    # them (run 23) cost 0.29 ns of insertion delay. The longer region net
-    # costs about what the shorter sector wire saves. Drawn to 1,200 um
-    # (run 32) or 1,300 um (run 34), the region nets grew long enough to
-    # break the skew limit.
-    set drawn {}
-    foreach region $regions {
-        lassign $region input x y
-        set distance [expr {abs($x - $tap_x) + abs($y - $tap_y)}]
-        if {$distance > $sector_reach} {
-            set path [list $x $y $tap_x $y $tap_x $tap_y]
-            lassign [clear_point {*}[path_point $path [expr {$distance - $sector_reach}]]] x y
-            [$input getInst] setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
-            set region [list $input $x $y]
+    set count 0
+    foreach group [bisect $leaves $head_size $head_span] {
+        lassign [clear_point {*}[centroid $group]] x y
+        if {$branch eq "free"} {
+            lappend heads [add_driver clk_free_head_$count $free_head_master $x $y $group]
+        } elseif {$count == 0} {
+            # the unit's own gate heads the first group
+            set gate [dict get $gates $branch]
+            foreach point $group { [lindex $point 0] connect [[$gate findITerm GCLK] getNet] }
+            place_cell $gate $x $y
+            lappend heads [list [$gate findITerm CLK] $x $y]
+        } else {
+            lappend heads [add_clone [dict get $gates $branch] clk_${branch}_gate_$count $x $y $group]
         }
-        lappend drawn $region
+        foreach point $group { dict set parent [[lindex $point 0] getInst] [[lindex [lindex $heads end] 0] getInst] }
+        incr count
     }
-    set regions $drawn
+    puts [format "clock: branch %-7s %6d sinks, %4d leaves, %3d heads" $branch [llength $sinks] \
+        [llength $leaves] $count]
+}
 
-    # Sector buffers stand in rows below the tap. A region far from the tap
-    # gets a sector buffer of its own, since that wire alone is a full load.
-    set far {}
-    set near {}
-    foreach region $regions {
-        set distance [expr {abs([lindex $region 1] - $tap_x) + abs([lindex $region 2] - $tap_y)}]
-        if {$distance > $far_distance} { lappend far [list $region] } else { lappend near $region }
+# ---------------------------------------------------------------------------
+# Corridors
+# ---------------------------------------------------------------------------
+# Each head is fed from the nearest station that it reaches straight up or
+# down and then along the station's corridor without crossing a macro. Corridor buffers at the
+# station drive its heads along the corridor, and relay buffers at the
+# root drive the wire to each station.
+proc open_column {x y0 y1} {
+    global macro_boxes
+    if {$y0 > $y1} { lassign [list $y0 $y1] y1 y0 }
+    foreach box $macro_boxes {
+        lassign $box bx0 by0 bx1 by1
+        if {$x > $bx0 && $x < $bx1 && $y1 > $by0 && $y0 < $by1} { return 0 }
     }
-    set groups $far
-    if {[llength $near]} { set groups [concat $groups [bisect $near $sector_size $region_span]] }
-    set sectors {}
+    return 1
+}
+
+proc open_row {y x0 x1} {
+    global macro_boxes
+    if {$x0 > $x1} { lassign [list $x0 $x1] x1 x0 }
+    foreach box $macro_boxes {
+        lassign $box bx0 by0 bx1 by1
+        if {$y > $by0 && $y < $by1 && $x1 > $bx0 && $x0 < $bx1} { return 0 }
+    }
+    return 1
+}
+
+set fed [dict create]
+foreach head $heads {
+    lassign $head input x y
+    set best {}
+    dict for {name station} $stations {
+        lassign $station sx sy corridor
+        if {![open_column $x $y $sy] || ![open_row $sy $x $sx]} continue
+        set length [expr {abs($x - $sx) + abs($y - $sy)}]
+        if {$best eq "" || $length < [lindex $best 1]} { set best [list $name $length] }
+    }
+    if {$best eq ""} { error "clock: no corridor is open to the head at ([format %.1f $x], [format %.1f $y])" }
+    dict lappend fed [lindex $best 0] $head
+}
+
+# cells stand in rows of ten around their station's point
+set station_cells [dict create]
+proc station_point {name x y} {
+    global station_cells
+    set count [expr {[dict exists $station_cells $name] ? [dict get $station_cells $name] : 0}]
+    dict set station_cells $name [expr {$count + 1}]
+    clear_point [expr {$x - 54.0 + 12.0 * ($count % 10)}] [expr {$y + 2.72 * (int($count / 10) - 1)}]
+}
+
+set corridor_cells {}
+set relay_cells {}
+set relays {}
+dict for {name feeds} $fed {
+    lassign [dict get $stations $name] x y
+    set drivers {}
     set index 0
-    foreach group $groups {
-        if {$index % 10 == 0} { incr row }
-        set x [expr {$tap_x - 50.0 + 10.0 * ($index % 10)}]
-        set y [expr {$tap_y - (1 + $row) * $row_height}]
-        lappend sectors [add_driver clk_${branch}_sector_$index $wire_master $x $y $group]
-        lappend sector_cells [[lindex [lindex $sectors end] 0] getInst]
+    foreach group [bisect $feeds $corridor_size $corridor_span] {
+        set driver [add_driver clk_${name}_corridor_$index $wire_master {*}[station_point $name $x $y] $group]
+        lappend drivers $driver
+        lappend corridor_cells [[lindex $driver 0] getInst]
+        foreach head $group { dict set parent [[lindex $head 0] getInst] [[lindex $driver 0] getInst] }
+        set far [tcl::mathfunc::max {*}[lmap head $group {expr {abs([lindex $head 1] - $x) + abs([lindex $head 2] - $y)}}]]
+        puts [format "clock: station %-8s buffer %2d drives %2d heads up to %5.0f um away" $name $index \
+            [llength $group] $far]
         incr index
     }
-
-    # one root for every root_size sectors, all driven by the branch's gate
-    incr row
-    set root_count [expr {int(ceil([llength $sectors] / double($root_size)))}]
-    set share [expr {int(ceil([llength $sectors] / double($root_count)))}]
-    for {set index 0} {$index < $root_count} {incr index} {
-        set loads [lrange $sectors [expr {$index * $share}] [expr {($index + 1) * $share - 1}]]
-        set root [add_driver clk_${branch}_root_$index $wire_master [expr {$tap_x + 10.0 * $index}] \
-            [expr {$tap_y - $row * $row_height}] $loads]
-        [lindex $root 0] connect $root_net
+    # A spine that the trunk crosses on its way to the root feeds its
+    # stations from the trunk there, so that their wires do not run back
+    # from the root.
+    set tap_x $root_x
+    set tap_y $root_y
+    if {$x != $root_x && $x > $port_x && $x < $root_x && $name ni $north_names} {
+        set tap_x $x
+        set tap_y $port_y
     }
-    puts [format "clock: branch %-7s %6d sinks, %4d leaves, %3d regions, %2d sectors, %d roots" \
-        $branch [llength $sinks] [llength $leaves] [llength $regions] [llength $sectors] $root_count]
+    set index 0
+    foreach group [bisect $drivers $relay_size 1e9] {
+        set relay [add_driver clk_${name}_relay_$index $wire_master {*}[station_point tap_$tap_x $tap_x $tap_y] $group]
+        [lindex $relay 0] connect $root_net
+        lappend relay_cells [[lindex $relay 0] getInst]
+        lappend relays [list [lindex $relay 0] $x $y]
+        incr index
+    }
+    puts [format "clock: station %-8s at (%6.1f, %6.1f), %5.0f um from its tap, %2d corridor buffers, %d relays" \
+        $name $x $y [expr {abs($x - $tap_x) + abs($y - $tap_y)}] [llength $drivers] $index]
 }
+
+# One trunk wire for every trunk_loads relays, grouped by their stations,
+# all driven from the port. A single trunk with eleven relays reached 0.74 ns
+# of slew at ss (run 43), at the limit.
+set trunk_loads 5
+set groups [bisect $relays $trunk_loads 1e9]
+foreach group [lrange $groups 1 end] {
+    set index [llength $trunk]
+    set driver [add_driver clk_trunk_$index $trunk_master {*}[clear_point [expr {$port_x + 5.0 + 12.0 * $index}] $port_y] \
+        [lmap relay $group {list [lindex $relay 0] 0 0}]]
+    [lindex $driver 0] connect [$clock_port getNet]
+    lappend trunk [[lindex $driver 0] getInst]
+}
+puts "clock: [llength $trunk] trunk wires for [llength $relays] relays"
 
 set_placement_padding -masters $padded_masters -left 1 -right 1
 detailed_placement
@@ -326,16 +439,17 @@ detailed_placement
 # Balance
 # ---------------------------------------------------------------------------
 # Every buffer above the leaves stays a 16x buffer, since a smaller one on
-# a long wire slows the next level by its edge as much as by its delay.
-# The leaves are aimed at one arrival at ss: an early leaf is first given a
-# smaller buffer within its slew limit, then a delay cell ahead of it. Sign-off
-# holds register clock pins to 150 ps of slew at tt, which a leaf meets with
-# the 16x buffer up to 28 pins, the 8x one up to 8 and the 4x one up to 3.
-# Run 18's 4x leaves reached 174 ps with five pins over 100 um, and run
-# 20's 164 ps with three pins, one of them an SRAM clock pin, so a leaf that
-# drives an SRAM keeps the 8x buffer at least.
-# A leaf is judged by its first sample_size pins, which lie within 120 um of
-# each other.
+# a long wire slows the next level by its edge as much as by its delay. The
+# corridor buffers near their station are first padded with delay cells to
+# the latest one, then the leaves are aimed at one arrival at ss: an early
+# leaf is first given a smaller buffer within its slew limit, then a delay
+# cell ahead of it. Sign-off holds register clock pins to 150 ps of slew at
+# tt, which a leaf meets with the 16x clock buffer up to 28 pins, the 8x one
+# up to 8 and the 4x one up to 3. Run 18's 4x leaves reached 174 ps
+# with five pins over 100 um, and run 20's 164 ps with three pins, one of
+# them an SRAM clock pin, so a leaf that drives an SRAM keeps the 8x buffer
+# at least.
+# A leaf is judged by its first sample_size pins, which lie close together.
 set sample_size  4
 set leaf_step    0.05
 set leaf_window  0.25
@@ -371,11 +485,19 @@ foreach layer {met1 met2 met3 met4} {
 global_route -allow_congestion
 estimate_parasitics -global_routing
 
-# the latest arrival over the first few loads of a buffer
+# a tree cell's clock input and output
+proc clock_input {inst} {
+    expr {[$inst findITerm A] ne "NULL" ? [$inst findITerm A] : [$inst findITerm CLK]}
+}
+proc clock_output {inst} {
+    expr {[$inst findITerm X] ne "NULL" ? [$inst findITerm X] : [$inst findITerm GCLK]}
+}
+
+# the latest arrival over the first few loads of a tree cell
 proc slow_arrival {inst most} {
     set latest 0.0
     set count 0
-    foreach pin [[[$inst findITerm X] getNet] getITerms] {
+    foreach pin [[[clock_output $inst] getNet] getITerms] {
         if {![$pin isInputSignal]} continue
         if {[incr count] > $most} break
         set name [[$pin getInst] getName]/[[$pin getMTerm] getName]
@@ -388,12 +510,13 @@ proc slow_arrival {inst most} {
     return $latest
 }
 
-# a delay cell between a leaf and its region
+# a delay cell ahead of a tree cell
 proc insert_delay {leaf master} {
     global block vdd vss
-    set input  [$leaf findITerm A]
+    set input  [clock_input $leaf]
     set source [$input getNet]
     set name   [$leaf getName]_delay
+    while {[$block findInst $name] ne "NULL"} { append name _1 }
     set inst   [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
     set net    [odb::dbNet_create $block ${name}_out]
     $net setSigType CLOCK
@@ -409,7 +532,7 @@ proc insert_delay {leaf master} {
 }
 
 proc remove_delay {leaf delay} {
-    set input  [$leaf findITerm A]
+    set input  [clock_input $leaf]
     set net    [$input getNet]
     set source [[$delay findITerm A] getNet]
     odb::dbInst_destroy $delay
@@ -431,15 +554,67 @@ proc measure {insts} {
     return $times
 }
 
+proc spread {label times} {
+    set values [dict values $times]
+    puts [format "clock: %-28s %7.3f to %7.3f ns" $label [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+}
+
+# A corridor buffer whose latest leaf is early by more than the smallest
+# delay cell gets one ahead of it, sized to the shortfall.
+set corridor_step   0.35
+set corridor_window 0.15
+set corridor_delays {
+    0.75 sky130_fd_sc_hd__clkdlybuf4s50_2
+    0.55 sky130_fd_sc_hd__clkdlybuf4s25_2
+    0.00 sky130_fd_sc_hd__clkdlybuf4s18_2
+}
+proc corridor_latest {times} {
+    global parent
+    set latest {}
+    dict for {leaf time} $times {
+        set corridor [dict get $parent [dict get $parent $leaf]]
+        if {![dict exists $latest $corridor] || $time > [dict get $latest $corridor]} {
+            dict set latest $corridor $time
+        }
+    }
+    return $latest
+}
+set times [measure $leaf_cells]
+spread "leaves before padding" $times
+set latest [corridor_latest $times]
+set target [expr {[tcl::mathfunc::max {*}[dict values $latest]] - $corridor_window}]
+set padded [dict create]
+dict for {inst time} $latest {
+    set short [expr {$target - $time}]
+    if {$short < $corridor_step} continue
+    foreach {least master} $corridor_delays {
+        if {$short >= $least} break
+    }
+    dict set padded $inst [insert_delay $inst $master]
+}
+set before [tcl::mathfunc::max {*}[dict values $latest]]
+if {[dict size $padded]} {
+    set after [corridor_latest [measure $leaf_cells]]
+    dict for {inst delay} $padded {
+        if {[dict get $after $inst] > $before} {
+            remove_delay $inst $delay
+            dict unset padded $inst
+        } else {
+            lappend tree_cells $delay
+        }
+    }
+}
+puts "clock: [dict size $padded] corridor buffers padded"
+
 set times  [measure $leaf_cells]
 set latest [tcl::mathfunc::max {*}[dict values $times]]
 set target [expr {max($arrival_floor, $latest - $leaf_window)}]
 
 set steps {}
 foreach inst $leaf_cells {
-    set pins [expr {[llength [[[$inst findITerm X] getNet] getITerms]] - 1}]
+    set pins [expr {[llength [[[clock_output $inst] getNet] getITerms]] - 1}]
     set macro_load 0
-    foreach pin [[[$inst findITerm X] getNet] getITerms] {
+    foreach pin [[[clock_output $inst] getNet] getITerms] {
         if {[$pin isInputSignal] && [[[$pin getInst] getMaster] isBlock]} { set macro_load 1 }
     }
     foreach {most slowest} $leaf_limits {
@@ -448,7 +623,7 @@ foreach inst $leaf_cells {
     if {$macro_load && $slowest eq "sky130_fd_sc_hd__clkbuf_4"} {
         set slowest sky130_fd_sc_hd__clkbuf_8
     }
-    set masters [lrange $slower_masters 1 [lsearch $slower_masters $slowest]]
+    set masters [lrange $slower_masters [lsearch $slower_masters $leaf_master]+1 [lsearch $slower_masters $slowest]]
     dict set steps $inst [concat [lmap master $masters {list size $master}] \
                                  [lmap master $delay_masters {list delay $master}]]
 }
@@ -480,7 +655,7 @@ for {set pass 0} {$pass < 12} {incr pass} {
     dict for {inst time} $later {
         lassign [dict get $undo $inst] kind previous
         set overshoot [expr {$time - $target > $target - [dict get $times $inst]}]
-        if {$time > $target + $leaf_step && $overshoot} {
+        if {$time > $latest || ($time > $target + $leaf_step && $overshoot)} {
             if {$kind eq "size"} {
                 $inst swapMaster $previous
             } elseif {$kind eq "delay"} {
@@ -495,8 +670,37 @@ for {set pass 0} {$pass < 12} {incr pass} {
         dict set times $inst $time
     }
 }
+# A leaf still under the floor gets one more delay cell ahead of it, the
+# smallest that lifts it over the floor without passing the latest leaf.
+set floor_margin 0.10
+set low {}
+dict for {inst time} $times {
+    if {$time < $arrival_floor - $floor_margin} { lappend low $inst }
+}
+set lifted 0
+foreach master $delay_masters {
+    if {![llength $low]} break
+    set trial {}
+    foreach inst $low { dict set trial $inst [insert_delay $inst $master] }
+    set still {}
+    dict for {inst time} [measure $low] {
+        if {$time > $latest} {
+            remove_delay $inst [dict get $trial $inst]
+        } elseif {$time < $arrival_floor - $floor_margin} {
+            remove_delay $inst [dict get $trial $inst]
+            lappend still $inst
+        } else {
+            lappend tree_cells [dict get $trial $inst]
+            dict set times $inst $time
+            incr lifted
+        }
+    }
+    set low $still
+}
+puts "clock: $lifted leaves lifted over the floor by a second delay cell, [llength $low] left under it"
+
 foreach inst $leaf_cells {
-    if {[$inst getMaster] ne [[ord::get_db] findMaster $leaf_master]} { incr resized }
+    if {[[$inst getMaster] getName] ne $leaf_master} { incr resized }
 }
 set delayed [dict size $delays]
 lappend tree_cells {*}[dict values $delays]
@@ -510,7 +714,7 @@ detailed_placement
 # Repair must leave the tree alone: a wire buffer that the route stage put
 # on the trunk cost 0.5 ns.
 [$clock_port getNet] setDoNotTouch 1
-foreach inst [concat $trunk $tap_cells $tree_cells] {
+foreach inst [concat $trunk $tree_cells] {
     $inst setPlacementStatus FIRM
     set_dont_touch [get_cells [$inst getName]]
     foreach pin {X GCLK} {

@@ -171,8 +171,16 @@ proc port_names {patterns} {
 
 set middle [expr {$die_height / 2.0}]
 
-# west: the clock at mid-height, samples above it towards the input registers
-place_pin -pin_name clk -layer $pin_hor_layer -location [list 0 $middle] -force_to_die_boundary
+# The clock enters at the lower belt's height, so that its trunk runs
+# straight along the belt to the spine of the tree.
+set row_bottoms [lsort -real -unique [lmap box $boxes {lindex $box 1}]]
+set south_top   [tcl::mathfunc::max {*}[lmap box $boxes {
+    expr {[lindex $box 1] == [lindex $row_bottoms 0] ? [lindex $box 3] : [continue]}
+}]]
+set belt_y [expr {($south_top + [lindex $row_bottoms 1]) / 2.0}]
+
+# west: the clock at the belt, samples above mid-height towards the input registers
+place_pin -pin_name clk -layer $pin_hor_layer -location [list 0 $belt_y] -force_to_die_boundary
 set west_pins [port_names {smp_valid smp_sop smp_i[*] smp_q[*]}]
 set_io_pin_constraint -pin_names $west_pins \
     -region left:[expr {$middle + 100}]-[expr {$core_y1 - 40}]
