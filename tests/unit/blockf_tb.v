@@ -25,6 +25,7 @@ module tb;
     fde_blockf dut (
         .clk          (clk),
         .rst_n        (rst_n),
+        .scan_en      (1'b0),
         .cfg_enable   (cfg_enable),
         .in_valid     (in_valid),
         .in_sop       (in_sop),

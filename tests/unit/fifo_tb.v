@@ -21,6 +21,7 @@ module tb;
     fde_fifo dut (
         .clk          (clk),
         .rst_n        (rst_n),
+        .scan_en      (1'b0),
         .in_valid     (in_valid),
         .in_first     (in_first),
         .in_i         (in_i),
