@@ -3,7 +3,9 @@
 # equiv.sh   eqcheck of a layout netlist against the RTL
 # ---------------------------------------------------------------------------
 # usage: tools/equiv.sh NETLIST OUT_DIR LIBERTY... -- RTL...
-# Exit status is eqcheck's: only 0 (equivalent) passes.
+# Exit status is eqcheck's: only 0 (equivalent) passes. EQUIV_CONSTANTS
+# may replace the held inputs (default {scan_en: 0, test_mode: 0}), and
+# EQUIV_THREADS limits eqcheck's threads.
 
 set -eu
 netlist=$(readlink -f "$1")
@@ -63,9 +65,10 @@ golden_x: free
 coarse_cells: true
 clock: ['clk', 'hclk']
 control_rule: off
-constants: {scan_en: 0, test_mode: 0}
+constants: ${EQUIV_CONSTANTS:-{scan_en: 0, test_mode: 0\}}
 budget_wall_s: 1500
-report_json: report.json
+${EQUIV_THREADS:+threads: $EQUIV_THREADS
+}report_json: report.json
 JOB
 
 eqcheck --config job.yaml > eqcheck.log 2>&1 && status=0 || status=$?

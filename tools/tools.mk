@@ -23,5 +23,8 @@ IMAGE_RUN      = QT_QPA_PLATFORM=offscreen openroad -no_init -exit
 # equivalence of a layout netlist with the RTL
 EQUIV_RUN     := tools/equiv.sh
 
+# equivalence of the RTL with an earlier revision's, synthesized
+EQUIV_RTL_RUN := tools/equiv_rtl.sh
+
 # four-state simulation of a testbench
 SIM4_RUN      := tools/sim4.sh
