@@ -57,7 +57,7 @@ export FLOW_NETLIST      := $(NETLIST)
 export FLOW_THREADS      := $(THREADS)
 export FLOW_HOOKS        := $(PNR_HOOKS)
 
-.PHONY: all views synth floorplan place clock route eco gds image area-classes area-classes-bad check check-bad equiv bench cases scan check-stage-bad xprop ci scan-final signoff clean FORCE
+.PHONY: all views synth floorplan place clock route eco gds image area-classes area-classes-bad check check-bad equiv equiv-rtl equiv-rtl-bad bench cases scan check-stage-bad xprop ci scan-final signoff clean FORCE
 all: place
 
 # stamp NAME, FILES, WORDS: hash the files' content and the words
@@ -252,6 +252,22 @@ check-stage-bad: $(PLACED)
 # ---------------------------------------------------------------------------
 equiv: $(PLACED)
 	$(EQUIV_RUN) $(BUILD)/place/$(DESIGN).v $(BUILD)/equiv $(SLOW_LIB) $(SRAM_LIBS) -- $(RTL)
+
+# The RTL against the synthesized RTL of EQUIV_BASE, the revision before the
+# SRAM chip selects were held in shift, with scan_en held at 0. Held at 1 the
+# same proof must fail.
+EQUIV_BASE    ?= 83555f3
+EQUIV_RTL_ENV  = SYNTH_LIBS="$(SLOW_LIB) $(SRAM_LIBS)" SYNTH_LEFS="$(TECH_LEF) $(CELL_LEF)" \
+                 SYNTH_SDC=$(SDC_FUNC) SYNTH_DONT_USE="$(DONT_USE)" NP_TAPS=$(NP_TAPS) \
+                 SYNTH_THREADS=$(THREADS) EQUIV_THREADS=$(THREADS)
+
+equiv-rtl: views
+	$(EQUIV_RTL_ENV) $(EQUIV_RTL_RUN) $(EQUIV_BASE) $(BUILD)/equiv_rtl 0 $(SLOW_LIB) $(SRAM_LIBS) -- $(RTL)
+
+equiv-rtl-bad: views
+	@$(EQUIV_RTL_ENV) $(EQUIV_RTL_RUN) $(EQUIV_BASE) $(BUILD)/equiv_rtl 1 $(SLOW_LIB) $(SRAM_LIBS) -- $(RTL); status=$$?; \
+	if [ $$status -eq 1 ]; then echo "equiv-rtl-bad: the proof with scan_en at 1 failed, as it must"; \
+	else echo "equiv-rtl-bad: exit $$status with scan_en at 1, where only 1 (not equivalent) passes"; exit 1; fi
 
 # ---------------------------------------------------------------------------
 # Verification
