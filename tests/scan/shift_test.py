@@ -4,8 +4,11 @@
 # ---------------------------------------------------------------------------
 """Shift a random pattern through every scan chain of a netlist and check it.
 
-The exit status is 0 when every chain passes, 1 when one fails and 2 when
-the test cannot run.
+Every SRAM chip select (csb0 and csb1 of each macro) must also stay inactive
+(high) before every rising clock edge of the shift: the SRAM clocks run in
+shift while the wrappers' enable registers carry pattern data (finding C5).
+The exit status is 0 when every chain and every chip select passes, 1 when
+one fails and 2 when the test cannot run.
 """
 
 import argparse
@@ -31,6 +34,10 @@ HALF_PERIOD = 10
 # chains 0 to 6 on clk, chain 7 on hclk
 CHAIN_CLOCKS = {chain: "clk" for chain in range(7)} | {7: "hclk"}
 FIRST_STAGES = re.compile(r"\.(meta_q|catch_q)")
+
+# the SRAM macros of the netlist and their chip selects, held high in shift
+SRAM_MASTER = re.compile(r"^sky130_sram_")
+CHIP_SELECTS = ("csb0", "csb1")
 
 # output pins of the kit's cells and of the SRAMs
 OUTPUT_PINS = {"X", "Y", "Q", "Q_N", "GCLK", "HI", "LO", "COUT", "SUM", "Z", "dout0", "dout1"}
@@ -173,6 +180,20 @@ def check_structure(netlist, ports, chains):
     return problems
 
 
+def sram_macros(netlist):
+    """Instance names of the SRAM macros, which must have both chip selects."""
+    macros = []
+    for name, (master, nets) in sorted(read_cells(netlist).items()):
+        if SRAM_MASTER.match(master):
+            missing = [pin for pin in CHIP_SELECTS if pin not in nets]
+            if missing:
+                raise ScanError(f"SRAM {name} ({master}) has no pin {missing[0]}")
+            macros.append(name)
+    if not macros:
+        raise ScanError(f"{netlist}: no SRAM macro found")
+    return macros
+
+
 # ---------------------------------------------------------------------------
 # Testbench
 # ---------------------------------------------------------------------------
@@ -180,7 +201,7 @@ def escaped(name):
     return "\\" + name + " "
 
 
-def write_bench(work, ports, chains, patterns, cycles):
+def write_bench(work, ports, chains, patterns, cycles, macros):
     with open(work / "scan_in.mem", "w") as out:
         for cycle in range(cycles):
             value = sum(patterns[chain][cycle] << chain for chain in range(CHAIN_COUNT))
@@ -198,6 +219,7 @@ def write_bench(work, ports, chains, patterns, cycles):
         f"    reg [{CHAIN_COUNT - 1}:0] stimulus [0:CYCLES-1];",
         "    integer cycle;",
         "    integer trace;",
+        "    integer selects;",
     ]
     connections = []
     for name, (direction, width) in sorted(ports.items()):
@@ -213,10 +235,19 @@ def write_bench(work, ports, chains, patterns, cycles):
         "    initial begin",
         '        $readmemh("scan_in.mem", stimulus);',
         '        trace = $fopen("scan_out.trace", "w");',
+        '        selects = $fopen("chip_selects.trace", "w");',
         "        for (cycle = 0; cycle < CYCLES; cycle = cycle + 1) begin",
         "            scan_in = stimulus[cycle];",
         f"            #({HALF_PERIOD} - 2);",
         '            $fwrite(trace, "%b\\n", scan_out);',
+    ]
+    # the chip selects of every macro, as the macro samples them at the coming
+    # rising edge, one line a cycle
+    for macro in macros:
+        pins = ", ".join(f"dut.{escaped(macro)}.{pin}" for pin in CHIP_SELECTS)
+        lines.append(f'            $fwrite(selects, "{"%b" * len(CHIP_SELECTS)} ", {pins});')
+    lines += [
+        '            $fwrite(selects, "\\n");',
         "            #2;",
         "            clk = 1'b1;",
         "            hclk = 1'b1;",
@@ -227,6 +258,7 @@ def write_bench(work, ports, chains, patterns, cycles):
         f"        #{HALF_PERIOD};",
         '        $fwrite(trace, "%b\\n", scan_out);',
         "        $fclose(trace);",
+        "        $fclose(selects);",
         '        trace = $fopen("flops.trace", "w");',
     ]
     for chain, flops in sorted(chains.items()):
@@ -310,6 +342,28 @@ def check_flops(path, chains, patterns, cycles):
     return first_wrong
 
 
+def check_selects(path, macros, cycles):
+    """Cycles in which each chip select was low, and in which it was unknown.
+
+    Returns (macro, pin, low, unknown, first) for every chip select, where
+    first is the first cycle in which it was low, else the first in which it
+    was unknown, or None when it was high in every cycle.
+    """
+    rows = [line.split() for line in path.read_text().splitlines() if line.strip()]
+    if len(rows) != cycles or any(len(row) != len(macros) for row in rows):
+        raise ScanError(f"{path}: {len(rows)} rows, expected {cycles} of {len(macros)} macros")
+    results = []
+    for index, macro in enumerate(macros):
+        for bit, pin in enumerate(CHIP_SELECTS):
+            levels = [row[index][bit].lower() for row in rows]
+            low = sum(level == "0" for level in levels)
+            unknown = sum(level not in "01" for level in levels)
+            first = next((cycle for cycle, level in enumerate(levels) if level == "0"),
+                         next((cycle for cycle, level in enumerate(levels) if level != "1"), None))
+            results.append((macro, pin, low, unknown, first))
+    return results
+
+
 # ---------------------------------------------------------------------------
 # Main
 # ---------------------------------------------------------------------------
@@ -333,6 +387,7 @@ def main():
                 print(f"structure: FAIL: {problem}")
             return 1
         print(f"structure: {sum(len(flops) for flops in chains.values())} flops, clocks, balance and chain ends pass")
+        macros = sram_macros(arguments.netlist)
         shutil.rmtree(arguments.work, ignore_errors=True)
         arguments.work.mkdir(parents=True)
         removed = copy_logic(arguments.netlist, arguments.work / "fde.v")
@@ -342,19 +397,20 @@ def main():
         cycles = longest + arguments.extra
         draw = random.Random(arguments.seed)
         patterns = {chain: [draw.randint(0, 1) for _ in range(cycles)] for chain in range(CHAIN_COUNT)}
-        write_bench(arguments.work, ports, chains, patterns, cycles)
+        write_bench(arguments.work, ports, chains, patterns, cycles, macros)
 
         sources = [CELL_MODELS / "primitives.v", CELL_MODELS / "sky130_fd_sc_hd.v", *SRAM_MODELS,
                    arguments.work / "fde.v", arguments.work / "scan_tb.v"]
         for source in sources:
             if not source.exists():
                 raise ScanError(f"missing {source}")
-        print(f"shift: {sum(lengths.values())} flops in {CHAIN_COUNT} chains, {cycles} cycles, "
-              f"{removed} cells without pins left out")
+        print(f"shift: {sum(lengths.values())} flops in {CHAIN_COUNT} chains, {len(macros)} SRAM macros, "
+              f"{cycles} cycles, {removed} cells without pins left out")
         simulate(arguments.work, sources, arguments.timeout)
 
         streams = read_trace(arguments.work / "scan_out.trace", cycles)
         first_wrong = check_flops(arguments.work / "flops.trace", chains, patterns, cycles)
+        selects = check_selects(arguments.work / "chip_selects.trace", macros, cycles)
     except ScanError as error:
         print(f"shift: FAIL: {error}")
         return 2
@@ -378,9 +434,21 @@ def main():
             failed += 1
         print(f"{chain:>5} {chains[chain][0][1]:>6} {length:>7} {checked:>8} {len(wrong):>6}  {note}")
 
+    # chip selects: high before every rising edge of the shift
+    selects_failed = 0
+    print(f"{'chip select':<44} {'low':>6} {'unknown':>8}  result")
+    for macro, pin, low, unknown, first in selects:
+        note = "pass"
+        if first is not None:
+            selects_failed += 1
+            note = f"FAIL, first {'low' if low else 'unknown'} at cycle {first}"
+        print(f"{macro + '.' + pin:<44} {low:>6} {unknown:>8}  {note}")
+    print(f"chip selects: {len(selects) - selects_failed} passed, {selects_failed} failed, "
+          f"each to be high in all {cycles} cycles")
+
     seconds = time.time() - started
     print(f"shift: {CHAIN_COUNT - failed} passed, {failed} failed, {seconds:.0f} s")
-    return 1 if failed else 0
+    return 1 if failed or selects_failed else 0
 
 
 if __name__ == "__main__":
