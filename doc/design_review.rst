@@ -11,8 +11,10 @@ FDE Design Review
 
 The plan was reviewed against the requirements before design work began, by
 working concrete cases through it. A second reading of the plan added the
-cases C1 to C6. Each finding below names the fix that the specification now
-carries and the test or run that covers it. The last column says whether that
+cases C1 to C6. A second round, on the revised clock structure, numbers its
+findings anew, and they are listed as 2-C4 and 2-C5. Each finding below names
+the fix that the specification now carries and the test or run that covers
+it. The last column says whether that
 test or run has been made on the current design and what it showed.
 
 .. list-table::
@@ -186,3 +188,31 @@ test or run has been made on the current design and what it showed.
        each end.
      - Gaps and odd runs on the early-path channel (a weak path 1.5 samples
        ahead of the strong one) pass. Closed.
+   * - 2-C4
+     - The weight SRAM's write port is clocked by the weight multiplier's
+       clock gate, which is closed for 128 cycles of every block and once the
+       blocks have drained, while the estimator writes a page at any time. A
+       write in a closed cycle is lost.
+     - High
+     - The gate is held open for a weight write and the wrapper's two cycles
+       after it.
+     - Drain run with the weight-write probe (run 38): 854 weight words
+       written in multiplier pauses and 119 after a drain are all found in
+       the macro, and the bits match the model. The workload run writes 329
+       in pauses. With the gate's write terms removed every run fails, in
+       the probe and in the bit checks. The probe tells a drain from a pause
+       by idle time alone. Closed.
+   * - 2-C5
+     - In scan shift every SRAM clock runs while the wrappers' enable
+       registers carry pattern data. With random fill a 256x32 macro sees a
+       read and a write of one address about once in 1,024 shift cycles, and
+       every cycle with the write select low writes an arbitrary word.
+     - Medium
+     - Both wrappers hold ``csb0`` and ``csb1`` high while ``scan_en`` is 1,
+       with the OR as the only gate between enable register and macro pin.
+     - ``make equiv-rtl``: with ``scan_en`` at 0 the RTL is equivalent to
+       that of 83555f3, and with it at 1 the proof fails (run 38). The scan
+       shift test checks every chip select in every shift cycle. It fails on
+       all 16 in run 35's routed netlist and passes on run 38's placed
+       netlist. Closed for the RTL and placement. The routed netlist of the
+       change has not been made.

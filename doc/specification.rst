@@ -89,7 +89,8 @@ Two modes are timed. In ``func`` the clocks run at their periods. In ``shift``
 both clocks run at 50 ns (20 MHz) and ``scan_en`` and ``test_mode`` are held at 1.
 In ``test_mode`` the reset synchronizer is bypassed, so ``rst_n`` reaches every
 core register directly, and every clock gate is transparent while ``scan_en``
-is 1.
+is 1. While ``scan_en`` is 1 every SRAM chip select is also held inactive
+(section 5).
 
 3. Ports
 ========
@@ -272,10 +273,19 @@ records.
 Every SRAM sits behind a wrapper (``fde_sram_256x32``, ``fde_sram_512x32``).
 Port 0 only writes and port 1 only reads. Every SRAM input comes from a
 register at the macro, and the read data is captured in a register at the
-macro with no logic between. The macros give read data after the falling edge
-of their clock, so that capture has about half a cycle. A read and a write of
-the same address in the same cycle are never issued, and the wrapper asserts
-this in simulation. Clock gates (``fde_clkgate``) stop ``u_fft``, ``u_wapply``,
+macro with no logic between, except for the chip selects. Each chip select
+(``csb0``, ``csb1``) is its inverted enable register ORed with ``scan_en``,
+and that OR is the only gate between register and macro pin, so both are
+held inactive (high) while ``scan_en`` is 1. This is needed because every
+SRAM clock runs in shift while the enable registers, which are scan
+flip-flops, carry pattern data. A 256x32 macro would otherwise see a read and
+a write of one address about once in 1,024 shift cycles with random fill,
+and every cycle with the write select low would write an arbitrary word
+(Design Review, finding 2-C5). ``scan_en`` reaches every wrapper through the
+unit ports and is 0 in functional operation. The macros give read data
+after the falling edge of their clock, so that capture has about half a
+cycle. A read and a write of the same address in the same cycle are never
+issued, and the wrapper asserts this in simulation. Clock gates (``fde_clkgate``) stop ``u_fft``, ``u_wapply``,
 ``u_ifft`` and ``u_est`` when idle, and a gate drives its unit's SRAM clock pins
 as well as its registers, so a paused delay line stops as a whole.
 
@@ -397,6 +407,8 @@ within one flip-flop of each other, and chain 7 holds the ``hclk`` flip-flops,
 so no chain crosses a clock domain and no lockup latch is needed. Flip-flops
 are replaced by scan flip-flops after the floorplan and stitched by location
 after global placement. No chain ends on a synchronizer's first stage.
+While ``scan_en`` is 1 the SRAM wrappers hold both chip selects of every
+macro inactive (section 5), so no shift cycle reads or writes an SRAM.
 
 8. Narrowed Revision
 ====================

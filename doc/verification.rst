@@ -130,7 +130,8 @@ the bits of its case. design.json lists them for sign-off.
    * - ``drain``
      - drain
      - Bursts ending at several positions within a block, one of them
-       arriving while padding runs. Every bit leaves.
+       arriving while padding runs. Every bit leaves. Weight pages are
+       written during multiplier pauses and after a drain (section 4).
    * - ``odd``
      - odd
      - An odd-length burst and a false start an odd number of samples before
@@ -200,6 +201,20 @@ and figures. The logs stay in ``build/bench``. Two plusargs, passed through
 another directory, and ``+ahb_trace`` prints the bus at every ``hclk`` edge of
 a transfer queue. ``python3 tb/gen_cases.py`` writes the testbench's own
 cases again.
+
+``tb/run_bench.sh`` also binds a probe (``tb/probes/fde_wapply_probe.sv``)
+into the weight multiplier, since the weight SRAM is clocked by the
+multiplier's clock gate while the estimator writes at any time (Design
+Review, finding 2-C4). The probe classes every weight write by the
+multiplier's state in its cycle: working, in a pause (idle for at most one
+block step of 384 cycles), after a drain (idle for longer) or before the
+first block. A write whose word is not in the macro four cycles later fails
+the run. The counts are printed on a line starting with ``WRITES``, and the
+workload and drain runs fail when they count no write in a pause, the drain
+run also when it counts none after a drain (``BENCH_PAUSE_RUNS`` and
+``BENCH_DRAIN_RUNS`` name other runs). The probe reaches inside the design,
+so it is not part of the testbench that design.json lists for sign-off. It
+tells a drain from a pause by the length of the idle time alone.
 
 ``make cases`` runs both generators into ``build/fde/cases`` and fails when
 any file differs from the committed one in ``tests/cases`` (``CASES_DIR``
@@ -298,6 +313,38 @@ machine.
        overflow events, once the block former left a dropped block's slots
        to the next block
 
+In run 38, with the SRAM chip selects held in shift and the weight-write
+probe of section 4, every run passed with the same figures, and no weight
+word was missing. The table gives the probe's counts of weight words for the
+runs that must have them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 21 21 21 21
+
+   * - Run
+     - Multiplier working
+     - In a pause
+     - After a drain
+     - Before the first block
+   * - ``workload``
+     - 695
+     - 329
+     - 0
+     - 256
+   * - ``drain``
+     - 563
+     - 854
+     - 119
+     - 256
+
+The probe was seen to fail. With the write terms removed from the weight
+multiplier's gate enable in a copy of the RTL, every run failed. The probe
+found 589 weight words missing in the workload run and 1,230 in the drain
+run, and the bit checks failed from bit 78 of the workload case. With the
+drain list set to the workload run as well, that run fails for want of a
+write after a drain.
+
 The checks were seen to fail. Against stub units used before the RTL existed,
 the registers run reported stale reads and missing wait states, and with one
 expected bit of the odd case inverted the odd run fails at that bit. On the
@@ -389,3 +436,29 @@ The remaining survivors are listed below with the reason no run can see them.
        other clash needs a block to complete in the cycle in which the
        oldest waiting block starts its read, and the full queue drops such a
        block.
+
+7. Checks Beside the Testbench
+==============================
+
+Two checks cover the SRAM chip selects in scan shift, which the testbench
+never enters (section 5). The table lists them with their results in run 38.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 38
+
+   * - Check
+     - What it shows
+     - Result
+   * - ``make equiv-rtl``
+     - The RTL with ``scan_en`` held at 0 is equivalent to the synthesized
+       RTL of 83555f3, the revision before the chip selects were held in
+       shift. ``make equiv-rtl-bad`` holds ``scan_en`` at 1 and must end in
+       a difference.
+     - Equivalent in 261 s. With ``scan_en`` at 1 not equivalent in 63 s,
+       at ``u_blockf.u_buffer0.u_macro.csb0``.
+   * - ``make scan``, ``make scan-final``
+     - Every chain shifts its pattern, and ``csb0`` and ``csb1`` of all eight
+       macros are high before every rising clock edge of the shift.
+     - The placed netlist of run 38 passes. Run 35's routed netlist, made
+       before the change, fails on all 16 chip selects.
