@@ -394,3 +394,13 @@ record says otherwise. Placement figures are estimates without a clock tree.
      - not run
      - 220 cells added
      - 0.3 ns of setup kept in the routed repair; one data pin left at 0.766 ns (``14-signoff-release.rst``)
+   * - 38
+     - c698ab1
+     - placement
+     - -0.485
+     - -77.8
+     -
+     - 0
+     -
+     - 126,119
+     - SRAM chip selects held in shift; equivalent to 83555f3 with ``scan_en`` at 0, shift test passes (``15-scan-chip-selects.rst``)
