@@ -104,7 +104,8 @@ SPEF and Liberty at ss, tt and ff, SDC of both modes; `doc/integration.rst`),
 handoff-check-bad` sees that check fail on damaged copies. `make
 integration-tables RUN=n` writes the outline, pin and port timing tables of
 `doc/integration.rst` from the views of run n. Other targets: `make bench`
-(every bench run, quickly), `make cases`, `make equiv`, `make scan`,
+(every bench run, quickly), `make cases`, `make equiv`, `make equiv-rtl`
+(the RTL against an earlier revision with `scan_en` at 0), `make scan`,
 `make image`. Results go to `build/`, which should be a link to a folder
 outside the checkout. The routed databases and views are build products and
 are never committed. The table gives the target that makes each.
