@@ -200,8 +200,11 @@ test or run has been made on the current design and what it showed.
        written in multiplier pauses and 119 after a drain are all found in
        the macro, and the bits match the model. The workload run writes 329
        in pauses. With the gate's write terms removed every run fails, in
-       the probe and in the bit checks. The probe tells a drain from a pause
-       by idle time alone. Closed.
+       the probe and in the bit checks. With only the second cycle's term
+       removed the last word of each page is lost, which the probe catches
+       in every run and the bit checks miss. The probe tells a drain from a
+       pause by idle time alone, and the sign-off testbench has no probe.
+       Closed.
    * - 2-C5
      - In scan shift every SRAM clock runs while the wrappers' enable
        registers carry pattern data. With random fill a 256x32 macro sees a

@@ -343,7 +343,11 @@ multiplier's gate enable in a copy of the RTL, every run failed. The probe
 found 589 weight words missing in the workload run and 1,230 in the drain
 run, and the bit checks failed from bit 78 of the workload case. With the
 drain list set to the workload run as well, that run fails for want of a
-write after a drain.
+write after a drain. With only the term of the wrapper's second cycle
+(``w_wr_q``) removed, the last word of each page (``0ff`` or ``1ff``) is lost,
+2 to 11 words a run. Every run then fails in the probe, but passes its own
+bit checks, since no case's bits depend on that word. The testbench that
+sign-off runs, which has no probe, would therefore miss this fault.
 
 The checks were seen to fail. Against stub units used before the RTL existed,
 the registers run reported stale reads and missing wait states, and with one

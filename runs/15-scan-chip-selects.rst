@@ -71,10 +71,11 @@ broken-chain and chain-end cases failing as they must.
      - 0
      - none
 
-The placed netlist of run 38 has a setup WNS of -0.485 ns and a TNS of
--77.8 ns at placement, against -0.471 ns and -36.3 ns for the placed netlist
-of run 35. The paths through the new OR gates are false from ``scan_en`` in
-the functional mode, so the change in TNS was not traced to them.
+At placement the setup WNS moved from -0.471 ns (run 35) to -0.485 ns and
+the TNS from -36.3 ns to -77.8 ns. The layout flow times no setup path from
+``scan_en``, and the cause of the larger TNS was not traced. The four-state
+RTL simulation (``make xprop``) passes, and fails with the fabric reset
+left unknown, as it must.
 
 Testbench
 =========
@@ -97,7 +98,17 @@ The same build carries the weight-write probe of the verification plan
 
 With the gate's write terms removed in a copy of the weight multiplier every
 run failed, with 589 words missing in the workload run and 1,230 in the
-drain run.
+drain run, and the bit checks failed too. With only the term of the
+wrapper's second cycle (``w_wr_q``) removed, the last word of each page was
+lost (2 to 11 words a run). Every run failed in the probe but passed its
+bit checks, so the testbench that sign-off runs, which has no probe, misses
+this fault.
+
+.. code-block:: text
+
+   BENCH FAIL 14018.7 ns weights: word 0ff written four cycles ago holds 00000000, 08b3ed6a written
+   run workload: no errors
+   BENCH PASS
 
 Not Run
 =======
