@@ -12,10 +12,11 @@ FDE Design Review
 The plan was reviewed against the requirements before design work began, by
 working concrete cases through it. A second reading of the plan added the
 cases C1 to C6. A second round, on the revised clock structure, numbers its
-findings anew, and they are listed as 2-C4 and 2-C5. Each finding below names
-the fix that the specification now carries and the test or run that covers
-it. The last column says whether that
-test or run has been made on the current design and what it showed.
+findings anew, and they are listed as 2-C1 to 2-C5. A reading of the clock
+section with its stage budget, against the requirements alone, added K1 to
+K6. Each finding below names the fix that the specification now carries and
+the test or run that covers it. The last column says whether that test or run
+has been made on the current design and what it showed.
 
 .. list-table::
    :header-rows: 1
@@ -188,6 +189,35 @@ test or run has been made on the current design and what it showed.
        each end.
      - Gaps and odd runs on the early-path channel (a weak path 1.5 samples
        ahead of the strong one) pass. Closed.
+   * - 2-C1
+     - No vertical gap crosses all three macro rows, so a spine in a gap of
+       the middle and south rows stops under the north row, and the north
+       channel (detector, west port registers, bit pipeline) is the farthest
+       branch.
+     - Medium
+     - Two spines in the gaps that the middle and south rows share, the north
+       channel fed up the north row's gap and past its east end, and the clock
+       pin at the lower belt's height (Specification, Clock).
+     - Arrival script on the routed layout of run 52: 2.763 to 3.062 ns at ss
+       with 0.300 ns of skew. The latest sink is in the inverse transform, not
+       the north channel. The final run's figure is in the README.
+   * - 2-C2
+     - A rib repeated at the tt slew pitch puts the far end of a 1,100 um
+       half rib 0.72 ns behind its near end.
+     - High
+     - Stations are fed in one wire each from the trunk or the root, corridor
+       buffers drive up to 1,150 um, and early corridor buffers and leaves are
+       padded with delay cells.
+     - Global-route arrivals by station in the clock stage's log, and the
+       arrival script (run 52: skew 0.300 ns at ss, 0.161 ns at ff).
+   * - 2-C3
+     - A gate clone in place of a region buffer drives about 370 fF, over its
+       0.334 pF limit.
+     - Medium
+     - The clones are heads that drive up to three leaf buffers within 80 um,
+       about 40 fF. The clone count per unit is in the specification.
+     - Electrical check of sign-off (run 53: no clock pin over a limit) and
+       the clock slew at tt in the clocks check of the final run.
    * - 2-C4
      - The weight SRAM's write port is clocked by the weight multiplier's
        clock gate, which is closed for 128 cycles of every block and once the
@@ -219,3 +249,55 @@ test or run has been made on the current design and what it showed.
        all 16 in run 35's routed netlist and passes on run 38's placed
        netlist. Closed for the RTL and placement. The routed netlist of the
        change has not been made.
+   * - K1
+     - The stage budget adds to 3.16 ns on global routes, and routing was
+       said to add about 0.1 ns, which would put the routed arrival over
+       3.2 ns.
+     - Blocker
+     - Three trunk wires from the port, so that none carries more than five
+       relays (the single trunk reached 0.74 ns of slew), heads within 80 um,
+       and a second delay cell only for leaves under the floor. The arrival
+       script reads the mean of the early and late arrival, derates included.
+     - Run 52: 2.733 to 2.956 ns on global routes and 2.763 to 3.062 ns on
+       the extracted routed layout, so routing added 0.1 ns at the top. The
+       final run's figure is in the README.
+   * - K2
+     - The budget's load and delay columns disagree with the section's own
+       delay model.
+     - High
+     - The table is restated from the path report of one tree (loads from
+       the extracted or estimated nets, delays at ss), with its slews.
+     - Specification, Clock, stage budget table (run 54).
+   * - K3
+     - The stations on the x 600 spine were fed from the root, so their
+       wires ran back along the trunk, 1.78 mm of detour for the south-west
+       station.
+     - Medium
+     - Stations on a spine that the trunk crosses are fed from the trunk
+       there.
+     - Clock stage log, wire from each station's tap (run 52: 539 um for the
+       south-west station against 1,421 um).
+   * - K4
+     - A leaf padded by the smallest delay cell can pass the latest arrival
+       before balance, which raises the maximum.
+     - Medium
+     - A padding step that passes the latest leaf before balance is taken
+       back, for corridor buffers and leaves alike.
+     - Clock stage log: the latest leaf after balance equals the latest
+       before it (run 52: 2.938 and 2.956 ns, the difference being the
+       leaves' wider sample).
+   * - K5
+     - A head drove up to 50 fF, over the 47 fF at which the gate reaches
+       150 ps at tt.
+     - Medium
+     - The 150 ps limit holds at register clock pins, which the leaves
+       drive. A head drives leaf inputs, whose limit is 0.75 ns at ss, and is
+       held within 80 um for its delay.
+     - Electrical and clocks checks of sign-off (final run).
+   * - K6
+     - The free heads were said to match the gate's delay, the clone count of
+       the gated-leaf trial was misstated, and the x 1,207 spine was called
+       central.
+     - Low
+     - Text corrected. The free heads are about 0.1 ns faster and are padded.
+     - None needed.

@@ -46,7 +46,7 @@ pin is placed, and the clock is the one that launches or captures the port.
      - 1
      - west
      -
-     - Core clock, 12.82 ns, entering at mid-height of the west edge.
+     - Core clock, 12.82 ns, entering on the west edge at the lower belt's height (y about 596 um).
    * - ``smp_valid``
      - in
      - 1

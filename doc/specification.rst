@@ -46,7 +46,7 @@ The block has two clocks, asynchronous to each other.
      - Period
      - Domain
    * - ``clk``
-     - west, mid-height
+     - west, at the lower belt
      - 12.82 ns (78 MHz)
      - data path, estimator, detector, all SRAMs
    * - ``hclk``
@@ -373,23 +373,165 @@ Signals route on met1 to met4. met5 carries only the supply grid.
 7.1 Clock
 ---------
 
-The core clock enters at mid-height of the west edge and runs on a trunk of
-two 16x buffers down the west channel and along the lower belt to a tap
-beside the centre of the macro field. The second buffer drives the tap cells
-directly. The four clock gates stand at the tap, beside a 16x buffer for the
-free registers, so that all five branches start from one point. Each branch
-is built by script in four levels of 16x buffers (roots, sectors, regions and
-leaves) over the flip-flops and the sixteen SRAM clock pins. A region
-buffer further than 1,400 um from the tap is drawn towards it along its row,
-so that no sector wire is longer than the slew limit allows. The leaves are
-balanced on global routes to within 0.25 ns of the latest leaf at ss, by a
-smaller leaf buffer where its slew at tt allows and then by a delay cell
-ahead of the leaf. A leaf that drives an SRAM clock pin keeps at least the
-8x clock buffer. The tree builder's own tree, which split every level in two
-and hung each gate deep in the free tree, reached 5.1 ns. The arrival at the
-registers must lie between 2.6 and 3.2 ns at the slow corner with at most
-0.6 ns of skew. ``hclk`` enters at the south edge and has its own small tree
-from the tree builder.
+The core clock enters on the west edge at the height of the lower belt, so
+that its trunk runs straight along the belt. This is the clock entry that the
+narrowed revision keeps. The arrival at every register and SRAM clock pin
+must lie between 2.6 and 3.2 ns at the slow corner, with at most 0.6 ns of
+skew, measured by the project's arrival script. ``hclk`` enters at the south
+edge and has its own small tree from the tree builder.
+
+The tree is built by script from the floorplan and runs only in the belts
+and channels, so that no tree wire goes round a macro. The middle and south
+rows share two vertical gaps (at x 600 and 1,207 um on the frozen outline),
+and these are the spines. No gap crosses all three rows, because the north
+row's only gap lies between the middle row's two gaps, so the north channel
+is fed up that gap (x 820 um) and past the east end of the north row (x
+1,624 um). A station stands where each spine meets the south channel and the
+two belts, where each north feed meets the north channel, and at the centre
+of each of the three lakes east of the rows, which hold the transforms'
+short delay lines. No clock cell stands in the east strip.
+
+The tree has five levels below the port, listed here from the top. Three
+trunk buffers at the port drive parallel wires along the belt, one to the
+x 600 spine and two up the x 1,207 spine to the root, halfway up the middle
+row, so that no trunk wire carries more than five relays. Relays at the x 600
+spine drive that spine's stations, and relays at the root drive the others,
+one wire to each station. Corridor buffers at a station drive the heads that
+reach the station straight up or down and then along its corridor. A head
+drives up to three leaves within 80 um, and a leaf up to 28 clock pins within
+120 um.
+
+The clock gates move down the tree to the heads. Every head of a gated
+branch is a clone of its unit's clock gate (``sdlclkp_4``), sharing its
+enable and test enable, so a gate takes the place of a buffer level instead
+of adding one to every path. Heads of the free registers are 8x clock
+buffers, about 0.1 ns faster than the gate, and their leaves are padded.
+Because every clone of a gate latches the same enable on the same edge, a
+delay line's SRAM clock pins stop and restart on the same edge as its address
+and read-data registers, and the weight SRAM's write port is clocked whenever
+the estimator writes. The clock-gating checks of sign-off hold at every
+clone. Each unit's clone count is its head count (table below), and each
+enable net is buffered by design repair. A gate drives only leaf inputs,
+whose limit is 0.75 ns of slew at ss. The 150 ps limit at tt applies at the
+register clock pins, which the leaves drive, and a gate would reach it at
+about 47 fF.
+
+The stage budget below gives each level at the slow corner on global routes,
+read on the tree of run 54. The load and slew columns are the worst over all
+cells of the level, and the delay column is the level's delay on the path to
+the latest leaf. The wire from the port to the north-east corner is 3.3 mm,
+its Manhattan distance. At about 0.2 pF/mm of met3 and met4 and 1.05 ns/pF
+for a 16x buffer at ss, that wire alone costs about 0.7 ns, and each level
+adds about 0.23 ns of its own (0.45 ns for the gate) and the effect of its
+input slew.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 11 20 23 10 12 12 12
+
+   * - Level
+     - Cell
+     - Drives
+     - Cells
+     - Load (pF)
+     - Slew (ns)
+     - Delay (ns)
+   * - Port
+     - (input)
+     - three trunk buffers
+     - 
+     - 0.049
+     - 0.226
+     - 0.175
+   * - Trunk
+     - ``buf_16``
+     - up to five relays, up to 1,482 um
+     - 3
+     - 0.377
+     - 0.577
+     - 0.567
+   * - Relay
+     - ``buf_16``
+     - a station's corridor buffers, up to 1,381 um
+     - 11
+     - 0.294
+     - 0.455
+     - 0.641
+   * - Corridor
+     - ``buf_16``
+     - up to 16 heads within 450 um, up to 1,150 um
+     - 43
+     - 0.274
+     - 0.421
+     - 0.517
+   * - Head
+     - ``sdlclkp_4`` clone or ``clkbuf_8``
+     - up to 3 leaves within 80 um
+     - 484
+     - 0.052
+     - 0.263
+     - 0.662
+   * - Leaf
+     - ``clkbuf_16``, smaller by balance
+     - up to 28 clock pins within 120 um
+     - 977
+     - 0.122
+     - 0.201
+     - 0.391
+
+The latest leaf reaches its pins at 2.96 ns on global routes, and routing
+adds about 0.1 ns (run 52), which leaves about 0.15 ns of the 3.2 ns in hand.
+The arrival script takes the mean of the early and late arrival, 5% derates
+included. The nearest leaves reach their pins at about 2.1 ns, under the
+2.6 ns floor, so the tree is balanced in three steps. A corridor buffer
+whose latest leaf is early by more than the smallest delay cell (0.35 ns) gets
+a delay cell ahead of it, sized to the shortfall. Each leaf is then aimed at
+the latest arrival less 0.25 ns, and never earlier than 2.85 ns: an early leaf
+first gets a smaller clock buffer within its slew limit, then a delay cell
+ahead of it. A leaf still more than 0.1 ns under 2.85 ns gets a second delay
+cell. No step may take a leaf past the latest arrival before balance. A leaf
+that drives an SRAM clock pin keeps at least the 8x clock buffer.
+
+The table gives the clone count of each gated unit in run 54.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 20
+
+   * - Unit
+     - Clock pins
+     - Leaves
+     - Heads (gate clones)
+   * - ``u_est``
+     - 5,318
+     - 329
+     - 156
+   * - ``u_fft``
+     - 3,443
+     - 177
+     - 81
+   * - ``u_ifft``
+     - 3,443
+     - 159
+     - 80
+   * - ``u_wapply``
+     - 550
+     - 52
+     - 26
+   * - free registers
+     - 2,591
+     - 260
+     - 145
+
+Three earlier structures missed the window or its margin. A single tap at the
+lower belt with the four gates at the tap and sector wires to every region
+(runs 11 to 35) reached 3.11 to 3.61 ns, because its gates added about 0.5 ns
+to every path and its sector wires to the north channel ran round the
+north-row SRAMs. Stations on one spine with relays along each corridor (run
+40) put one more level on the far corridors and reached 3.51 ns before
+balance. Gated leaves, each a gate clone driving up to ten pins within 50 um
+(run 41), needed 2,133 clones and 36 relays on the trunk, which reached
+3.45 ns.
 
 7.2 Power
 ---------

@@ -149,6 +149,19 @@ foreach west $boxes {
     }
 }
 
+# The west channel between the core edge and the first SRAM of each row is
+# as narrow as a gap, and the write port's pins of each of those SRAMs face
+# it. Filled with detector logic, its vertical tracks closed beside the
+# inverse transform's SRAM, and a net there ran round the SRAM to 1.5 ns of
+# slew (run 53).
+foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    set gap [expr {$x0 - $core_x0}]
+    if {$gap > 0.01 && $gap <= 50.0} {
+        create_blockage -region [list $core_x0 $y0 $x0 $y1] -max_density $gap_max_density
+    }
+}
+
 # the east strip stays thinly populated, so that it can be cleared later
 create_blockage -region [list $strip_x0 $core_y0 $core_x1 $core_y1] -max_density $strip_max_density
 

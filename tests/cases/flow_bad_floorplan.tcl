@@ -8,8 +8,9 @@ $weights setPlacementStatus PLACED
 $weights setOrient R90
 $weights setLocation [expr {int(($die_width - 300.0) * $dbu)}] [expr {int(200.0 * $dbu)}]
 
-# an AHB pin moved into the east strip, another to the north edge
-foreach {name x y} [list hsel [expr {$die_width - 20.0}] 0.0 irq 500.0 $die_height] {
+# an AHB pin moved into the east strip, another to the north edge, and the
+# clock entry off the lower belt
+foreach {name x y} [list hsel [expr {$die_width - 20.0}] 0.0 irq 500.0 $die_height clk 0.0 [expr {$die_height / 2.0}]] {
     set pin [lindex [[$block findBTerm $name] getBPins] 0]
     set box [lindex [$pin getBoxes] 0]
     set layer [$box getTechLayer]

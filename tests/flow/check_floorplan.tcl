@@ -88,6 +88,7 @@ judge [expr {$aspect >= 1.20 && $aspect <= 1.30}] \
 # Macros
 # ---------------------------------------------------------------------------
 set macro_count 0
+set macro_boxes {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     incr macro_count
@@ -97,6 +98,7 @@ foreach inst [$block getInsts] {
     set y0 [expr {[$box yMin] / $dbu}]
     set x1 [expr {[$box xMax] / $dbu}]
     set y1 [expr {[$box yMax] / $dbu}]
+    lappend macro_boxes [list $x0 $y0 $x1 $y1]
 
     judge [expr {[$inst getOrient] in {R0 MX MY R180}}] "$name orientation [$inst getOrient]"
     judge [expr {[$inst getPlacementStatus] in {FIRM LOCKED COVER}}] "$name fixed ([$inst getPlacementStatus])"
@@ -124,6 +126,13 @@ proc pin_side {bterm} {
 }
 
 set middle [expr {$die_height / 2.0}]
+
+# the lower belt lies between the south row's top and the middle row's bottom
+set row_bottoms [lsort -real -unique [lmap box $macro_boxes {lindex $box 1}]]
+set belt_low  [tcl::mathfunc::max {*}[lmap box $macro_boxes {
+    expr {[lindex $box 1] == [lindex $row_bottoms 0] ? [lindex $box 3] : [continue]}
+}]]
+set belt_high [lindex $row_bottoms 1]
 set top_signal_layer [lindex $signal_layers end]
 set layer_order {li1 met1 met2 met3 met4 met5}
 foreach bterm [$block getBTerms] {
@@ -138,8 +147,8 @@ foreach bterm [$block getBTerms] {
     judge [expr {[lsearch $layer_order $layer] <= [lsearch $layer_order $top_signal_layer]}] "$name pin on $layer"
     switch -glob -- $name {
         clk {
-            judge [expr {$side eq "west" && abs($y - $middle) <= 0.05 * $die_height}] \
-                [format "clk at mid-height of the west edge (%s, y %.1f)" $side $y]
+            judge [expr {$side eq "west" && $y > $belt_low && $y < $belt_high}] \
+                [format "clk on the west edge at the lower belt, y %.1f to %.1f (%s, y %.1f)" $belt_low $belt_high $side $y]
         }
         smp_* {
             judge [expr {$side eq "west"}] "$name on the west edge ($side)"
