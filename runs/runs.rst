@@ -404,3 +404,163 @@ record says otherwise. Placement figures are estimates without a clock tree.
      -
      - 126,119
      - SRAM chip selects held in shift; equivalent to 83555f3 with ``scan_en`` at 0, shift test passes (``15-scan-chip-selects.rst``)
+   * - 39
+     - trial on 83555f3 (one spine, junctions)
+     - clock, global routes
+     -
+     -
+     -
+     -
+     -
+     - not counted
+     - Heads 1.71 to 2.63 ns, padding ran away (``17-clock-rebuild.rst``)
+   * - 40
+     - trial on 83555f3 (side stations)
+     - clock, global routes
+     -
+     -
+     -
+     -
+     -
+     - 2,199 tree cells
+     - Leaves 3.05 to 3.51 ns after balance (``17-clock-rebuild.rst``)
+   * - 41
+     - trial on 83555f3 (gated leaves)
+     - clock, global routes
+     -
+     -
+     -
+     -
+     -
+     - 2,133 clones
+     - Leaves 3.07 to 3.45 ns (``17-clock-rebuild.rst``)
+   * - 42
+     - trial on 83555f3 (two spines, heads)
+     - clock, global routes
+     -
+     -
+     -
+     -
+     -
+     -
+     - Leaves 2.91 to 3.35 ns (``17-clock-rebuild.rst``)
+   * - 43
+     - trial on 83555f3 (one-stage trunk)
+     - ECO, arrival
+     - 1.197
+     - 0
+     - 0.051
+     - 0
+     - 0
+     - 167 cells added
+     - Routed arrival 2.700 to 3.170 ns, skew 0.470 ns, pass (``17-clock-rebuild.rst``)
+   * - 44
+     - trial on 83555f3 (smaller groups)
+     - clock, global routes
+     -
+     -
+     -
+     -
+     -
+     -
+     - Leaves 2.85 to 3.21 ns (``17-clock-rebuild.rst``)
+   * - 45
+     - trial on 83555f3 (gated leaves, shared heads)
+     - clock, global routes
+     -
+     -
+     -
+     -
+     -
+     -
+     - Leaves 2.75 to 3.09 ns (``17-clock-rebuild.rst``)
+   * - 46
+     - trial on 83555f3 (x 600 taps)
+     - clock, global routes
+     -
+     -
+     -
+     -
+     -
+     -
+     - Leaves 2.66 to 3.08 ns (``17-clock-rebuild.rst``)
+   * - 47
+     - trial on 2d18b6b (lake stations, new aim)
+     - clock, global routes
+     -
+     -
+     -
+     -
+     -
+     -
+     - Leaves 2.67 to 3.11 ns, trunk slew 0.742 ns (``17-clock-rebuild.rst``)
+   * - 48
+     - trial on 2d18b6b (no lake stations)
+     - clock, global routes
+     -
+     -
+     -
+     -
+     -
+     -
+     - Leaves 2.78 to 3.18 ns (``17-clock-rebuild.rst``)
+   * - 49
+     - trial on 2d18b6b (heads within 80 um)
+     - clock, global routes
+     -
+     -
+     -
+     -
+     -
+     -
+     - Leaves 2.63 to 3.01 ns (``17-clock-rebuild.rst``)
+   * - 50
+     - trial on 2d18b6b (heads within 60 um)
+     - clock, global routes
+     -
+     -
+     -
+     -
+     -
+     -
+     - Leaves 2.77 to 3.17 ns (``17-clock-rebuild.rst``)
+   * - 51
+     - trial on 2d18b6b (three trunk wires)
+     - clock, global routes
+     -
+     -
+     -
+     -
+     -
+     -
+     - Leaves 2.57 to 2.96 ns, some under the floor (``17-clock-rebuild.rst``)
+   * - 52
+     - f0fcb1b
+     - ECO, arrival
+     - 0.159
+     - 0
+     - 0.084
+     - 0
+     - 0
+     - 127 cells added
+     - Routed arrival 2.763 to 3.062 ns, skew 0.300 ns, pass (``17-clock-rebuild.rst``)
+   * - 53
+     - b61d0d4
+     - ECO, partial sign-off
+     - 0.235
+     - 0
+     - 0.086
+     - 0
+     - 0
+     - 121,259
+     - Chip-select netlist; sign-off slack passes, one data pin at 1.523 ns of slew (``17-clock-rebuild.rst``)
+   * - 54
+     - 09f99cd
+     - ECO, partial sign-off
+     - 0.204
+     - 0
+     - 0.081
+     - 0
+     - 0
+     - 122,648
+     - West-channel density cap; sign-off slack and electrical pass, arrival 2.776 to 3.081 ns (``17-clock-rebuild.rst``)
