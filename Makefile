@@ -335,6 +335,7 @@ signoff: $(FINAL_GDS)
 	$(MAKE) arrival ARRIVAL_DEF=$(BUILD)/final/$(DESIGN).def ARRIVAL_RCX=$(RCX_MAX) || status=1; \
 	$(SIGNOFF) -j 8 --record --out build/signoff/$(DESIGN) || status=1; \
 	$(MAKE) narrow-gds narrow-check || status=1; \
+	$(MAKE) arrival ARRIVAL_DEF=$(BUILD)/narrow/$(DESIGN).def ARRIVAL_RCX=$(RCX_MAX) || status=1; \
 	signoff run signoff/$(DESIGN)_narrow.toml -D build=$(BUILD) -j 8 --record \
 	    --out build/signoff/$(DESIGN)_narrow || status=1; \
 	exit $$status
