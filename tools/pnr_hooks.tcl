@@ -49,9 +49,14 @@ proc hook_detailed_route {} {
 # stage had before, reads the same as the tables on run 35's repaired
 # layout but 0.6 ns low on its routed one, and a share under 1 with the
 # crosstalk term off would read data faster than the tables.
+# The repair aims at the setup that the route stage left (setup_margin) and,
+# with setup met, asks the worst paths for more (-level), so that the
+# rounds after the limit repair size up the repeaters that it strings on
+# long nets instead of stopping as soon as setup is met.
 proc hook_routed_repair {} {
-    global rcx_rules limit_margin route_options
+    global rcx_rules limit_margin route_options setup_margin
     repair_routed_timing -skip_antennas -extract_args [list -ext_model_file $rcx_rules] \
-        -design_args [list -slew_margin $limit_margin -cap_margin $limit_margin] -route_args $route_options
+        -design_args [list -slew_margin $limit_margin -cap_margin $limit_margin] -route_args $route_options \
+        -setup_margin $setup_margin -level
 }
 
