@@ -27,6 +27,12 @@ set rcx_rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.
 # Sign-off's extraction read a data pin at 0.753 ns after a repair that
 # kept 10% of the limits in hand (run 31).
 set limit_margin 15
+# Setup slack at ss that the repair keeps in hand. The slew repair strings
+# small buffers on long routed nets and sizes their drivers down, and a
+# repair that stopped once setup was met left run 54 at +0.033 ns after
+# +0.643 ns on the route stage's extraction. Half a nanosecond is about
+# what the route stage leaves.
+set setup_margin 0.5
 set diode_master sky130_fd_sc_hd__diode_2
 
 set_thread_count $threads
