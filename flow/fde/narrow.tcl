@@ -282,7 +282,12 @@ foreach net $touched_nets {
 }
 puts "narrow: [llength $touched_nets] nets to reroute"
 
-global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/congestion.rpt
+# The router writes the congestion report only where a gcell edge is short
+# of tracks; -verbose puts its final congestion table into the log, which
+# read 0 tracks of overflow on run 56's placed layout while no report was
+# written.
+file delete -force $report_dir/congestion.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/congestion.rpt -verbose
 
 # ---------------------------------------------------------------------------
 # Antennas
@@ -349,13 +354,15 @@ if {[file exists $report_dir/drc.rpt]} {
 }
 
 set overflow 0
-set file [open $report_dir/congestion.rpt]
-while {[gets $file line] >= 0} {
-    if {[regexp {capacity:(\d+) usage:(\d+)} $line -> capacity usage]} {
-        incr overflow [expr {max(0, $usage - $capacity)}]
+if {[file exists $report_dir/congestion.rpt]} {
+    set file [open $report_dir/congestion.rpt]
+    while {[gets $file line] >= 0} {
+        if {[regexp {capacity:(\d+) usage:(\d+)} $line -> capacity usage]} {
+            incr overflow [expr {max(0, $usage - $capacity)}]
+        }
     }
+    close $file
 }
-close $file
 
 set wire 0.0
 set drawn 0
