@@ -57,7 +57,7 @@ export FLOW_NETLIST      := $(NETLIST)
 export FLOW_THREADS      := $(THREADS)
 export FLOW_HOOKS        := $(PNR_HOOKS)
 
-.PHONY: all views synth floorplan place clock route eco gds image area-classes area-classes-bad check check-bad equiv equiv-rtl equiv-rtl-bad bench cases scan check-stage-bad xprop ci scan-final signoff clean FORCE
+.PHONY: all views synth floorplan place clock route eco gds image image-final area-classes area-classes-bad check check-bad equiv equiv-rtl equiv-rtl-bad bench cases scan check-stage-bad xprop ci scan-final signoff clean FORCE
 all: place
 
 # stamp NAME, FILES, WORDS: hash the files' content and the words
@@ -224,6 +224,13 @@ image: $(BUILD)/place/$(DESIGN).png
 $(BUILD)/place/$(DESIGN).png: $(PLACED) flow/fde/image.tcl
 	FLOW_IMAGE_DEF=$(BUILD)/place/$(DESIGN).def FLOW_IMAGE=$@ \
 	$(IMAGE_RUN) flow/fde/image.tcl > $(BUILD)/place/image.log 2>&1 || { tail -20 $(BUILD)/place/image.log; exit 1; }
+
+# the routed layout of the base, which doc/img/fde_routed.png is a copy of
+image-final: $(BUILD)/final/$(DESIGN).png
+
+$(BUILD)/final/$(DESIGN).png: $(FINAL_GDS) flow/fde/image.tcl
+	FLOW_IMAGE_DEF=$(BUILD)/final/$(DESIGN).def FLOW_IMAGE=$@ \
+	$(IMAGE_RUN) flow/fde/image.tcl > $(BUILD)/final/image.log 2>&1 || { tail -20 $(BUILD)/final/image.log; exit 1; }
 
 check: $(PLACED)
 	FLOW_CHECK_DEF=$(BUILD)/floorplan/$(DESIGN).def FLOW_CHECK_STAGE=floorplan FLOW_HOOKS= \
