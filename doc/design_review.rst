@@ -283,9 +283,9 @@ has been made on the current design and what it showed.
      - Medium
      - A padding step that passes the latest leaf before balance is taken
        back, for corridor buffers and leaves alike.
-     - Clock stage log: the latest leaf after balance equals the latest
-       before it (run 52: 2.938 and 2.956 ns, the difference being the
-       leaves' wider sample).
+     - Clock stage log: the latest leaf rose 0.018 ns in balance (run 52:
+       2.938 ns before it and 2.956 ns after). Which step raised it was not
+       traced; the finding stays open at that figure.
    * - K5
      - A head drove up to 50 fF, over the 47 fF at which the gate reaches
        150 ps at tt.
