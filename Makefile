@@ -57,7 +57,7 @@ export FLOW_NETLIST      := $(NETLIST)
 export FLOW_THREADS      := $(THREADS)
 export FLOW_HOOKS        := $(PNR_HOOKS)
 
-.PHONY: all views synth floorplan place clock route eco gds image image-final area-classes area-classes-bad check check-bad equiv equiv-rtl equiv-rtl-bad bench cases scan check-stage-bad xprop ci scan-final signoff clean FORCE
+.PHONY: all views synth floorplan place clock route eco gds image image-final area-classes area-classes-bad check check-bad equiv equiv-rtl equiv-rtl-bad bench cases noise-variance scan check-stage-bad xprop ci scan-final signoff clean FORCE
 all: place
 
 # stamp NAME, FILES, WORDS: hash the files' content and the words
@@ -295,6 +295,16 @@ cases:
 	python3 tb/gen_cases.py --out $(BUILD)/cases >> $(BUILD)/cases.log 2>&1 || { tail -20 $(BUILD)/cases.log; exit 1; }
 	diff -r -q $(CASES_DIR)/ $(BUILD)/cases/ | grep -v "Only in $(CASES_DIR)" ; test $$? -eq 1
 
+# the estimator model's noise variance against the added noise, and the
+# same sums with the guard period counted, which must fail
+noise-variance:
+	@mkdir -p $(BUILD)
+	python3 tests/unit/noise_variance.py
+	@if python3 tests/unit/noise_variance.py --no-guard > $(BUILD)/noise_variance_bad.log 2>&1; then \
+	    echo "noise-variance: the sums with the guard period counted passed"; exit 1; \
+	else tail -1 $(BUILD)/noise_variance_bad.log; \
+	    echo "noise-variance: the sums with the guard period counted failed, as they must"; fi
+
 # shift through every chain of the placed netlist, and see a broken chain fail
 scan: $(PLACED)
 	$(MAKE) -f tests/scan/Makefile shift shift-broken shift-bad-end \
@@ -315,13 +325,13 @@ xprop:
 # the landing checks: function, the flow through placement, equivalence,
 # the early sign-off of the placed layout, the floorplan and scan checks
 ci:
-	$(MAKE) cases
+	$(MAKE) cases noise-variance
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci_function
 	$(MAKE) place
 	$(MAKE) xprop check check-bad check-stage-bad scan
 	$(MAKE) equiv
 	$(SIGNOFF) --early $(BUILD)/place/$(DESIGN).def --out build/signoff/ci_early
-	@echo "ci: 10 passed, 0 failed"
+	@echo "ci: 11 passed, 0 failed"
 
 # ---------------------------------------------------------------------------
 # Whole sign-off
