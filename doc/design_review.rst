@@ -66,12 +66,19 @@ has been made on the current design and what it showed.
        Closed.
    * - R5
      - The first preamble period carries the previous packet's tail, so the
-       noise variance reads 5.3 dB high on a two-ray channel.
+       noise variance reads 5.3 dB high on a two-ray channel (at about 29 dB
+       Eb/N0; the excess falls with the noise, to 0.3 dB at 14 dB).
      - Serious
      - Period 1 is a guard; sums run over periods 2 to 8.
      - Workload run with back-to-back packets on the two-ray channel passes.
-       The model's comparison of estimated and true noise variance has not
-       been run.
+       ``make noise-variance``: on 100 back-to-back two-ray packets at each
+       of 9, 14, 18 and 22 dB the estimator model's mean noise variance lies
+       within 0.08 dB of the added noise, inside a bound of four standard
+       deviations of the mean (0.12 to 0.14 dB). With period 1 summed as
+       well it reads 0.12 to 1.88 dB high and fails from 14 dB up; at 9 dB
+       the excess stays inside the bound. The last period holds the start
+       of the sync word, which leaves a floor of ``sigma2`` = 544 on a
+       noiseless packet, listed as a weakness. Closed.
    * - R6
      - A delay line that pauses its registers while its SRAM clock runs
        re-latches the held address and corrupts one word per pause.

@@ -464,5 +464,39 @@ never enters (section 5). The table lists them with their results in run 38.
    * - ``make scan``, ``make scan-final``
      - Every chain shifts its pattern, and ``csb0`` and ``csb1`` of all eight
        macros are high before every rising clock edge of the shift.
-     - The placed netlist of run 38 passes. Run 35's routed netlist, made
-       before the change, fails on all 16 chip selects.
+     - The placed netlist of run 38 and the routed netlist of run 59 pass.
+       Run 35's routed netlist, made before the change, fails on all 16
+       chip selects.
+
+The estimator model's noise variance is checked against the noise that was
+added, since the testbench compares the RTL with the model bit for bit but
+never with the channel (design review finding R5). ``make noise-variance``
+runs 100 back-to-back packets on the two-ray channel at each of 9, 14, 18
+and 22 dB Eb/N0. The mean estimate must lie within four standard deviations
+of its chi-square statistics (384 degrees of freedom a packet) of the true
+variance, and the same sums with the guard period counted must fail. The
+table gives the figures of the check as committed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Eb/N0 (dB)
+     - Error with the guard (dB)
+     - Error with period 1 counted (dB)
+     - Bound (dB)
+   * - 9
+     - +0.012
+     - +0.118
+     - 0.124
+   * - 14
+     - -0.076
+     - +0.315
+     - 0.126
+   * - 18
+     - -0.005
+     - +0.885
+     - 0.128
+   * - 22
+     - -0.000
+     - +1.882
+     - 0.135

@@ -153,8 +153,11 @@ of ``|H|^2`` below, where the nominal envelope of 1024 input LSB is 4096::
 
 The factor 780 / 65536 stands for 1/84 (0.02% low). ``st_noise_var`` is
 ``min(sigma2 >> 8, 65535)``, the noise variance relative to the nominal
-signal power (1024 LSB squared) in Q0.16, so 65535 means a signal-to-noise
-ratio of 0 dB or less.
+input power (1024 LSB squared) in Q0.16. The front end holds signal and
+noise together at that power, so the register reads about 65536 N/(S+N):
+32768 at a signal-to-noise ratio of 0 dB, and 65535 only for noise alone.
+The last preamble period already carries the start of the sync word, so a
+noiseless two-ray packet reads ``sigma2`` = 544 (``st_noise_var`` = 2).
 
 For the error spectrum, ``sigma2`` is normalized once to a mantissa
 ``sm`` in [2^15, 2^16) and an exponent ``ps`` (its leading-one position),
