@@ -169,9 +169,10 @@ has been made on the current design and what it showed.
      - Clock arrival at the port registers must lie between 2.6 and 3.2 ns at
        the slow corner, in both revisions.
      - Clock-arrival script after the clock tree, seen to fail on a narrowed
-       window. On run 35's routed layout it reads 3.11 to 3.61 ns with
-       0.50 ns of skew at ss (0.23 ns at ff), so the skew is met and the upper
-       bound is missed by 0.41 ns (records 11 and 13). Open.
+       window. On run 35's routed layout it read 3.11 to 3.61 ns at ss. On
+       the rebuilt tree of run 59 (record 18) it reads 2.776 to 3.080 ns
+       with 0.304 ns of skew at ss (0.172 ns at ff) on the base, and
+       2.776 to 3.084 ns with 0.308 ns of skew on the narrowed revision. Closed.
    * - C4
      - Two pad blocks do not push the last samples of some bursts out of the
        transforms once their pipeline registers are counted.
@@ -205,9 +206,10 @@ has been made on the current design and what it showed.
      - Two spines in the gaps that the middle and south rows share, the north
        channel fed up the north row's gap and past its east end, and the clock
        pin at the lower belt's height (Specification, Clock).
-     - Arrival script on the routed layout of run 52: 2.763 to 3.062 ns at ss
-       with 0.300 ns of skew. The latest sink is in the inverse transform, not
-       the north channel. The final run's figure is in the README.
+     - Arrival script on the routed layout of run 59: 2.776 to 3.080 ns at ss
+       with 0.304 ns of skew. The latest sink is in the estimator's delay
+       line (``u_est.u_sdf``), not the north channel, whose 26 west port
+       registers read 2.867 to 3.009 ns. Closed.
    * - 2-C2
      - A rib repeated at the tt slew pitch puts the far end of a 1,100 um
        half rib 0.72 ns behind its near end.
@@ -216,15 +218,17 @@ has been made on the current design and what it showed.
        buffers drive up to 1,150 um, and early corridor buffers and leaves are
        padded with delay cells.
      - Global-route arrivals by station in the clock stage's log, and the
-       arrival script (run 52: skew 0.300 ns at ss, 0.161 ns at ff).
+       arrival script (run 59: skew 0.304 ns at ss, 0.172 ns at ff).
+       Closed.
    * - 2-C3
      - A gate clone in place of a region buffer drives about 370 fF, over its
        0.334 pF limit.
      - Medium
      - The clones are heads that drive up to three leaf buffers within 80 um,
        about 40 fF. The clone count per unit is in the specification.
-     - Electrical check of sign-off (run 53: no clock pin over a limit) and
-       the clock slew at tt in the clocks check of the final run.
+     - Electrical check of sign-off (runs 53 and 59: no clock pin over a
+       limit) and the clocks check of run 59 (122.0 ps of clock slew at tt
+       at the worst register, against 150 ps). Closed.
    * - 2-C4
      - The weight SRAM's write port is clocked by the weight multiplier's
        clock gate, which is closed for 128 cycles of every block and once the
@@ -265,16 +269,17 @@ has been made on the current design and what it showed.
        relays (the single trunk reached 0.74 ns of slew), heads within 80 um,
        and a second delay cell only for leaves under the floor. The arrival
        script reads the mean of the early and late arrival, derates included.
-     - Run 52: 2.733 to 2.956 ns on global routes and 2.763 to 3.062 ns on
-       the extracted routed layout, so routing added 0.1 ns at the top. The
-       final run's figure is in the README.
+     - Run 59: 2.721 to 2.977 ns on global routes and 2.776 to 3.080 ns on
+       the extracted routed layout, so routing added 0.10 ns at the top and
+       left 0.12 ns under 3.2 ns. Closed.
    * - K2
      - The budget's load and delay columns disagree with the section's own
        delay model.
      - High
      - The table is restated from the path report of one tree (loads from
        the extracted or estimated nets, delays at ss), with its slews.
-     - Specification, Clock, stage budget table (run 54).
+     - Specification, Clock, stage budget table (run 54, whose clock stage
+       run 59 repeats exactly). Closed.
    * - K3
      - The stations on the x 600 spine were fed from the root, so their
        wires ran back along the trunk, 1.78 mm of detour for the south-west
@@ -282,17 +287,18 @@ has been made on the current design and what it showed.
      - Medium
      - Stations on a spine that the trunk crosses are fed from the trunk
        there.
-     - Clock stage log, wire from each station's tap (run 52: 539 um for the
-       south-west station against 1,421 um).
+     - Clock stage log, wire from each station's tap (runs 52 and 59: 539 um
+       for the south-west station against 1,421 um). Closed.
    * - K4
      - A leaf padded by the smallest delay cell can pass the latest arrival
        before balance, which raises the maximum.
      - Medium
      - A padding step that passes the latest leaf before balance is taken
        back, for corridor buffers and leaves alike.
-     - Clock stage log: the latest leaf rose 0.018 ns in balance (run 52:
-       2.938 ns before it and 2.956 ns after). Which step raised it was not
-       traced; the finding stays open at that figure.
+     - Clock stage log: the latest leaf rose 0.018 ns in balance in run 52
+       (2.938 ns before it and 2.956 ns after), and which step raised it was
+       not traced. In run 59 the latest leaf reads 2.977 ns before balance
+       and after it. Closed at run 59's figure.
    * - K5
      - A head drove up to 50 fF, over the 47 fF at which the gate reaches
        150 ps at tt.
@@ -300,11 +306,13 @@ has been made on the current design and what it showed.
      - The 150 ps limit holds at register clock pins, which the leaves
        drive. A head drives leaf inputs, whose limit is 0.75 ns at ss, and is
        held within 80 um for its delay.
-     - Electrical and clocks checks of sign-off (final run).
+     - Electrical and clocks checks of sign-off in run 59: no pin over a
+       limit, and 122.0 ps of clock slew at tt at the worst register.
+       Closed.
    * - K6
      - The free heads were said to match the gate's delay, the clone count of
        the gated-leaf trial was misstated, and the x 1,207 spine was called
        central.
      - Low
      - Text corrected. The free heads are about 0.1 ns faster and are padded.
-     - None needed.
+     - None needed. Closed.

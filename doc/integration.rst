@@ -15,12 +15,12 @@ the base revision and the narrowed revision ``fde_narrow``, which gives up a
 strip along the east edge to the east neighbour (section 8). Both revisions
 keep the cell name ``fde``.
 
-Every figure in these notes comes from run 35, which is ``make signoff``
-from a clean checkout at commit 1dd3bed. The tables in sections 1 to 3 are
+Every figure in these notes comes from run 59, which is ``make signoff``
+from a clean checkout at commit f806022. The tables in sections 1 to 3 are
 generated from the hand-off views of that run's routed layouts, and
 ``make integration-tables RUN=n`` writes them again from the views of a
-later run. The block is not
-signed off. Its open items are listed with their figures in section 9.
+later run. Both revisions are signed off (SIGNOFF PASS). Its open items are listed with their figures in
+section 9.
 
 .. include:: generated/outline.rst
 
@@ -104,36 +104,46 @@ boundary within the port budgets. The floor of 2.6 ns protects the
 neighbours' hold, because a tree much faster than theirs would launch data
 into their registers before their own clock has arrived.
 
-The window is not yet met. The table gives run 35's figures at ss.
+Both revisions meet the window. The table gives run 59's figures at ss.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Window
-     - Base, run 35
-     - Narrowed, run 35
+     - Base, run 59
+     - Narrowed, run 59
    * - arrival at the registers and SRAM clock pins, project's arrival script
      - 2.6 to 3.2 ns
-     - 3.113 to 3.610 ns (open)
-     - not measured, same tree as the base
+     - 2.776 to 3.080 ns
+     - 2.776 to 3.084 ns
    * - skew, project's arrival script
      - at most 0.6 ns
-     - 0.498 ns
-     - not measured
+     - 0.304 ns
+     - 0.308 ns
+   * - arrival at the west port registers (``smp_*``)
+     -
+     - 2.867 to 3.009 ns
+     - 2.867 to 3.009 ns
+   * - arrival at the east port registers (``bit_*``)
+     -
+     - 2.899 to 2.943 ns
+     - 2.899 to 2.943 ns
    * - skew, sign-off
      - at most 0.6 ns
-     - 0.510 ns
-     - 0.510 ns
+     - 0.312 ns
+     - 0.315 ns
    * - mean latency, sign-off
      -
-     - 3.389 ns
-     - 3.391 ns
+     - 2.942 ns
+     - 2.944 ns
 
-The latest registers lie about 2.3 mm from the clock tap. The insertion
-delay in the port timing tables is read from the models at an ideal edge on
-the pin, so it differs from the arrival script's figure, which is the one
-judged against the window.
+``clk`` enters on the west edge at the height of the lower belt, the
+corridor between the south and middle rows of SRAMs, and the tree runs only
+in the belts, channels and the vertical gaps between SRAMs. The narrowed
+revision keeps that entry. The insertion delay in the port timing tables is
+read from the models at an ideal edge on the pin, so it differs from the
+arrival script's figure, which is the one judged against the window.
 
 4. Resets and Test
 ==================
@@ -189,7 +199,9 @@ both are high, both clocks run at 20 MHz, and eight chains run from
 ``scan_in[k]`` to ``scan_out[k]``: chains 0 to 6 on ``clk`` (2,189 or 2,190
 flip-flops each) and chain 7 on ``hclk`` (207 flip-flops). In ``test_mode``
 the reset synchronizer is bypassed, so ``rst_n`` reaches every core register
-directly.
+directly. While ``scan_en`` is high every SRAM's chip selects are held
+inactive, so the shift neither reads nor writes an SRAM and their contents
+are kept through it.
 
 5. Power
 ========
@@ -203,26 +215,26 @@ every SRAM, as the specification sets it.
    :header-rows: 1
 
    * - Figure
-     - Base, run 35
-     - Narrowed, run 35
+     - Base, run 59
+     - Narrowed, run 59
    * - total power at tt
-     - 131.5 mW
-     - 131.7 mW
+     - 128.6 mW
+     - 128.8 mW
    * - SRAMs
      - 52.0 mW
      - 52.0 mW
    * - clock network
-     - 23.5 mW
-     - 23.5 mW
+     - 22.2 mW
+     - 22.2 mW
    * - leakage
      - 0.10 mW
      - 0.10 mW
    * - worst static IR drop in the block
-     - 0.75 mV (0.041%)
-     - 0.75 mV (0.041%)
+     - 0.745 mV (0.041%)
+     - 0.745 mV (0.041%)
 
 The specification gives the block 2% of each rail for its static IR drop.
-Run 35's drop of 0.041% takes about 2% of that share. The drop in the chip
+Run 59's drop of 0.041% takes about 2% of that share. The drop in the chip
 grid up to the block's straps comes on top of it.
 
 6. Supplies
@@ -339,15 +351,17 @@ strip width, and the east pins keep their y coordinates, order and spacing.
 The SRAMs, the clock entry and the west and south pins keep their
 coordinates, so the neighbours to the west and south see no change. The
 tables of sections 1 and 2 give both revisions' outlines and pins. In run
-35 the narrowed revision moved or added 13.54% of the standard cells, and
-its sign-off read +0.076 ns of setup slack at ss and +0.084 ns of hold slack
-at ff, against +0.079 and +0.084 ns for the base.
+59 the narrowed revision moved or added 13.21% of the standard cells (at
+most 25%), and its synthesized cells take 45.4% of the reduced free area.
+Its sign-off read +0.680 ns of setup slack at ss and +0.081 ns of hold slack at ff, against +0.897 and +0.084 ns for the
+base, and its clock arrival at ss is 2.776 to 3.084 ns with 0.308 ns of
+skew.
 
 9. Open Items
 =============
 
 The block's open items are those of the sign-off's pending list. The table
-gives each with its run 35 figure.
+gives each with its run 59 figure.
 
 .. list-table::
    :header-rows: 1
@@ -355,20 +369,14 @@ gives each with its run 35 figure.
 
    * - Item
      - Revision
-     - Run 35
-   * - clock arrival
-     - both
-     - 3.113 to 3.610 ns at ss against 2.6 to 3.2 ns (section 3.3). The
-       narrowed revision keeps the base's tree.
-   * - slew of one clock region input
-     - both
-     - 0.771 ns at ss against 0.75 ns on ``clk_est_region_30/A``, at the end
-       of a 2,312 um sector wire round the north-row SRAMs.
+     - Run 59
    * - size
      - both
-     - 80,683 synthesized cells against about 38,000.
-   * - narrowed revision
+     - 80,874 synthesized cells (80,282 logic cells by sign-off) against
+       about 38,000 in the requirements.
+   * - narrowed revision's utilization
      - ``fde_narrow``
-     - 13.54% of cells moved or added (at most 25%), synthesized cells at
-       45.3% of the reduced free area against about 48%. It carries the two
-       clock items above.
+     - Synthesized cells at 45.4% of the reduced free area against about
+       48%, because at the real size the 3% strip takes about a twentieth of
+       the free area, not a tenth. Every other condition of the narrowed
+       revision is met (section 8).

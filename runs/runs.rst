@@ -564,3 +564,53 @@ record says otherwise. Placement figures are estimates without a clock tree.
      - 0
      - 122,648
      - West-channel density cap; sign-off slack and electrical pass, arrival 2.776 to 3.081 ns (``17-clock-rebuild.rst``)
+   * - 55
+     - d220c74
+     - sign-off, cut off
+     -
+     -
+     -
+     -
+     -
+     -
+     - Repeats run 54; cut off by a machine shutdown during the base sign-off (``18-eco-setup-and-signoff.rst``)
+   * - 56
+     - 98f9ac2
+     - sign-off, stopped
+     - 0.033
+     - 0
+     - 0.089
+     - 0
+     - 0
+     - 122,648
+     - Repeats run 54; 27 sign-off checks passed, stopped during DRC for run 59 (``18-eco-setup-and-signoff.rst``)
+   * - 57
+     - trials on 98f9ac2
+     - ECO
+     - 0.872
+     - 0
+     - 0.089
+     -
+     - 0
+     - 193 cells added
+     - ECO repair with a setup aim (A, B) and with small buffers barred (C) on run 56's routes; B +0.872 ns (``18-eco-setup-and-signoff.rst``)
+   * - 58
+     - 2bfca77
+     - ECO, partial sign-off
+     - 0.897
+     - 0
+     - 0.084
+     - 0
+     - 0
+     - 1,066,343 um2 of cells
+     - ECO keeps 0.5 ns of setup and levels; sign-off slack and electrical pass (``18-eco-setup-and-signoff.rst``)
+   * - 59
+     - f806022
+     - sign-off, both revisions
+     - 0.897
+     - 0
+     - 0.084
+     - 0
+     - 0
+     - 1,066,343 um2 of cells
+     - ``make signoff`` from a clean checkout: SIGNOFF PASS for the base (29 checks) and the narrowed revision (30 checks), arrival 2.776 to 3.080 ns (``18-eco-setup-and-signoff.rst``)
