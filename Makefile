@@ -57,7 +57,7 @@ export FLOW_NETLIST      := $(NETLIST)
 export FLOW_THREADS      := $(THREADS)
 export FLOW_HOOKS        := $(PNR_HOOKS)
 
-.PHONY: all views synth floorplan place clock route eco gds image image-final area-classes area-classes-bad check check-bad equiv equiv-rtl equiv-rtl-bad bench cases noise-variance scan check-stage-bad xprop ci scan-final signoff clean FORCE
+.PHONY: all views synth floorplan place clock route eco gds image image-final area-classes area-classes-bad check check-bad equiv equiv-narrow equiv-rtl equiv-rtl-bad bench cases noise-variance scan check-stage-bad xprop ci scan-final signoff clean FORCE
 all: place
 
 # stamp NAME, FILES, WORDS: hash the files' content and the words
@@ -259,6 +259,10 @@ check-stage-bad: $(PLACED)
 # ---------------------------------------------------------------------------
 equiv: $(PLACED)
 	$(EQUIV_RUN) $(BUILD)/place/$(DESIGN).v $(BUILD)/equiv $(SLOW_LIB) $(SRAM_LIBS) -- $(RTL)
+
+# the narrowed revision's routed netlist against the RTL
+equiv-narrow: $(BUILD)/narrow/$(DESIGN).odb
+	$(EQUIV_RUN) $(BUILD)/narrow/$(DESIGN).v $(BUILD)/equiv_narrow $(SLOW_LIB) $(SRAM_LIBS) -- $(RTL)
 
 # The RTL against the synthesized RTL of EQUIV_BASE, the revision before the
 # SRAM chip selects were held in shift, with scan_en held at 0. Held at 1 the
