@@ -455,6 +455,16 @@ truncated GDS. The table generator of ``make integration-tables``, run on
 these views with ``--run 59``, then wrote the tables of the integration
 notes.
 
+4.8 Release bars
+-----------------
+
+After run 59, ``signoff run signoff/fde.toml --release`` was run on its
+build (15:15 to 16:18, 63 minutes) and ended in ``SIGNOFF PASS fde: 30
+passed; not applicable: frozen, rebuilt, levels, faults``, its ``record``
+check finding all 17 figures within 2% of ``runs/signoff.csv``. The same
+for ``signoff/fde_narrow.toml`` was started at 16:21 and had not ended at
+this commit.
+
 5 Not checked
 =============
 
