@@ -19,8 +19,9 @@ Every figure in these notes comes from run 59, which is ``make signoff``
 from a clean checkout at commit f806022. The tables in sections 1 to 3 are
 generated from the hand-off views of that run's routed layouts, and
 ``make integration-tables RUN=n`` writes them again from the views of a
-later run. Both revisions are signed off (SIGNOFF PASS). Its open items are listed with their figures in
-section 9.
+later run. Both revisions are signed off (SIGNOFF PASS). The open items,
+which are against figures of the requirements and not sign-off checks, are
+listed with their figures in section 9.
 
 .. include:: generated/outline.rst
 
