@@ -354,9 +354,9 @@ coordinates, so the neighbours to the west and south see no change. The
 tables of sections 1 and 2 give both revisions' outlines and pins. In run
 59 the narrowed revision moved or added 13.21% of the standard cells (at
 most 25%), and its synthesized cells take 45.4% of the reduced free area.
-Its sign-off read +0.680 ns of setup slack at ss and +0.081 ns of hold slack at ff, against +0.897 and +0.084 ns for the
-base, and its clock arrival at ss is 2.776 to 3.084 ns with 0.308 ns of
-skew.
+Its sign-off read +0.680 ns of setup slack at ss and +0.081 ns of hold
+slack at ff, against +0.897 and +0.084 ns for the base, and its clock
+arrival at ss is 2.776 to 3.084 ns with 0.308 ns of skew.
 
 9. Open Items
 =============

@@ -156,8 +156,8 @@ check (165 items).
 
 Run 59 is ``make signoff THREADS=8`` in a fresh clone at f806022 with
 ``build/`` an empty link under ``/var/cache``, started at 12:39 and ended at
-15:13 (154 minutes, 548 minutes of processor time). Its layout repeats run 58's: the routed DEF of the
-base has the same checksum. The project's own checks passed: ``xprop``,
+15:13 (154 minutes, 548 minutes of processor time). Its layout repeats run
+58's: the routed DEF of the base has the same checksum. The project's own checks passed: ``xprop``,
 ``check`` (316 items on the placed and 319 on the routed layout), the shift
 of the routed netlist through all eight chains with every SRAM chip select
 high in all 2,446 shift cycles, and the clock arrival script on both
@@ -165,8 +165,9 @@ revisions.
 
 The base's sign-off ended in ``SIGNOFF PASS fde: 29 passed; not applicable:
 frozen, rebuilt, levels, faults, record`` after 62 minutes, DRC being the
-longest check. The narrowed revision's ended in ``SIGNOFF PASS fde_narrow: 30 passed; not applicable: rebuilt,
-levels, faults, record`` after 67 minutes.
+longest check. The narrowed revision's ended in ``SIGNOFF PASS fde_narrow:
+30 passed; not applicable: rebuilt, levels, faults, record`` after 67
+minutes.
 
 4.1 Timing
 ----------
