@@ -463,8 +463,10 @@ After run 59, ``signoff run signoff/fde.toml --release`` was run on its
 build (15:15 to 16:18, 63 minutes) and ended in ``SIGNOFF PASS fde: 30
 passed; not applicable: frozen, rebuilt, levels, faults``, its ``record``
 check finding all 17 figures within 2% of ``runs/signoff.csv``. The same
-for ``signoff/fde_narrow.toml`` was started at 16:21 and had not ended at
-this commit.
+for ``signoff/fde_narrow.toml`` (16:21 to 17:25, 64 minutes) ended in
+``SIGNOFF PASS fde_narrow: 31 passed; not applicable: rebuilt, levels,
+faults``, its ``record`` check also passing all 17 figures. Release 1.0 is
+f806022, the commit of run 59.
 
 5 Not checked
 =============

@@ -47,11 +47,13 @@ utilization (45.4% of the reduced free area against about 48%, because at the
 real size the 3% strip takes about a twentieth of the free area, not a
 tenth). Both are project rows, not sign-off checks.
 
-After run 59 the base also passed sign-off's release bars (`signoff run
-signoff/fde.toml --release`: SIGNOFF PASS, 30 checks, its `record` check
-finding every figure within 2% of `runs/signoff.csv`). The narrowed
-revision's release run had not ended at this commit, so release 1.0 is not
-yet marked.
+After run 59 both revisions also passed sign-off's release bars on its
+build: `signoff run signoff/fde.toml --release` ended in SIGNOFF PASS with
+30 checks and the same for `fde_narrow` with 31, each `record` check finding
+every figure within 2% of `runs/signoff.csv` (record 18). **Release 1.0** is
+commit f806022, the commit of run 59. The commits after it add checks, the
+picture's target and documents, and change no RTL, constraint, flow script or
+sign-off configuration.
 
 ## Targets and results
 
