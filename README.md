@@ -51,9 +51,10 @@ After run 59 both revisions also passed sign-off's release bars on its
 build: `signoff run signoff/fde.toml --release` ended in SIGNOFF PASS with
 30 checks and the same for `fde_narrow` with 31, each `record` check finding
 every figure within 2% of `runs/signoff.csv` (record 18). **Release 1.0** is
-commit f806022, the commit of run 59. The commits after it add checks, the
-picture's target and documents, and change no RTL, constraint, flow script or
-sign-off configuration.
+commit f806022, the commit of run 59. The commits after it add make
+targets, a model check and documents, and change no RTL, constraint, layout
+script or sign-off configuration file; the text of the pending rows was
+updated with run 59's figures.
 
 ## Targets and results
 
