@@ -22,6 +22,12 @@ Interrupt events cross as toggles through two-flop synchronizers. Each domain
 also keeps a synchronized flag of the other domain's reset, so that either
 domain can be reset alone.
 
+The block has three revisions with the same ports and register map. Release 1.0
+contains the base (``fde``) and the narrowed revision (``fde_narrow``). The ECO
+revision (``fde_narrow_eco1``) adds CTRL bit 3 (BIT_INVERT), which inverts
+``bit_data`` (section 5.2). Everything else in this specification applies to
+all three.
+
 2. Ports
 ========
 
@@ -79,7 +85,8 @@ pin is placed, and the clock is the one that launches or captures the port.
      - 1
      - east
      - ``clk``
-     - The hard bit, valid with ``bit_valid``.
+     - The hard bit, valid with ``bit_valid``. Inverted while the core's
+       BIT_INVERT is 1 (section 5.2).
    * - ``bit_sop``
      - out
      - 1
@@ -343,7 +350,7 @@ while the core is unavailable (section 4.4).
      - RW
      - 0x0000_0007
      - fabric
-     - Enables, delivered to the core (section 5.1)
+     - Enables and BIT_INVERT, delivered to the core (section 5.1)
    * - 0x004
      - STATUS
      - RO
@@ -411,7 +418,8 @@ while the core is unavailable (section 4.4).
      - 0x464445 ("FDE") in [31:8], 0 in [7:4], ``NP_TAPS`` (*n*) in [3:0]
 
 The bits of CTRL are as follows. Each bit reaches the core as one word with
-the others (section 5.1).
+the others (section 5.1). Bits 0 to 2 reset to 1 and BIT_INVERT to 0, which
+gives the reset value 0x0000_0007 in every revision.
 
 .. list-table::
    :header-rows: 1
@@ -429,9 +437,15 @@ the others (section 5.1).
    * - 2
      - NP_ENABLE
      - 1: the detector uses the predictor taps. 0: zero taps.
+   * - 3
+     - BIT_INVERT
+     - ECO revision only. 1: ``bit_data`` carries the inverse of each
+       detected bit (section 5.2). 0: the bit as detected. In the base and
+       narrowed revisions bit 3 is reserved, so it reads 0 and a write to it
+       has no effect.
 
 The bits of STATUS are as follows. Bits 0 to 4 come from the status snapshot
-(section 5.2) and read 0 while the core is unavailable.
+(section 5.3) and read 0 while the core is unavailable.
 
 .. list-table::
    :header-rows: 1
@@ -540,6 +554,16 @@ The fabric sees the reset through its flag and does the following:
   default 0x7 for a short time after C2 (section 4.5) and then on the written
   value.
 
+In the ECO revision a core reset also returns the core's BIT_INVERT to 0, and
+the repeated transfer restores the written value within the time given in
+section 4.5. No bit leaves in that time. ``bit_valid`` falls with the reset,
+and the first bit after C2 comes at least 1,145 cycles (14.7 us) later,
+because the first sample is taken at C3 and the block former holds every
+block for that long after its last new sample before reading it (FDE
+Frequency-Domain Equalizer and Detector, section 4.5). The first bit after a
+core reset therefore carries the BIT_INVERT that CTRL holds at C2, unless
+CTRL is written again.
+
 4.3 Reset of the fabric alone
 -----------------------------
 
@@ -548,11 +572,13 @@ transfer in flight. While ``hresetn`` is low, ``hreadyout`` is 1, ``hresp`` is
 0, ``hrdata`` is 0 and ``irq`` is 0, and no transfer is accepted.
 
 The core keeps running on the CTRL word it last received, so CTRL can read
-0x7 while the core uses another value. Writing CTRL brings the two together
-again. A CTRL transfer that is in flight when ``hresetn`` falls is either
-delivered whole or not at all, and the core never takes a word that was not
-written. Core events raised while ``hresetn`` is low are not recorded, and
-events raised in the first 100 ns after E1 can be lost.
+0x7 while the core uses another value. In the ECO revision ``bit_data`` thus
+stays inverted through a fabric reset while CTRL reads 0x0000_0007. Writing
+CTRL brings the two together again. A CTRL transfer that is in flight when
+``hresetn`` falls is either delivered whole or not at all, and the core never
+takes a word that was not written, so its BIT_INVERT is always a written value
+or the reset value 0. Core events raised while ``hresetn`` is low are not
+recorded, and events raised in the first 100 ns after E1 can be lost.
 
 4.4 Core-domain ERROR window
 ----------------------------
@@ -601,7 +627,8 @@ phase.
 ---------------------------------
 
 The first cycles after each reset are given below. The latencies are derived
-in section 5 and measured by the unit test.
+in section 5 and measured by the unit test, except those of the two CTRL
+writes, which are derived from the RTL.
 
 .. list-table::
    :header-rows: 1
@@ -613,6 +640,11 @@ in section 5 and measured by the unit test.
      - The address phase at E1 is accepted. Fabric registers are at their
        reset values, STATUS reads 0x0000_0020 and core registers answer ERROR
        until the first snapshot (section 4.4).
+   * - CTRL write at E1
+     - CTRL reads the new value from E2, the write's W. The fabric sends no
+       CTRL word at E1 to E5 while its side of the crossing settles
+       (section 5), so this word is sent at E6 instead of W+1, and the counts
+       of sections 5.1 and 5.2 run from E6.
    * - ``rst_n`` released
      - The core's registers leave reset at C2. The sample register at the
        pins is reset with them, so the first sample taken is the one sampled
@@ -622,6 +654,10 @@ in section 5 and measured by the unit test.
      - The core runs on 0x7 from C2. When CTRL was written since the fabric's
        reset, the written value reaches the core within 300 ns of C2 (24
        ``clk`` cycles).
+   * - CTRL write at H1 after C2
+     - H1 is the first rising ``hclk`` edge after C2. CTRL reads the new value
+       from H2, and no CTRL word is sent before H4, so the write meets the
+       repeated transfer (section 6).
    * - ``rst_n`` asserted
      - The core's registers are reset at once. The valid flags of the output
        pipeline are reset too, so ``bit_valid`` falls with the reset and no
@@ -645,7 +681,7 @@ are listed below.
    * - CTRL word
      - fabric to core
      - held word, toggle request, toggle acknowledge
-     - 3 bits
+     - 3 bits (4 in the ECO revision)
    * - status snapshot
      - core to fabric
      - held word, toggle request, toggle acknowledge
@@ -668,9 +704,10 @@ flops and then two further flops before its detector. A reset flag reaches its
 logic after the catch flop and two flops, so it always arrives before any
 toggle that the same reset changed. While the flag of the other domain is set,
 or during the domain's own reset and the five cycles after it, every detector
-copies its input and raises nothing. An acknowledge is the receiver's copy of
-the request, so a reset of either side can delay a handshake but never stop
-it. In test mode each catch flop is cleared by its own domain's reset.
+copies its input and raises nothing, and no held word is sent. An acknowledge
+is the receiver's copy of the request, so a reset of either side can delay a
+handshake but never stop it. In test mode each catch flop is cleared by its
+own domain's reset.
 
 5.1 CTRL word
 -------------
@@ -681,15 +718,42 @@ copy into the held word and toggles the request. The core copies the held
 word into its CTRL copy when it sees the toggle, and returns the toggle as the
 acknowledge. The held word is cleared by neither reset, and only the request,
 the acknowledge and the receiving copy are reset. The receiving copy resets to
-0x7.
+0x7, with BIT_INVERT at 0.
 
 A CTRL value written at the edge W (the end of the write's data phase) is
 sent at W+1. The core takes it at the fifth rising ``clk`` edge after W+1, or
 the sixth when W+1 falls within the capture window, so within 100 ns of W.
-STATUS.CTRL_PENDING is set from W and clears when the acknowledge has
-returned, within 240 ns of W.
+This edge is called K below. STATUS.CTRL_PENDING is set from W and clears
+when the acknowledge has returned, within 240 ns of W. A value that waits for
+an outstanding transfer or for the end of a reset (sections 4.5 and 6) is
+sent later, and the counts above then run from the edge at which it is sent
+instead of W+1.
 
-5.2 Status snapshots
+5.2 BIT_INVERT at the bit outputs
+---------------------------------
+
+In the ECO revision the first register of the bit pipeline to the east pins
+takes the detector's bit XOR the core's BIT_INVERT. The pipeline has four
+stages, so a bit that the detector registers at the ``clk`` edge D is at the
+pins with ``bit_valid`` in the cycle after edge D+4, and the east neighbour
+samples it at D+5.
+
+A bit that the detector registers at K or later carries the new BIT_INVERT,
+and an earlier bit the old one. At the pins the switch point is therefore
+edge K+4. A bit whose ``bit_valid`` cycle starts at K+4 or later carries the
+new setting, and a bit whose cycle starts earlier carries the old one. K+4 is
+the ninth rising ``clk`` edge after W+1, or the tenth when W+1 falls within
+the capture window, so every bit whose ``bit_valid`` cycle starts 152 ns or
+more after W carries the new setting (the 100 ns of section 5.1 and four
+``clk`` periods).
+
+No bit is inverted in part. Each bit is one cycle wide at every stage of the
+pipeline, and its inversion is taken from one register at one edge.
+``bit_valid``, ``bit_sop`` and the bit timing do not depend on BIT_INVERT.
+Outside ``bit_valid`` cycles ``bit_data`` carries the BIT_INVERT value, and
+it is meaningful only in a cycle with ``bit_valid`` (section 2.2).
+
+5.3 Status snapshots
 --------------------
 
 The core loads its status inputs into a held word at one ``clk`` edge and
@@ -703,7 +767,7 @@ is at most 350 ns old. All fields of one snapshot were taken at the same
 that shows its figures: software that reads READY_CYCLES, NOISE_VAR or the
 taps on the weights-ready interrupt waits 400 ns first.
 
-5.3 Events
+5.4 Events
 ----------
 
 Each event input sets a pending bit in the core. Every fourth ``clk`` cycle the
@@ -744,6 +808,12 @@ register or resource.
    * - CTRL write while the core is in reset
      - The readback copy takes the value, and the transfer is sent after the
        core leaves reset (section 4.2).
+   * - CTRL write after the core leaves reset, before the repeated transfer
+       is sent
+     - The repeated transfer carries the newest value. Depending on the
+       state of the handshake, the core receives it in one transfer or in two
+       transfers of the same word. The core goes from 0x7 to the newest value
+       and does not receive the value written before the reset again.
    * - Core reset during a CTRL transfer
      - The core returns to 0x7 and receives the last written value after it
        leaves reset.

@@ -24,7 +24,9 @@ Control and status are on a 32-bit AHB-Lite port.
 
 The block is laid out flat as one level, ``fde``. The narrowed revision for
 the east neighbour, ``fde_narrow``, is a scripted change of the routed base
-layout with the same netlist (section 8).
+layout with the same netlist (section 8). The ECO revision,
+``fde_narrow_eco1``, adds one control bit to the narrowed layout by a scripted
+functional ECO (section 9).
 
 The sizing parameter ``NP_TAPS`` sets the number of noise-predictor taps
 (1 or 2). It changes the detector's and estimator's size but not the
@@ -568,8 +570,60 @@ and cell area the utilization over the reduced free area is 0.82 / (2,095 x
 The outline of the revision, the script that makes it and its limits are
 given in Narrowed Revision, a specification of its own beside this document.
 
-9. Verification
-===============
+9. Revisions
+============
+
+The block has three revisions, listed in the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 18 30 32
+
+   * - Revision
+     - Level
+     - Made from
+     - Difference
+   * - Base, release 1.0
+     - ``fde``
+     - the frozen RTL, by the whole flow
+     - reference for the other two
+   * - Narrowed, release 1.0
+     - ``fde_narrow``
+     - the base's routed database, by script (section 8)
+     - east strip given up, same netlist
+   * - ECO
+     - ``fde_narrow_eco1``
+     - the narrowed revision's routed database, by a scripted functional ECO
+     - CTRL bit 3 (BIT_INVERT) added
+
+The ECO revision adds CTRL bit 3, BIT_INVERT. While the core's copy of the
+bit is 1, ``bit_data`` carries the inverse of each detected bit, and
+``bit_valid``, ``bit_sop`` and the bit timing are unchanged. The bit reaches
+the core in the CTRL word with the other three, so that word grows from 3 to
+4 bits. The interface specification gives the switch point and the bit's
+behaviour through each reset (FDE Interface Specification, sections 4 and
+5.2). In the base and narrowed revisions bit 3 reads 0 and a write to it has
+no effect.
+
+The RTL in ``rtl/`` stays at release 1.0, so the flow still rebuilds both 1.0
+revisions from it. The RTL, model and testbench changes of the ECO are kept
+as patches in ``eco/``, which are applied to a copy of the tree. The ECO
+revision is signed off as its own level against the same targets, and its
+netlist must be equivalent to the RTL with the patch applied.
+
+The change adds three flip-flops and one XOR gate. CTRL bit 3 and its bit of
+the held word are on ``hclk`` and join scan chain 7. The core's copy is on
+``clk`` and joins one of chains 0 to 6, which stay within one flip-flop of
+each other (section 7.3). The XOR feeds the first register of the bit
+pipeline to the east pins with the detector's bit and the core's copy.
+
+The ECO places the core's copy beside the other CTRL copy registers near the
+AHB port on the south edge. From there it drives a long wire to the XOR
+beside the first stage of the bit pipeline, and the ECO script places
+buffers along that wire.
+
+10. Verification
+================
 
 The reference model in ``model/`` is bit exact with the RTL unit by unit. It
 generates the test vectors in ``tests/cases/``, each file naming its
