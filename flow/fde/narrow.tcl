@@ -102,8 +102,7 @@ source $platform_dir/make_tracks.tcl
 # first multiplier apart and cost 3 ns of setup by the router's timing.
 # Padded cells keep their free site on each side, and taps that no longer
 # fit are dropped.
-set band_width 100.0
-set band_x0 [expr {$new_core_x1 - int(round($band_width * $dbu / $site_width)) * $site_width}]
+set band_x0 [expr {$new_core_x1 - int(round($narrow_band_width * $dbu / $site_width)) * $site_width}]
 
 set row_cells {}
 foreach inst [$block getInsts] {

@@ -48,6 +48,9 @@ set core_margin 10.0
 set east_strip_share 0.03
 set east_clearance   30.0
 
+# the narrowed revision packs the cells of this band anew
+set narrow_band_width 100.0
+
 set macro_halo       6.0
 set edge_clearance   30.0
 set gap_max_density  50
@@ -114,6 +117,25 @@ proc read_constraints {} {
 proc read_stage {stage} {
     global build_dir design
     read_db $build_dir/$stage/$design.odb
+}
+
+# Register by its RTL name. The database escapes the brackets, and synthesis
+# appends the flop type after a '$'. Not required, a missing one is NULL.
+proc find_register {block name {required 1}} {
+    set found {}
+    foreach inst [$block getInsts] {
+        set plain [string map {\\ ""} [$inst getName]]
+        if {$plain eq $name || [string first "$name\$" $plain] == 0} {
+            lappend found $inst
+        }
+    }
+    if {[llength $found] == 0 && !$required} {
+        return NULL
+    }
+    if {[llength $found] != 1} {
+        error "find_register: $name matches [llength $found] instances"
+    }
+    return [lindex $found 0]
 }
 
 proc write_stage {stage} {
