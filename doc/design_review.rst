@@ -237,15 +237,19 @@ has been made on the current design and what it showed.
      - High
      - The gate is held open for a weight write and the wrapper's two cycles
        after it.
-     - Drain run with the weight-write probe (run 38): 854 weight words
-       written in multiplier pauses and 119 after a drain are all found in
-       the macro, and the bits match the model. The workload run writes 329
-       in pauses. With the gate's write terms removed every run fails, in
-       the probe and in the bit checks. With only the second cycle's term
-       removed the last word of each page is lost, which the probe catches
-       in every run and the bit checks miss. The probe tells a drain from a
-       pause by idle time alone, and the sign-off testbench has no probe.
-       Closed.
+     - Drain run with the weight-write probe of ``make bench`` (run 38):
+       854 weight words written in multiplier pauses and 119 after a drain
+       are all found in the macro, and the bits match the model. The
+       workload run writes 329 in pauses. With the gate's write terms
+       removed every run fails, in the probe and in the bit checks. With
+       only the second cycle's term removed the last word of each page
+       waits at the macro pins until the gate next opens, which the bit
+       checks miss. The 512x32 SRAM model now fails a run in which a write
+       waits at its pins for more than 1.5 clock periods, and sign-off's
+       bench and gate-level simulation use that model. On a copy of the RTL
+       without that term, sign-off's bench failed all twelve runs, on words
+       ``0ff`` and ``1ff`` after waits of 0.2 to 14.5 us, and on the
+       committed RTL it passed. Closed.
    * - 2-C5
      - In scan shift every SRAM clock runs while the wrappers' enable
        registers carry pattern data. With random fill a 256x32 macro sees a

@@ -59,6 +59,20 @@ Every run has a watchdog, set from the case's run length. A run ends with the
 line ``BENCH PASS`` or ``BENCH FAIL``, and every failed check prints a line
 starting with ``BENCH FAIL`` with its time.
 
+The behavioural model of the 512x32 SRAM in ``tb/models``, which sign-off
+names as the macro's model for the RTL and the netlists alike, checks its
+own write port. A write presented at its pins must be latched by a rising
+clock edge within 1.5 of the shortest clock period that the model has seen.
+Otherwise the model prints a ``BENCH FAIL`` line with its instance and the
+word, and the run fails. The weight SRAM is clocked by the weight
+multiplier's gate while the estimator writes at any time, so a gate that
+closes before the wrapper's second write cycle leaves the word waiting at the
+pins, where a reset would lose it (Design Review, finding 2-C4). The block
+former's two buffers run on the core clock and always meet the check. The
+256x32 model has no such check, because the FFT delay lines pause together
+with their SRAM clock and a write held at the pins lands when the clock
+restarts (Design Review, finding R6).
+
 2. Runs
 =======
 
@@ -213,8 +227,9 @@ the run. The counts are printed on a line starting with ``WRITES``, and the
 workload and drain runs fail when they count no write in a pause, the drain
 run also when it counts none after a drain (``BENCH_PAUSE_RUNS`` and
 ``BENCH_DRAIN_RUNS`` name other runs). The probe reaches inside the design,
-so it is not part of the testbench that design.json lists for sign-off. It
-tells a drain from a pause by the length of the idle time alone.
+so it stays out of the testbench that design.json lists for sign-off, where
+the SRAM model's write check of section 1 covers the same fault. It tells a
+drain from a pause by the length of the idle time alone.
 
 ``make cases`` runs both generators into ``build/fde/cases`` and fails when
 any file differs from the committed one in ``tests/cases`` (``CASES_DIR``
@@ -340,14 +355,21 @@ runs that must have them.
 
 The probe was seen to fail. With the write terms removed from the weight
 multiplier's gate enable in a copy of the RTL, every run failed. The probe
-found 589 weight words missing in the workload run and 1,230 in the drain
-run, and the bit checks failed from bit 78 of the workload case. With the
-drain list set to the workload run as well, that run fails for want of a
-write after a drain. With only the term of the wrapper's second cycle
-(``w_wr_q``) removed, the last word of each page (``0ff`` or ``1ff``) is lost,
-2 to 11 words a run. Every run then fails in the probe, but passes its own
-bit checks, since no case's bits depend on that word. The testbench that
-sign-off runs, which has no probe, would therefore miss this fault.
+found 589 weight words missing in the workload run and 1,230 in the drain run,
+and the bit checks failed from bit 78 of the workload case. With the drain
+list set to the workload run as well, that run fails for want of a write after
+a drain. With only the term of the wrapper's second cycle (``w_wr_q``)
+removed, the last word of each page (``0ff`` or ``1ff``) is not in the macro
+four cycles later, 2 to 11 words a run. Every run then fails in the probe, but
+passes its own bit checks, since no case's bits depend on that word.
+
+The SRAM model's write check (section 1) catches that fault in sign-off's own
+runs. On a copy of the RTL without that term, ``signoff run signoff/fde.toml
+--only bench`` failed all twelve runs. Each failed on words ``0ff`` and
+``1ff``, which waited 0.2 to 14.5 us at the macro pins, and sop_abort also on
+word ``041``, the last write before an estimate was abandoned. On the
+committed RTL the same command passed all 16 items, with ``bit_rate_mbps``
+19.501 and ``weights_ready_cycles`` 590.
 
 The checks were seen to fail. Against stub units used before the RTL existed,
 the registers run reported stale reads and missing wait states, and with one
