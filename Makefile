@@ -328,14 +328,28 @@ xprop:
 
 # the landing checks: function, the flow through placement, equivalence,
 # the early sign-off of the placed layout, the floorplan and scan checks
-ci:
-	$(MAKE) cases noise-variance
+CI_STEPS := cases noise-variance ci-function place xprop check check-bad check-stage-bad scan equiv ci-early
+
+.PHONY: ci-function ci-early
+
+ci-function:
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci_function
-	$(MAKE) place
-	$(MAKE) xprop check check-bad check-stage-bad scan
-	$(MAKE) equiv
+
+ci-early:
 	$(SIGNOFF) --early $(BUILD)/place/$(DESIGN).def --out build/signoff/ci_early
-	@echo "ci: 11 passed, 0 failed"
+
+# Steps run in order and ci stops at the first that fails, because the later
+# ones would build the placed layout again.
+ci:
+	@passed=0; failed=; rest=; \
+	for step in $(CI_STEPS); do \
+	    if [ -n "$$failed" ]; then rest="$$rest $$step"; continue; fi; \
+	    echo "ci: step $$step"; \
+	    if $(MAKE) $$step; then passed=$$((passed + 1)); echo "ci: $$step passed"; \
+	    else failed=$$step; echo "ci: $$step FAILED"; fi; \
+	done; \
+	if [ -z "$$failed" ]; then echo "ci: $$passed passed, 0 failed"; \
+	else echo "ci: $$passed passed, 1 failed ($$failed), $$(echo $$rest | wc -w) not run"; exit 1; fi
 
 # ---------------------------------------------------------------------------
 # Whole sign-off
