@@ -309,6 +309,19 @@ noise-variance:
 	else tail -1 $(BUILD)/noise_variance_bad.log; \
 	    echo "noise-variance: the sums with the guard period counted failed, as they must"; fi
 
+# the predictor taps must lower the detector's error count, and the same
+# taps with their sign inverted must fail
+.PHONY: est-predict
+
+est-predict:
+	@mkdir -p $(BUILD)
+	python3 tests/unit/est_predict.py
+	@if python3 tests/unit/est_predict.py --negated-taps > $(BUILD)/est_predict_bad.log 2>&1; then \
+	    echo "est-predict: the negated taps passed"; exit 1; \
+	elif grep -q "^FAIL est_predict" $(BUILD)/est_predict_bad.log; then \
+	    echo "est-predict: the negated taps failed, as they must"; \
+	else tail -5 $(BUILD)/est_predict_bad.log; echo "est-predict: the run with negated taps did not finish"; exit 1; fi
+
 # shift through every chain of the placed netlist, and see a broken chain fail
 scan: $(PLACED)
 	$(MAKE) -f tests/scan/Makefile shift shift-broken shift-bad-end \

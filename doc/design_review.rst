@@ -69,12 +69,12 @@ has been made on the current design and what it showed.
        noise variance reads 5.3 dB high on a two-ray channel (at about 29 dB
        Eb/N0; the excess falls with the noise, to 0.3 dB at 14 dB).
      - Serious
-     - Period 1 is a guard; sums run over periods 2 to 8.
+     - Period 0 is a guard; sums run over periods 1 to 7.
      - Workload run with back-to-back packets on the two-ray channel passes.
        ``make noise-variance``: on 100 back-to-back two-ray packets at each
        of 9, 14, 18 and 22 dB the estimator model's mean noise variance lies
        within 0.08 dB of the added noise, inside a bound of four standard
-       deviations of the mean (0.12 to 0.14 dB). With period 1 summed as
+       deviations of the mean (0.12 to 0.14 dB). With period 0 summed as
        well it reads 0.12 to 1.88 dB high and fails from 14 dB up; at 9 dB
        the excess stays inside the bound. The last period holds the start
        of the sync word, which leaves a floor of ``sigma2`` = 544 on a

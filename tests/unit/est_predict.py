@@ -1,6 +1,7 @@
 # ---------------------------------------------------------------------------
 # est_predict.py   Predictor taps against the detector's error count
 # ---------------------------------------------------------------------------
+import argparse
 import os
 import sys
 
@@ -28,7 +29,11 @@ def equalize(x, weights):
     return np.concatenate(out)[32:32 + len(x)]
 
 
-def errors(case, ebn0, seed, np_taps):
+def negated(word):
+    return est.pack(tuple(min(32767, -value) for value in est.unpack(word)))
+
+
+def errors(case, ebn0, seed, np_taps, negate):
     rng = np.random.default_rng(seed)
     lead = list(rng.integers(0, 2, 100))
     data = list(rng.integers(0, 2, DATA_BITS))
@@ -38,6 +43,8 @@ def errors(case, ebn0, seed, np_taps):
     preamble = list(zip(received_i[start:start + 256].tolist(),
                         received_q[start:start + 256].tolist()))
     weights, taps, _ = est.estimate(preamble, np_taps)
+    if negate:
+        taps = tuple(negated(word) for word in taps)
     y = equalize((received_i + 1j * received_q) / 1024.0, weights)[start:]
     words = det.packet_words(y, pad_after=200)
     words[0] |= 1 << 22
@@ -52,13 +59,18 @@ def errors(case, ebn0, seed, np_taps):
 
 
 def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--negated-taps", action="store_true",
+                        help="give the detector the taps with their sign inverted, which must fail")
+    args = parser.parse_args()
+
     failed = False
     for np_taps in (1, 2):
         for case, ebn0 in CASES:
             without = 0
             with_taps = 0
             for seed in SEEDS:
-                a, b = errors(case, ebn0, seed, np_taps)
+                a, b = errors(case, ebn0, seed, np_taps, args.negated_taps)
                 without += a
                 with_taps += b
             bits = len(SEEDS) * (DATA_BITS + 192)

@@ -138,7 +138,9 @@ writes the outline, pin and port timing tables of `doc/integration.rst` from
 the views of run n. `make image-final` draws the routed base, of which
 `doc/img/fde_routed.png` is a copy, and `make area-classes` splits each
 stage's cell area by origin. Other targets: `make bench` (every bench run,
-quickly), `make cases`, `make noise-variance`, `make equiv`, `make equiv-rtl`
+quickly), `make cases`, `make noise-variance`, `make est-predict` (the
+estimator model's predictor taps must lower the detector model's error count,
+and the same taps negated must fail), `make equiv`, `make equiv-rtl`
 (the RTL against an earlier revision with `scan_en` at 0), `make scan`,
 `make image`. Results go to `build/`, which should be a link to a folder
 outside the checkout. The routed databases and views are build products and
