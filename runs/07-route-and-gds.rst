@@ -26,8 +26,8 @@ neighbours take from hold, so the margin was paid twice (RSZ-9967), and it
 is now 0. Without setup repair on the global routes, setup at ss fell from
 +0.011 ns on the tree to -1.578 ns after routing, on the estimator's long
 store paths and on the reset tree's recovery checks. With it, setup ended
-at -0.834 ns. laypnr's own repair on the extracted routes did not gain
-(-0.835 to -0.872 ns after two rounds) and is not used.
+at -0.834 ns. The layout tool's own repair on the extracted routes did not
+gain (-0.835 to -0.872 ns after two rounds) and is not used.
 
 The GDS is written by KLayout from the routed DEF, with the kit's cell GDS
 and the two SRAM GDS files merged in. The DEF's pin shapes arrive on
