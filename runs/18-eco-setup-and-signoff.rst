@@ -289,6 +289,63 @@ south pin unmoved, and the east pins' order and spacing kept. The stage
 does no timing repair: its own timer reads setup at ss at +0.540 ns against
 the base's +0.964 ns on the same extraction, and sign-off reads +0.680 ns.
 
+The project's check (``make narrow-check``) and sign-off's ``frozen`` check
+compare the narrowed layout with the same start, the base's final DEF
+(``build/fde/final/fde.def``, whose checksum sign-off's report lists), but
+they count different cells. Both take a cell as moved when its name is in
+both layouts and its position or orientation differs at all. Neither allows
+for the strip, so a cell that the stage only shifted west counts as moved.
+The check counts every instance except the SRAMs and fill, taps and antenna
+diodes included, and divides the moved and added cells by the base's
+126,884. Sign-off counts only the cells of the netlist that have a signal
+pin and are more than a physical cell in the library, which leaves the
+gates, flip-flops, clock gates and SRAMs. Taps and fill have no signal pin
+and a diode has an input alone, so all three are left out, and the diodes
+and taps that the stage added do not count as added. Fill, which the
+stage removes and inserts again, is left out by both. The table splits both
+figures by class of cell, from the cell lists that sign-off wrote of the two
+layouts (``frozen/start.txt`` and ``frozen/final.txt`` of the narrowed
+revision's sign-off).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - Cells
+     - In the base
+     - Moved
+     - Added
+     - Removed
+   * - logic cells (gates, flip-flops, clock gates)
+     - 101,721
+     - 12,376
+     - 0
+     - 0
+   * - taps
+     - 24,357
+     - 3,748
+     - 20
+     - 53
+   * - antenna diodes
+     - 806
+     - 25
+     - 588
+     - 0
+   * - the project's check (all three)
+     - 126,884
+     - 16,149
+     - 608
+     - 53
+   * - sign-off's ``frozen`` (logic cells and SRAMs)
+     - 101,729
+     - 12,376
+     - 0
+     - 0
+
+Of the 12,376 logic cells moved, 12,374 started in the 100 um band that the
+stage packs anew (x 2,000 um and east), and 250 of them changed row. By
+sign-off's count 12.17% of the logic cells moved.
+
 Equivalence of the narrowed netlist rests on sign-off: its ``frozen`` check
 found no logic change against the base and kept pin order, and its ``equiv``
 (6 items) and ``rtl`` (7 items) checks passed. The project's own proof of
