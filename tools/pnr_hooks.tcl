@@ -60,3 +60,14 @@ proc hook_routed_repair {} {
         -setup_margin $setup_margin -level
 }
 
+
+# Repair of the functional ECO on its extracted routed layout. The start
+# meets every limit and both corners, so only the ECO's new nets and paths
+# fail, and the repair sizes and buffers those alone. It asks for no slack
+# beyond zero and routes no late net again on faster layers, so that start
+# cells and wires stay as they are.
+proc hook_eco1_repair {} {
+    global rcx_rules route_options
+    repair_routed_timing -skip_antennas -skip_layers -extract_args [list -ext_model_file $rcx_rules] \
+        -route_args $route_options
+}
