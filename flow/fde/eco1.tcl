@@ -1,0 +1,649 @@
+# ---------------------------------------------------------------------------
+# eco1.tcl   Functional ECO on the narrowed routed layout
+# ---------------------------------------------------------------------------
+# Puts the fan-in cones of the changed registers, taken from the patched
+# RTL's netlist by eco_cones.py, into the narrowed revision's routed
+# database. Every start cell keeps its place and master. New registers are
+# scan flip-flops beside a neighbour of the same clock, reset and scan
+# enable, on that neighbour's leaf clock net, and join a scan chain of their
+# own clock. Gates that no longer drive anything are removed, and only the
+# changed nets are routed again.
+source flow/fde/setup.tcl
+source flow/fde/corners.tcl
+source flow/fde/channel_path.tcl
+
+set started [clock seconds]
+
+read_corner_libraries
+read_stage narrow
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+
+set report_dir $build_dir/eco1
+file mkdir $report_dir
+
+source $::env(FLOW_ECO_CONES)
+
+set block [ord::get_db_block]
+set db    [ord::get_db]
+set dbu   [$block getDbUnitsPerMicron]
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+
+# setup and hold of both corners on wires extracted from the layout
+proc extracted_figures {spef} {
+    global platform_dir
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    write_spef $spef
+    read_spef $spef
+    return [list [corner_figures slow] [corner_figures fast]]
+}
+
+set start_figures [extracted_figures $report_dir/start.spef]
+
+# places and masters of the start, to count what the ECO moved and resized
+set start_cells {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isFiller]} continue
+    dict set start_cells [$inst getName] [list {*}[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
+}
+
+remove_fillers
+global_route -start_incremental -allow_congestion
+
+# ---------------------------------------------------------------------------
+# Plan
+# ---------------------------------------------------------------------------
+# A new wire longer than this gets repeaters along its channel path, so that
+# no long wire is left to the limit repair. The core's copy of BIT_INVERT
+# stands beside the other CTRL copy registers by the AHB port and drives the
+# bit pipeline's first stage across the block; the specification gives that
+# path a whole clk cycle.
+set repeater_span   300.0
+set repeater_master sky130_fd_sc_hd__buf_4
+set scan_enable_pin SCE
+set scan_data_pin   SCD
+channel_grid 10.0 12.0
+
+set touched_nets {}
+set new_cells    {}
+set net_count    0
+
+proc new_net {} {
+    global block net_count touched_nets
+    incr net_count
+    set net [odb::dbNet_create $block "eco1_net_$net_count"]
+    lappend touched_nets $net
+    return $net
+}
+
+# The clock stage marks the clock nets dont_touch; a new sink joins its
+# leaf net with the mark lifted for the connection alone.
+proc connect {inst pin net} {
+    global touched_nets
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL"} { error "eco1: [$inst getName] has no pin $pin" }
+    set old [$iterm getNet]
+    if {$old ne "NULL"} {
+        lappend touched_nets $old
+        set kept [$old isDoNotTouch]
+        $old setDoNotTouch 0
+        $iterm disconnect
+        $old setDoNotTouch $kept
+    }
+    set kept [$net isDoNotTouch]
+    $net setDoNotTouch 0
+    $iterm connect $net
+    $net setDoNotTouch $kept
+    lappend touched_nets $net
+}
+
+proc um_location {inst} {
+    global dbu
+    lassign [$inst getLocation] x y
+    return [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+}
+
+# instance name as synthesis writes it, with the brackets escaped
+proc layout_name {name} {
+    return [string map {[ \\[ ] \\]} $name]
+}
+
+# scan twin of a flip-flop master: sky130_fd_sc_hd__NAME to __sNAME
+proc scan_master {name} {
+    global db
+    regexp {^(.*__)([a-z].*)$} $name -> prefix base
+    set twin [$db findMaster ${prefix}s$base]
+    if {$twin eq "NULL"} { error "eco1: no scan flip-flop for $name" }
+    return $twin
+}
+
+# master without its scan prefix and drive strength
+proc master_kind {name} {
+    regexp {__s?([a-z0-9]+)_[0-9]+$} $name -> kind
+    return $kind
+}
+
+# ---------------------------------------------------------------------------
+# Registers
+# ---------------------------------------------------------------------------
+# Changed registers keep their instance. A new one takes the scan twin of
+# the synthesized master and its neighbour's place.
+set registers {}
+set anchors {}
+foreach entry $eco_registers {
+    lassign $entry name master anchor_name pins full_name
+    set anchor [find_register $block $anchor_name]
+    set inst   [find_register $block $name 0]
+    if {$inst eq "NULL"} {
+        set inst [odb::dbInst_create $block [scan_master $master] [layout_name $full_name]]
+        lappend new_cells $inst
+        $inst setLocation {*}[$anchor getLocation]
+        $inst setOrient [$anchor getOrient]
+        $inst setPlacementStatus PLACED
+        [$inst findITerm Q] connect [new_net]
+        connect $inst $scan_enable_pin [[$anchor findITerm $scan_enable_pin] getNet]
+        puts "eco1: new register [$inst getName] ([[$inst getMaster] getName]) beside [$anchor getName]"
+    } elseif {[master_kind [[$inst getMaster] getName]] ne [master_kind $master]} {
+        error "eco1: $name is [[$inst getMaster] getName] in the layout and $master in the netlist"
+    }
+    dict set registers $name $inst
+    dict set anchors $name $anchor
+    dict set anchors $anchor_name $anchor
+}
+
+# ---------------------------------------------------------------------------
+# Cones
+# ---------------------------------------------------------------------------
+set cone_nets {}
+set gate_count 0
+
+# A new load of a start net joins the net of that net's buffer tree that
+# has a pin nearest to it. Where that pin is farther than the tap span, a
+# tap buffer beside it drives a new net to the load, which the repeater
+# step then buffers along its path; a start driver so never sees a long new
+# wire. One tap serves every new load beside the same neighbour.
+set tap_span   40.0
+set tap_master sky130_fd_sc_hd__buf_2
+set taps       {}
+
+proc tree_pins {net} {
+    set found {}
+    set queue [list $net]
+    while {[llength $queue]} {
+        set queue [lassign $queue current]
+        foreach iterm [$current getITerms] {
+            lappend found [list $current $iterm]
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {![regexp {__(buf|clkbuf|dlygate|dlymetal)[a-z0-9]*_[0-9]+$} [[$inst getMaster] getName]]} continue
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend queue [$output getNet] }
+            }
+        }
+        foreach bterm [$current getBTerms] {
+            lappend found [list $current $bterm]
+        }
+    }
+    return $found
+}
+
+proc pin_place {term} {
+    global dbu
+    if {[string match *BTerm* [$term getTypeName]]} {
+        set box [$term getBBox]
+        return [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
+    }
+    return [um_location [$term getInst]]
+}
+
+proc tap {net anchor} {
+    global block db dbu taps tap_span tap_master new_cells
+    set key "[$net getName] [$anchor getName]"
+    if {[dict exists $taps $key]} { return [dict get $taps $key] }
+    lassign [um_location $anchor] ax ay
+    set best {}
+    foreach entry [tree_pins $net] {
+        lassign $entry tree_net term
+        lassign [pin_place $term] x y
+        set distance [expr {abs($x - $ax) + abs($y - $ay)}]
+        if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance $tree_net $term] }
+    }
+    lassign $best distance tree_net term
+    if {$distance <= $tap_span} {
+        dict set taps $key $tree_net
+        return $tree_net
+    }
+    set buffer [odb::dbInst_create $block [$db findMaster $tap_master] "eco1_tap_[expr {[dict size $taps] + 1}]"]
+    lappend new_cells $buffer
+    lassign [pin_place $term] x y
+    $buffer setLocation [expr {int($x * $dbu)}] [expr {int($y * $dbu)}]
+    $buffer setPlacementStatus PLACED
+    connect $buffer A $tree_net
+    set tap_net [new_net]
+    connect $buffer X $tap_net
+    puts [format "eco1: tap of %s at %.0f %.0f um, %.0f um from %s" [$tree_net getName] $x $y $distance [$anchor getName]]
+    dict set taps $key $tap_net
+    return $tap_net
+}
+
+proc resolve {reference anchor} {
+    global block cone_nets registers
+    lassign $reference kind name pin
+    switch $kind {
+        cone {
+            if {![dict exists $cone_nets $name]} { dict set cone_nets $name [new_net] }
+            return [dict get $cone_nets $name]
+        }
+        register {
+            if {[dict exists $registers $name]} {
+                set inst [dict get $registers $name]
+            } else {
+                set inst [find_register $block $name]
+            }
+            set net [[$inst findITerm $pin] getNet]
+            if {$net eq "NULL"} { error "eco1: $name $pin drives no net" }
+            if {[dict exists $registers $name]} { return $net }
+            return [tap $net $anchor]
+        }
+        port {
+            set net [[$block findBTerm $name] getNet]
+            if {$net eq "NULL"} { error "eco1: port $name has no net" }
+            return [tap $net $anchor]
+        }
+        anchor {
+            return [[$anchor findITerm $name] getNet]
+        }
+        default {
+            error "eco1: cannot connect $reference"
+        }
+    }
+}
+
+foreach entry $eco_gates {
+    lassign $entry name master anchor_name pins
+    set anchor [dict get $anchors $anchor_name]
+    set inst [odb::dbInst_create $block [$db findMaster $master] "eco1_gate_[incr gate_count]"]
+    lappend new_cells $inst
+    $inst setLocation {*}[$anchor getLocation]
+    $inst setPlacementStatus PLACED
+    foreach pin_entry $pins {
+        lassign $pin_entry pin reference
+        connect $inst $pin [resolve $reference $anchor]
+    }
+}
+
+# register inputs last, once every cone net exists
+foreach entry $eco_registers {
+    lassign $entry name master anchor_name pins
+    set inst [dict get $registers $name]
+    set anchor [dict get $anchors $name]
+    foreach pin_entry $pins {
+        lassign $pin_entry pin reference
+        set net [resolve $reference $anchor]
+        if {[[$inst findITerm $pin] getNet] ne $net} { connect $inst $pin $net }
+    }
+}
+puts "eco1: [llength $new_cells] cells added for [llength $eco_registers] registers"
+
+# ---------------------------------------------------------------------------
+# Dead gates
+# ---------------------------------------------------------------------------
+# A gate whose outputs reach no pin is removed, round by round, since its
+# inputs may leave others without loads.
+proc has_loads {net} {
+    if {[llength [$net getBTerms]] > 0} { return 1 }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} { return 1 }
+    }
+    return 0
+}
+
+set removed {}
+while 1 {
+    set dead {}
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$master isFiller] || [$master getType] ne "CORE"} continue
+        if {[$inst findITerm CLK] ne "NULL" || [$inst findITerm GATE] ne "NULL"} continue
+        set outputs 0
+        set loaded 0
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isOutputSignal]} continue
+            incr outputs
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [has_loads $net]} { set loaded 1 }
+        }
+        if {$outputs > 0 && !$loaded} { lappend dead $inst }
+    }
+    if {[llength $dead] == 0} break
+    foreach inst $dead {
+        lappend removed [$inst getName]
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { lappend touched_nets $net }
+        }
+        odb::dbInst_destroy $inst
+    }
+}
+puts "eco1: [llength $removed] dead gates removed: [join $removed { }]"
+
+# ---------------------------------------------------------------------------
+# Scan chains
+# ---------------------------------------------------------------------------
+# A new hclk register follows its neighbour in chain 7. A new clk register
+# goes into the shortest clk chain, after that chain's nearest flop, so the
+# chains stay within one flop of each other.
+set chain_file $build_dir/place/scan_chains.txt
+set chains {}
+set file [open $chain_file]
+gets $file header
+while {[gets $file line] >= 0} {
+    if {![regexp {^(\S+)\s+(\d+)\s+(\S+)\s+(\S+)\s*$} $line -> chain position name domain]} {
+        error "eco1: cannot read the chain line '$line'"
+    }
+    dict lappend chains $chain [list $name $domain]
+}
+close $file
+
+proc chain_of {name} {
+    global chains
+    dict for {chain links} $chains {
+        for {set k 0} {$k < [llength $links]} {incr k} {
+            if {[lindex $links $k 0] eq $name} { return [list $chain $k] }
+        }
+    }
+    error "eco1: $name is in no scan chain"
+}
+
+# the pin on the Q net of the flop at a chain position that leads, through
+# buffers, to the next flop's scan input or the chain's port
+proc chain_link {chain position} {
+    global chains block scan_data_pin
+    set links [dict get $chains $chain]
+    set from [$block findInst [lindex $links $position 0]]
+    set q_net [[$from findITerm Q] getNet]
+    if {$position + 1 < [llength $links]} {
+        set next [$block findInst [lindex $links [expr {$position + 1}] 0]]
+        set pin [$next findITerm $scan_data_pin]
+    } else {
+        set pin [$block findBTerm "scan_out\[$chain\]"]
+    }
+    for {set step 0} {$step < 16} {incr step} {
+        if {[$pin getNet] eq $q_net} { return $pin }
+        set driver [[$pin getNet] getFirstOutput]
+        set inputs [lmap iterm [[$driver getInst] getITerms] {
+            expr {[$iterm isInputSignal] ? $iterm : [continue]}
+        }]
+        if {[llength $inputs] != 1} { error "eco1: chain $chain at $position passes a [[[$driver getInst] getMaster] getName]" }
+        set pin [lindex $inputs 0]
+    }
+    error "eco1: chain $chain at $position does not reach the next flop"
+}
+
+foreach entry $eco_registers {
+    lassign $entry name
+    set inst [dict get $registers $name]
+    if {[lsearch -exact $new_cells $inst] < 0} continue
+    set anchor [dict get $anchors $name]
+    lassign [chain_of [$anchor getName]] chain position
+    set domain [lindex [dict get $chains $chain] $position 1]
+    if {$domain eq "clk"} {
+        set shortest {}
+        dict for {candidate links} $chains {
+            if {[lindex $links 0 1] ne "clk"} continue
+            if {$shortest eq "" || [llength $links] < [llength [dict get $chains $shortest]]} {
+                set shortest $candidate
+            }
+        }
+        set chain $shortest
+        lassign [um_location $anchor] ax ay
+        set best {}
+        set links [dict get $chains $chain]
+        for {set k 0} {$k < [llength $links]} {incr k} {
+            lassign [um_location [$block findInst [lindex $links $k 0]]] x y
+            set distance [expr {abs($x - $ax) + abs($y - $ay)}]
+            if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance $k] }
+        }
+        set position [lindex $best 1]
+    }
+
+    set link [chain_link $chain $position]
+    set q_net [$link getNet]
+    if {[string match *BTerm* [$link getTypeName]]} {
+        lappend touched_nets $q_net
+        $link disconnect
+        $link connect [[$inst findITerm Q] getNet]
+    } else {
+        connect [$link getInst] [[$link getMTerm] getName] [[$inst findITerm Q] getNet]
+    }
+    connect $inst $scan_data_pin [tap $q_net $inst]
+    dict set chains $chain [linsert [dict get $chains $chain] [expr {$position + 1}] [list [$inst getName] $domain]]
+    puts "eco1: [$inst getName] joins chain $chain at position [expr {$position + 1}]"
+}
+
+set file [open $report_dir/scan_chains.txt w]
+puts $file $header
+dict for {chain links} $chains {
+    for {set k 0} {$k < [llength $links]} {incr k} {
+        puts $file [format "%-5s %10d  %-70s %s" $chain $k [lindex $links $k 0] [lindex $links $k 1]]
+    }
+}
+close $file
+
+# ---------------------------------------------------------------------------
+# Repeaters on long new wires
+# ---------------------------------------------------------------------------
+# Each load of a new net that lies farther than the span from the driver's
+# place gets a string of repeaters along the channel path to it.
+set repeater_count 0
+foreach net [lsort -unique $touched_nets] {
+    if {[catch {$net getName}] || ![string match eco1_net_* [$net getName]]} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set from [um_location [$driver getInst]]
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set to [um_location [$iterm getInst]]
+        set distance [expr {abs([lindex $to 0] - [lindex $from 0]) + abs([lindex $to 1] - [lindex $from 1])}]
+        if {$distance <= $repeater_span} continue
+
+        set path [channel_path $from $to]
+        set steps [expr {int(ceil(([llength $path] - 1) * $channel(grid) / $repeater_span))}]
+        set load_net $net
+        for {set k 1} {$k < $steps} {incr k} {
+            set point [lindex $path [expr {int(round($k * ([llength $path] - 1) / double($steps)))}]]
+            set repeater [odb::dbInst_create $block [$db findMaster $repeater_master] "eco1_repeater_[incr repeater_count]"]
+            lappend new_cells $repeater
+            $repeater setLocation [expr {int([lindex $point 0] * $dbu)}] [expr {int([lindex $point 1] * $dbu)}]
+            $repeater setPlacementStatus PLACED
+            connect $repeater A $load_net
+            set load_net [new_net]
+            [$repeater findITerm X] connect $load_net
+        }
+        connect [$iterm getInst] [[$iterm getMTerm] getName] $load_net
+        puts [format "eco1: %s to %s, %.0f um of path, %d repeaters" [$net getName] \
+            [[$iterm getInst] getName] [expr {([llength $path] - 1) * $channel(grid)}] [expr {$steps - 1}]]
+    }
+}
+
+# ---------------------------------------------------------------------------
+# Placement of the new cells
+# ---------------------------------------------------------------------------
+# Start cells are locked, so the legalizer moves only new cells into free
+# sites beside their targets.
+proc lock_start {} {
+    global block start_cells
+    set locked {}
+    foreach inst [$block getInsts] {
+        set status [$inst getPlacementStatus]
+        if {$status ni {PLACED FIRM} || ![dict exists $start_cells [$inst getName]]} continue
+        lappend locked $inst $status
+        $inst setPlacementStatus LOCKED
+    }
+    return $locked
+}
+
+proc unlock {locked} {
+    foreach {inst status} $locked {
+        $inst setPlacementStatus $status
+    }
+}
+
+proc legalize {movable} {
+    global padded_masters
+    set locked [lock_start]
+    set_placement_padding -masters $padded_masters -left 1 -right 1
+    detailed_placement
+    unlock $locked
+}
+
+legalize $new_cells
+
+# ---------------------------------------------------------------------------
+# Wires
+# ---------------------------------------------------------------------------
+set touched_nets [lsort -unique [lmap net $touched_nets {
+    expr {[catch {$net getName}] ? [continue] : $net}
+}]]
+foreach net $touched_nets {
+    if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+        odb::dbNet_destroy $net
+        continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+set touched_nets [lmap net $touched_nets { expr {[catch {$net getName}] ? [continue] : $net} }]
+puts "eco1: [llength $touched_nets] nets to route"
+
+file delete -force $report_dir/congestion.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/congestion.rpt -verbose
+
+set diode_master sky130_fd_sc_hd__diode_2
+proc add_diodes {} {
+    global block diode_master start_cells
+    repair_antennas $diode_master -ratio_margin 30 -diode_only
+    set diodes {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] eq $diode_master && ![dict exists $start_cells [$inst getName]]} {
+            lappend diodes $inst
+        }
+    }
+    legalize $diodes
+}
+
+add_diodes
+
+set route_options [list -bottom_routing_layer [lindex $signal_layers 0] \
+    -top_routing_layer [lindex $signal_layers end] -output_drc $report_dir/drc.rpt]
+run_hook detailed_route
+detailed_route {*}$route_options
+
+# The new drivers are the synthesized netlist's sizes, chosen without the
+# wires of the layout; the repair on the extracted routes sizes them for
+# their loads and buffers what the repeater plan left short.
+set rcx_rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
+set locked [lock_start]
+run_hook eco1_repair
+unlock $locked
+
+for {set round 0} {$round < 3} {incr round} {
+    if {[check_antennas] == 0} break
+    add_diodes
+    detailed_route {*}$route_options
+}
+
+# ---------------------------------------------------------------------------
+# Fill
+# ---------------------------------------------------------------------------
+filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
+global_connect
+check_placement
+
+write_stage eco1
+
+# ---------------------------------------------------------------------------
+# Reports
+# ---------------------------------------------------------------------------
+set figures [extracted_figures $report_dir/$design.spef]
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 3 \
+    > $report_dir/setup_paths.rpt
+report_checks -path_delay min -group_path_count 5 -digits 3 > $report_dir/hold_paths.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/electrical.rpt
+
+set new_pins {}
+foreach inst $new_cells {
+    if {[catch {$inst getName}]} continue
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal]} { lappend new_pins [$inst getName]/[[$iterm getMTerm] getName] }
+    }
+}
+report_checks -path_delay min_max -through [get_pins $new_pins] -group_path_count 20 -digits 3 \
+    > $report_dir/new_paths.rpt
+
+set antennas [check_antennas -report_file $report_dir/antenna.rpt]
+set violations 0
+if {[file exists $report_dir/drc.rpt]} {
+    set file [open $report_dir/drc.rpt]
+    while {[gets $file line] >= 0} {
+        if {[string match "*violation type*" $line]} { incr violations }
+    }
+    close $file
+}
+set limit_pins 0
+set file [open $report_dir/electrical.rpt]
+while {[gets $file line] >= 0} {
+    if {[string match "*VIOLATED*" $line]} { incr limit_pins }
+}
+close $file
+
+# cells of the start moved or resized, and cells added
+set moved 0
+set resized 0
+set added 0
+set changed_cells {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isFiller]} continue
+    if {![dict exists $start_cells [$inst getName]]} {
+        incr added
+        continue
+    }
+    lassign [dict get $start_cells [$inst getName]] x y orient master_name
+    if {[list {*}[$inst getLocation] [$inst getOrient]] ne [list $x $y $orient]} {
+        incr moved
+        lappend changed_cells "moved [$inst getName]"
+    }
+    if {[$master getName] ne $master_name} {
+        incr resized
+        lappend changed_cells "resized [$inst getName] $master_name [$master getName]"
+    }
+}
+
+set file [open $report_dir/changed_cells.txt w]
+puts $file [join [concat [lmap name $removed { list removed $name }] $changed_cells] \n]
+close $file
+
+set summary [open $report_dir/summary.txt w]
+puts $summary [format "%-22s %12s %12s %12s %12s" figure "start slow" "start fast" slow fast]
+lassign $start_figures start_slow start_fast
+lassign $figures slow fast
+foreach name {setup_wns_ns setup_tns_ns hold_wns_ns hold_tns_ns} \
+        start_slow_value $start_slow start_fast_value $start_fast slow_value $slow fast_value $fast {
+    puts $summary [format "%-22s %12.3f %12.3f %12.3f %12.3f" $name $start_slow_value $start_fast_value $slow_value $fast_value]
+}
+foreach {name value} [list \
+    cells_added        $added \
+    cells_removed      [llength $removed] \
+    cells_moved        $moved \
+    cells_resized      $resized \
+    repeaters          $repeater_count \
+    nets_rerouted      [llength $touched_nets] \
+    limit_violators    $limit_pins \
+    router_violations  $violations \
+    antenna_violations $antennas \
+    run_time_s         [expr {[clock seconds] - $started}]] {
+    puts $summary [format "%-22s %12d" $name $value]
+}
+close $summary
