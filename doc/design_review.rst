@@ -320,3 +320,124 @@ has been made on the current design and what it showed.
      - Low
      - Text corrected. The free heads are about 0.1 ns faster and are padded.
      - None needed. Closed.
+
+2. ECO Revision
+===============
+
+The specification and interface text of the ECO revision (CTRL bit 3,
+BIT_INVERT) were reviewed against the requirements before the ECO was built.
+Each finding below says whether the fault holds for the RTL or only for the
+text, and names the fix and the test or run that covers it. TBD-bench stands
+for a bench run of the ECO revision whose name is not yet fixed. No result
+is recorded here.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 9 28 28
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - E1
+     - After a core reset that follows an odd number of CTRL transfers, a
+       request synchronizer without reset would return a stale acknowledge
+       that the fabric takes for that of the repeated transfer. A second
+       write could then change the held word at the core's take edge.
+     - High
+     - The text misstated the RTL. ``rst_n`` resets the request
+       synchronizer and its delay flops, so the stale request passes into
+       the acknowledge at C7 while the detector is quiet, and the fabric's
+       busy compares the request with the synchronized acknowledge at every
+       edge, so the repeat waits for that acknowledge. Interface
+       Specification, section 5.1 now states both. The RTL is not changed,
+       and the unit test decides whether any fault remains.
+     - ``make ahb-ctrl-reset`` (``tests/unit/ahb_ctrl_reset_tb.v``).
+   * - E2
+     - K and K+4 were counted in edges without saying where. At the clock
+       ports a late core clock captures the toggle one edge earlier, so a
+       bit at the eighth edge after W+1 already carries the new setting, and
+       no lower bound in ns was given.
+     - Medium
+     - Text only. Interface Specification, sections 5.1 and 5.2 count
+       edges at the registers' clock pins (K the fifth or sixth after S) and
+       give the port count (the fourth to sixth). The switch point lies 119
+       to 152 ns after W, and at most one bit per write falls between.
+     - TBD-bench
+   * - E3
+     - The switch point needs the path from the core's copy to the first bit
+       stage to settle in one ``clk`` period, and the text gave it neither a
+       budget nor a rule against a false-path or multicycle exception.
+     - Medium
+     - Text only. The constraints have no exception on that path. Interface Specification, section 5.2 and Specification,
+       section 9.2 now state a single-cycle path with about 10.5 ns at ss.
+     - ``fde_narrow_eco1`` sign-off, slack check.
+   * - E4
+     - Three flip-flops and one XOR cannot read bit 3 back or load and hold
+       the new registers, so an ECO built from that list fails equivalence
+       with the patched RTL.
+     - Medium
+     - Text only, the ECO takes the full cones. Specification, section 9.1
+       lists three flip-flops and 65 gates (the three load and enable cones,
+       the XOR and the whole read-data cone of ``hrdata`` bit 3), taps and
+       repeaters, and 14 dead gates removed. The read-data cone is timed
+       with the AHB input paths.
+     - ``fde_narrow_eco1`` sign-off, frozen and slack checks.
+   * - E5
+     - Read literally, new cells beside their loads put every repeater at
+       the XOR and leave the copy driving about 0.9 mm alone. Moving the
+       copy to the XOR instead would make the long wire a held-word path
+       without a stated bound.
+     - Low
+     - Text only. The copy stays by the AHB port, and repeaters stand on the
+       channel path at most 300 um apart (two on the 890 um wire). The held
+       word's paths keep the 10 ns bound of every path between the clocks.
+     - ``fde_narrow_eco1`` sign-off, electrical, slack and frozen checks.
+   * - E6
+     - A write made while a transfer is outstanding is sent up to about
+       240 ns later, so bits well past 152 ns after its W still carry the
+       old setting.
+     - Low
+     - Text only. A waiting value is sent within 220 ns of the outstanding
+       transfer's send edge, and every bit starting 372 ns or more after the
+       outstanding write's W carries the new setting.
+     - TBD-bench
+   * - E7
+     - With both domains reset and CTRL written at E1, the core is still in
+       reset at E6, so the word is not sent there as Interface
+       Specification, section 4.5 said.
+     - Low
+     - Text only. The row for a write at E1 now sends the word after the
+       core's release when the core is still in reset.
+     - TBD-bench
+   * - E8
+     - A fabric reset after the repeated transfer is sent but before the
+       core takes it delivers nothing, so the first bit is not inverted
+       although CTRL held BIT_INVERT 1 at C2.
+     - Low
+     - Text only. Interface Specification, section 4.2 names that case.
+     - TBD-bench
+   * - E9
+     - The port row and the revision text said ``bit_data`` is inverted
+       while BIT_INVERT is 1, which misses the four-stage lag, so a checker
+       built from them fails on the bit registered just before K.
+     - Low
+     - Text only. Both now take the value four edges before the bit's
+       ``bit_valid`` cycle.
+     - Text only.
+   * - E10
+     - The value of ``bit_data`` outside ``bit_valid`` cycles was given
+       without its copy, lag or condition, and cannot be checked after
+       either reset.
+     - Low
+     - Text only. ``bit_data`` is not specified outside ``bit_valid``
+       cycles.
+     - Text only.
+   * - E11
+     - A 1.0 driver that writes 1 to reserved bit 3 inverts every bit on the
+       ECO revision, and no rule required reserved bits to be written 0.
+     - Low
+     - Text only. The CTRL bit table requires 0 in every reserved bit in
+       every revision, and Specification, section 9 notes the change.
+     - Text only.

@@ -85,8 +85,10 @@ pin is placed, and the clock is the one that launches or captures the port.
      - 1
      - east
      - ``clk``
-     - The hard bit, valid with ``bit_valid``. Inverted while the core's
-       BIT_INVERT is 1 (section 5.2).
+     - The hard bit, valid with ``bit_valid``. In the ECO revision it is
+       inverted when the core's BIT_INVERT was 1 just after the ``clk`` edge
+       four edges before the one that starts the ``bit_valid`` cycle
+       (section 5.2).
    * - ``bit_sop``
      - out
      - 1
@@ -419,7 +421,9 @@ while the core is unavailable (section 4.4).
 
 The bits of CTRL are as follows. Each bit reaches the core as one word with
 the others (section 5.1). Bits 0 to 2 reset to 1 and BIT_INVERT to 0, which
-gives the reset value 0x0000_0007 in every revision.
+gives the reset value 0x0000_0007 in every revision. Software must write 0 to
+every reserved bit in every revision, because a later revision can give a
+reserved bit a function, as the ECO revision does with bit 3.
 
 .. list-table::
    :header-rows: 1
@@ -562,7 +566,9 @@ because the first sample is taken at C3 and the block former holds every
 block for that long after its last new sample before reading it (FDE
 Frequency-Domain Equalizer and Detector, section 4.5). The first bit after a
 core reset therefore carries the BIT_INVERT that CTRL holds at C2, unless
-CTRL is written again.
+CTRL is written again or the fabric is reset before the core takes the
+repeated transfer (section 4.3). In the second case nothing is delivered, and
+the core keeps BIT_INVERT at 0.
 
 4.3 Reset of the fabric alone
 -----------------------------
@@ -643,8 +649,12 @@ writes, which are derived from the RTL.
    * - CTRL write at E1
      - CTRL reads the new value from E2, the write's W. The fabric sends no
        CTRL word at E1 to E5 while its side of the crossing settles
-       (section 5), so this word is sent at E6 instead of W+1, and the counts
-       of sections 5.1 and 5.2 run from E6.
+       (section 5), so if the core is out of reset this word is sent at E6
+       instead of W+1. If the core is still in reset, as at power-up, the
+       word waits for the core's release as in section 4.2. It is sent at H4
+       after C2 or later and reaches the core within the 300 ns given below
+       for CTRL after ``rst_n``. The counts of sections 5.1 and 5.2 run from
+       the edge at which it is sent.
    * - ``rst_n`` released
      - The core's registers leave reset at C2. The sample register at the
        pins is reset with them, so the first sample taken is the one sampled
@@ -716,18 +726,54 @@ A write to CTRL updates the fabric's readback copy at once and marks the value
 for delivery. When no transfer is outstanding, the fabric loads the readback
 copy into the held word and toggles the request. The core copies the held
 word into its CTRL copy when it sees the toggle, and returns the toggle as the
-acknowledge. The held word is cleared by neither reset, and only the request,
-the acknowledge and the receiving copy are reset. The receiving copy resets to
-0x7, with BIT_INVERT at 0.
+acknowledge. The receiving copy resets to 0x7, with BIT_INVERT at 0.
 
-A CTRL value written at the edge W (the end of the write's data phase) is
-sent at W+1. The core takes it at the fifth rising ``clk`` edge after W+1, or
-the sixth when W+1 falls within the capture window, so within 100 ns of W.
-This edge is called K below. STATUS.CTRL_PENDING is set from W and clears
-when the acknowledge has returned, within 240 ns of W. A value that waits for
-an outstanding transfer or for the end of a reset (sections 4.5 and 6) is
-sent later, and the counts above then run from the edge at which it is sent
-instead of W+1.
+The held word is cleared by neither reset. ``hresetn`` resets the request and
+the fabric's synchronizer and delay flops of the acknowledge. ``rst_n`` resets
+the core's synchronizer and delay flops of the request, the acknowledge and
+the receiving copy. After a core reset the core's request flops therefore
+refill from the request. The detector is quiet for the five edges after C2
+(section 5), so a request left from before the reset passes into the
+acknowledge at C7 without a take.
+
+The fabric counts a transfer as outstanding while the request differs from
+the acknowledge as its synchronizer and two further flops deliver it. This
+comparison is not gated by the core's reset flag, so it follows every change
+of the acknowledge. When a core reset returns the acknowledge to 0 while the
+request is 1, the transfer stays outstanding until the acknowledge, back at
+1 from C7, has reached the fabric, and the repeated transfer of section 4.2
+is sent only then.
+
+A value is sent at an ``hclk`` edge S. For a value written at the edge W (the
+end of the write's data phase) while no transfer is outstanding, S is W+1.
+The core takes the value at the ``clk`` edge called K below. Counted at the
+registers' clock pins, K is the fifth rising ``clk`` edge after S, or the
+sixth when the toggle reaches the first synchronizer flop after, or within
+the capture window of, the first ``clk`` edge after S. Counted at the clock
+ports, with S at the ``hclk`` port, K is the fourth to sixth edge after S,
+because the core clock reaches its registers up to 3.2 ns after its port.
+STATUS.CTRL_PENDING is set from W and clears when the acknowledge has
+returned to the fabric. The latest times are given in the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Event
+     - Latest after S
+     - Latest after W, sent at W+1
+   * - The core takes the value (K)
+     - 80 ns
+     - 100 ns
+   * - The acknowledge has returned and CTRL_PENDING has cleared
+     - 220 ns
+     - 240 ns
+
+A value that waits for an outstanding transfer is sent at the edge at which
+that transfer's acknowledge has returned, so within 220 ns of that transfer's
+own S. A value that waits for the end of a reset is sent as section 4.5
+gives. In both cases the counts and times above run from the edge at which
+the value is sent.
 
 5.2 BIT_INVERT at the bit outputs
 ---------------------------------
@@ -736,22 +782,44 @@ In the ECO revision the first register of the bit pipeline to the east pins
 takes the detector's bit XOR the core's BIT_INVERT. The pipeline has four
 stages, so a bit that the detector registers at the ``clk`` edge D is at the
 pins with ``bit_valid`` in the cycle after edge D+4, and the east neighbour
-samples it at D+5.
+samples it at D+5. The bit is inverted when the core's BIT_INVERT is 1 just
+after edge D.
 
 A bit that the detector registers at K or later carries the new BIT_INVERT,
 and an earlier bit the old one. At the pins the switch point is therefore
 edge K+4. A bit whose ``bit_valid`` cycle starts at K+4 or later carries the
-new setting, and a bit whose cycle starts earlier carries the old one. K+4 is
-the ninth rising ``clk`` edge after W+1, or the tenth when W+1 falls within
-the capture window, so every bit whose ``bit_valid`` cycle starts 152 ns or
-more after W carries the new setting (the 100 ns of section 5.1 and four
-``clk`` periods).
+new setting, and a bit whose cycle starts earlier carries the old one.
+Counted at the registers' clock pins, K+4 is the ninth rising ``clk`` edge
+after S, or the tenth in the capture window of section 5.1. Counted at the
+clock ports it is the eighth to tenth.
+
+For a value sent at W+1, the switch point at the ports lies between 119 ns
+and 152 ns after W. The earliest is the 20 ns from W to S, less the 3.2 ns
+of core clock arrival, plus eight ``clk`` periods. The latest is the 100 ns
+of section 5.1 plus four ``clk`` periods. Every bit whose ``bit_valid`` cycle
+starts less than 119 ns after W carries the old setting, and every bit whose
+cycle starts 152 ns or more after W carries the new one. Bits are at least
+four cycles (51 ns) apart, so at most one bit per write starts between the
+two, and a testbench must accept either setting for that bit alone.
+
+When the value waits for an outstanding transfer, its switch point lies at
+most 132 ns after its own S (152 ns less the 20 ns from W to W+1). Because
+that S is at most 220 ns after the outstanding transfer's S (section 5.1),
+every bit whose ``bit_valid`` cycle starts 372 ns or more after the W of the
+outstanding write carries the new setting, when that write was itself sent
+at its W+1.
+
+The switch point relies on the path from the core's BIT_INVERT to the first
+stage, which is timed as an ordinary single-cycle ``clk`` path with no
+exception. Its budget is derived in the block specification (FDE
+Frequency-Domain Equalizer and Detector, section 9).
 
 No bit is inverted in part. Each bit is one cycle wide at every stage of the
 pipeline, and its inversion is taken from one register at one edge.
 ``bit_valid``, ``bit_sop`` and the bit timing do not depend on BIT_INVERT.
-Outside ``bit_valid`` cycles ``bit_data`` carries the BIT_INVERT value, and
-it is meaningful only in a cycle with ``bit_valid`` (section 2.2).
+Outside ``bit_valid`` cycles ``bit_data`` is not specified (section 2.2). In
+the ECO revision it can differ there from the 1.0 revisions, so a testbench
+compares it only in ``bit_valid`` cycles.
 
 5.3 Status snapshots
 --------------------

@@ -596,14 +596,16 @@ The block has three revisions, listed in the table below.
      - the narrowed revision's routed database, by a scripted functional ECO
      - CTRL bit 3 (BIT_INVERT) added
 
-The ECO revision adds CTRL bit 3, BIT_INVERT. While the core's copy of the
-bit is 1, ``bit_data`` carries the inverse of each detected bit, and
-``bit_valid``, ``bit_sop`` and the bit timing are unchanged. The bit reaches
-the core in the CTRL word with the other three, so that word grows from 3 to
-4 bits. The interface specification gives the switch point and the bit's
-behaviour through each reset (FDE Interface Specification, sections 4 and
-5.2). In the base and narrowed revisions bit 3 reads 0 and a write to it has
-no effect.
+The ECO revision adds CTRL bit 3, BIT_INVERT. A detected bit is inverted when
+the core's copy of BIT_INVERT is 1 as the bit enters the bit pipeline, four
+``clk`` edges before its ``bit_valid`` cycle, and ``bit_valid``, ``bit_sop``
+and the bit timing are unchanged. The bit reaches the core in the CTRL word
+with the other three, so that word grows from 3 to 4 bits. The interface
+specification gives the switch point and the bit's behaviour through each
+reset (FDE Interface Specification, sections 4 and 5.2). A write of 1 to bit
+3 has no effect in release 1.0 but inverts ``bit_data`` in the ECO revision,
+which is why software must write the reserved bits of CTRL as 0 (FDE
+Interface Specification, section 3.2).
 
 The RTL in ``rtl/`` stays at release 1.0, so the flow still rebuilds both 1.0
 revisions from it. The RTL, model and testbench changes of the ECO are kept
@@ -611,16 +613,78 @@ as patches in ``eco/``, which are applied to a copy of the tree. The ECO
 revision is signed off as its own level against the same targets, and its
 netlist must be equivalent to the RTL with the patch applied.
 
-The change adds three flip-flops and one XOR gate. CTRL bit 3 and its bit of
-the held word are on ``hclk`` and join scan chain 7. The core's copy is on
-``clk`` and joins one of chains 0 to 6, which stay within one flip-flop of
-each other (section 7.3). The XOR feeds the first register of the bit
-pipeline to the east pins with the detector's bit and the core's copy.
+9.1 ECO cells
+-------------
 
-The ECO places the core's copy beside the other CTRL copy registers near the
-AHB port on the south edge. From there it drives a long wire to the XOR
-beside the first stage of the bit pipeline, and the ECO script places
-buffers along that wire.
+The ECO takes the full fan-in cone of every changed register from the
+netlist synthesized from the patched RTL, so that the changed layout is
+equivalent to that netlist. The changed registers and their cones are listed
+below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 36 10 20
+
+   * - Register
+     - Cone
+     - Clock
+     - Gates
+   * - ``u_ahb.u_regs.ctrl_q[3]``, CTRL bit 3 (new)
+     - write decode and load mux
+     - ``hclk``
+     - 5
+   * - ``u_ahb.u_ctrl.held_q[3]``, bit 3 of the held word (new)
+     - load enable
+     - ``hclk``
+     - 4
+   * - ``u_ahb.u_ctrl.copy_q[3]``, the core's copy (new)
+     - take detector and load mux
+     - ``clk``
+     - 5
+   * - ``u_bit_pipe.stage_q[0][1]``, first data stage of the bit pipeline
+     - the XOR of the detector's bit and the core's copy
+     - ``clk``
+     - 1
+   * - ``u_ahb.u_slave.hrdata_q[3]``, read data bit 3
+     - the whole read-data cone, which now reads CTRL bit 3
+     - ``hclk``
+     - 50
+
+The change therefore adds three flip-flops and 65 gates, together with tap
+buffers where a cone input comes from a distant start net and repeaters on
+long new wires. The 14 gates that the replaced cones leave without loads are
+removed. The read-data cone lies on the AHB input paths and must meet their
+8.4 ns (section 3). CTRL bit 3 and its bit of the held word join scan chain
+7. The core's copy joins one of chains 0 to 6, which stay within one
+flip-flop of each other (section 7.3).
+
+9.2 Placement and timing
+------------------------
+
+Each new register is placed beside the start register of the same clock,
+reset and scan enable, and each cone gate beside the register that it feeds.
+The core's copy therefore stands beside the other CTRL copy registers by the
+AHB port on the south edge (x about 774 um, y 82 um), and the XOR beside the
+bit pipeline's first data stage (x about 452 um, y 650 um). Repeaters are not
+placed beside their loads. A new wire longer than 300 um gets
+``sky130_fd_sc_hd__buf_4`` repeaters on its channel path, at most 300 um
+apart. The wire from the copy to the XOR runs about 890 um of channel path and
+carries two.
+
+The path from the copy to the first data stage is an ordinary single-cycle
+``clk`` path, timed by sign-off with no exception, and the switch point of
+the interface specification relies on it. At ss it has one period of
+12.82 ns, less 0.38 ns of uncertainty, up to 0.6 ns of skew and about 0.7 ns
+of clock-to-Q and setup. After the 5% late derate that leaves about 10.5 ns
+for the wire, its repeaters and the XOR.
+
+The held word's bit 3 reaches the copy on a path from ``hclk`` to ``clk``.
+The constraints bound every path between the two clocks, in each direction,
+to 10 ns of wire and logic without clock latency, and check no hold on them.
+The held-word paths have no other exception, and these apply to the new bit
+as to the other three. The earliest take comes four ``clk`` periods
+(51 ns) after the send edge, so the bound leaves the held word more than
+40 ns to settle.
 
 10. Verification
 ================
