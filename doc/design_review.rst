@@ -249,7 +249,9 @@ has been made on the current design and what it showed.
        bench and gate-level simulation use that model. On a copy of the RTL
        without that term, sign-off's bench failed all twelve runs, on words
        ``0ff`` and ``1ff`` after waits of 0.2 to 14.5 us, and on the
-       committed RTL it passed. Closed.
+       committed RTL it passed. Its gate-level simulation passed every run
+       on run 59's routed netlist and failed every run on the synthesized
+       netlist with the ``w_wr_q`` flip-flop's input tied to 0. Closed.
    * - 2-C5
      - In scan shift every SRAM clock runs while the wrappers' enable
        registers carry pattern data. With random fill a 256x32 macro sees a

@@ -369,7 +369,11 @@ runs. On a copy of the RTL without that term, ``signoff run signoff/fde.toml
 ``1ff``, which waited 0.2 to 14.5 us at the macro pins, and sop_abort also on
 word ``041``, the last write before an estimate was abandoned. On the
 committed RTL the same command passed all 16 items, with ``bit_rate_mbps``
-19.501 and ``weights_ready_cycles`` 590.
+19.501 and ``weights_ready_cycles`` 590. Sign-off's gate-level simulation
+(``--only gatesim``) ran the twelve runs from three random starts and from all
+ones. On run 59's routed netlist every run passed. On run 59's synthesized
+netlist with the input of the ``w_wr_q`` flip-flop tied to 0, every run failed
+from every start, on the same words.
 
 The checks were seen to fail. Against stub units used before the RTL existed,
 the registers run reported stale reads and missing wait states, and with one
