@@ -179,11 +179,13 @@ $(FINAL_GDS): $(BUILD)/stamps/gds
 # Arrival and skew of clk at every register and SRAM clock pin, on the tree's
 # layout; arrival-bad must fail on a window narrower than the tree's spread.
 # On the routed layout: ARRIVAL_DEF=$(BUILD)/final/$(DESIGN).def and
-# ARRIVAL_RCX=$(RCX_MAX), extracted with the kit's slow rules.
+# ARRIVAL_RCX=$(RCX_MAX), extracted with the kit's slow rules. The bit
+# pipelines' registers are listed one by one.
 RCX_MAX        := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
 ARRIVAL_DEF    ?= $(BUILD)/clock/$(DESIGN).def
 ARRIVAL_RCX    ?=
-ARRIVAL_RUN     = FLOW_HOOKS= ARRIVAL_DEF=$(ARRIVAL_DEF) ARRIVAL_RCX=$(ARRIVAL_RCX) \
+ARRIVAL_SHOW   ?= u_bit_pipe.stage_q* u_bit_valid_pipe.stage_q*
+ARRIVAL_RUN     = FLOW_HOOKS= ARRIVAL_DEF=$(ARRIVAL_DEF) ARRIVAL_RCX=$(ARRIVAL_RCX) ARRIVAL_SHOW="$(ARRIVAL_SHOW)" \
                   openroad -no_init -exit tests/flow/clock_arrival.tcl
 
 arrival: $(CLOCKED)
@@ -341,7 +343,7 @@ xprop:
 
 # the landing checks: function, the flow through placement, equivalence,
 # the early sign-off of the placed layout, the floorplan and scan checks
-CI_STEPS := cases noise-variance ci-function place xprop check check-bad check-stage-bad scan equiv ci-early
+CI_STEPS := cases noise-variance ci-function eco1-function place xprop check check-bad check-stage-bad scan equiv ci-early
 
 .PHONY: ci-function ci-early
 
@@ -386,11 +388,16 @@ signoff: $(FINAL_GDS)
 	$(MAKE) arrival ARRIVAL_DEF=$(BUILD)/narrow/$(DESIGN).def ARRIVAL_RCX=$(RCX_MAX) || status=1; \
 	signoff run signoff/$(DESIGN)_narrow.toml -D build=$(BUILD) -j 8 --record \
 	    --out build/signoff/$(DESIGN)_narrow || status=1; \
+	$(MAKE) eco1-gds eco1-scan || status=1; \
+	$(MAKE) arrival ARRIVAL_DEF=$(ECO1)/$(DESIGN).def ARRIVAL_RCX=$(RCX_MAX) || status=1; \
+	signoff run signoff/$(DESIGN)_narrow_eco1.toml -D build=$(BUILD) -j 8 --record \
+	    --out build/signoff/$(DESIGN)_narrow_eco1 || status=1; \
 	exit $$status
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/place $(BUILD)/clock $(BUILD)/route $(BUILD)/eco \
-	    $(BUILD)/final $(BUILD)/narrow $(BUILD)/handoff $(BUILD)/handoff_narrow $(BUILD)/handoff_bad $(BUILD)/handoff_narrow_bad $(BUILD)/stamps $(VIEWS)
+	    $(BUILD)/final $(BUILD)/narrow $(BUILD)/eco1 $(BUILD)/handoff $(BUILD)/handoff_narrow $(BUILD)/handoff_eco1 \
+	    $(BUILD)/handoff_bad $(BUILD)/handoff_narrow_bad $(BUILD)/stamps $(VIEWS)
 
 # ---------------------------------------------------------------------------
 # Narrowed revision and hand-off views

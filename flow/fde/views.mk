@@ -1,12 +1,14 @@
 # ---------------------------------------------------------------------------
-# views.mk   Hand-off views of both revisions
+# views.mk   Hand-off views of every revision
 # ---------------------------------------------------------------------------
-# Included by the Makefile after narrow.mk, whose names it uses. make handoff
-# and make handoff-check run once for each revision, with REVISION naming it.
+# Included by the Makefile after narrow.mk and eco1.mk, whose names it uses.
+# make handoff and make handoff-check run once for each revision, with
+# REVISION naming it.
 
 $(if $(NARROWED),,$(error views.mk: include it after narrow.mk))
+$(if $(ECO1_LAYOUT),,$(error views.mk: include it after eco1.mk))
 
-HANDOFF_REVISIONS := $(DESIGN) $(DESIGN)_narrow
+HANDOFF_REVISIONS := $(DESIGN) $(DESIGN)_narrow $(DESIGN)_narrow_eco1
 HANDOFF_RCX_DIR   := $(PDK_ROOT)/sky130A/libs.tech/openlane
 HANDOFF_CORNERS   := ss tt ff
 HANDOFF_CHECKS    := abstract $(HANDOFF_CORNERS) shift gds
@@ -25,6 +27,12 @@ HANDOFF_LAYOUT_$(DESIGN)_narrow := $(NARROWED)
 HANDOFF_GDS_$(DESIGN)_narrow    := $(NARROW_GDS)
 HANDOFF_DEF_$(DESIGN)_narrow    := $(BUILD)/narrow/$(DESIGN).def
 HANDOFF_DIR_$(DESIGN)_narrow    := $(BUILD)/handoff_narrow
+
+HANDOFF_STAGE_$(DESIGN)_narrow_eco1  := eco1
+HANDOFF_LAYOUT_$(DESIGN)_narrow_eco1 := $(ECO1_LAYOUT)
+HANDOFF_GDS_$(DESIGN)_narrow_eco1    := $(ECO1_GDS)
+HANDOFF_DEF_$(DESIGN)_narrow_eco1    := $(ECO1)/$(DESIGN).def
+HANDOFF_DIR_$(DESIGN)_narrow_eco1    := $(BUILD)/handoff_eco1
 
 REVISION        ?= $(DESIGN)
 $(if $(filter $(REVISION),$(HANDOFF_REVISIONS)),,$(error views.mk: REVISION must be one of $(HANDOFF_REVISIONS)))

@@ -156,6 +156,10 @@ proc statistics {values} {
     list [lindex $sorted 0] $mean [lindex $sorted end]
 }
 
+# ARRIVAL_SHOW lists sinks by pattern, whose own arrivals are printed
+set shown [expr {[info exists ::env(ARRIVAL_SHOW)] ? $::env(ARRIVAL_SHOW) : ""}]
+set shown_rows {}
+
 set failures {}
 set rows {}
 foreach corner $corners {
@@ -182,6 +186,11 @@ foreach corner $corners {
         lappend failures [format "slow arrival %.3f to %.3f ns outside %.2f to %.2f ns" \
             $low $high $arrival_min $arrival_max]
     }
+    foreach pattern $shown {
+        dict for {name time} $times {
+            if {[string match $pattern $name]} { lappend shown_rows [list $corner $name $time] }
+        }
+    }
     set late_pins [lrange [lsort -real -stride 2 -index 1 -decreasing $times] 0 1]
     set early_pins [lrange [lsort -real -stride 2 -index 1 $times] 0 1]
     lappend extremes [list $corner {*}$early_pins {*}$late_pins]
@@ -199,6 +208,10 @@ foreach row $extremes {
     lassign $row corner early early_time late late_time
     puts [format "%-6s earliest %-60s %7.3f" $corner $early $early_time]
     puts [format "%-6s latest   %-60s %7.3f" $corner $late $late_time]
+}
+
+foreach row $shown_rows {
+    puts [format "%-6s sink     %-60s %7.3f" {*}$row]
 }
 
 if {[llength $failures]} {
