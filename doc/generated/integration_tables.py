@@ -13,6 +13,9 @@ parser = argparse.ArgumentParser()
 parser.add_argument("--run", required=True, help="run that made the views")
 parser.add_argument("--base", required=True, help="hand-off folder of the base revision")
 parser.add_argument("--narrow", required=True, help="hand-off folder of the narrowed revision")
+parser.add_argument("--eco", required=True, help="hand-off folder of ECO revision 1")
+parser.add_argument("--before", help="hand-off folder of the base of an earlier run, for the east outputs")
+parser.add_argument("--before-run", help="the run that made the --before views")
 parser.add_argument("--out", required=True, help="folder for the generated tables")
 parser.add_argument("--design", default="fde")
 args = parser.parse_args()
@@ -201,12 +204,17 @@ def read_outline(folder):
     return float(size.group(1)), float(size.group(2))
 
 
-revisions = []
-for label, folder in (("base", args.base), ("narrowed", args.narrow)):
+def read_models(label, folder):
     models = {}
     for corner in CORNERS:
         library = read_liberty(os.path.join(folder, f"{args.design}_{corner}.lib"))
         models[corner] = (library, cell_pins(library, args.design))
+    return models
+
+
+revisions = []
+for label, folder in (("base", args.base), ("narrowed", args.narrow), ("ECO revision 1", args.eco)):
+    models = read_models(label, folder)
     pin_rows = read_pins(folder)
     for corner in CORNERS:
         listed, modelled = {row["name"] for row in pin_rows}, set(models[corner][1])
@@ -241,18 +249,18 @@ def span(values, digits):
 
 
 # outline
-(_, _, (base_width, base_height), _, _), (_, _, (narrow_width, narrow_height), _, _) = revisions
-outline = banner("outline.rst", "Outline of both revisions")
+(_, _, (base_width, base_height), _, _) = revisions[0]
+outline = banner("outline.rst", "Outline of every revision")
+outline_rows = [["base", f"{base_width:,.2f} x {base_height:,.2f}", "none"]]
+for label, _, (width, height), _, _ in revisions[1:]:
+    outline_rows.append([label, f"{width:,.2f} x {height:,.2f}",
+                         f"{base_width - width:,.2f} ({100 * (base_width - width) / base_width:.2f}% of the width)"])
 outline += list_table(
     [f"The outlines are those of the abstracts of run {args.run}."],
-    ["Revision", "Die (um)", "East strip given up (um)"],
-    [["base", f"{base_width:,.2f} x {base_height:,.2f}", "none"],
-     ["narrowed", f"{narrow_width:,.2f} x {narrow_height:,.2f}",
-      f"{base_width - narrow_width:,.2f} ({100 * (base_width - narrow_width) / base_width:.2f}% of the width)"]],
-    [20, 40, 40])
+    ["Revision", "Die (um)", "East strip given up (um)"], outline_rows, [20, 40, 40])
 
 # pins, one row a port
-pin_lines = banner("pins.rst", "Pin positions of both revisions")
+pin_lines = banner("pins.rst", "Pin positions of every revision")
 for label, folder, _, pin_rows, _ in revisions:
     ports = {}
     for row in pin_rows:
@@ -273,7 +281,7 @@ for label, folder, _, pin_rows, _ in revisions:
         ["Port", "Edge", "Layer", "Pins", "x (um)", "y (um)"], rows, [22, 10, 10, 8, 25, 25])
 
 # port timing, one table a revision
-timing_lines = banner("port_timing.rst", "Port timing of both revisions")
+timing_lines = banner("port_timing.rst", "Port timing of every revision")
 for label, folder, _, pin_rows, models in revisions:
     edges = {}
     for row in pin_rows:
@@ -354,8 +362,33 @@ for label, folder, _, pin_rows, models in revisions:
         timing_lines += [*textwrap.wrap(f"The {label} revision's models carry no arc on {len(set(missing))} "
                                         "input bits: " + ", ".join(unused) + ".", 78), ""]
 
+# east outputs one by one, latest arc of each
+def east_row(label, models):
+    cells = []
+    for corner in CORNERS:
+        found = arcs(*models[corner])
+        cells.append([max(found.get((port, "clk", "rising_edge", False), [float("nan")])) for port in EAST])
+    return [[label, f"``{port}``", *(f"{cells[k][index]:.3f}" for k in range(len(CORNERS)))]
+            for index, port in enumerate(EAST)]
+
+
+EAST = ["bit_valid", "bit_data", "bit_sop"]
+east_rows = []
+if args.before:
+    east_rows += east_row(f"base, run {args.before_run}", read_models("before", args.before))
+for label, _, _, _, models in revisions:
+    east_rows += east_row(f"{label}, run {args.run}", models)
+east_lines = banner("east_outputs.rst", "Clock-to-output of each east output")
+east_lines += list_table(
+    ["Each east output's latest clock-to-output arc in ns, read from the timing models at an",
+     "ideal clock edge and 15 fF, is given below for every revision."],
+    ["Revision", "Port", "ss", "tt", "ff"], east_rows, [34, 18, 16, 16, 16])
+for row in east_rows:
+    print("integration_tables: east", " ".join(row))
+
 os.makedirs(args.out, exist_ok=True)
-for name, lines in (("outline.rst", outline), ("pins.rst", pin_lines), ("port_timing.rst", timing_lines)):
+for name, lines in (("outline.rst", outline), ("pins.rst", pin_lines), ("port_timing.rst", timing_lines),
+                    ("east_outputs.rst", east_lines)):
     with open(os.path.join(args.out, name), "w") as stream:
         stream.write("\n".join(lines).rstrip() + "\n")
     print(f"integration_tables: wrote {os.path.join(args.out, name)}")

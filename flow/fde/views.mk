@@ -103,7 +103,8 @@ $(HANDOFF)/$(DESIGN)_pins.csv: $(HANDOFF_STAMP) flow/fde/pin_table.py
 integration-tables: handoff
 	@test -n "$(RUN)" || { echo "integration-tables: give RUN, the run that made the views"; exit 1; }
 	python3 doc/generated/integration_tables.py --run $(RUN) --out doc/generated \
-	    --base $(HANDOFF_DIR_$(DESIGN)) --narrow $(HANDOFF_DIR_$(DESIGN)_narrow)
+	    --base $(HANDOFF_DIR_$(DESIGN)) --narrow $(HANDOFF_DIR_$(DESIGN)_narrow) --eco $(HANDOFF_DIR_$(DESIGN)_narrow_eco1) \
+	    $(if $(BEFORE),--before $(BEFORE) --before-run $(BEFORE_RUN))
 
 # ---------------------------------------------------------------------------
 # Read-back checks
