@@ -324,6 +324,26 @@ est-predict:
 	    echo "est-predict: the negated taps failed, as they must"; \
 	else tail -5 $(BUILD)/est_predict_bad.log; echo "est-predict: the run with negated taps did not finish"; exit 1; fi
 
+# the CTRL crossing across a core reset on the release and ECO RTL, and a
+# copy whose fabric holds its acknowledge flops while the core's flag is
+# down, which must fail the held-word check
+.PHONY: ahb-ctrl-reset
+
+AHB_CTRL_RESET_OUT ?= $(BUILD)/ahb_ctrl_reset
+AHB_CTRL_RESET_SIM ?= sim4
+AHB_CTRL_RESET_RUN  = SIM4_RUN=$(SIM4_RUN) AHB_CTRL_RESET_OUT=$(AHB_CTRL_RESET_OUT) tests/unit/run_ahb_ctrl_reset.sh
+
+ahb-ctrl-reset:
+	@status=0; \
+	$(AHB_CTRL_RESET_RUN) base $(AHB_CTRL_RESET_SIM) || status=1; \
+	$(AHB_CTRL_RESET_RUN) eco1 $(AHB_CTRL_RESET_SIM) || status=1; \
+	$(AHB_CTRL_RESET_RUN) bad $(AHB_CTRL_RESET_SIM) > /dev/null 2>&1 || true; \
+	if grep -q '^FAIL held' $(AHB_CTRL_RESET_OUT)/bad/run.log; then \
+	    grep -m 1 '^FAIL held' $(AHB_CTRL_RESET_OUT)/bad/run.log; \
+	    echo "ahb-ctrl-reset: the copy that holds its acknowledge failed the held-word check, as it must"; \
+	else echo "ahb-ctrl-reset: the copy that holds its acknowledge passed the held-word check"; status=1; fi; \
+	exit $$status
+
 # shift through every chain of the placed netlist, and see a broken chain fail
 scan: $(PLACED)
 	$(MAKE) -f tests/scan/Makefile shift shift-broken shift-bad-end \
