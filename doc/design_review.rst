@@ -353,9 +353,14 @@ is recorded here.
        the acknowledge at C7 while the detector is quiet, and the fabric's
        busy compares the request with the synchronized acknowledge at every
        edge, so the repeat waits for that acknowledge. Interface
-       Specification, section 5.1 now states both. The RTL is not changed,
-       and the unit test decides whether any fault remains.
-     - ``make ahb-ctrl-reset`` (``tests/unit/ahb_ctrl_reset_tb.v``).
+       Specification, section 5.1 now states both. The RTL is not changed.
+     - ``make ahb-ctrl-reset`` (``tests/unit/ahb_ctrl_reset_tb.v``): in
+       25,200 trials a revision (0 to 2 transfers, core resets of 80, 120
+       and 400 ns, writes at H1 to H10 and in pairs, 80 clock phases) the
+       core's copy only ever held 0x7 or a written word, and the held word
+       was at least four ``clk`` periods old at every take edge, on the 1.0
+       and the ECO RTL. The same checks failed on copies with the
+       review's two premises forced in. Metastability is not simulated.
    * - E2
      - K and K+4 were counted in edges without saying where. At the clock
        ports a late core clock captures the toggle one edge earlier, so a
@@ -443,3 +448,17 @@ is recorded here.
      - Text only. The CTRL bit table requires 0 in every reserved bit in
        every revision, and Specification, section 9 notes the change.
      - Text only.
+   * - E12
+     - Found by the unit test of E1, in every revision: after a core reset
+       with CTRL written, a STATUS read whose address phase is at H4 after
+       C2 returns CORE_RESET 0 and CTRL_PENDING 0 while the core still runs
+       on 0x7 (7,200 of 25,200 trials, all at H4). The fabric sees the core
+       up after H3 and marks the repeat pending from its registered rise
+       one edge later.
+     - Low
+     - Open in every revision. The RTL of release 1.0 is frozen, so the
+       interface's CTRL_PENDING row states the deviation. The fix would
+       mark the repeat pending from the unregistered rise of the core's
+       flag. Software that polls STATUS after a core reset reads it twice.
+     - ``make ahb-ctrl-reset``, which fails on this check and stays in as a
+       listed miss.

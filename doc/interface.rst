@@ -480,6 +480,11 @@ The bits of STATUS are as follows. Bits 0 to 4 come from the status snapshot
      - A CTRL value waits to be sent to the core, or has been sent and not
        yet acknowledged. A core reset abandons the acknowledge, and the
        value is then sent again after the core's release (section 4.2).
+       Known deviation of every revision: a read whose address phase is at
+       H4 after C2 (section 4.4) can find CORE_RESET and CTRL_PENDING both
+       0 while the core still runs on 0x7, because the repeat is marked
+       pending one edge after the core is seen up. CTRL_PENDING reads 1
+       from H5 until the repeat's acknowledge returns.
 
 The bits of IRQ_STATUS and IRQ_ENABLE are as follows. A core event sets its
 IRQ_STATUS bit, and writing 1 clears it. The enable bit of the same position
