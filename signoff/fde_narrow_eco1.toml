@@ -24,20 +24,25 @@ gds   = "$build/eco1/fde.gds"
 [frozen]
 start  = "$build/narrow/fde.def"
 keep   = ["placement", "pins", "outline", "clock_tree"]
-except = []
-reason = "The three new registers of CTRL.BIT_INVERT join existing leaf nets of their clocks as new sinks, and the gates of the replaced cones of the AHB read data bit 3 and the bit pipeline's first data stage are removed once nothing reads them."
+except = [
+    "u_ahb.u_regs.ctrl_q[3]$_DFFE_PN0P_", "u_ahb.u_ctrl.held_q[3]$_DFFE_PP_", "u_ahb.u_ctrl.copy_q[3]$_DFFE_PN0P_",
+    "u_det._12095_", "u_ahb._0393_", "u_ahb._0394_", "u_ahb._0605_",
+    "rebuffer27598", "rebuffer27599", "rebuffer36702",
+    "remap31104", "remap31105", "remap31106", "remap31738", "remap37637", "remap37638", "remap37840",
+]
+reason = "The three new registers of CTRL.BIT_INVERT join existing leaf nets of their clocks as new sinks. The other names are the gates and repair buffers of the replaced cones of the AHB read data bit 3, the readback word's load and the bit pipeline's first data stage, which the ECO stage removes once nothing reads them (its changed_cells.txt lists them)."
 
-# ECO targets, from the plan: 3 registers and 65 gates of the cones, 2
-# repeaters on the wire across the block, and a few hold buffers on the new
-# scan links; about 20 gates of the old read data cone go dead. No start
-# cell moves or changes size.
+# ECO targets, from the plan: 3 registers and 65 gates of the cones, tap
+# buffers where a cone input's nearest start pin is over 40 um away (38),
+# repeaters every 300 um on long new wires (28), and the repair's buffers
+# on the new nets; 14 gates go dead. No start cell moves or changes size.
 [[goal]]
 figure = "cells_added"
-max    = 90
+max    = 170
 
 [[goal]]
 figure = "cells_removed"
-max    = 40
+max    = 14
 
 [[goal]]
 figure = "cells_moved"
