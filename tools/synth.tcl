@@ -54,9 +54,16 @@ read_sdc -read_dir /opt/signoff $env(SYNTH_SDC)
 # ---------------------------------------------------------------------------
 # Synthesis
 # ---------------------------------------------------------------------------
-synthesize -effort medium
+# A later build of a patched copy (SYNTH_LIKE) builds its operators as this
+# one did, so that its netlist can be proved against this layout's.
+if {[info exists env(SYNTH_LIKE)] && $env(SYNTH_LIKE) ne ""} {
+    synthesize -effort medium -like $env(SYNTH_LIKE)
+} else {
+    synthesize -effort medium
+}
 
 write_netlist -flat -paths $out_dir/$top.v
+report_choices > $out_dir/choices.txt
 
 # ---------------------------------------------------------------------------
 # Reports
