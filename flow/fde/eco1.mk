@@ -49,13 +49,20 @@ ECO1_RTL = $(addprefix $(ECO1_SRC)/,$(sort $(wildcard rtl/*.v)))
 
 eco1-synth: $(ECO1_NETLIST)
 
-$(BUILD)/stamps/eco1-synth: $(ECO1_SRC)/design.json FORCE
-	$(call stamp,$@,$(ECO1_RTL) $(SYNTH_SCRIPT) $(SDC_ALL) $(SLOW_LIB) $(SRAM_LIBS) $(TECH_LEF) $(CELL_LEF),$(NP_TAPS) $(SYNTH_VERSION))
+# The operators are built as in the base's synthesis (its choices file), so
+# that the unchanged logic comes out as in the start layout and the
+# equivalence proof of the ECO netlist against this one can decide.
+ECO1_LIKE := $(BUILD)/synth/choices.txt
+
+$(ECO1_LIKE): $(NETLIST)
+
+$(BUILD)/stamps/eco1-synth: $(ECO1_SRC)/design.json $(ECO1_LIKE) FORCE
+	$(call stamp,$@,$(ECO1_RTL) $(ECO1_LIKE) $(SYNTH_SCRIPT) $(SDC_ALL) $(SLOW_LIB) $(SRAM_LIBS) $(TECH_LEF) $(CELL_LEF),$(NP_TAPS) $(SYNTH_VERSION))
 
 $(ECO1_NETLIST): $(BUILD)/stamps/eco1-synth | views
 	@mkdir -p $(@D)
 	SYNTH_RTL="$(ECO1_RTL)" SYNTH_LIBS="$(SLOW_LIB) $(SRAM_LIBS)" SYNTH_LEFS="$(TECH_LEF) $(CELL_LEF)" \
-	SYNTH_SDC=$(SDC_FUNC) SYNTH_OUT=$(@D) SYNTH_DONT_USE="$(DONT_USE)" \
+	SYNTH_SDC=$(SDC_FUNC) SYNTH_OUT=$(@D) SYNTH_DONT_USE="$(DONT_USE)" SYNTH_LIKE=$(ECO1_LIKE) \
 	NP_TAPS=$(NP_TAPS) SYNTH_THREADS=$(THREADS) \
 	$(SYNTH_RUN) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
 
