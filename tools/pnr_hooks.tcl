@@ -65,9 +65,11 @@ proc hook_routed_repair {} {
 # meets every limit and both corners, so only the ECO's new nets and paths
 # fail, and the repair sizes and buffers those alone. It asks for no slack
 # beyond zero and routes no late net again on faster layers, so that start
-# cells and wires stay as they are.
+# cells and wires stay as they are. The hold pass is left out: on the first
+# trial it found no violation but padded seven start endpoints for coupling
+# and split four start tie nets of the SRAMs.
 proc hook_eco1_repair {} {
     global rcx_rules route_options
-    repair_routed_timing -skip_antennas -skip_layers -extract_args [list -ext_model_file $rcx_rules] \
+    repair_routed_timing -skip_antennas -skip_layers -skip_hold -extract_args [list -ext_model_file $rcx_rules] \
         -route_args $route_options
 }
