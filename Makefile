@@ -408,7 +408,7 @@ signoff: $(FINAL_GDS)
 	$(MAKE) arrival ARRIVAL_DEF=$(BUILD)/narrow/$(DESIGN).def ARRIVAL_RCX=$(RCX_MAX) || status=1; \
 	signoff run signoff/$(DESIGN)_narrow.toml -D build=$(BUILD) -j 8 --record \
 	    --out build/signoff/$(DESIGN)_narrow || status=1; \
-	$(MAKE) eco1-gds eco1-scan || status=1; \
+	$(MAKE) eco1-gds eco1-reference eco1-scan || status=1; \
 	$(MAKE) arrival ARRIVAL_DEF=$(ECO1)/$(DESIGN).def ARRIVAL_RCX=$(RCX_MAX) || status=1; \
 	signoff run signoff/$(DESIGN)_narrow_eco1.toml -D build=$(BUILD) -j 8 --record \
 	    --out build/signoff/$(DESIGN)_narrow_eco1 || status=1; \

@@ -386,7 +386,7 @@ is recorded here.
        with the patched RTL.
      - Medium
      - Text only, the ECO takes the full cones. Specification, section 9.1
-       lists three flip-flops and 65 gates (the three load and enable cones,
+       lists three flip-flops and 64 gates (the three load and enable cones,
        the XOR and the whole read-data cone of ``hrdata`` bit 3), taps and
        repeaters, and 14 dead gates removed. The read-data cone is timed
        with the AHB input paths.

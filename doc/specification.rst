@@ -636,7 +636,7 @@ below.
    * - ``u_ahb.u_ctrl.held_q[3]``, bit 3 of the held word (new)
      - load enable
      - ``hclk``
-     - 4
+     - 3
    * - ``u_ahb.u_ctrl.copy_q[3]``, the core's copy (new)
      - take detector and load mux
      - ``clk``
@@ -650,7 +650,7 @@ below.
      - ``hclk``
      - 50
 
-The change therefore adds three flip-flops and 65 gates, together with tap
+The change therefore adds three flip-flops and 64 gates, together with tap
 buffers where a cone input comes from a distant start net and repeaters on
 long new wires. The 14 gates that the replaced cones leave without loads are
 removed. The read-data cone lies on the AHB input paths and must meet their

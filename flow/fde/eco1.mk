@@ -14,9 +14,10 @@ ECO1_NETLIST := $(ECO1)/synth/$(DESIGN).v
 ECO1_CONES   := $(ECO1)/cones.tcl
 ECO1_LAYOUT  := $(ECO1)/$(DESIGN).odb
 ECO1_GDS     := $(ECO1)/$(DESIGN).gds
+ECO1_REFERENCE := $(ECO1)/reference.v
 ECO1_TREE    := rtl model tb tests/cases design.json
 
-.PHONY: eco1-src eco1-synth eco1 eco1-gds eco1-check eco1-scan eco1-function
+.PHONY: eco1-src eco1-synth eco1 eco1-gds eco1-reference eco1-scan eco1-function
 
 # ---------------------------------------------------------------------------
 # Patched copy
@@ -91,7 +92,7 @@ $(ECO1_CONES): $(ECO1_NETLIST) flow/fde/eco_cones.py $(SRAM_LEFS)
 eco1: $(ECO1_LAYOUT)
 
 $(BUILD)/stamps/eco1: $(NARROWED) $(ECO1_CONES) FORCE
-	$(call stamp,$@,$(NARROWED) $(ECO1_CONES) $(BUILD)/place/scan_chains.txt flow/fde/eco1.tcl flow/fde/channel_path.tcl flow/fde/corners.tcl $(FAST_LIB) $(FLOW_COMMON),$(PNR_VERSION))
+	$(call stamp,$@,$(NARROWED) $(ECO1_CONES) $(BUILD)/place/scan_chains.txt flow/fde/eco1.tcl flow/fde/eco_edit.tcl flow/fde/channel_path.tcl flow/fde/corners.tcl $(FAST_LIB) $(FLOW_COMMON),$(PNR_VERSION))
 
 $(ECO1_LAYOUT): $(BUILD)/stamps/eco1
 	@mkdir -p $(@D)
@@ -108,6 +109,22 @@ $(ECO1_GDS): $(BUILD)/stamps/eco1-gds
 	    --lef $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS) --gds $(CELL_GDS) $(SRAM_GDS) \
 	    > $(ECO1)/gds.log 2>&1 || { tail -20 $(ECO1)/gds.log; exit 1; }
 	@tail -3 $(ECO1)/gds.log
+
+# The base's synthesized netlist with the same cones, the functional
+# reference of sign-off's equivalence check. Against the patched copy's own
+# netlist that check left 112 registers of the FFT multipliers undecided,
+# whose operators synthesis builds anew, also when told to build them as
+# the base did. The rtl check still compares the layout with the patched RTL.
+eco1-reference: $(ECO1_REFERENCE)
+
+$(BUILD)/stamps/eco1-reference: $(NETLIST) $(ECO1_CONES) FORCE
+	$(call stamp,$@,$(NETLIST) $(ECO1_CONES) flow/fde/eco1_reference.tcl flow/fde/eco_edit.tcl $(FLOW_COMMON),$(PNR_VERSION))
+
+$(ECO1_REFERENCE): $(BUILD)/stamps/eco1-reference
+	@mkdir -p $(@D)
+	FLOW_ECO_CONES=$(ECO1_CONES) FLOW_ECO_REFERENCE=$@ $(PNR_RUN) flow/fde/eco1_reference.tcl \
+	    > $(ECO1)/reference.log 2>&1 || { tail -30 $(ECO1)/reference.log; exit 1; }
+	@grep "^eco1:" $(ECO1)/reference.log
 
 # ---------------------------------------------------------------------------
 # Checks
