@@ -500,15 +500,16 @@ never with the channel (design review finding R5). ``make noise-variance``
 runs 100 back-to-back packets on the two-ray channel at each of 9, 14, 18
 and 22 dB Eb/N0. The mean estimate must lie within four standard deviations
 of its chi-square statistics (384 degrees of freedom a packet) of the true
-variance, and the same sums with the guard period counted must fail. The
+variance, and the same sums with the guard (period 0 of 0 to 7, as the
+estimator section counts them) counted must fail. The
 table gives the figures of the check as committed.
 
 .. list-table::
    :header-rows: 1
 
    * - Eb/N0 (dB)
-     - Error with the guard (dB)
-     - Error with period 1 counted (dB)
+     - Error, period 0 left out (dB)
+     - Error, period 0 counted (dB)
      - Bound (dB)
    * - 9
      - +0.012

@@ -95,7 +95,7 @@ def main(argv=None):
     sampling_db = 10.0 * math.log10(1.0 + DEVIATIONS * deviation)
 
     print("%s channel, %d back-to-back packets per point, sums over periods %d to %d"
-          % (CASE, args.packets, first + 1, est.PREAMBLE // est.PERIOD))
+          % (CASE, args.packets, first, est.PREAMBLE // est.PERIOD - 1))
     print("%6s %8s %12s %12s %10s %10s %10s" % ("Eb/N0", "packets", "true", "estimated",
                                                 "error", "spread", "bound"))
     print("%6s %8s %12s %12s %10s %10s %10s" % ("(dB)", "", "(LSB^2)", "mean", "(dB)",
