@@ -4,9 +4,11 @@
 include = "signoff/fde.limits.toml"
 design  = "$build/eco1/src/design.json"
 
-# -D build=DIR judges a layout built in another folder
+# -D build=DIR judges a layout built in another folder, and -D start=DEF counts
+# the frozen figures against another layout (the base, for the record)
 [vars]
 build = "build/fde"
+start = "$build/narrow/fde.def"
 
 # The functional reference of equiv is the base's synthesized netlist with
 # the cones that the ECO took from the patched RTL's synthesis. Against that
@@ -26,7 +28,7 @@ gds   = "$build/eco1/fde.gds"
 # removes the gates that they leave without loads. Every other cell, the
 # pins, the outline and the clock tree stay as the narrowed revision has them.
 [frozen]
-start  = "$build/narrow/fde.def"
+start  = "$start"
 keep   = ["placement", "pins", "outline", "clock_tree"]
 except = [
     "u_ahb.u_regs.ctrl_q[3]$_DFFE_PN0P_", "u_ahb.u_ctrl.held_q[3]$_DFFE_PP_", "u_ahb.u_ctrl.copy_q[3]$_DFFE_PN0P_",

@@ -17,7 +17,7 @@ ECO1_GDS     := $(ECO1)/$(DESIGN).gds
 ECO1_REFERENCE := $(ECO1)/reference.v
 ECO1_TREE    := rtl model tb tests/cases design.json
 
-.PHONY: eco1-src eco1-synth eco1 eco1-gds eco1-reference eco1-scan eco1-function
+.PHONY: eco1-src eco1-synth eco1 eco1-gds eco1-reference eco1-scan eco1-function eco1-moved
 
 # ---------------------------------------------------------------------------
 # Patched copy
@@ -137,3 +137,21 @@ eco1-scan: $(ECO1_LAYOUT)
 # the function checks of the patched copy, as CI runs them
 eco1-function: eco1-src
 	signoff run signoff/$(DESIGN)_narrow_eco1.toml --only lock,design,bench -j 8 --out build/signoff/eco1_function
+
+# Cells moved or added against the base, counted both ways for the record:
+# sign-off's frozen figures with the base as the start, and the narrowed
+# revision's own check run on the ECO layout. They are figures and not
+# checks, since the narrowed revision has already moved many cells of the
+# base. The target fails only when a figure is missing.
+eco1-moved: $(ECO1_GDS)
+	-signoff run signoff/$(DESIGN)_narrow_eco1.toml -D build=$(BUILD) -D start=$(NARROW_BASE) \
+	    --only frozen -v -j 4 --out build/signoff/eco1_vs_base > $(ECO1)/moved_signoff.log 2>&1
+	-FLOW_CHECK_BASE=$(NARROW_BASE) FLOW_CHECK_DEF=$(ECO1)/$(DESIGN).def FLOW_CHECK_SYNTH=$(NETLIST) \
+	    FLOW_HOOKS= openroad -no_init -exit tests/flow/check_narrow.tcl > $(ECO1)/moved_check.log 2>&1
+	python3 -c 'import json, sys; \
+	figures = json.load(open(sys.argv[1]))["figures"]; \
+	names = ["cells_moved", "cells_added", "cells_removed", "cells_resized"]; \
+	missing = [n for n in names if n not in figures]; \
+	print("sign-off, against the base: " + ", ".join("%s %s" % (n, figures[n]) for n in names if n in figures)); \
+	sys.exit("eco1-moved: missing " + " ".join(missing) if missing else 0)' build/signoff/eco1_vs_base/report.json
+	@grep -h "moved and .* added of" $(ECO1)/moved_check.log || { echo "eco1-moved: no count in moved_check.log"; exit 1; }
