@@ -329,9 +329,12 @@ has been made on the current design and what it showed.
 The specification and interface text of the ECO revision (CTRL bit 3,
 BIT_INVERT) were reviewed against the requirements before the ECO was built.
 Each finding below says whether the fault holds for the RTL or only for the
-text, and names the fix and the test or run that covers it. TBD-bench stands
-for a bench run of the ECO revision whose name is not yet fixed. No result
-is recorded here.
+text, and names the fix and the test or run that covers it. The bench runs
+of the ECO revision are ``invert_switch``, ``invert_readback``,
+``invert_resets`` and ``invert_first_access``, which sign-off runs as one
+entry, each after a reset of both domains. Every bit of their cases is
+compared with the model, inverted as the expected setting requires. No
+result is recorded here.
 
 .. list-table::
    :header-rows: 1
@@ -371,7 +374,17 @@ is recorded here.
        edges at the registers' clock pins (K the fifth or sixth after S) and
        give the port count (the fourth to sixth). The switch point lies 119
        to 152 ns after W, and at most one bit per write falls between.
-     - TBD-bench
+     - Bench run ``invert_switch``. The workload case is played with
+       BIT_INVERT set throughout, then again with CTRL written every 16 to
+       48 bits. For a value sent at S, a bit whose ``bit_valid`` cycle
+       starts before the ninth ``clk`` edge after S must carry the old
+       setting, and a bit from the tenth edge on the new one. A bit at the
+       ninth edge must carry the new setting too, unless the first edge
+       after S lies within 1 ns of S. In simulation the register clock pins
+       are the ports, and these edges lie inside 119 to 152 ns after W. The
+       run also checks that at most one bit starts in that window, that
+       ``bit_data`` does not change within a ``bit_valid`` cycle, and that
+       ``bit_sop`` and the cycle of every bit equal those of the first pass.
    * - E3
      - The switch point needs the path from the core's copy to the first bit
        stage to settle in one ``clk`` period, and the text gave it neither a
@@ -409,7 +422,12 @@ is recorded here.
      - Text only. A waiting value is sent within 220 ns of the outstanding
        transfer's send edge, and every bit starting 372 ns or more after the
        outstanding write's W carries the new setting.
-     - TBD-bench
+     - Bench run ``invert_switch``, with two or three CTRL writes on
+       consecutive ``hclk`` edges and two writes one to six edges apart.
+       The first value must switch as in E2, and every bit starting 372 ns
+       or more after the first W must carry the last value. Bits in between
+       may still carry the first value, and a value written between the
+       first and the last must never appear.
    * - E7
      - With both domains reset and CTRL written at E1, the core is still in
        reset at E6, so the word is not sent there as Interface
@@ -417,14 +435,26 @@ is recorded here.
      - Low
      - Text only. The row for a write at E1 now sends the word after the
        core's release when the core is still in reset.
-     - TBD-bench
+     - Bench run ``invert_first_access``. Both domains are reset, and CTRL
+       is written with BIT_INVERT set at E1 while ``rst_n`` is held. CTRL
+       must read the new value at E2, CTRL_PENDING must still read 1 after
+       E6, and every bit of the case played after the core's release must
+       be inverted. The same run writes CTRL at each of E1 to E5 after a
+       fabric reset while bits flow, and checks the switch as for a value
+       sent at E6, or at E7 for the write at E5.
    * - E8
      - A fabric reset after the repeated transfer is sent but before the
        core takes it delivers nothing, so the first bit is not inverted
        although CTRL held BIT_INVERT 1 at C2.
      - Low
      - Text only. Interface Specification, section 4.2 names that case.
-     - TBD-bench
+     - Bench run ``invert_resets``. With BIT_INVERT written before a core
+       reset, the fabric is reset at each of H1 to H8 and H16 after C2, and
+       the first bits of the case that follows are checked. A fabric reset
+       that falls before H4 must leave BIT_INVERT at 0, and one 300 ns or
+       more after C2 must leave it at 1. In between, the ports do not show
+       whether the repeated transfer was sent or taken, so either value
+       passes and the run prints the one it saw.
    * - E9
      - The port row and the revision text said ``bit_data`` is inverted
        while BIT_INVERT is 1, which misses the four-stage lag, so a checker
