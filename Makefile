@@ -391,9 +391,10 @@ ci:
 # ---------------------------------------------------------------------------
 # Every stage to GDS, then the project's own checks of what the sign-off
 # command does not measure, then the command itself, and the same for the
-# narrowed revision built on that layout. Every step runs, and the target
-# fails if any of them failed. The two sign-off runs go one after the
-# other, since together they need more memory than the machine has.
+# narrowed revision built on that layout and for the ECO revision built on
+# that one. Every step runs, and the target fails if any of them failed. The
+# sign-off runs go one after the other, since two together need more memory
+# than the machine has.
 scan-final: $(FINAL_GDS)
 	$(MAKE) -f tests/scan/Makefile shift \
 	    NETLIST=$(BUILD)/final/$(DESIGN).v CHAINS=$(BUILD)/place/scan_chains.txt
@@ -408,7 +409,7 @@ signoff: $(FINAL_GDS)
 	$(MAKE) arrival ARRIVAL_DEF=$(BUILD)/narrow/$(DESIGN).def ARRIVAL_RCX=$(RCX_MAX) || status=1; \
 	signoff run signoff/$(DESIGN)_narrow.toml -D build=$(BUILD) -j 8 --record \
 	    --out build/signoff/$(DESIGN)_narrow || status=1; \
-	$(MAKE) eco1-gds eco1-reference eco1-scan || status=1; \
+	$(MAKE) eco1-gds eco1-reference eco1-scan eco1-moved || status=1; \
 	$(MAKE) arrival ARRIVAL_DEF=$(ECO1)/$(DESIGN).def ARRIVAL_RCX=$(RCX_MAX) || status=1; \
 	signoff run signoff/$(DESIGN)_narrow_eco1.toml -D build=$(BUILD) -j 8 --record \
 	    --out build/signoff/$(DESIGN)_narrow_eco1 || status=1; \
