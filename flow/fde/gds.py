@@ -13,6 +13,7 @@ parser.add_argument("--out", required=True)
 parser.add_argument("--lef", nargs="+", required=True)
 parser.add_argument("--gds", nargs="+", required=True)
 parser.add_argument("--top", default="fde")
+parser.add_argument("--keep-npc", action="store_true", help="leave NPC gaps between cells unmerged")
 args = parser.parse_args()
 
 # ---------------------------------------------------------------------------
@@ -75,6 +76,32 @@ for layer_number in (67, 68, 69, 70, 71, 72):
         if shape.is_box() or shape.is_polygon() or shape.is_path():
             final_top.shapes(drawing_layer).insert(shape)
             copied += 1
+
+# ---------------------------------------------------------------------------
+# NPC merge
+# ---------------------------------------------------------------------------
+# Some abutting cells leave their nitride poly cut shapes less than the
+# 0.27 um spacing apart (o21ai_1 beside and2_0 leaves a 0.16 um notch), which
+# the rules require to be merged by hand. Every gap and notch under 0.27 um
+# is filled in the top cell (a closing by 0.134 um, since the gaps lie on the
+# 5 nm grid), and the merged layer must then pass its width and spacing
+# rules.
+npc_layer = final.layer(95, 20)
+npc = db.Region(final_top.begin_shapes_rec(npc_layer)).merged()
+half_space = int(round(0.134 / final.dbu))
+fills = npc.sized(half_space).sized(-half_space) - npc
+if not args.keep_npc:
+    final_top.shapes(npc_layer).insert(fills)
+    npc = (npc + fills).merged()
+min_npc = int(round(0.27 / final.dbu))
+npc_errors = [("spacing", pair) for pair in npc.space_check(min_npc).each()]
+npc_errors += [("width", pair) for pair in npc.width_check(min_npc).each()]
+for rule, pair in npc_errors[:10]:
+    box = pair.bbox()
+    print(f"gds: NPC {rule} under 0.27 um at ({box.center().x * final.dbu:.3f}, {box.center().y * final.dbu:.3f})")
+print(f"gds: {fills.count()} NPC gaps under 0.27 um" + (" left open" if args.keep_npc else " filled"))
+if npc_errors:
+    sys.exit(f"gds: {len(npc_errors)} NPC width or spacing errors remain")
 
 final.write(args.out)
 print(f"gds: {len(list(final.each_cell()))} cells, {copied} pin shapes copied to datatype 20")
