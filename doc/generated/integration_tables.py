@@ -213,7 +213,7 @@ def read_models(label, folder):
 
 
 revisions = []
-for label, folder in (("base", args.base), ("narrowed", args.narrow), ("ECO revision 1", args.eco)):
+for label, folder in (("base", args.base), ("narrowed", args.narrow), ("ECO", args.eco)):
     models = read_models(label, folder)
     pin_rows = read_pins(folder)
     for corner in CORNERS:
