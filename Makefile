@@ -57,7 +57,7 @@ export FLOW_NETLIST      := $(NETLIST)
 export FLOW_THREADS      := $(THREADS)
 export FLOW_HOOKS        := $(PNR_HOOKS)
 
-.PHONY: all views synth floorplan place clock route eco gds image image-final area-classes area-classes-bad check check-bad equiv equiv-narrow equiv-rtl equiv-rtl-bad bench cases noise-variance scan check-stage-bad xprop ci scan-final signoff clean FORCE
+.PHONY: all views synth floorplan place clock route eco gds image image-final image-pipes area-classes area-classes-bad check check-bad equiv equiv-narrow equiv-rtl equiv-rtl-bad bench cases noise-variance scan check-stage-bad xprop ci scan-final signoff clean FORCE
 all: place
 
 # stamp NAME, FILES, WORDS: hash the files' content and the words
@@ -233,6 +233,12 @@ image-final: $(BUILD)/final/$(DESIGN).png
 $(BUILD)/final/$(DESIGN).png: $(FINAL_GDS) flow/fde/image.tcl
 	FLOW_IMAGE_DEF=$(BUILD)/final/$(DESIGN).def FLOW_IMAGE=$@ \
 	$(IMAGE_RUN) flow/fde/image.tcl > $(BUILD)/final/image.log 2>&1 || { tail -20 $(BUILD)/final/image.log; exit 1; }
+
+# the bit pipelines' stages and pins of the routed base, with an earlier
+# run's base above it when BEFORE_DEF names its DEF
+image-pipes: $(FINAL_GDS) flow/fde/pipes_image.py
+	python3 flow/fde/pipes_image.py --out $(BUILD)/final/pipes.png \
+	    --def $(if $(BEFORE_DEF),"before=$(BEFORE_DEF)") "base=$(BUILD)/final/$(DESIGN).def"
 
 check: $(PLACED)
 	FLOW_CHECK_DEF=$(BUILD)/floorplan/$(DESIGN).def FLOW_CHECK_STAGE=floorplan FLOW_HOOKS= \
