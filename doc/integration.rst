@@ -10,24 +10,28 @@ FDE Integration Notes
 ========
 
 The FDE block is one flat hard block, ``fde``, with eight SRAMs inside. It
-is delivered in two revisions with the same netlist up to antenna diodes:
-the base revision and the narrowed revision ``fde_narrow``, which gives up a
-strip along the east edge to the east neighbour (section 8). Both revisions
-keep the cell name ``fde``.
+is delivered in three revisions with the same ports and cell name ``fde``:
+the base revision, the narrowed revision ``fde_narrow``, which gives up a
+strip along the east edge to the east neighbour (section 8), and ECO
+revision 1, ``fde_narrow_eco1``, which adds CTRL bit 3 (BIT_INVERT) to the
+narrowed revision's routed layout (section 9). The chip takes the ECO
+revision. The base and the narrowed revision have the same netlist up to
+antenna diodes.
 
-Every figure in these notes comes from run 59, which is ``make signoff``
-from a clean checkout at commit f806022. The tables in sections 1 to 3 are
-generated from the hand-off views of that run's routed layouts, and
+Every figure in these notes comes from run 63, which is ``make signoff``
+from a clean checkout at commit ef392be. The tables in sections 1 to 3
+are generated from the hand-off views of that run's routed layouts, and
 ``make integration-tables RUN=n`` writes them again from the views of a
-later run. Both revisions are signed off (SIGNOFF PASS). The open items,
-which are against figures of the requirements and not sign-off checks, are
-listed with their figures in section 9.
+later run. All three revisions are signed off (SIGNOFF PASS). The open items, which are against figures of the
+requirements and not sign-off checks, are listed with their figures in
+section 10.
 
 .. include:: generated/outline.rst
 
 The strip is 3% of the base's die width rounded up to whole placement sites,
 as the specification gives it (Narrowed Revision ``fde_narrow``). No macro
-and no south pin lies in it.
+and no south pin lies in it. The ECO revision keeps the narrowed revision's
+outline and every pin.
 
 2. Pins
 =======
@@ -80,6 +84,16 @@ read from the models by ``doc/generated/integration_tables.py``.
 
 .. include:: generated/port_timing.rst
 
+Each east output leaves from the last stage of its pipeline, which stands
+about 130 um west of the narrowed revision's east core edge beside its pin.
+The stages are spread along the route from the detector (FDE
+Frequency-Domain Equalizer and Detector, section 6.2), so the three outputs
+launch within 0.4 ns of one another. The next table gives each output's
+latest arc, with run 59's base of release 1.0 for comparison, where the last
+stage of ``bit_data`` stood at the west edge.
+
+.. include:: generated/east_outputs.rst
+
 A negative setup time means that the data may arrive after the clock edge at
 the pin, and a negative hold time that it may change before that edge,
 because the clock reaches the block's registers later than the data does.
@@ -105,44 +119,52 @@ boundary within the port budgets. The floor of 2.6 ns protects the
 neighbours' hold, because a tree much faster than theirs would launch data
 into their registers before their own clock has arrived.
 
-Both revisions meet the window. The table gives run 59's figures at ss.
+Every revision meets the window. The table gives run 63's figures at ss.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Window
-     - Base, run 59
-     - Narrowed, run 59
+     - Base
+     - Narrowed
+     - ECO
    * - arrival at the registers and SRAM clock pins, project's arrival script
      - 2.6 to 3.2 ns
-     - 2.776 to 3.080 ns
-     - 2.776 to 3.084 ns
+     - 2.790 to 3.120 ns
+     - 2.791 to 3.121 ns
+     - 2.791 to 3.121 ns
    * - skew, project's arrival script
      - at most 0.6 ns
-     - 0.304 ns
-     - 0.308 ns
+     - 0.330 ns
+     - 0.330 ns
+     - 0.330 ns
    * - arrival at the west port registers (``smp_*``)
      -
-     - 2.867 to 3.009 ns
-     - 2.867 to 3.009 ns
+     - 2.984 to 3.020 ns
+     - 2.984 to 3.020 ns
+     - 2.984 to 3.020 ns
    * - arrival at the east port registers (``bit_*``)
      -
-     - 2.899 to 2.943 ns
-     - 2.899 to 2.943 ns
+     - 2.971 to 2.995 ns
+     - 2.977 to 3.000 ns
+     - 2.978 to 3.002 ns
    * - skew, sign-off
      - at most 0.6 ns
-     - 0.312 ns
-     - 0.315 ns
+     - 0.332 ns
+     - 0.331 ns
+     - 0.331 ns
    * - mean latency, sign-off
      -
-     - 2.942 ns
-     - 2.944 ns
+     - 2.950 ns
+     - 2.951 ns
+     - 2.952 ns
 
 ``clk`` enters on the west edge at the height of the lower belt, the
 corridor between the south and middle rows of SRAMs, and the tree runs only
 in the belts, channels and the vertical gaps between SRAMs. The narrowed
-revision keeps that entry. The insertion delay in the port timing tables is
+and ECO revisions keep that entry, and the ECO revision's three new
+registers join existing leaf nets of their clocks. The insertion delay in the port timing tables is
 read from the models at an ideal edge on the pin, so it differs from the
 arrival script's figure, which is the one judged against the window.
 
@@ -198,7 +220,8 @@ Specification, section 4).
 ``test_mode`` and ``scan_en`` are held low in operation. In scan shift
 both are high, both clocks run at 20 MHz, and eight chains run from
 ``scan_in[k]`` to ``scan_out[k]``: chains 0 to 6 on ``clk`` (2,189 or 2,190
-flip-flops each) and chain 7 on ``hclk`` (207 flip-flops). In ``test_mode``
+flip-flops each) and chain 7 on ``hclk`` (207 flip-flops). In the ECO
+revision chain 6 holds 2,190 and chain 7 209 flip-flops (section 9). In ``test_mode``
 the reset synchronizer is bypassed, so ``rst_n`` reaches every core register
 directly. While ``scan_en`` is high every SRAM's chip selects are held
 inactive, so the shift neither reads nor writes an SRAM and their contents
@@ -216,26 +239,32 @@ every SRAM, as the specification sets it.
    :header-rows: 1
 
    * - Figure
-     - Base, run 59
-     - Narrowed, run 59
+     - Base, run 63
+     - Narrowed, run 63
+     - ECO, run 63
    * - total power at tt
-     - 128.6 mW
+     - 128.7 mW
+     - 128.8 mW
      - 128.8 mW
    * - SRAMs
-     - 52.0 mW
-     - 52.0 mW
+     - 51.9 mW
+     - 51.9 mW
+     - 51.9 mW
    * - clock network
+     - 22.3 mW
      - 22.2 mW
      - 22.2 mW
    * - leakage
      - 0.10 mW
      - 0.10 mW
+     - 0.10 mW
    * - worst static IR drop in the block
+     - 0.745 mV (0.041%)
      - 0.745 mV (0.041%)
      - 0.745 mV (0.041%)
 
 The specification gives the block 2% of each rail for its static IR drop.
-Run 59's drop of 0.041% takes about 2% of that share. The drop in the chip
+Run 63's drop of 0.041% takes about 2% of that share. The drop in the chip
 grid up to the block's straps comes on top of it.
 
 6. Supplies
@@ -251,9 +280,10 @@ grid's pitch. Signals never use met5. The SRAM supplies (``vccd1``,
 7.1 Files
 ---------
 
-``make handoff`` writes the views of both revisions from their routed
-layouts, the base into ``build/fde/handoff/`` and the narrowed revision
-into ``build/fde/handoff_narrow/``, with the same file names. The routed
+``make handoff`` writes the views of the three revisions from their routed
+layouts, the base into ``build/fde/handoff/``, the narrowed revision into
+``build/fde/handoff_narrow/`` and the ECO revision into
+``build/fde/handoff_eco1/``, with the same file names. The routed
 layouts themselves are build products of ``make signoff``. The timing models
 and the SPEF are written once for each corner, each corner in a layout
 session of its own, because a session that holds several corners gives the
@@ -334,8 +364,8 @@ with the ss or ff SPEF.
 7.3 Read-back check
 -------------------
 
-``make handoff-check`` reads every view of both revisions back into a fresh
-session. It checks the abstract's pins, supplies and obstructions, each row
+``make handoff-check`` reads every view of the three revisions back into a
+fresh session. It checks the abstract's pins, supplies and obstructions, each row
 of the pin table against its LEF pin shape and edge, every model's pins
 against the LEF, the clock-to-output arc falling from ss to ff, the netlist
 with each corner's SPEF and ``fde_func.sdc``, the power netlist with
@@ -351,18 +381,77 @@ In the narrowed revision the east edge and the east pins move west by the
 strip width, and the east pins keep their y coordinates, order and spacing.
 The SRAMs, the clock entry and the west and south pins keep their
 coordinates, so the neighbours to the west and south see no change. The
-tables of sections 1 and 2 give both revisions' outlines and pins. In run
-59 the narrowed revision moved or added 13.21% of the standard cells (at
+tables of sections 1 and 2 give the revisions' outlines and pins. In run
+63 the narrowed revision moved or added 13.24% of the standard cells (at
 most 25%), and its synthesized cells take 45.4% of the reduced free area.
-Its sign-off read +0.680 ns of setup slack at ss and +0.081 ns of hold
-slack at ff, against +0.897 and +0.084 ns for the base, and its clock
-arrival at ss is 2.776 to 3.084 ns with 0.308 ns of skew.
+Its sign-off read +0.558 ns of setup slack at ss and +0.076 ns of hold
+slack at ff, against +0.929 and +0.078 ns for the base, and its clock
+arrival at ss is 2.791 to 3.121 ns with 0.330 ns of skew.
 
-9. Open Items
-=============
+9. ECO Revision
+===============
+
+ECO revision 1 is the narrowed revision's routed layout with CTRL bit 3,
+BIT_INVERT, added by a scripted functional ECO. The ports, the pins, the
+outline, the SRAMs and the clock entry are those of the narrowed revision,
+and the views have the same file names (section 7). The changes that the
+top sees are in the register map and on ``bit_data``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Item
+     - ECO revision
+   * - CTRL bit 3
+     - BIT_INVERT, read and write, reset 0. CTRL still resets to
+       0x0000_0007. In the 1.0 revisions bit 3 reads 0 and a write to it has
+       no effect.
+   * - ``bit_data``
+     - Inverted while the core's copy of BIT_INVERT is 1. ``bit_valid``,
+       ``bit_sop`` and the bit timing do not change. A write reaches the
+       bits 119 to 152 ns after the write's data phase, at most one bit
+       falls in that window, and no bit is ever half inverted (FDE
+       Interface Specification, section 5.2).
+   * - resets
+     - A core reset returns the core's BIT_INVERT to 0 until the repeated
+       CTRL transfer restores the written value, before any bit leaves. A
+       fabric reset leaves the core's copy as it was, so ``bit_data`` can
+       stay inverted while CTRL reads 0x0000_0007 (FDE Interface
+       Specification, sections 4.2 and 4.3).
+   * - scan
+     - Three flip-flops more: CTRL bit 3 and its held bit in chain 7 on
+       ``hclk`` (209 flip-flops), the core's copy in chain 6 on ``clk``
+       (2,190 flip-flops, like chains 0 to 5). Every chain keeps its ports.
+   * - port timing
+     - The port arcs of the ECO revision's models are given in section 3.2.
+       At ss the setup time of the AHB-Lite inputs grows from 2.927 to
+       4.168 ns and their hold time from 0.435 to 0.470 ns, because the
+       read-data cone of ``hrdata[3]`` is new and takes the address through
+       tap buffers. The AHB-Lite outputs' clock-to-output grows by about
+       0.05 ns and the ``hclk`` insertion delay by up to 0.04 ns, from the new
+       sinks on its leaf nets. The setup time of ``scan_in`` against ``hclk``
+       grows by 0.15 ns, since chain 7 gained two flip-flops. The arcs of
+       ``smp_*`` and ``bit_*`` change by 0.001 ns at most, and those of
+       ``hresetn`` by up to 0.04 ns.
+       Every arc stays within the budgets of section 3.1.
+
+Software must write the reserved bits of CTRL as 0 on every revision,
+because a 1 in bit 3 inverts ``bit_data`` on the ECO revision.
+
+The ECO kept every cell of the narrowed revision in its place and master,
+the clock tree, the pins and the outline. In run 63 sign-off counted
+138 cells added (the 3 flip-flops and 64 gates, with tap buffers,
+repeaters and the routed repair's buffers), 14 removed, none moved or resized, and 573 nets routed again.
+Its sign-off read +0.558 ns of setup slack at ss and +0.076 ns of hold slack
+at ff, the same as the narrowed revision, and its clock arrival at ss is
+2.791 to 3.121 ns with 0.330 ns of skew.
+
+10. Open Items
+==============
 
 The block's open items are those of the sign-off's pending list. The table
-gives each with its run 59 figure.
+gives each with its run 63 figure.
 
 .. list-table::
    :header-rows: 1
@@ -370,14 +459,18 @@ gives each with its run 59 figure.
 
    * - Item
      - Revision
-     - Run 59
+     - Run 63
    * - size
-     - both
-     - 80,874 synthesized cells (80,282 logic cells by sign-off) against
-       about 38,000 in the requirements.
+     - all three
+     - 80,874 synthesized cells (80,282 logic cells by sign-off, 80,342 in
+       the ECO revision) against about 38,000 in the requirements.
    * - narrowed revision's utilization
      - ``fde_narrow``
      - Synthesized cells at 45.4% of the reduced free area against about
        48%, because at the real size the 3% strip takes about a twentieth of
        the free area, not a tenth. Every other condition of the narrowed
        revision is met (section 8).
+
+In every revision a STATUS read whose address phase is at H4 after the core
+leaves reset can show neither CORE_RESET nor CTRL_PENDING. FDE Interface
+Specification, section 3.2 states it as a known deviation.

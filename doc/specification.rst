@@ -72,7 +72,7 @@ the slow corner. The neighbours build their trees to the same figure, because
 both data interfaces cross the boundary in one cycle. A tree much faster than
 the neighbours' would break their hold, so the arrival at the port registers
 must also be at least 2.6 ns at the slow corner. The window of 2.6 to 3.2 ns
-holds in both revisions.
+holds in every revision.
 
 2.3 Resets
 ----------
@@ -351,8 +351,13 @@ R180 only, so their met4 pins stay on horizontal edges.
 The data path runs west to east along the upper belt through the forward
 transform, turns in the east beside the weight SRAM, and runs back west along
 the lower belt through the inverse transform into the FIFO. The detector takes
-the FIFO's read edge at the west end of the upper belt, and its three output
-bits cross to the east pins through registers along the north channel. The
+the FIFO's read edge at the west end of the upper belt. Each of its three
+output bits crosses to the east pins through a pipeline of four registers,
+which the placement spreads evenly along the shortest channel path from the
+detector's output register to the pin. The last stage stands just west of
+the band that the narrowed revision packs anew (about 130 um west of the
+narrowed core's east edge), beside its pin, so every stage drives about a
+quarter of the path and the narrowed revision leaves the pipeline in place. The
 estimator and the AHB slave sit in the south channel beside the south pins and
 the weight SRAM's write edge.
 
