@@ -187,6 +187,49 @@ The run ``overrun_tail`` plays overrun_tail, the overrun case with 599
 further samples at the rated rate after the lost one, so that the rated input
 meets the reads of the blocks queued during the overrun.
 
+The ECO revision's testbench patch (``eco/eco1_tb.patch``) adds four runs
+that check BIT_INVERT against FDE Interface Specification, section 5.2, and
+changes ``registers`` to read CTRL as 0xF after writing all ones. Sign-off
+takes at most twelve runs, so the patched design.json plays ``gaps`` and
+``odd`` as one entry and the four new runs as another, each run after a reset
+of both domains. Every bit of their cases is compared with the model,
+inverted as the expected setting requires.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Run
+     - Checks
+   * - ``invert_switch``
+     - The workload with BIT_INVERT set throughout, then with 80 CTRL writes
+       spread through its five packets: single writes, two or three on
+       consecutive ``hclk`` edges, and pairs one to six edges apart. A value
+       sent at S must switch at the ninth ``clk`` edge after S, or at the
+       tenth when the first edge lies within 1 ns of S, inside 119 to 152 ns
+       after the write. At most one bit may start in that window, no bit may
+       change within its cycle, ``bit_sop`` and every bit's cycle must match
+       the first pass, and every bit from 372 ns after the first of several
+       writes must carry the last value.
+   * - ``invert_readback``
+     - CTRL reads back for twelve values, during and after the write, and
+       through a core reset and a fabric reset.
+   * - ``invert_resets``
+     - ``rst_n`` alone and ``hresetn`` alone in mid-traffic with the bit set,
+       fabric resets during a transfer and at H1 to H8 and H16 after C2. No
+       bit may leave within 1,145 cycles of C2, and the first bits must carry
+       the value that the text gives for each case.
+   * - ``invert_first_access``
+     - A CTRL write at each of E1 to E5 after a fabric reset, switching as for
+       a send at E6 (E7 for the write at E5), a write at H1 after C2 in both
+       polarities, and a write at E1 with both domains reset while ``rst_n``
+       is held, after which every bit must be inverted.
+
+Each new check was seen to fail on a copy of the patched RTL with one of 14
+faults switched on, among them the inversion forced on, the switch one cycle
+late or early, bit 3 read back as 0, the core's copy reset to 1, no repeat
+after a core reset and the core's copy cleared by a fabric reset.
+
 3. Figures
 ==========
 
@@ -255,6 +298,11 @@ logic behind them:
 * Scan shift and ``test_mode``, which stay low.
 * Two core events of one kind within four ``clk`` cycles, which are merged.
 * Any ``clk`` period other than the one given by ``+period_ns``.
+* In the ECO revision, the outcome of a fabric reset between H4 and 300 ns
+  after C2. The ports do not show when the repeated CTRL transfer is sent or
+  taken, so ``invert_resets`` accepts either setting there and prints the
+  one seen (nothing was delivered for resets at H4 to H8, and the value was
+  delivered at H16).
 
 6. Results
 ==========
