@@ -614,3 +614,43 @@ record says otherwise. Placement figures are estimates without a clock tree.
      - 0
      - 1,066,343 um2 of cells
      - ``make signoff`` from a clean checkout: SIGNOFF PASS for the base (29 checks) and the narrowed revision (30 checks), arrival 2.776 to 3.080 ns (``18-eco-setup-and-signoff.rst``)
+   * - 60
+     - f85bd28 to c5fe852
+     - ECO revision 1, trials
+     - 0.369
+     - 0
+     - 0.079
+     -
+     -
+     - 148 cells added
+     - bit pipelines along their route (``bit_data`` last stage 39 -> 1,979 um); ECO trials: taps, repeaters, locked start cells, no hold pass, equivalence reference (``19-east-bits-and-eco1.rst``)
+   * - 61
+     - c5fe852
+     - sign-off, three levels
+     - 0.929
+     - 0
+     - 0.078
+     - 0
+     - 2
+     - 1,071,056 um2 of cells
+     - ``make signoff`` from a clean checkout: base FAIL on two ``npc.2`` markers (28 passed), narrowed PASS (30), ECO FAIL on the bench runs that the testbench patch then changed (26 passed) (``19-east-bits-and-eco1.rst``)
+   * - 62
+     - f806022
+     - hand-off views
+     - 0.872
+     - 0
+     - 0.089
+     -
+     -
+     -
+     - run 59's base rebuilt (same stage figures) for its east outputs' clock-to-output (``19-east-bits-and-eco1.rst``)
+   * - 63
+     - ef392be
+     - sign-off, three levels
+     - 0.929
+     - 0
+     - 0.078
+     - 0
+     - 0
+     - 1,071,056 um2 of cells
+     - ``make signoff`` from a clean checkout: SIGNOFF PASS for the base (29 checks), the narrowed revision (30) and ECO revision 1 (30, goals met: 0 moved, 138 added); the ECO's release run PASS (31); release 1.1 (``19-east-bits-and-eco1.rst``)
