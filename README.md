@@ -16,95 +16,115 @@ per-survivor noise prediction, which sends one bit every four cycles
 each packet's preamble and writes the weights and predictor taps. Control and
 status are on an AHB-Lite port on a 50 MHz fabric clock. The specification is
 `doc/specification.rst`, the ports and registers are in `doc/interface.rst`,
-and the notes for chip integration of both revisions are in
+and the notes for chip integration of the three revisions are in
 `doc/integration.rst`.
 
-<img src="doc/img/fde_routed.png" alt="Routed layout of the base, run 59" width="560">
+<img src="doc/img/fde_routed.png" alt="Routed layout of the base, run 63" width="560">
+
+<img src="doc/img/bit_pipes.png" alt="East bit pipelines, run 59 above run 63" width="360">
+
+The second picture (`make image-pipes`) shows the four stages of each east
+bit pipeline, drawn larger from the first stage to the last, and the line to
+its pin, in run 59's routed base (above) and run 63's (below): `bit_data`
+in red, `bit_sop` in blue and `bit_valid` in green, over the SRAM
+footprints.
 
 ## Status
 
-Every figure below comes from run 59, which is `make signoff THREADS=8` in a
-fresh clone at commit f806022 with an empty `build/`
-(`runs/18-eco-setup-and-signoff.rst`). It synthesized the RTL, ran every
-layout stage to GDS, the project's own checks, the whole sign-off of the base
-with `--record` (which wrote `runs/signoff.csv`), then built the narrowed
-revision and ran its sign-off. The base ended in **SIGNOFF PASS** (29 checks
-passed; frozen, rebuilt, levels, faults and record not applicable).
-The narrowed revision ended in **SIGNOFF PASS** as well (30 checks passed,
-`frozen` among them; rebuilt, levels, faults and record not applicable).
-The hand-off views of both revisions were written from run 59's layouts and
+Every figure below comes from run 63, which is `make signoff THREADS=8` in a
+fresh clone at commit ef392be with an empty `build/`
+(`runs/19-east-bits-and-eco1.rst`). It synthesized the RTL, ran every layout
+stage to GDS, the project's own checks and the whole sign-off of the base with
+`--record` (which wrote `runs/signoff.csv`), then built the narrowed revision
+and ran its sign-off, then built ECO revision 1 on the narrowed routed layout
+and ran its sign-off. All three ended in **SIGNOFF PASS**: the base with 29
+checks passed (frozen, rebuilt, levels, faults and record not applicable), the
+narrowed revision with 30 (`frozen` among them; rebuilt, levels, faults and
+record not applicable) and ECO revision 1 with 30 (`frozen` and the ECO's
+goals among them; rebuilt, levels, faults and record not applicable). The
+hand-off views of all three revisions were written from run 63's layouts and
 read back (`make handoff`, `make handoff-check`), and the tables of
-`doc/integration.rst` come from them. The RTL was frozen at 979e98f and
-changed once since, to hold the SRAM chip selects inactive in scan shift
-(8afdcdc, `runs/15-scan-chip-selects.rst`).
+`doc/integration.rst` come from them. **Release 1.1** is commit ef392be, the
+commit of run 63.
+After run 63 the ECO revision also passed sign-off's release bars on its
+build: `signoff run signoff/fde_narrow_eco1.toml --release` ended in SIGNOFF
+PASS with 31 checks, its `record` check finding every figure within 2% of
+`runs/signoff.csv` (record 19). The commits after ef392be add documents, a
+picture target and the pending rows' run 63 figures, and change no RTL,
+constraint, layout script or sign-off configuration file.
+
+Release 1.1 differs from release 1.0 (f806022) in three ways. The east bit
+pipelines are placed along their route, so each output leaves from a
+register beside its pin (`bit_data` at ss: 5.734 ns clock-to-output in run
+59, 4.043 ns in run 63). The GDS merge fills the nitride poly cut gaps
+that two abutting cells can leave (`runs/19-east-bits-and-eco1.rst`,
+section 3). ECO revision 1, `fde_narrow_eco1`, adds CTRL bit 3
+(BIT_INVERT), which inverts `bit_data`, by a scripted ECO on the narrowed
+revision's routed database (`flow/fde/eco1.tcl`): no cell of the narrowed revision moved or resized, 138 cells added and 14 removed, 573 nets routed again, setup at ss unchanged at +0.558 ns. `rtl/` is still
+release 1.0's, and the ECO's RTL, model and testbench changes are the
+patches in `eco/`. The chip takes the ECO revision.
 
 Two items stay open in `signoff/pending`, both against figures of the
 requirements that the design cannot meet as the requirements state them:
 the size (80,282 logic cells against about 38,000, because the estimator
 and the transforms need far more than the requirements' estimate; the
 cause is in `runs/01-first-synthesis.rst`) and the narrowed revision's
-utilization (45.4% of the reduced free area against about 48%, because at the
-real size the 3% strip takes about a twentieth of the free area, not a
+utilization (45.4% of the reduced free area against about 48%, because at
+the real size the 3% strip takes about a twentieth of the free area, not a
 tenth). Both are project rows, not sign-off checks.
-
-After run 59 both revisions also passed sign-off's release bars on its
-build: `signoff run signoff/fde.toml --release` ended in SIGNOFF PASS with
-30 checks and the same for `fde_narrow` with 31, each `record` check finding
-every figure within 2% of `runs/signoff.csv` (record 18). **Release 1.0** is
-commit f806022, the commit of run 59. The commits after it add make
-targets, a model check and documents, and change no RTL, constraint, layout
-script or sign-off configuration file; the text of the pending rows was
-updated with run 59's figures.
 
 ## Targets and results
 
-The table gives each target of the specification with run 59's figure for
-both revisions. Timing is sign-off's, on the routed layout extracted at each
-corner. Clock arrival is the project's arrival script, which reads every
-register and SRAM clock pin.
+The table gives each target of the specification with run 63's figure for
+the three revisions. Timing is sign-off's, on the routed layout extracted at
+each corner. Clock arrival is the project's arrival script, which reads
+every register and SRAM clock pin.
 
-| Target | Specification | Base, run 59 | Narrowed, run 59 |
-|---|---|---|---|
-| Core clock at ss, 1.60 V, 100 C, 5% OCV, 0.38 ns uncertainty | 12.82 ns | met: setup +0.897 ns at ss (+0.962 on core-clock data), +2.612 at tt, +3.384 at ff | met: +0.680 ns at ss, +2.612 at tt, +3.384 at ff |
-| Hold, 50 ps uncertainty | >= 0 at every corner | met: +0.271 ns at ss, +0.149 at tt, +0.084 at ff, both modes | met: +0.271 ns at ss, +0.149 at tt, +0.081 at ff, both modes |
-| Fabric clock, 0.6 ns uncertainty | 20 ns | met, in the slack above (worst: `hresetn` recovery, +0.897 ns at ss) | met (`hresetn` recovery +0.897 ns at ss) |
-| Modes | functional and scan shift at 20 MHz | met: both timed at ss, tt and ff, 48 slack items pass; shift setup +7.464 ns at ss | met: 48 slack items pass; shift setup +7.464 ns at ss |
-| Core-clock arrival at ss | 2.6 to 3.2 ns | met: 2.776 to 3.080 ns | met: 2.776 to 3.084 ns |
-| Core-clock skew | <= 0.6 ns | met: 0.304 ns at ss by the arrival script, 0.312 ns by sign-off | met: 0.308 ns at ss by the arrival script, 0.315 ns by sign-off |
-| Clock slew at the registers, tt | <= 150 ps | met: 122.0 ps | met: 122.0 ps |
-| Slew, load and fanout limits | met | met: no pin over a limit at any corner | met: no pin over a limit |
-| Throughput | >= 19.5 Mbit/s | met: 19.501 Mbit/s | same netlist |
-| Estimator, preamble end to weights ready | <= 1,400 cycles | met: 590 cycles | same netlist |
-| Outline | about 1.25:1, long side east-west, die at most 3,820,000 um2 | met: die 2,180.40 x 1,751.68 um (3,819,363 um2), core 1.249:1 | met: die 2,114.62 x 1,751.68 um, east strip of 65.78 um (3.02%) given up |
-| Starting utilization over the free area | 43% | 42.7% (823,718 um2 of synthesized cells) | see the last row |
-| Layers | signals met1 to met4, met5 supply only | met: no signal wire on met5 | met |
-| Static IR drop, 4 mW a SRAM | <= 2% a rail | met: 0.041% (0.745 mV) | met: 0.041% (0.745 mV) |
-| DRC, LVS, antennas, routing | clean | met: 0 DRC markers, LVS clean, no antenna or router violation | met: 0 DRC markers, LVS clean, no antenna or router violation |
-| Size | about 38,000 cells | **open**: 80,282 logic cells (`NP_TAPS` = 1), 80,874 synthesized | same netlist |
-| Narrowed revision | 3% strip, at most 25% of cells moved or added, about 48% utilization | - | 13.21% of cells moved or added; SRAMs, clock pin and west and south pins unmoved, east pins' order and spacing kept (165 checks pass); **open**: synthesized cells 45.4% of the reduced free area (58.8% placed) against about 48% |
+| Target | Specification | Base, run 63 | Narrowed, run 63 | ECO revision 1, run 63 |
+|---|---|---|---|---|
+| Core clock at ss, 1.60 V, 100 C, 5% OCV, 0.38 ns uncertainty | 12.82 ns | met: setup +0.929 ns at ss, +2.694 at tt, +3.449 at ff | met: +0.558 ns at ss, +2.694 at tt, +3.449 at ff | met: +0.558 ns at ss, +2.647 at tt, +3.424 at ff |
+| Hold, 50 ps uncertainty | >= 0 at every corner | met: +0.358 ns at ss, +0.173 at tt, +0.078 at ff, both modes | met: +0.358, +0.173, +0.076 | met: +0.360, +0.173, +0.076 |
+| Fabric clock, 0.6 ns uncertainty | 20 ns | met, in the slack above (worst: `hresetn` recovery, +0.929 ns at ss) | met | met |
+| Modes | functional and scan shift at 20 MHz | met: both timed at ss, tt and ff, 48 slack items pass; shift setup +7.488 ns at ss | met: 48 items; shift +7.488 ns | met: 48 items; shift +7.488 ns |
+| Core-clock arrival at ss | 2.6 to 3.2 ns | met: 2.790 to 3.120 ns | met: 2.791 to 3.121 ns | met: 2.791 to 3.121 ns |
+| Core-clock skew | <= 0.6 ns | met: 0.330 ns by the arrival script, 0.332 ns by sign-off | met: 0.330, 0.331 | met: 0.330, 0.331 |
+| Clock slew at the registers, tt | <= 150 ps | met: 128.9 ps | met: 122.4 ps | met: 123.0 ps |
+| Slew, load and fanout limits | met | met: no pin over a limit at any corner | met | met |
+| Throughput | >= 19.5 Mbit/s | met: 19.501 Mbit/s | same netlist | met: 19.501 Mbit/s |
+| Estimator, preamble end to weights ready | <= 1,400 cycles | met: 590 cycles | same netlist | met: 590 cycles |
+| Outline | about 1.25:1, long side east-west, die at most 3,820,000 um2 | met: die 2,180.40 x 1,751.68 um (3,819,363 um2), core 1.249:1 | met: die 2,114.62 x 1,751.68 um, east strip of 65.78 um (3.02%) given up | narrowed outline kept |
+| Starting utilization over the free area | 43% | 42.7% (823,718 um2 of synthesized cells) | see the last row | - |
+| Layers | signals met1 to met4, met5 supply only | met: no signal wire on met5 | met | met |
+| Static IR drop, 4 mW a SRAM | <= 2% a rail | met: 0.041% (0.745 mV) | met: 0.041% | met: 0.041% |
+| DRC, LVS, antennas, routing | clean | met: 0 DRC markers, LVS clean, no antenna or router violation | met | met |
+| Size | about 38,000 cells | **open**: 80,282 logic cells (`NP_TAPS` = 1), 80,874 synthesized | same netlist | 80,342 logic cells |
+| Narrowed revision | 3% strip, at most 25% of cells moved or added, about 48% utilization | - | 13.24% of cells moved or added; SRAMs, clock pin and west and south pins unmoved, east pins' order and spacing kept (165 checks pass); **open**: synthesized cells 45.4% of the reduced free area (59.1% placed) against about 48% | - |
+| ECO on the routed narrowed revision (the ECO's own goals) | placement, pins, outline and clock tree kept | - | - | met: 0 cells moved, 0 resized, 138 added (at most 150), 14 removed (at most 14), 573 nets rerouted (at most 700) |
 
-Setup at ss by the flow's own timers in run 59: the place stage reads
-+0.364 ns and the clock stage +0.143 ns on placement estimates, the route
-stage +0.643 ns on its extraction (sign-off read +0.838 ns on the identical
-routed layout of run 54), and the ECO stage +0.872 ns, 0.025 ns under
-sign-off's +0.897 ns on the final layout. The ECO stage now keeps 0.5 ns of setup in hand
-and ends above the routed layout's +0.838 ns, where it used to spend 0.63 ns
-on its slew repairs (`runs/18-eco-setup-and-signoff.rst`). Placed cells take
-1,066,343 um2, 129.5% of the synthesized area, accounted for by class in
-`make area-classes` (record 18).
+The east outputs' clock-to-output at ss, tt and ff, read from the timing
+models, is in `doc/integration.rst` (section 3.2) with run 59's for
+comparison. Setup at ss by the flow's own timers in run 63: the place stage
+reads +0.193 ns and the clock stage +0.117 ns on placement estimates, the
+route stage +0.170 ns on its extraction and the ECO stage +0.941 ns; the
+narrowed stage reads +0.369 ns and the ECO revision's stage the same
+before and after its edit. Sign-off read +0.929 ns on the base, +0.558 ns
+on the narrowed revision and +0.558 ns on the ECO revision.
 
 Listed misses of the project's own checks: `make equiv-narrow`, the
 equivalence proof of the narrowed routed netlist against the RTL, did not
 decide in three tries of 1,500 s (exit 2, record 18), so that revision's
 equivalence rests on sign-off's `equiv`, `rtl` and `frozen` checks, which
-pass. The place and clock stages' timers were not compared with sign-off on
-run 59's layouts, and the route stage's reads 0.195 ns (1.5% of the period)
-under sign-off, on the safe side.
+pass. `make ahb-ctrl-reset` exits non-zero on its STATUS check: a STATUS
+read whose address phase is at H4 after the core leaves reset shows neither
+CORE_RESET nor CTRL_PENDING (design review E12, 7,200 of 25,200 trials), stated as a
+known deviation in the interface specification.
 
 Review findings still open in `doc/design_review.rst`: R1, whose fix is in
 and whose weakness stays listed (on the ideal channel the equalizer costs
 about 5 dB, because the preamble barely excites DC and the tones next to
-it). Every other finding is closed with its test or run.
+it), E12 above, and E8 in part, whose case is checked only where the ports
+show it (the bench accepts either setting for a fabric reset between H4
+and 300 ns after C2). Every other finding is closed with its test or run.
 
 ## Building and testing
 
@@ -113,29 +133,36 @@ The test command, which CI runs from a clean checkout, is
     make ci
 
 It checks that the committed test cases are what the model writes, runs the
-estimator model's noise-variance check (and sees it fail with the guard
-period counted), the sign-off checks of the function (`lock`, `design`,
-`bench`, `coverage`, `mutants`), the flow through placement with scan and its
-stage checks, the four-state check of the outputs after reset, the floorplan
-and scan checks (each also on a spoiled input that must fail), the
+estimator model's noise-variance and predictor checks (and sees each fail on
+a spoiled input), the sign-off checks of the function (`lock`, `design`,
+`bench`, `coverage`, `mutants`) on the RTL and `lock`, `design` and `bench`
+on the ECO revision's patched copy, the flow through placement with scan and
+its stage checks, the four-state check of the outputs after reset, the
+floorplan and scan checks (each also on a spoiled input that must fail), the
 equivalence of the placed netlist with the RTL and the early sign-off of the
-placed layout.
+placed layout. It prints the count of steps that passed. CI took 9 minutes
+at ef392be.
 
 `make signoff` builds every stage to GDS (`synth`, `floorplan`, `place`,
 `clock`, `route`, `eco`, `gds`), runs the project's own checks (`xprop`,
 `check`, `scan-final`, `arrival`) and the whole sign-off with `--record`,
-then builds the narrowed revision (`narrow`, `narrow-gds`, `narrow-check`),
-runs the arrival script on it and its sign-off (`signoff/fde_narrow.toml`).
-The two sign-off runs go one after the other, since together they need more
-memory than a 48 GB machine has. Run 59 took 154 minutes on 15 cores.
+then builds the narrowed revision (`narrow`, `narrow-gds`, `narrow-check`)
+and runs the arrival script and its sign-off (`signoff/fde_narrow.toml`),
+then builds ECO revision 1 (`eco1-src`, `eco1-synth`, `eco1`, `eco1-gds`,
+`eco1-reference`), runs its shift simulation (`eco1-scan`), counts its
+cells moved or added against the base (`eco1-moved`), and runs the arrival
+script and its sign-off (`signoff/fde_narrow_eco1.toml`). The sign-off runs
+go one after the other, since two together need more memory than a 48 GB
+machine has. Run 63 took 99 minutes on 15 cores.
 
-`make handoff` writes the hand-off views of both revisions (GDS, abstract
+`make handoff` writes the hand-off views of the three revisions (GDS, abstract
 LEF, pin table from the routed DEF, plain and power netlists, SPEF and
 Liberty at ss, tt and ff, SDC of both modes; `doc/integration.rst`), `make
 handoff-check` reads every one of them back, and `make handoff-check-bad`
 sees that check fail on damaged copies. `make integration-tables RUN=n`
-writes the outline, pin and port timing tables of `doc/integration.rst` from
-the views of run n. `make image-final` draws the routed base, of which
+writes the outline, pin, port timing and east output tables of
+`doc/integration.rst` from the views of run n (`BEFORE=folder BEFORE_RUN=m`
+adds an earlier run's base to the east output table). `make image-final` draws the routed base, of which
 `doc/img/fde_routed.png` is a copy, and `make area-classes` splits each
 stage's cell area by origin. Other targets: `make bench` (every bench run,
 quickly), `make cases`, `make noise-variance`, `make est-predict` (the
@@ -153,6 +180,9 @@ are never committed. The table gives the target that makes each.
 | narrowed layout and its GDS | `narrow/` | `make narrow narrow-gds`, part of `make signoff` |
 | hand-off views of the base | `handoff/` | `make handoff` |
 | hand-off views of the narrowed revision | `handoff_narrow/` | `make handoff` |
+| ECO revision's patched copy, its synthesis, cones and reference netlist | `eco1/src/`, `eco1/synth/`, `eco1/` | `make eco1-src eco1-synth eco1-reference`, part of `make signoff` |
+| ECO revision's layout and its GDS | `eco1/` | `make eco1 eco1-gds`, part of `make signoff` |
+| hand-off views of the ECO revision | `handoff_eco1/` | `make handoff` |
 
 Required tools: the sign-off command `signoff` (the project's sign-off), the
 team's synthesis, layout, simulation and equivalence tools (`tools/README.rst`
@@ -169,7 +199,8 @@ OpenROAD, KLayout and Python 3 with NumPy, and the sky130A PDK with
 | `model/` | bit-exact Python model and the test-vector generator |
 | `tests/` | test vectors (`cases/`), unit tests, flow and scan checks |
 | `constraints/` | SDC by mode |
-| `flow/` | floorplan, grid, placement, scan, clock, routing, ECO, narrowed-revision and hand-off scripts |
+| `flow/` | floorplan, grid, placement, scan, clock, routing, ECO, narrowed-revision, ECO revision and hand-off scripts |
+| `eco/` | RTL, model and testbench patches of ECO revision 1 |
 | `tools/` | everything that names the team's tools |
 | `signoff/` | sign-off configuration, locked limits and open items |
 | `doc/` | specification, interface, integration notes, verification plan, design review |
