@@ -510,6 +510,11 @@ After run 63, ``signoff run signoff/fde_narrow_eco1.toml --release`` was run
 on its build (01:13 to 01:41, 28 minutes) and ended in ``SIGNOFF PASS
 fde_narrow_eco1: 31 passed; not applicable: rebuilt, levels, faults``, its
 ``record`` check finding all 17 figures within 2% of ``runs/signoff.csv``.
+The same for ``signoff/fde.toml`` (01:13 to 01:46, run beside it with four
+jobs) ended in ``SIGNOFF PASS fde: 30 passed; not applicable: frozen,
+rebuilt, levels, faults``, and for ``signoff/fde_narrow.toml`` (01:46 to
+02:24) in ``SIGNOFF PASS fde_narrow: 31 passed; not applicable: rebuilt,
+levels, faults``, each ``record`` check also passing all 17 figures.
 Release 1.1 is ef392be, the commit of run 63.
 
 

@@ -46,10 +46,11 @@ hand-off views of all three revisions were written from run 63's layouts and
 read back (`make handoff`, `make handoff-check`), and the tables of
 `doc/integration.rst` come from them. **Release 1.1** is commit ef392be, the
 commit of run 63.
-After run 63 the ECO revision also passed sign-off's release bars on its
+After run 63 all three levels also passed sign-off's release bars on its
 build: `signoff run signoff/fde_narrow_eco1.toml --release` ended in SIGNOFF
-PASS with 31 checks, its `record` check finding every figure within 2% of
-`runs/signoff.csv` (record 19). The commits after ef392be add documents, a
+PASS with 31 checks, and the same for `fde` with 30 and `fde_narrow` with 31,
+each `record` check finding every figure within 2% of `runs/signoff.csv`
+(record 19). The commits after ef392be add documents, a
 picture target and the pending rows' run 63 figures, and change no RTL,
 constraint, layout script or sign-off configuration file.
 
