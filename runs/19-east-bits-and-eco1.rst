@@ -513,7 +513,7 @@ fde_narrow_eco1: 31 passed; not applicable: rebuilt, levels, faults``, its
 The same for ``signoff/fde.toml`` (01:13 to 01:46, run beside it with four
 jobs) ended in ``SIGNOFF PASS fde: 30 passed; not applicable: frozen,
 rebuilt, levels, faults``, and for ``signoff/fde_narrow.toml`` (01:46 to
-02:24) in ``SIGNOFF PASS fde_narrow: 31 passed; not applicable: rebuilt,
+02:22) in ``SIGNOFF PASS fde_narrow: 31 passed; not applicable: rebuilt,
 levels, faults``, each ``record`` check also passing all 17 figures.
 Release 1.1 is ef392be, the commit of run 63.
 
