@@ -22,11 +22,36 @@ Interrupt events cross as toggles through two-flop synchronizers. Each domain
 also keeps a synchronized flag of the other domain's reset, so that either
 domain can be reset alone.
 
-The block has three revisions with the same ports and register map. Release 1.0
-contains the base (``fde``) and the narrowed revision (``fde_narrow``). The ECO
-revision (``fde_narrow_eco1``) adds CTRL bit 3 (BIT_INVERT), which inverts
-``bit_data`` (section 5.2). Everything else in this specification applies to
-all three.
+The block has four revisions with the same ports and register map, listed in
+the table below. Where this specification says "the ECO revisions", it means
+ECO revisions 1 and 2, which both carry CTRL bit 3 (BIT_INVERT). Everything
+not marked for a revision applies to all four.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 22 10 44
+
+   * - Revision
+     - Level
+     - First release
+     - Difference from the one above
+   * - Base
+     - ``fde``
+     - 1.0
+     -
+   * - Narrowed
+     - ``fde_narrow``
+     - 1.0
+     - east strip given up, same function
+   * - ECO revision 1
+     - ``fde_narrow_eco1``
+     - 1.1
+     - CTRL bit 3 (BIT_INVERT), which inverts ``bit_data`` (section 5.2)
+   * - ECO revision 2
+     - ``fde_narrow_eco2``
+     - 1.2
+     - STATUS.CTRL_PENDING shows the repeat of CTRL after a core reset one
+       edge earlier (section 5.1)
 
 2. Ports
 ========
@@ -85,7 +110,7 @@ pin is placed, and the clock is the one that launches or captures the port.
      - 1
      - east
      - ``clk``
-     - The hard bit, valid with ``bit_valid``. In the ECO revision it is
+     - The hard bit, valid with ``bit_valid``. In the ECO revisions it is
        inverted when the core's BIT_INVERT was 1 just after the ``clk`` edge
        four edges before the one that starts the ``bit_valid`` cycle
        (section 5.2).
@@ -423,7 +448,7 @@ The bits of CTRL are as follows. Each bit reaches the core as one word with
 the others (section 5.1). Bits 0 to 2 reset to 1 and BIT_INVERT to 0, which
 gives the reset value 0x0000_0007 in every revision. Software must write 0 to
 every reserved bit in every revision, because a later revision can give a
-reserved bit a function, as the ECO revision does with bit 3.
+reserved bit a function, as the ECO revisions do with bit 3.
 
 .. list-table::
    :header-rows: 1
@@ -443,7 +468,7 @@ reserved bit a function, as the ECO revision does with bit 3.
      - 1: the detector uses the predictor taps. 0: zero taps.
    * - 3
      - BIT_INVERT
-     - ECO revision only. 1: ``bit_data`` carries the inverse of each
+     - ECO revisions only. 1: ``bit_data`` carries the inverse of each
        detected bit (section 5.2). 0: the bit as detected. In the base and
        narrowed revisions bit 3 is reserved, so it reads 0 and a write to it
        has no effect.
@@ -480,11 +505,14 @@ The bits of STATUS are as follows. Bits 0 to 4 come from the status snapshot
      - A CTRL value waits to be sent to the core, or has been sent and not
        yet acknowledged. A core reset abandons the acknowledge, and the
        value is then sent again after the core's release (section 4.2).
-       Known deviation of every revision: a read whose address phase is at
-       H4 after C2 (section 4.4) can find CORE_RESET and CTRL_PENDING both
-       0 while the core still runs on 0x7, because the repeat is marked
-       pending one edge after the core is seen up. CTRL_PENDING reads 1
-       from H5 until the repeat's acknowledge returns.
+       In ECO revision 2 the repeat reads as pending from H4 after C2, the
+       first address phase at which CORE_RESET can read 0, so no read finds
+       both bits 0 before the core has the written value. With nothing
+       written since the fabric's reset, the bit reads 0 through either
+       reset. Known deviation of the base, the narrowed revision and ECO
+       revision 1: the repeat reads as pending only from H5, so a read at
+       H4 can find CORE_RESET and CTRL_PENDING both 0 while the core still
+       runs on 0x7. Section 5.1 gives the edges.
 
 The bits of IRQ_STATUS and IRQ_ENABLE are as follows. A core event sets its
 IRQ_STATUS bit, and writing 1 clears it. The enable bit of the same position
@@ -563,7 +591,7 @@ The fabric sees the reset through its flag and does the following:
   default 0x7 for a short time after C2 (section 4.5) and then on the written
   value.
 
-In the ECO revision a core reset also returns the core's BIT_INVERT to 0, and
+In the ECO revisions a core reset also returns the core's BIT_INVERT to 0, and
 the repeated transfer restores the written value within the time given in
 section 4.5. No bit leaves in that time. ``bit_valid`` falls with the reset,
 and the first bit after C2 comes at least 1,145 cycles (14.7 us) later,
@@ -583,7 +611,7 @@ transfer in flight. While ``hresetn`` is low, ``hreadyout`` is 1, ``hresp`` is
 0, ``hrdata`` is 0 and ``irq`` is 0, and no transfer is accepted.
 
 The core keeps running on the CTRL word it last received, so CTRL can read
-0x7 while the core uses another value. In the ECO revision ``bit_data`` thus
+0x7 while the core uses another value. In the ECO revisions ``bit_data`` thus
 stays inverted through a fabric reset while CTRL reads 0x0000_0007. Writing
 CTRL brings the two together again. A CTRL transfer that is in flight when
 ``hresetn`` falls is either delivered whole or not at all, and the core never
@@ -650,7 +678,8 @@ writes, which are derived from the RTL.
    * - ``hresetn`` released
      - The address phase at E1 is accepted. Fabric registers are at their
        reset values, STATUS reads 0x0000_0020 and core registers answer ERROR
-       until the first snapshot (section 4.4).
+       until the first snapshot (section 4.4). CTRL_PENDING reads 0 until
+       CTRL is written (section 5.1).
    * - CTRL write at E1
      - CTRL reads the new value from E2, the write's W. The fabric sends no
        CTRL word at E1 to E5 while its side of the crossing settles
@@ -668,7 +697,9 @@ writes, which are derived from the RTL.
    * - CTRL after ``rst_n``
      - The core runs on 0x7 from C2. When CTRL was written since the fabric's
        reset, the written value reaches the core within 300 ns of C2 (24
-       ``clk`` cycles).
+       ``clk`` cycles). Until its acknowledge has returned, every STATUS read
+       shows CORE_RESET or CTRL_PENDING in ECO revision 2, and every read
+       but the one at H4 in the other revisions (section 5.1).
    * - CTRL write at H1 after C2
      - H1 is the first rising ``hclk`` edge after C2. CTRL reads the new value
        from H2, and no CTRL word is sent before H4, so the write meets the
@@ -696,7 +727,7 @@ are listed below.
    * - CTRL word
      - fabric to core
      - held word, toggle request, toggle acknowledge
-     - 3 bits (4 in the ECO revision)
+     - 3 bits (4 in the ECO revisions)
    * - status snapshot
      - core to fabric
      - held word, toggle request, toggle acknowledge
@@ -780,10 +811,55 @@ own S. A value that waits for the end of a reset is sent as section 4.5
 gives. In both cases the counts and times above run from the edge at which
 the value is sent.
 
+The repeat of section 4.2 is marked pending at the edge at which the fabric
+first sees the core up. Counted from C2 as in section 4.4, this is H4, the
+first address phase at which CORE_RESET can read 0. ECO revision 2 shows the
+repeat in STATUS from that address phase. The other revisions mark it in a
+register loaded at H4 and show it from H5. After a reset of the fabric alone
+the fabric's flag of the core rises again while the core runs, and the
+address phase at E3 is the first that sees it up. The repeat needs a CTRL
+write since the fabric's reset, so no revision marks one then.
+
+The table below gives CTRL_PENDING in a STATUS read by the edge of its
+address phase. A read in the data phase of a write takes its data one edge
+later (section 3.1). In the capture window of section 4.4 every H edge of the
+table moves one edge later.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 30 30
+
+   * - Reset and CTRL
+     - Address phase
+     - ECO revision 2
+     - Base, narrowed, ECO revision 1
+   * - Core reset, CTRL written since the fabric's reset
+     - H1 to H3
+     - 1 if a written value has not yet been sent, otherwise 0.
+       CORE_RESET reads 1.
+     - as ECO revision 2
+   * - Core reset, CTRL written since the fabric's reset
+     - H4
+     - 1
+     - 1 if a written value has not yet been sent, otherwise 0 with
+       CORE_RESET 0 (the known deviation of section 3.2)
+   * - Core reset, CTRL written since the fabric's reset
+     - H5 until the acknowledge of the last value sent has returned
+     - 1
+     - 1
+   * - Core reset, nothing written since the fabric's reset
+     - every
+     - 0 up to the W of the next CTRL write
+     - as ECO revision 2
+   * - Fabric reset alone, nothing written since
+     - E1 and later
+     - 0 up to the W of the next CTRL write
+     - as ECO revision 2
+
 5.2 BIT_INVERT at the bit outputs
 ---------------------------------
 
-In the ECO revision the first register of the bit pipeline to the east pins
+In the ECO revisions the first register of the bit pipeline to the east pins
 takes the detector's bit XOR the core's BIT_INVERT. The pipeline has four
 stages, so a bit that the detector registers at the ``clk`` edge D is at the
 pins with ``bit_valid`` in the cycle after edge D+4, and the east neighbour
@@ -823,7 +899,7 @@ No bit is inverted in part. Each bit is one cycle wide at every stage of the
 pipeline, and its inversion is taken from one register at one edge.
 ``bit_valid``, ``bit_sop`` and the bit timing do not depend on BIT_INVERT.
 Outside ``bit_valid`` cycles ``bit_data`` is not specified (section 2.2). In
-the ECO revision it can differ there from the 1.0 revisions, so a testbench
+the ECO revisions it can differ there from the 1.0 revisions, so a testbench
 compares it only in ``bit_valid`` cycles.
 
 5.3 Status snapshots

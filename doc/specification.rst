@@ -24,9 +24,10 @@ Control and status are on a 32-bit AHB-Lite port.
 
 The block is laid out flat as one level, ``fde``. The narrowed revision for
 the east neighbour, ``fde_narrow``, is a scripted change of the routed base
-layout with the same netlist (section 8). The ECO revision,
+layout with the same netlist (section 8). ECO revision 1,
 ``fde_narrow_eco1``, adds one control bit to the narrowed layout by a scripted
-functional ECO (section 9).
+functional ECO (section 9). ECO revision 2, ``fde_narrow_eco2``, corrects one
+status bit by a metal-only change of that layout (section 11).
 
 The sizing parameter ``NP_TAPS`` sets the number of noise-predictor taps
 (1 or 2). It changes the detector's and estimator's size but not the
@@ -578,7 +579,7 @@ given in Narrowed Revision, a specification of its own beside this document.
 9. Revisions
 ============
 
-The block has three revisions, listed in the table below.
+The block has four revisions, listed in the table below.
 
 .. list-table::
    :header-rows: 1
@@ -591,17 +592,21 @@ The block has three revisions, listed in the table below.
    * - Base, release 1.0
      - ``fde``
      - the frozen RTL, by the whole flow
-     - reference for the other two
+     - reference for the others
    * - Narrowed, release 1.0
      - ``fde_narrow``
      - the base's routed database, by script (section 8)
      - east strip given up, same netlist
-   * - ECO
+   * - ECO revision 1
      - ``fde_narrow_eco1``
      - the narrowed revision's routed database, by a scripted functional ECO
      - CTRL bit 3 (BIT_INVERT) added
+   * - ECO revision 2
+     - ``fde_narrow_eco2``
+     - ECO revision 1's routed database, by a metal-only ECO (section 11)
+     - STATUS.CTRL_PENDING corrected after a core reset
 
-The ECO revision adds CTRL bit 3, BIT_INVERT. A detected bit is inverted when
+ECO revision 1 adds CTRL bit 3, BIT_INVERT. A detected bit is inverted when
 the core's copy of BIT_INVERT is 1 as the bit enters the bit pipeline, four
 ``clk`` edges before its ``bit_valid`` cycle, and ``bit_valid``, ``bit_sop``
 and the bit timing are unchanged. The bit reaches the core in the CTRL word
@@ -691,7 +696,112 @@ as to the other three. The earliest take comes four ``clk`` periods
 (51 ns) after the send edge, so the bound leaves the held word more than
 40 ns to settle.
 
-10. Verification
+10. Spare Cells
+===============
+
+11. ECO Revision 2
+==================
+
+ECO revision 2, ``fde_narrow_eco2``, corrects STATUS.CTRL_PENDING after a
+core reset. It is made from ECO revision 1 and keeps its function otherwise,
+BIT_INVERT included.
+
+11.1 Function
+-------------
+
+When the core leaves reset and CTRL has been written since the fabric's
+reset, the fabric repeats the last CTRL transfer (FDE Interface
+Specification, section 4.2). The earlier revisions mark the repeat in
+``ctrl_dirty_q``, which is loaded from the rise of the fabric's flag of the
+core one ``hclk`` edge after the flag is first seen up. A STATUS read whose
+address phase is at that edge, H4 after C2, therefore finds CORE_RESET and
+CTRL_PENDING both 0 while the core still runs on 0x7 (Design Review, finding
+E12).
+
+ECO revision 2 adds the unregistered rise to CTRL_PENDING. The rise is gated
+by ``ctrl_written_q``, because the fabric's flag of the core also rises after
+a reset of the fabric alone, and without the gate a read at E3 would show a
+pending transfer that is never sent. The resulting edges are given for each
+revision in the interface specification (FDE Interface Specification,
+section 5.1). The change to each part of the design is listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Part
+     - Change, applied after ECO revision 1's patches
+   * - RTL
+     - In ``fde_regs`` STATUS bit 6 becomes ``ctrl_dirty_q | ctrl_sent_q |
+       (core_rise & ctrl_written_q)``, where ``core_rise`` is ``core_up &
+       ~core_up_q`` as before. No register is added. The term reaches
+       ``u_ahb.u_slave.hrdata_q[6]`` through the read multiplexer.
+   * - Reference model
+     - None. The model has no register file and does not report STATUS.
+   * - Unit test
+     - The CTRL crossing's unit test also runs on the RTL of both patches
+       (``make ahb-ctrl-reset-eco2``). It checks every STATUS read after C2
+       and a read at each of E1 to E24 after a reset of the fabric alone, and
+       a copy without the gate must fail it.
+
+The unit test's results on each revision's RTL are given below. A run holds
+25,200 trials, each a reset of the fabric alone followed by a core reset,
+swept over the ``rst_n`` width, the phase of C2 against ``hclk``, the number
+of CTRL transfers before the core reset and the edges of up to two writes
+after C2. A read fails when it finds CORE_RESET and CTRL_PENDING both 0
+while the core's copy differs from CTRL, or when it shows CTRL_PENDING with
+nothing written since the fabric's reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 11 11 11 16 17
+
+   * - RTL
+     - Trials
+     - Passed
+     - Failed
+     - Reads at H4 with both bits 0
+     - Reads with CTRL_PENDING and nothing written
+   * - Base and narrowed
+     - 25,200
+     - 18,000
+     - 7,200
+     - 7,200
+     - 0
+   * - ECO revision 1
+     - 25,200
+     - 18,000
+     - 7,200
+     - 7,200
+     - 0
+   * - ECO revision 2
+     - 25,200
+     - 25,200
+     - 0
+     - 0
+     - 0
+   * - ECO revision 2 without the gate
+     - 25,200
+     - 0
+     - 25,200
+     - 0
+     - 28,800
+
+The failures of the base and ECO revision 1 stay in ``make ahb-ctrl-reset``
+as a listed miss, since their RTL does not change. Without the gate, every
+trial fails in its read at E3 after the reset of the fabric alone, and 3,600
+reads at H4 fail in trials with no CTRL write before them.
+
+ECO revision 1's top-level testbench runs pass on the RTL of ECO revision 2
+without change (sign-off's bench check, 16 of 16 items).
+
+11.2 Layout change
+------------------
+
+ECO revision 2's layout is a metal-only change on the spare cells of ECO
+revision 1's layout.
+
+12. Verification
 ================
 
 The reference model in ``model/`` is bit exact with the RTL unit by unit. It

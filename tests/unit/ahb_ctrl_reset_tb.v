@@ -19,6 +19,7 @@ module ahb_ctrl_reset_tb;
     localparam WIDTHS    = 3;
     localparam SCHEDULES = 35;
     localparam SHOWN     = 12;
+    localparam E_READS   = 24;
 
     // ------------------------------------------------------------------
     // Clocks
@@ -142,12 +143,14 @@ module ahb_ctrl_reset_tb;
     integer clean  = 0;
     integer failed = 0;
 
-    localparam LEGAL   = 0;
-    localparam SETTLED = 1;
-    localparam PENDING = 2;
-    localparam HELD    = 3;
-    localparam BENCH   = 4;
-    localparam CHECKS  = 5;
+    localparam LEGAL    = 0;
+    localparam SETTLED  = 1;
+    localparam PENDING  = 2;
+    localparam HELD     = 3;
+    localparam BENCH    = 4;
+    localparam SPURIOUS = 5;
+    localparam FIRST    = 6;
+    localparam CHECKS   = 7;
 
     integer misses     [0:CHECKS-1];
     integer trial_miss [0:CHECKS-1];
@@ -207,6 +210,8 @@ module ahb_ctrl_reset_tb;
     reg [3:0]  ctrl_expect = 4'h7;
     reg [15:0] written_set = 16'h0080;
     reg [15:0] kept_set    = 16'h0000;
+    reg        unwritten   = 1'b0;
+    integer    ready_read  = 0;
 
     task trial_name;
         begin
@@ -457,9 +462,33 @@ module ahb_ctrl_reset_tb;
         expect_at_edge <= ctrl_expect;
     end
 
+    // With nothing written since the fabric's reset no repeat is due, so
+    // CTRL_PENDING must stay 0. With CTRL written, the first read that finds
+    // the core available must show the repeat as pending.
     task check_status;
         input [6:0] status;
         begin
+            if (unwritten && status[6]) begin
+                miss(SPURIOUS);
+                if (shown(SPURIOUS)) begin
+                    $write("FAIL spurious: STATUS 0x%02h read at H%0d with nothing written since the fabric's reset, ",
+                           status, h_number(hedge));
+                    trial_name;
+                    $display("");
+                end
+            end
+            if (after_c2 && ready_read == 0 && !status[5]) begin
+                ready_read = h_number(hedge);
+                if (t_count > 0 && !status[6]) begin
+                    miss(FIRST);
+                    if (shown(FIRST)) begin
+                        $write("FAIL first: STATUS 0x%02h read at H%0d, the first read with the core available, ",
+                               status, h_number(hedge));
+                        trial_name;
+                        $display("");
+                    end
+                end
+            end
             if (after_c2 && !status[5] && !status[6] && core_at_edge !== expect_at_edge) begin
                 miss(PENDING);
                 if (h_number(hedge) >= 0 && h_number(hedge) < 64) begin
@@ -509,6 +538,10 @@ module ahb_ctrl_reset_tb;
                 data_valid = 1'b0;
             end
 
+            if (sampled_write) begin
+                unwritten = 1'b0;
+            end
+
             // next address phase, held while the slave waits
             if (hreadyout) begin
                 slot = -1;
@@ -541,6 +574,56 @@ module ahb_ctrl_reset_tb;
     end
 
     // ------------------------------------------------------------------
+    // Reads after a reset of the fabric alone
+    // ------------------------------------------------------------------
+    // STATUS is read at every edge from E1 to E_READS while the core runs.
+    // Nothing has been written since hresetn fell, so CTRL_PENDING must read
+    // 0 throughout, also where the fabric's flag of the core rises again.
+    integer e_up_min = 1000;
+    integer e_up_max = 0;
+    integer e_reads  = 0;
+
+    task fabric_reset_reads;
+        integer number;
+        integer up_at;
+        begin
+            up_at  = 0;
+            hsel   = 1'b1;
+            hwrite = 1'b0;
+            haddr  = A_STATUS;
+            htrans = 2'b10;
+            hsize  = 3'd2;
+            hresetn = 1'b1;
+            for (number = 1; number <= E_READS; number = number + 1) begin
+                next_hclk;
+                e_reads = e_reads + 1;
+                check(hreadyout === 1'b1 && hresp === 1'b0, "STATUS read after a fabric reset OKAY with no wait");
+                if (number == 1) begin
+                    check(hrdata === 32'h20, "STATUS reads 0x20 at E1");
+                end
+                if (hrdata[6] !== 1'b0) begin
+                    miss(SPURIOUS);
+                    if (shown(SPURIOUS)) begin
+                        $write("FAIL spurious: STATUS 0x%02h read at E%0d after a fabric reset with nothing written, ",
+                               hrdata[6:0], number);
+                        trial_name;
+                        $display("");
+                    end
+                end
+                if (up_at == 0 && dut.core_up === 1'b1) begin
+                    up_at = number + 1;
+                end
+            end
+            hsel   = 1'b0;
+            htrans = 2'b00;
+            next_hclk;
+            if (up_at > 0 && up_at < e_up_min) e_up_min = up_at;
+            if (up_at > e_up_max) e_up_max = up_at;
+            check(up_at > 0, "fabric sees the core up after a fabric reset");
+        end
+    endtask
+
+    // ------------------------------------------------------------------
     // One trial
     // ------------------------------------------------------------------
     reg [3:0] value_held;
@@ -550,6 +633,8 @@ module ahb_ctrl_reset_tb;
     integer   repeat_max [0:2];
     integer   up_min = 1000;
     integer   up_max = 0;
+    integer   ready_min = 1000;
+    integer   ready_max = 0;
     integer   any_miss;
 
     task pick_values;
@@ -597,7 +682,7 @@ module ahb_ctrl_reset_tb;
             written_set = 16'h0080;
             ctrl_expect = 4'h7;
             repeat (5) next_hclk;
-            hresetn = 1'b1;
+            fabric_reset_reads;
             wait_core_ready;
             for (i = 0; i < count; i = i + 1) begin
                 write_reg(A_CTRL, {28'd0, (i == count - 1) ? value_held : ~value_held});
@@ -624,6 +709,8 @@ module ahb_ctrl_reset_tb;
             write_value[1] = value_second;
             up_edge        = 0;
             send_edge      = 0;
+            unwritten      = (count == 0);
+            ready_read     = 0;
 
             // pipelined bus from here to the end of the trial
             bus_auto     = 1'b1;
@@ -677,7 +764,10 @@ module ahb_ctrl_reset_tb;
                     $display("");
                 end
             end
-            after_c2 = 1'b0;
+            after_c2  = 1'b0;
+            unwritten = 1'b0;
+            if (ready_read > 0 && ready_read < ready_min) ready_min = ready_read;
+            if (ready_read > ready_max) ready_max = ready_read;
 
             if (first == 0 && count > 0 && send_edge > 0) begin
                 if (h_number(send_edge) < repeat_min[count]) repeat_min[count] = h_number(send_edge);
@@ -772,6 +862,9 @@ module ahb_ctrl_reset_tb;
         end
 
         $display("info first address phase with the core available: H%0d to H%0d", up_min, up_max);
+        $display("info first STATUS read with CORE_RESET 0: H%0d to H%0d", ready_min, ready_max);
+        $display("info first address phase seeing the core up after a fabric reset: E%0d to E%0d (%0d reads)",
+                 e_up_min, e_up_max, e_reads);
         for (count = 1; count < 3; count = count + 1) begin
             if (repeat_max[count] > 0) begin
                 $display("info repeat sent after %0d transfers: H%0d to H%0d", count, repeat_min[count], repeat_max[count]);
@@ -784,6 +877,8 @@ module ahb_ctrl_reset_tb;
         $display("info   settled copy differs from CTRL    %6d %6d", misses[SETTLED], failed_trials[SETTLED]);
         $display("info   CTRL_PENDING 0 while they differ  %6d %6d", misses[PENDING], failed_trials[PENDING]);
         $display("info   held word moves at a take edge    %6d %6d", misses[HELD], failed_trials[HELD]);
+        $display("info   CTRL_PENDING 1 with nothing written %4d %6d", misses[SPURIOUS], failed_trials[SPURIOUS]);
+        $display("info   first available read not pending  %6d %6d", misses[FIRST], failed_trials[FIRST]);
         $display("info   bench                             %6d %6d", misses[BENCH], failed_trials[BENCH]);
         for (edge_index = 0; edge_index < 64; edge_index = edge_index + 1) begin
             if (pending_at[edge_index] > 0) begin

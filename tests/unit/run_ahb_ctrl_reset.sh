@@ -2,7 +2,7 @@
 # ---------------------------------------------------------------------------
 # run_ahb_ctrl_reset.sh   Build and run the CTRL core-reset unit test
 # ---------------------------------------------------------------------------
-# Usage: tests/unit/run_ahb_ctrl_reset.sh [base|eco1|bad] [iverilog|verilator|sim4]
+# Usage: tests/unit/run_ahb_ctrl_reset.sh [base|eco1|eco2|bad|ungated] [iverilog|verilator|sim4]
 set -e
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
@@ -24,6 +24,24 @@ case $revision in
         patch -p1 -s -d "$out/src" < "$root/eco/eco1_rtl.patch"
         rtl=$out/src/rtl
         bits=4
+        ;;
+    eco2|ungated)
+        mkdir -p "$out/src"
+        cp -r "$root/rtl" "$out/src/"
+        for patch in "$root/eco/eco1_rtl.patch" "$root/eco/eco2_rtl.patch"; do
+            patch -p1 -s -d "$out/src" < "$patch"
+        done
+        rtl=$out/src/rtl
+        bits=4
+        if [ "$revision" = ungated ]; then
+            # CTRL_PENDING takes the core's rise without the written flag, so
+            # it shows a repeat after a fabric reset with nothing written.
+            sed -i 's/(core_rise & ctrl_written_q), ~core_ready/core_rise, ~core_ready/' "$rtl/fde_regs.v"
+            if ! grep -q 'ctrl_sent_q | core_rise, ~core_ready' "$rtl/fde_regs.v"; then
+                echo "ungated copy: the edit of fde_regs.v did not apply"
+                exit 1
+            fi
+        fi
         ;;
     bad)
         # The fabric holds its acknowledge flops while the core's reset flag

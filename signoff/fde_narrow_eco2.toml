@@ -1,0 +1,128 @@
+# ---------------------------------------------------------------------------
+# fde_narrow_eco2.toml   Sign-off configuration of ECO revision 2
+# ---------------------------------------------------------------------------
+include = "signoff/fde.limits.toml"
+design  = "$build/eco2/src/design.json"
+
+# -D build=DIR judges a layout built in another folder
+[vars]
+build = "build/fde"
+
+# As for ECO revision 1, equiv takes a reference netlist built beside the
+# layout, and rtl compares the layout with the RTL of both patches, which the
+# patched copy's design.json names with its testbench.
+[files]
+synth = "$build/eco2/reference.v"
+def   = "$build/eco2/fde.def"
+gds   = "$build/eco2/fde.gds"
+
+# ---------------------------------------------------------------------------
+# Change from ECO revision 1
+# ---------------------------------------------------------------------------
+# The change is metal-only. Spare cells near the AHB slave are wired in, no
+# cell is added, removed, moved or resized, and only the layers below change.
+[frozen]
+start  = "$build/eco1/fde.def"
+keep   = ["base_layers", "pins", "outline", "clock_tree"]
+layers = ["mcon", "met1", "via", "met2", "via2", "met3"]
+
+[[goal]]
+figure = "cells_added"
+max    = 0
+
+[[goal]]
+figure = "cells_removed"
+max    = 0
+
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+[[goal]]
+figure = "cells_resized"
+max    = 0
+
+# A placeholder, to be set from the stage's plan of changed nets
+[[goal]]
+figure = "nets_rerouted"
+max    = 40
+
+# ---------------------------------------------------------------------------
+# Modes
+# ---------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/fde_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/fde_shift.sdc"]
+
+# ---------------------------------------------------------------------------
+# Macros
+# ---------------------------------------------------------------------------
+# The LEF copies give every input pin a gate area, so that antenna repair
+# protects the SRAM pins (make views writes them).
+[[macro]]
+name  = "sky130_sram_1kbyte_1rw1r_32x256_8"
+lef   = "$build/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
+model = ["tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v"]
+
+[[macro]]
+name  = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef   = "$build/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
+
+# ---------------------------------------------------------------------------
+# Timing cases
+# ---------------------------------------------------------------------------
+[[timing.macro_pin]]
+name   = ["*.u_macro/addr0[*]", "*.u_macro/addr1[*]", "*.u_macro/wmask0[*]"]
+reason = "The SRAM views limit these pins to 0.04 ns, which no cell meets. Their setup and hold tables are flat over the whole transition index, so the pins are held to the SDC's 0.75 ns limit."
+
+# ---------------------------------------------------------------------------
+# Scan
+# ---------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "Scan flip-flops are swapped in after the floorplan and stitched by location after global placement, so the synthesized netlist has no chains and ties scan_out low."
+
+# ---------------------------------------------------------------------------
+# Structure
+# ---------------------------------------------------------------------------
+[[allow]]
+what   = "unread_input"
+names  = ["htrans[0]", "hwdata[5]", "hwdata[6]", "hwdata[7]", "hwdata[8]", "hwdata[9]", "hwdata[10]", "hwdata[11]", "hwdata[12]", "hwdata[13]", "hwdata[14]", "hwdata[15]", "hwdata[16]", "hwdata[17]", "hwdata[18]", "hwdata[19]", "hwdata[20]", "hwdata[21]", "hwdata[22]", "hwdata[23]", "hwdata[24]", "hwdata[25]", "hwdata[26]", "hwdata[27]", "hwdata[28]", "hwdata[29]", "hwdata[30]", "hwdata[31]"]
+reason = "No register has a writable field above bit 4, so those write data bits are never read, and the slave treats NONSEQ and SEQ alike, so only htrans[1] is read."
+
+# ---------------------------------------------------------------------------
+# Crossings
+# ---------------------------------------------------------------------------
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+modes  = ["func"]
+reason = "rst_n reaches only the core's reset synchronizer in functional mode; test_mode, which bypasses it, is held low."
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ahb.u_ctrl.req_q", "u_ahb.u_ctrl.ack_q", "u_ahb.u_status.req_q", "u_ahb.u_status.ack_q", "u_ahb.u_events.toggle_q"]
+reason = "The request and acknowledge of the CTRL and status handshakes and the event toggles each cross through a two-flop synchronizer."
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ahb.u_ctrl.held_q", "u_ahb.u_status.held_q"]
+reason = "The held CTRL word and status snapshot are copied only when the synchronized request shows them stable."
+
+[[crossing]]
+scheme = "reset"
+from   = ["hresetn"]
+to     = ["u_ahb.u_fabric_flag.catch_q"]
+reason = "The fabric reset sets the core's flag of it at once; two clk flops follow that flop before any logic reads it."
+
+[[crossing]]
+scheme = "reset"
+from   = ["u_rst_core.sync_q"]
+reason = "The synchronized core reset sets the fabric's flag of it at once; two hclk flops follow that flop before any logic reads it."
