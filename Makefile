@@ -114,7 +114,7 @@ $(FLOORPLAN): $(BUILD)/stamps/floorplan
 place: $(PLACED)
 
 $(BUILD)/stamps/place: $(FLOORPLAN) FORCE
-	$(call stamp,$@,$(FLOORPLAN) flow/fde/place.tcl flow/fde/bit_pipes.tcl flow/fde/channel_path.tcl flow/fde/scan_replace.tcl flow/fde/scan_stitch.tcl flow/fde/checks.tcl $(FLOW_COMMON),$(PNR_VERSION))
+	$(call stamp,$@,$(FLOORPLAN) flow/fde/place.tcl flow/fde/bit_pipes.tcl flow/fde/spares.tcl flow/fde/channel_path.tcl flow/fde/scan_replace.tcl flow/fde/scan_stitch.tcl flow/fde/checks.tcl $(FLOW_COMMON),$(PNR_VERSION))
 
 $(PLACED): $(BUILD)/stamps/place
 	@mkdir -p $(@D)
@@ -431,4 +431,6 @@ clean:
 # ---------------------------------------------------------------------------
 include flow/fde/narrow.mk
 include flow/fde/eco1.mk
+-include flow/fde/eco2.mk
+-include flow/fde/eco2_stage.mk
 include flow/fde/views.mk

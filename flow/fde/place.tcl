@@ -23,6 +23,7 @@ source flow/fde/scan_replace.tcl
 set_placement_padding -masters $padded_masters -left 1 -right 1
 global_placement -timing_driven -density $place_density
 source flow/fde/bit_pipes.tcl
+source flow/fde/spares.tcl
 source flow/fde/scan_stitch.tcl
 
 # The partial blockages steer global placement only. Legalization and the
