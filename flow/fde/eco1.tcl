@@ -260,9 +260,12 @@ puts "eco1: [llength $touched_nets] nets to route"
 file delete -force $report_dir/congestion.rpt
 global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/congestion.rpt -verbose
 
+# Bridges first, since every diode counts against the ECO's added cells;
+# diodes then take what the bridges leave.
 set diode_master sky130_fd_sc_hd__diode_2
 proc add_diodes {} {
     global block diode_master start_cells
+    repair_antennas $diode_master -ratio_margin 30 -jumper_only
     repair_antennas $diode_master -ratio_margin 30 -diode_only
     set diodes {}
     foreach inst [$block getInsts] {

@@ -8,8 +8,9 @@
 # get taps; the reference takes the synthesized masters and joins each edge
 # of a cone to its net directly.
 
-set touched_nets {}
-set new_cells    {}
+set touched_nets      {}
+set disconnected_nets {}
+set new_cells         {}
 set net_count    0
 
 proc new_net {} {
@@ -23,12 +24,13 @@ proc new_net {} {
 # The clock stage marks the clock nets dont_touch; a new sink joins its
 # leaf net with the mark lifted for the connection alone.
 proc connect {inst pin net} {
-    global touched_nets
+    global touched_nets disconnected_nets
     set iterm [$inst findITerm $pin]
     if {$iterm eq "NULL"} { error "eco1: [$inst getName] has no pin $pin" }
     set old [$iterm getNet]
     if {$old ne "NULL"} {
         lappend touched_nets $old
+        lappend disconnected_nets $old
         set kept [$old isDoNotTouch]
         $old setDoNotTouch 0
         $iterm disconnect
@@ -241,8 +243,10 @@ puts "eco1: [llength $new_cells] cells added for [llength $eco_registers] regist
 # ---------------------------------------------------------------------------
 # Dead gates
 # ---------------------------------------------------------------------------
-# A gate whose outputs reach no pin is removed, round by round, since its
-# inputs may leave others without loads.
+# The sweep starts only from the nets that the edit took pins off: a gate
+# that drives such a net and whose outputs now reach no pin is removed, and
+# its input nets are looked at in the next round. Spare cells have no loads
+# by design, so the sweep never starts from them and never reaches them.
 proc has_loads {net} {
     if {[llength [$net getBTerms]] > 0} { return 1 }
     foreach iterm [$net getITerms] {
@@ -252,30 +256,37 @@ proc has_loads {net} {
 }
 
 set removed {}
-while 1 {
+set suspects [lsort -unique $disconnected_nets]
+while {[llength $suspects] > 0} {
     set dead {}
-    foreach inst [$block getInsts] {
+    foreach net $suspects {
+        if {[catch {$net getName}] || [has_loads $net]} continue
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} continue
+        set inst [$driver getInst]
         set master [$inst getMaster]
+        if {[string match spare_* [$inst getName]]} continue
         if {[$master isBlock] || [$master isFiller] || [$master getType] ne "CORE"} continue
         if {[$inst findITerm CLK] ne "NULL" || [$inst findITerm GATE] ne "NULL"} continue
-        set outputs 0
         set loaded 0
         foreach iterm [$inst getITerms] {
             if {![$iterm isOutputSignal]} continue
-            incr outputs
-            set net [$iterm getNet]
-            if {$net ne "NULL" && [has_loads $net]} { set loaded 1 }
+            set output [$iterm getNet]
+            if {$output ne "NULL" && [has_loads $output]} { set loaded 1 }
         }
-        if {$outputs > 0 && !$loaded} { lappend dead $inst }
+        if {!$loaded && $inst ni $dead} { lappend dead $inst }
     }
-    if {[llength $dead] == 0} break
+    set suspects {}
     foreach inst $dead {
         lappend removed [$inst getName]
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
-            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { lappend touched_nets $net }
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+            lappend touched_nets $net
+            if {[$iterm isInputSignal]} { lappend suspects $net }
         }
         odb::dbInst_destroy $inst
     }
+    set suspects [lsort -unique $suspects]
 }
 puts "eco1: [llength $removed] dead gates removed: [join $removed { }]"
