@@ -57,7 +57,7 @@ export FLOW_NETLIST      := $(NETLIST)
 export FLOW_THREADS      := $(THREADS)
 export FLOW_HOOKS        := $(PNR_HOOKS)
 
-.PHONY: all views synth floorplan place clock route eco gds image image-final image-pipes area-classes area-classes-bad check check-bad equiv equiv-narrow equiv-rtl equiv-rtl-bad bench cases noise-variance scan check-stage-bad xprop ci scan-final signoff clean FORCE
+.PHONY: all views synth floorplan place clock route eco gds image image-final image-pipes spare-table area-classes area-classes-bad check check-bad equiv equiv-narrow equiv-rtl equiv-rtl-bad bench cases noise-variance scan check-stage-bad xprop ci scan-final signoff clean FORCE
 all: place
 
 # stamp NAME, FILES, WORDS: hash the files' content and the words
@@ -239,6 +239,16 @@ $(BUILD)/final/$(DESIGN).png: $(FINAL_GDS) flow/fde/image.tcl
 image-pipes: $(FINAL_GDS) flow/fde/pipes_image.py
 	python3 flow/fde/pipes_image.py --out $(BUILD)/final/pipes.png \
 	    --def $(if $(BEFORE_DEF),"before=$(BEFORE_DEF)") "base=$(BUILD)/final/$(DESIGN).def"
+
+# Spare cells of the revision that the chip takes, by region and cell, for
+# the integration notes. RUN names the run that made the layout.
+SPARE_DEF      ?= $(BUILD)/eco2/$(DESIGN).def
+SPARE_REVISION ?= $(DESIGN)_narrow_eco2
+
+spare-table:
+	@test -n "$(RUN)" || { echo "spare-table: give RUN, the run that made the layout"; exit 1; }
+	python3 flow/fde/spare_table.py --def $(SPARE_DEF) --lef $(SRAM_LEFS) --revision $(SPARE_REVISION) \
+	    --run $(RUN) --out doc/generated/spares.rst
 
 check: $(PLACED)
 	FLOW_CHECK_DEF=$(BUILD)/floorplan/$(DESIGN).def FLOW_CHECK_STAGE=floorplan FLOW_HOOKS= \

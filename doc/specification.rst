@@ -699,6 +699,82 @@ as to the other three. The earliest take comes four ``clk`` periods
 10. Spare Cells
 ===============
 
+Every revision from release 1.2 on carries spare cell groups, so that a later
+fix of the logic can reach the masks as a change of metal and via layers
+alone. The groups are placed in the base and inherited by the narrowed
+revision and both ECO revisions. A group holds the cells below, about the
+smallest set from which a register, a few gates of random logic and a
+repeater for a long wire can be built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 34 10 34
+
+   * - Role
+     - Cell
+     - Count
+     - Connection in the base
+   * - NAND, NOR
+     - ``nand2_1``, ``nor2_1``
+     - 1 each
+     - inputs on the group's tie, output open
+   * - Inverter
+     - ``inv_2``
+     - 2
+     - input on the tie, output open
+   * - Multiplexer, XOR
+     - ``mux2_1``, ``xor2_1``
+     - 1 each
+     - inputs on the tie, output open
+   * - AND-OR, OR-AND
+     - ``a21o_1``, ``o21a_1``
+     - 1 each
+     - inputs on the tie, output open
+   * - Buffer
+     - ``buf_8``
+     - 1
+     - input on the tie, output open
+   * - Antenna diode
+     - ``diode_2``
+     - 1
+     - on the tie
+   * - Flip-flop
+     - ``sdfrtp_1``
+     - 2
+     - clock, reset and scan as any register, D on the tie
+   * - Tie
+     - ``conb_1``
+     - 1
+     - low output ties the group
+
+The groups stand on a grid of 150 um squares over the core. A square whose
+placed logic covers at least 5,000 um2 (a fifth of the square) gets one group
+at the centroid of that logic, so groups follow the belts, lakes and channels
+and none stands over a macro. No group lies in the east strip or within 20 um
+of it. The fabric's flip-flops are too few to fill a square of their own, so
+the group nearest their centroid is moved there and clocked by ``hclk``. Every
+other group is clocked by ``clk``. In the base this gives 90 groups of 13
+cells, 1,170 cells or 1.4% of the 80,874 synthesized cells. 94.5% of the
+flip-flops lie within 100 um of a group. The farthest, up to 290 um away,
+stand in the gaps between macros and along the west edge beside the north
+row, where no square holds enough logic for a group. The AHB slave's
+farthest flip-flop lies 146 um from a group.
+
+The groups are placed by script after the first global placement and ahead
+of the scan stitch. Gate inputs are tied through the group's own tie cell and
+the gates' outputs are left open. The gates and the tie net are marked
+dont_touch, so that repair neither removes nor resizes them. The flip-flops
+are not, because a held flip-flop would stop the tree builder. Each is
+clocked from the root net of its domain, which the clock stage splits into
+leaves like any other, reset from the net of the nearest flip-flop of its
+domain's reset, and stitched into a chain of its domain by location, so the
+chains stay within one flip-flop of each other. Only D is tied, so a fix that
+uses a spare flip-flop changes only its D and Q wires.
+
+A stage that removes gates without loads starts only from the nets that its
+own edit took pins off. Spare cells have no loads by design, so such a sweep
+never reaches them.
+
 11. ECO Revision 2
 ==================
 
@@ -799,7 +875,29 @@ without change (sign-off's bench check, 16 of 16 items).
 ------------------
 
 ECO revision 2's layout is a metal-only change on the spare cells of ECO
-revision 1's layout.
+revision 1's layout. The base layers (every cell, its master and its place,
+fill included) are those of ECO revision 1, and only mcon, met1, via, met2,
+via2 and met3 may change, so met4, met5 and the vias to them stay as they
+are.
+
+The logic change is a netlist patch written from the RTL difference, not a
+cone taken from synthesis, which would need 70 to 90 two-input cells against
+the few spare gates near the AHB slave. The stage finds the nets of the
+registers ``core_up_q``, ``ctrl_written_q``, ``ctrl_dirty_q`` and
+``ctrl_sent_q``, of the fabric's flag of the core, and the input of the read
+data register ``hrdata_q[6]`` by their names. It builds the new term from a
+NAND of the flag and ``ctrl_written_q`` and a NOR of that with ``core_up_q``,
+and joins it to the existing CTRL_PENDING logic with one more spare gate, all
+taken from the free spare instances nearest the AHB slave's registers. The
+spare flip-flops are not used. If the patch needs more spare gates than lie
+within about 100 um, it is written again before any cell is added.
+
+No cell is added, removed, moved or resized. A spare gate's inputs leave the
+group's tie net, whose wire to those pins is cut back. A gate of the old logic
+that loses its loads stays in place with its inputs on their old nets. The
+changed nets are routed on met1 to met3 as branches of their existing wiring,
+and no other wire is removed. An antenna on a new wire is met by the group's
+diode or by keeping the wire short, since no diode can be added.
 
 12. Verification
 ================

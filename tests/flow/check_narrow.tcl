@@ -190,19 +190,25 @@ foreach inst [$base getInsts] {
 set moved 0
 set added 0
 set kept 0
+set spares_moved 0
+set spares 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock] || [$master isFiller]} continue
     set name [$inst getName]
+    set spare [string match spare_g* $name]
+    incr spares $spare
     if {![dict exists $base_place $name]} {
         incr added
     } elseif {[dict get $base_place $name] ne [list [$inst getLocation] [$inst getOrient]]} {
         incr moved
         incr kept
+        incr spares_moved $spare
     } else {
         incr kept
     }
 }
+puts [format "spare cells: %d in the layout, %d of them moved" $spares $spares_moved]
 set base_cells [dict size $base_place]
 set removed [expr {$base_cells - $kept}]
 set share [expr {$base_cells ? 100.0 * ($moved + $added) / $base_cells : 100.0}]
@@ -218,6 +224,7 @@ judge [expr {$base_cells > 0 && $share <= 25.0}] \
 set core_area  [expr {[$core dx] / $dbu * [$core dy] / $dbu}]
 set macro_area 0.0
 set placed_area 0.0
+set spare_area 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set area [expr {[$master getWidth] / $dbu * [$master getHeight] / $dbu}]
@@ -225,6 +232,7 @@ foreach inst [$block getInsts] {
         set macro_area [expr {$macro_area + $area}]
     } elseif {![$master isFiller] && [$master getName] ne $tap_master} {
         set placed_area [expr {$placed_area + $area}]
+        if {[string match spare_g* [$inst getName]]} { set spare_area [expr {$spare_area + $area}] }
     }
 }
 set free_area [expr {$core_area - $macro_area}]
@@ -246,8 +254,8 @@ close $file
 set utilization_target 48.0
 set synth_utilization  [expr {100.0 * $synth_area / $free_area}]
 set placed_utilization [expr {100.0 * $placed_area / $free_area}]
-puts [format "utilization over the reduced free area of %.0f um2: synthesized %.1f%% (%d cells), placed %.1f%%" \
-    $free_area $synth_utilization $synth_cells $placed_utilization]
+puts [format "utilization over the reduced free area of %.0f um2: synthesized %.1f%% (%d cells), placed %.1f%%, spare cells %.0f um2 (%.2f%%) apart from the synthesized cells" \
+    $free_area $synth_utilization $synth_cells $placed_utilization $spare_area [expr {100.0 * $spare_area / $free_area}]]
 judge [expr {$synth_cells > 0 && abs($synth_utilization - $utilization_target) <= 3.0}] \
     [format "synthesized cells %.1f%% of the reduced free area, within %.0f%% to %.0f%%" $synth_utilization \
         [expr {$utilization_target - 3.0}] [expr {$utilization_target + 3.0}]]
