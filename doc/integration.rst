@@ -94,6 +94,15 @@ stage of ``bit_data`` stood at the west edge.
 
 .. include:: generated/east_outputs.rst
 
+The picture below (``make image-pipes``) shows the four stages of each east
+bit pipeline, drawn larger from the first stage to the last, and the line to
+its pin, in run 59's routed base (above) and run 63's (below), with
+``bit_data`` in red, ``bit_sop`` in blue and ``bit_valid`` in green over the
+SRAM footprints.
+
+.. image:: img/bit_pipes.png
+   :width: 360
+
 A negative setup time means that the data may arrive after the clock edge at
 the pin, and a negative hold time that it may change before that edge,
 because the clock reaches the block's registers later than the data does.

@@ -21,14 +21,6 @@ and the notes for chip integration of the three revisions are in
 
 <img src="doc/img/fde_routed.png" alt="Routed layout of the base, run 63" width="560">
 
-<img src="doc/img/bit_pipes.png" alt="East bit pipelines, run 59 above run 63" width="360">
-
-The second picture (`make image-pipes`) shows the four stages of each east
-bit pipeline, drawn larger from the first stage to the last, and the line to
-its pin, in run 59's routed base (above) and run 63's (below): `bit_data`
-in red, `bit_sop` in blue and `bit_valid` in green, over the SRAM
-footprints.
-
 ## Status
 
 Every figure below comes from run 63, which is `make signoff THREADS=8` in a
