@@ -379,7 +379,7 @@ xprop:
 
 # the landing checks: function, the flow through placement, equivalence,
 # the early sign-off of the placed layout, the floorplan and scan checks
-CI_STEPS := cases noise-variance est-predict ci-function eco1-function place xprop check check-bad check-stage-bad scan equiv ci-early
+CI_STEPS := cases noise-variance est-predict ci-function eco1-function eco2-function ahb-ctrl-reset-eco2 place xprop check check-bad check-stage-bad scan equiv ci-early
 
 .PHONY: ci-function ci-early
 

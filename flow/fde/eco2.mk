@@ -38,7 +38,7 @@ $(ECO2_SRC)/design.json: $(BUILD)/stamps/eco2-src
 # ---------------------------------------------------------------------------
 # the function checks of the patched copy, as CI runs them
 eco2-function: eco2-src
-	signoff run signoff/$(DESIGN)_narrow_eco2.toml --only lock,design,bench -j 4 --out build/signoff/eco2_function
+	signoff run signoff/$(DESIGN)_narrow_eco2.toml --only lock,design,bench -j 8 --out build/signoff/eco2_function
 
 # The CTRL crossing across both resets on ECO revision 2's RTL, and a copy
 # whose CTRL_PENDING takes the core's rise without the written flag, which
