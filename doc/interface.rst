@@ -627,7 +627,10 @@ and READY_CYCLES) complete with ERROR while the core is unavailable. The
 fabric decides this in the address phase from its flag of the core's reset,
 which passes through a catch flop and two ``hclk`` flops. STATUS.CORE_RESET
 shows the same condition. The window is defined below in rising ``hclk``
-edges. H1 is the first rising ``hclk`` edge after the reference event.
+edges. H1 is the first rising ``hclk`` edge after the reference event. The
+reference event and the H edges are taken at the registers' clock pins, as in
+section 5.1, because the core clock reaches its registers 2.6 to 3.2 ns after
+its port and ``hclk`` about 1 ns after its own.
 
 .. list-table::
    :header-rows: 1
@@ -835,14 +838,15 @@ table moves one edge later.
      - Base, narrowed, ECO revision 1
    * - Core reset, CTRL written since the fabric's reset
      - H1 to H3
-     - 1 if a written value has not yet been sent, otherwise 0.
-       CORE_RESET reads 1.
+     - 1 if a written value waits to be sent, otherwise 0. A transfer in
+       flight when ``rst_n`` fell is abandoned and does not read as pending
+       (section 3.2). CORE_RESET reads 1.
      - as ECO revision 2
    * - Core reset, CTRL written since the fabric's reset
      - H4
      - 1
-     - 1 if a written value has not yet been sent, otherwise 0 with
-       CORE_RESET 0 (the known deviation of section 3.2)
+     - 1 if a written value waits to be sent, otherwise 0 with CORE_RESET 0
+       (the known deviation of section 3.2)
    * - Core reset, CTRL written since the fabric's reset
      - H5 until the acknowledge of the last value sent has returned
      - 1

@@ -699,10 +699,13 @@ as to the other three. The earliest take comes four ``clk`` periods
 10. Spare Cells
 ===============
 
-Every revision from release 1.2 on carries spare cell groups, so that a later
-fix of the logic can reach the masks as a change of metal and via layers
-alone. The groups are placed in the base and inherited by the narrowed
-revision and both ECO revisions. A group holds the cells below, about the
+From release 1.2 the base carries spare cell groups, so that a later fix of
+the logic can reach the masks as a change of metal and via layers alone. The
+spare cells serve no function until such a fix uses them. They are placed by
+the base's place stage, so the base, the narrowed revision and ECO revision 1
+are built again with them and signed off again in release 1.2, with their
+RTL unchanged. ECO revision 2 starts from that rebuilt ECO revision 1, not
+from the layout of release 1.1. A group holds the cells below, about the
 smallest set from which a register, a few gates of random logic and a
 repeater for a long wire can be built.
 
@@ -748,7 +751,7 @@ repeater for a long wire can be built.
      - low output ties the group
 
 The groups stand on a grid of 150 um squares over the core. A square whose
-placed logic covers at least 5,000 um2 (a fifth of the square) gets one group
+placed logic covers at least 5,000 um2 (22% of the square) gets one group
 at the centroid of that logic, so groups follow the belts, lakes and channels
 and none stands over a macro. No group lies in the east strip or within 20 um
 of it. The fabric's flip-flops are too few to fill a square of their own, so
@@ -788,11 +791,10 @@ BIT_INVERT included.
 When the core leaves reset and CTRL has been written since the fabric's
 reset, the fabric repeats the last CTRL transfer (FDE Interface
 Specification, section 4.2). The earlier revisions mark the repeat in
-``ctrl_dirty_q``, which is loaded from the rise of the fabric's flag of the
-core one ``hclk`` edge after the flag is first seen up. A STATUS read whose
-address phase is at that edge, H4 after C2, therefore finds CORE_RESET and
-CTRL_PENDING both 0 while the core still runs on 0x7 (Design Review, finding
-E12).
+``ctrl_dirty_q``, which is loaded at H4, the first edge at which the fabric
+sees the core up, and shows the repeat from H5. A STATUS read whose address
+phase is at H4 therefore finds CORE_RESET and CTRL_PENDING both 0 while the
+core still runs on 0x7 (Design Review, finding E12).
 
 ECO revision 2 adds the unregistered rise to CTRL_PENDING. The rise is gated
 by ``ctrl_written_q``, because the fabric's flag of the core also rises after
@@ -884,17 +886,23 @@ The logic change is a netlist patch written from the RTL difference, not a
 cone taken from synthesis, which would need 70 to 90 two-input cells against
 the few spare gates near the AHB slave. The stage finds the nets of the
 registers ``core_up_q``, ``ctrl_written_q``, ``ctrl_dirty_q`` and
-``ctrl_sent_q``, of the fabric's flag of the core, and the input of the read
-data register ``hrdata_q[6]`` by their names. It builds the new term from a
+``ctrl_sent_q``, of the fabric's flag of the core (the net on ``core_up_q``'s
+D pin, which the synchronizer's last flop drives, so that every input of the
+new term is a settled ``hclk`` register), and the input of the read data
+register ``hrdata_q[6]`` by their names. It builds the new term from a
 NAND of the flag and ``ctrl_written_q`` and a NOR of that with ``core_up_q``,
 and joins it to the existing CTRL_PENDING logic with one more spare gate, all
 taken from the free spare instances nearest the AHB slave's registers. The
 spare flip-flops are not used. If the patch needs more spare gates than lie
 within about 100 um, it is written again before any cell is added.
 
-No cell is added, removed, moved or resized. A spare gate's inputs leave the
-group's tie net, whose wire to those pins is cut back. A gate of the old logic
-that loses its loads stays in place with its inputs on their old nets. The
+No cell is added, removed, moved or resized. A spare gate's input leaves the
+group's tie net by the removal of that pin's own branch of the tie wire, so
+every pin that stays tied keeps its connection, and the tie net's pin count
+falls by exactly the freed pins. A pin that moves to the new gate's output
+leaves its old net in the same way, its wire back to the nearest branch point
+of that net being removed on met1 to met3. A gate of the old logic that loses
+its loads stays in place with its inputs on their old nets. The
 changed nets are routed on met1 to met3 as branches of their existing wiring,
 and no other wire is removed. An antenna on a new wire is met by the group's
 diode or by keeping the wire short, since no diode can be added.
