@@ -486,9 +486,159 @@ result is recorded here.
        up after H3 and marks the repeat pending from its registered rise
        one edge later.
      - Low
-     - Open in every revision. The RTL of release 1.0 is frozen, so the
-       interface's CTRL_PENDING row states the deviation. The fix would
-       mark the repeat pending from the unregistered rise of the core's
-       flag. Software that polls STATUS after a core reset reads it twice.
-     - ``make ahb-ctrl-reset``, which fails on this check and stays in as a
-       listed miss.
+     - Fixed in ECO revision 2 (section 3 below), which marks the repeat
+       pending from the unregistered rise of the core's flag. The base,
+       narrowed revision and ECO revision 1 keep the RTL of their releases,
+       so the interface's CTRL_PENDING row states the deviation for them.
+       Software that polls STATUS after a core reset on those revisions
+       reads it twice.
+     - ``make ahb-ctrl-reset``, which fails on this check on the base and
+       ECO revision 1 RTL and stays in as a listed miss, and ``make
+       ahb-ctrl-reset-eco2``, which passes on ECO revision 2's RTL (25,200
+       of 25,200 trials).
+
+3. Spare Cells and ECO Revision 2
+=================================
+
+The plan of release 1.2 (spare cells in the base and a metal-only fix of
+finding E12) was read against the requirements with the project's ECO
+scripts and the ECO revision's sign-off configuration, which gave S1 to S5.
+The specification's sections 10 and 11 and the interface text of ECO
+revision 2 were then read against the requirements alone, which gave V1 to
+V13. Checks that held are not listed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 9 28 28
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - S1
+     - ECO revision 1's sweep removed every gate whose outputs reach no
+       input, which is every spare gate, so about 850 cells would go in its
+       first round and the frozen placement would fail.
+     - High
+     - The sweep starts only from nets that the edit took pins off and
+       skips spare cells (``flow/fde/eco_edit.tcl``).
+     - ECO revision 1's stage on the base with spares: 9 gates removed, all
+       of the replaced cones, and 1,170 spare cells in its layout.
+   * - S2
+     - Spares change every signed-off layout, and ECO revision 1's frozen
+       exceptions name repair cells of the old run.
+     - Medium
+     - The spares stay in the base. The three levels are rebuilt and
+       signed off again in release 1.2, and the exceptions are taken from
+       the rebuilt run.
+     - The release run of all four levels.
+   * - S3
+     - Spare flip-flops with tied clocks are unconstrained endpoints and
+       scan flip-flops in no chain.
+     - High
+     - Spare flip-flops are clocked from the root net of their domain,
+       built into the tree, reset from their domain's reset and stitched by
+       location. Only D is tied.
+     - Stage checks, ``make scan-final`` (eight chains) and the arrival
+       script on the base with spares (2.756 to 3.087 ns at ss).
+   * - S4
+     - A cone taken whole from resynthesis needs 70 to 90 two-input cells
+       against 10 to 20 spare gates near the AHB slave.
+     - High
+     - A netlist patch written from the RTL difference at nets found by
+       register name, mapped onto the nearest free spare gates.
+     - The ECO stage's list of used spares; sign-off's ``rtl`` proves the
+       changed register's cone.
+   * - S5
+     - The ECO recipe destroys each touched net's wire and routes it again
+       up to met4, so met4 and via3 change.
+     - High
+     - Changed nets are routed on met1 to met3 as branches of their
+       existing wiring, and ``layers`` names at most mcon, met1, via, met2,
+       via2 and met3.
+     - Sign-off's ``frozen`` with base_layers and layers.
+   * - V1
+     - The text left open which released layout first carries the spares,
+       so the start of the metal-only change was undefined.
+     - High
+     - Specification, section 10: the spares come with release 1.2, whose
+       base, narrowed revision and ECO revision 1 are rebuilt with them.
+     - As S2.
+   * - V2
+     - A join of the new term at the read data register's input without a
+       STATUS qualifier corrupts bit 6 of reads of other registers at H4.
+     - Medium
+     - The join is made where the term reaches only STATUS bit 6
+       (Specification, section 11.2).
+     - Sign-off's ``rtl`` on ECO revision 2 against the patched RTL.
+   * - V3
+     - A pin that moves to a new gate's output keeps its old wire and
+       shorts two drivers.
+     - Medium
+     - The pin's own branch of the old wire is removed on met1 to met3.
+     - Sign-off's ``lvs`` and ``frozen`` on ECO revision 2.
+   * - V4
+     - Cutting the tie wire at a freed pin can float every pin beyond it.
+     - Medium
+     - Only the freed pin's own branch is removed, and the tie net keeps
+       every other pin.
+     - Sign-off's ``lvs`` on ECO revision 2.
+   * - V5
+     - The flag net was not named, and an earlier synchronizer stage would
+       carry a metastable value into the read data.
+     - Low
+     - The flag is the net on ``core_up_q``'s D pin, driven by the
+       synchronizer's last flop.
+     - ECO revision 2's stage log names the net and its driver.
+   * - V6
+     - The pending rule of the H1 to H3 row did not say how a transfer in
+       flight at the core reset reads.
+     - Low
+     - Interface, section 5.1: such a transfer is abandoned and does not
+       read as pending.
+     - Text only.
+   * - V7
+     - The H edges of sections 4.4 and 5.1 were not tied to clock pins or
+       ports, so a bench at the ports could count one edge off.
+     - Low
+     - Interface, section 4.4: the edges are taken at the registers' clock
+       pins.
+     - Text only.
+   * - V8
+     - Section 11.1 put the load of ``ctrl_dirty_q`` one edge after H4.
+     - Low
+     - Corrected to H4.
+     - Text only.
+   * - V9
+     - 5,000 um2 is 22% of a 150 um square, not a fifth.
+     - Low
+     - Corrected.
+     - Text only.
+   * - V10
+     - Groups in the band that the narrowed revision packs anew are moved
+       cell by cell, and the reach figures are the base's.
+     - Low
+     - None in the layout. The narrowed revision's check counts the spare
+       cells moved, and ECO revision 2's stage gives the distances of the
+       spares that it uses in ECO revision 1's layout.
+     - ``make narrow-check`` (159 of 1,170 spare cells moved).
+   * - V11
+     - No check stated that ECO revision 2 is equivalent to the patched
+       RTL and changes only the allowed layers.
+     - Low
+     - Sign-off's ``rtl`` against the RTL of both patches, ``equiv``, and
+       ``frozen`` with base_layers and the allowed layers.
+     - Sign-off of ``fde_narrow_eco2``.
+   * - V12
+     - No timing budget was given for the changed paths.
+     - Low
+     - The stage reports setup and hold of both modes at ss, tt and ff
+       before and after, and ECO revision 1's setup at ss must hold.
+     - ECO revision 2's stage summary and sign-off's ``slack``.
+   * - V13
+     - Spare cells serve no function, against the rule that every cell
+       serves the function, and no reason was written.
+     - Low
+     - Specification, section 10 gives the reason.
+     - Text only.
