@@ -257,8 +257,11 @@ foreach net $touched_nets {
 set touched_nets [lmap net $touched_nets { expr {[catch {$net getName}] ? [continue] : $net} }]
 puts "eco1: [llength $touched_nets] nets to route"
 
+# Rounds against the small overflow of the new routes would take up the
+# nets around it as well, which sign-off counts as rerouted (about 40 of
+# them). The detailed router clears that overflow by itself.
 file delete -force $report_dir/congestion.rpt
-global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/congestion.rpt -verbose
+global_route -end_incremental -allow_congestion -congestion_iterations 0 -congestion_report_file $report_dir/congestion.rpt -verbose
 
 # Bridges first, since every diode counts against the ECO's added cells;
 # diodes then take what the bridges leave.
@@ -288,7 +291,42 @@ detailed_route {*}$route_options
 # their loads and buffers what the repeater plan left short.
 set rcx_rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
 set locked [lock_start]
+
+# Sign-off holds the slew limit on test_mode's net as well, which its case
+# analysis hides from the repair. The router takes that long net up again
+# beside the new wires, so for the repair the case analysis gives way to
+# disabled arcs from the test inputs of the muxes that test_mode selects.
+proc test_mode_muxes {} {
+    set muxes {}
+    set pending [list [get_nets -of_objects [get_ports test_mode]]]
+    while {[llength $pending]} {
+        set net [lindex $pending end]
+        set pending [lrange $pending 0 end-1]
+        foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+            set cell [get_cells -of_objects $pin]
+            set master [get_property $cell ref_name]
+            if {[regexp {__(clk)?buf_} $master]} {
+                lappend pending [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+            } elseif {[regexp {__mux2_} $master] && [get_property $pin lib_pin_name] eq "S"} {
+                lappend muxes $cell
+            } else {
+                error "eco1: test_mode reaches [get_full_name $pin] ($master)"
+            }
+        }
+    }
+    return $muxes
+}
+set test_muxes [test_mode_muxes]
+foreach mux $test_muxes {
+    set_disable_timing -from A1 -to X $mux
+}
+unset_case_analysis [get_ports test_mode]
 run_hook eco1_repair
+set_case_analysis 0 [get_ports test_mode]
+foreach mux $test_muxes {
+    unset_disable_timing -from A1 -to X $mux
+}
+puts "eco1: test_mode's case analysis lifted for the repair, [llength $test_muxes] muxes held on A0"
 unlock $locked
 
 for {set round 0} {$round < 3} {incr round} {
