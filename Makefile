@@ -407,10 +407,11 @@ ci:
 # ---------------------------------------------------------------------------
 # Every stage to GDS, then the project's own checks of what the sign-off
 # command does not measure, then the command itself, and the same for the
-# narrowed revision built on that layout and for the ECO revision built on
-# that one. Every step runs, and the target fails if any of them failed. The
-# sign-off runs go one after the other, since two together need more memory
-# than the machine has.
+# narrowed revision built on that layout, for ECO revision 1 built on that
+# one and for ECO revision 2, the metal-only change of ECO revision 1. Every
+# step runs, and the target fails if any of them failed. The sign-off runs
+# go one after the other, since two together need more memory than the
+# machine has.
 scan-final: $(FINAL_GDS)
 	$(MAKE) -f tests/scan/Makefile shift \
 	    NETLIST=$(BUILD)/final/$(DESIGN).v CHAINS=$(BUILD)/place/scan_chains.txt
@@ -429,11 +430,16 @@ signoff: $(FINAL_GDS)
 	$(MAKE) arrival ARRIVAL_DEF=$(ECO1)/$(DESIGN).def ARRIVAL_RCX=$(RCX_MAX) || status=1; \
 	signoff run signoff/$(DESIGN)_narrow_eco1.toml -D build=$(BUILD) -j 8 --record \
 	    --out build/signoff/$(DESIGN)_narrow_eco1 || status=1; \
+	$(MAKE) eco2-src eco2-gds eco2-reference eco2-scan || status=1; \
+	$(MAKE) arrival ARRIVAL_DEF=$(ECO2)/$(DESIGN).def ARRIVAL_RCX=$(RCX_MAX) || status=1; \
+	signoff run signoff/$(DESIGN)_narrow_eco2.toml -D build=$(BUILD) -j 8 --record \
+	    --out build/signoff/$(DESIGN)_narrow_eco2 || status=1; \
 	exit $$status
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/place $(BUILD)/clock $(BUILD)/route $(BUILD)/eco \
-	    $(BUILD)/final $(BUILD)/narrow $(BUILD)/eco1 $(BUILD)/handoff $(BUILD)/handoff_narrow $(BUILD)/handoff_eco1 \
+	    $(BUILD)/final $(BUILD)/narrow $(BUILD)/eco1 $(BUILD)/eco2 $(BUILD)/handoff $(BUILD)/handoff_narrow \
+	    $(BUILD)/handoff_eco1 $(BUILD)/handoff_eco2 \
 	    $(BUILD)/handoff_bad $(BUILD)/handoff_narrow_bad $(BUILD)/stamps $(VIEWS)
 
 # ---------------------------------------------------------------------------
@@ -441,6 +447,6 @@ clean:
 # ---------------------------------------------------------------------------
 include flow/fde/narrow.mk
 include flow/fde/eco1.mk
--include flow/fde/eco2.mk
--include flow/fde/eco2_stage.mk
+include flow/fde/eco2.mk
+include flow/fde/eco2_stage.mk
 include flow/fde/views.mk

@@ -19,13 +19,23 @@ gds   = "$build/eco2/fde.gds"
 # ---------------------------------------------------------------------------
 # Change from ECO revision 1
 # ---------------------------------------------------------------------------
-# The change is metal-only. Spare cells near the AHB slave are wired in, no
-# cell is added, removed, moved or resized, and only the layers below change.
+# The change is metal-only. Spare gates of one group are wired into the read
+# path of STATUS bit 6, and every cell, the pins, the outline and the clock
+# tree stay as ECO revision 1 has them. The check holds the wires, vias and
+# fill of the layers it names as they are in the start, so it names the
+# layers above met3. li1 is left out because each new mcon via brings its
+# li1 enclosure onto the cell's pin.
 [frozen]
 start  = "$build/eco1/fde.def"
 keep   = ["base_layers", "pins", "outline", "clock_tree"]
-layers = ["mcon", "met1", "via", "met2", "via2", "met3"]
+layers = ["via3", "met4", "via4", "met5"]
 
+# ECO targets, from the plan: no cell added, removed, moved or resized. The
+# patch changes eight nets: the flag of the core, core_up_q, ctrl_written_q
+# and the net by which ctrl_sent_q enters the read path each gain a branch
+# to a spare input, the NAND's output, the new term and the new
+# CTRL_PENDING are new, and the group's tie net is cut back from the inputs
+# that leave it.
 [[goal]]
 figure = "cells_added"
 max    = 0
@@ -42,10 +52,9 @@ max    = 0
 figure = "cells_resized"
 max    = 0
 
-# A placeholder, to be set from the stage's plan of changed nets
 [[goal]]
 figure = "nets_rerouted"
-max    = 40
+max    = 8
 
 # ---------------------------------------------------------------------------
 # Modes

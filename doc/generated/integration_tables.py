@@ -14,6 +14,7 @@ parser.add_argument("--run", required=True, help="run that made the views")
 parser.add_argument("--base", required=True, help="hand-off folder of the base revision")
 parser.add_argument("--narrow", required=True, help="hand-off folder of the narrowed revision")
 parser.add_argument("--eco", required=True, help="hand-off folder of ECO revision 1")
+parser.add_argument("--eco2", required=True, help="hand-off folder of ECO revision 2")
 parser.add_argument("--before", help="hand-off folder of the base of an earlier run, for the east outputs")
 parser.add_argument("--before-run", help="the run that made the --before views")
 parser.add_argument("--out", required=True, help="folder for the generated tables")
@@ -213,7 +214,7 @@ def read_models(label, folder):
 
 
 revisions = []
-for label, folder in (("base", args.base), ("narrowed", args.narrow), ("ECO", args.eco)):
+for label, folder in (("base", args.base), ("narrowed", args.narrow), ("ECO 1", args.eco), ("ECO 2", args.eco2)):
     models = read_models(label, folder)
     pin_rows = read_pins(folder)
     for corner in CORNERS:

@@ -1,14 +1,16 @@
 # ---------------------------------------------------------------------------
 # views.mk   Hand-off views of every revision
 # ---------------------------------------------------------------------------
-# Included by the Makefile after narrow.mk and eco1.mk, whose names it uses.
+# Included by the Makefile after narrow.mk and the ECO includes, whose names
+# it uses.
 # make handoff and make handoff-check run once for each revision, with
 # REVISION naming it.
 
 $(if $(NARROWED),,$(error views.mk: include it after narrow.mk))
 $(if $(ECO1_LAYOUT),,$(error views.mk: include it after eco1.mk))
+$(if $(ECO2_LAYOUT),,$(error views.mk: include it after eco2_stage.mk))
 
-HANDOFF_REVISIONS := $(DESIGN) $(DESIGN)_narrow $(DESIGN)_narrow_eco1
+HANDOFF_REVISIONS := $(DESIGN) $(DESIGN)_narrow $(DESIGN)_narrow_eco1 $(DESIGN)_narrow_eco2
 HANDOFF_RCX_DIR   := $(PDK_ROOT)/sky130A/libs.tech/openlane
 HANDOFF_CORNERS   := ss tt ff
 HANDOFF_CHECKS    := abstract $(HANDOFF_CORNERS) shift gds
@@ -33,6 +35,12 @@ HANDOFF_LAYOUT_$(DESIGN)_narrow_eco1 := $(ECO1_LAYOUT)
 HANDOFF_GDS_$(DESIGN)_narrow_eco1    := $(ECO1_GDS)
 HANDOFF_DEF_$(DESIGN)_narrow_eco1    := $(ECO1)/$(DESIGN).def
 HANDOFF_DIR_$(DESIGN)_narrow_eco1    := $(BUILD)/handoff_eco1
+
+HANDOFF_STAGE_$(DESIGN)_narrow_eco2  := eco2
+HANDOFF_LAYOUT_$(DESIGN)_narrow_eco2 := $(ECO2_LAYOUT)
+HANDOFF_GDS_$(DESIGN)_narrow_eco2    := $(ECO2_GDS)
+HANDOFF_DEF_$(DESIGN)_narrow_eco2    := $(ECO2)/$(DESIGN).def
+HANDOFF_DIR_$(DESIGN)_narrow_eco2    := $(BUILD)/handoff_eco2
 
 REVISION        ?= $(DESIGN)
 $(if $(filter $(REVISION),$(HANDOFF_REVISIONS)),,$(error views.mk: REVISION must be one of $(HANDOFF_REVISIONS)))
@@ -99,11 +107,12 @@ $(HANDOFF)/$(DESIGN)_pins.csv: $(HANDOFF_STAMP) flow/fde/pin_table.py
 	python3 flow/fde/pin_table.py --def $(HANDOFF_DEF) --out $@
 
 # Outline, pin and port timing tables of the integration notes, from the
-# views of both revisions. RUN names the run that made the views.
+# views of every revision. RUN names the run that made the views.
 integration-tables: handoff
 	@test -n "$(RUN)" || { echo "integration-tables: give RUN, the run that made the views"; exit 1; }
 	python3 doc/generated/integration_tables.py --run $(RUN) --out doc/generated \
 	    --base $(HANDOFF_DIR_$(DESIGN)) --narrow $(HANDOFF_DIR_$(DESIGN)_narrow) --eco $(HANDOFF_DIR_$(DESIGN)_narrow_eco1) \
+	    --eco2 $(HANDOFF_DIR_$(DESIGN)_narrow_eco2) \
 	    $(if $(BEFORE),--before $(BEFORE) --before-run $(BEFORE_RUN))
 
 # ---------------------------------------------------------------------------
