@@ -187,7 +187,10 @@ The run ``overrun_tail`` plays overrun_tail, the overrun case with 599
 further samples at the rated rate after the lost one, so that the rated input
 meets the reads of the blocks queued during the overrun.
 
-The ECO revision's testbench patch (``eco/eco1_tb.patch``) adds four runs
+2.1 ECO Revision 1
+------------------
+
+ECO revision 1's testbench patch (``eco/eco1_tb.patch``) adds four runs
 that check BIT_INVERT against FDE Interface Specification, section 5.2, and
 changes ``registers`` to read CTRL as 0xF after writing all ones. Sign-off
 takes at most twelve runs, so the patched design.json plays ``gaps`` and
@@ -229,6 +232,100 @@ Each new check was seen to fail on a copy of the patched RTL with one of 14
 faults switched on, among them the inversion forced on, the switch one cycle
 late or early, bit 3 read back as 0, the core's copy reset to 1, no repeat
 after a core reset and the core's copy cleared by a fabric reset.
+
+2.2 ECO Revision 2
+------------------
+
+ECO revision 2 shows the repeat of CTRL after a core reset in
+STATUS.CTRL_PENDING from H4 after C2 (FDE Interface Specification, section
+5.1). Its testbench patch (``eco/eco2_tb.patch``) is applied after ECO
+revision 1's and adds no run, so design.json keeps twelve entries. It reads
+STATUS at every ``hclk`` edge around the resets of three existing runs, and
+judges each read by the edge that sampled it, since an ERROR moves the reads
+behind it one edge later. The expected values come from the tables of the
+interface specification, sections 4.4, 4.5 and 5.1:
+
+* From H1 to H30 after C2, CORE_RESET reads 1 with bits 0 to 4 at 0 up to
+  H3, and 0 from H4. CTRL_PENDING reads 1 at H1 to H3 only when a written
+  value waits to be sent.
+* When CTRL was written since the fabric's reset, CTRL_PENDING reads 1 at
+  H4 and stays 1 until it clears, which must happen before 540 ns after C2
+  (the 300 ns in which the repeat reaches the core and the 220 ns of its
+  acknowledge, plus one edge). It is never set again. A read that finds
+  CORE_RESET and CTRL_PENDING both 0 before that fails.
+* With nothing written since the fabric's reset, CTRL_PENDING reads 0 at
+  every edge after C2 and from E1 after ``hresetn``.
+* From E1 to E24 after ``hresetn``, STATUS reads 0x20 until CORE_RESET
+  clears, which must happen between E7 and E16, and CORE_RESET is not set
+  again.
+* From H1 to H6 after ``rst_n`` falls, CORE_RESET reads 0 at H1 and H2 and
+  1 from H3, with bits 0 to 4 at 0 from H4.
+
+The table lists the runs that changed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Run
+     - Checks added
+   * - ``core_reset``
+     - STATUS after C2 for all four core resets. Reset A falls in
+       mid-traffic during the transfer of CTRL 0x6, and its release is the
+       main check of CTRL_PENDING at H4. Release B keeps its read of
+       PKT_COUNT at H4 (OKAY, 0), and release C takes the read of PKT_COUNT
+       at H3 (ERROR) that release A had. STATUS after the fall for resets B,
+       C and D.
+   * - ``fabric_reset``
+     - The fabric resets 1, 3 and 5 edges after a CTRL write in mid-traffic
+       read STATUS from E1 to E24. The other fabric resets read STATUS at
+       E3, the first edge at which the fabric sees the core up again,
+       instead of E4. A fabric reset with nothing written is followed by a
+       core reset, with STATUS after C2.
+   * - ``invert_resets``
+     - STATUS after C2 following a CTRL write in core reset (CTRL_PENDING
+       from H1) and following a fabric reset with nothing written. STATUS at
+       E2 to E6 after each fabric reset at H1 to H8 and H16 after C2, with
+       CTRL_PENDING at 0.
+
+Each new check was seen to fail on a bad input. The table gives the result
+of the patched testbench, built with Verilator 5.046 as ``tb/run_bench.sh``
+builds it, on ECO revision 2's RTL and on two bad copies. ECO revision 1's
+RTL is the copy that ``make eco1-src`` makes. The copy without the gate is
+ECO revision 2's RTL with ``& ctrl_written_q`` removed from STATUS bit 6,
+made as the ``ungated`` revision of the CTRL crossing's unit test makes it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 22 56
+
+   * - RTL
+     - Run
+     - Result
+   * - ECO revision 2
+     - all twelve
+     - pass. CTRL_PENDING reads 1 from H4 to H12, H16, H15 and H15 after
+       releases A to D, and from H1 to H19 after the write in core reset.
+       CORE_RESET clears at E8 to E14 after the fabric resets.
+   * - ECO revision 1
+     - ``core_reset``
+     - fails with two errors: CORE_RESET and CTRL_PENDING both 0 at H4
+       after C2 with CTRL written, at releases A and D
+   * - ECO revision 1
+     - every other run
+     - pass
+   * - ECO revision 2 without the gate
+     - ``fabric_reset``
+     - fails: STATUS reads 0x60 at E3 after fabric reset 1 with nothing
+       written since the fabric's reset
+   * - ECO revision 2 without the gate
+     - ``invert_switch``, ``invert_readback``, ``invert_resets``,
+       ``invert_first_access``
+     - fails: CTRL_PENDING at H4 after C2 with nothing written since the
+       fabric's reset, and at E3 after a fabric reset at H1 after C2
+   * - ECO revision 2 without the gate
+     - ``core_reset``, ``registers``
+     - pass, since no fabric reset precedes their core resets
 
 3. Figures
 ==========
@@ -298,7 +395,12 @@ logic behind them:
 * Scan shift and ``test_mode``, which stay low.
 * Two core events of one kind within four ``clk`` cycles, which are merged.
 * Any ``clk`` period other than the one given by ``+period_ns``.
-* In the ECO revision, the outcome of a fabric reset between H4 and 300 ns
+* STATUS bits 0 to 4 at H3 after ``rst_n`` falls. The interface
+  specification gives them as 0 while the core is unavailable, but the read
+  at H3 of reset D in ``core_reset`` returned 0x30, EST_BUSY from the
+  snapshot before the reset beside CORE_RESET, on ECO revision 2's RTL. The
+  bench checks them from H4.
+* In the ECO revisions, the outcome of a fabric reset between H4 and 300 ns
   after C2. The ports do not show when the repeated CTRL transfer is sent or
   taken, so ``invert_resets`` accepts either setting there and prints the
   one seen (nothing was delivered for resets at H4 to H8, and the value was
