@@ -654,3 +654,13 @@ record says otherwise. Placement figures are estimates without a clock tree.
      - 0
      - 1,071,056 um2 of cells
      - ``make signoff`` from a clean checkout: SIGNOFF PASS for the base (29 checks), the narrowed revision (30) and ECO revision 1 (30, goals met: 0 moved, 138 added); the ECO's release run PASS (31); release 1.1 (``19-east-bits-and-eco1.rst``)
+   * - 64
+     - c3310e8 to 135c6a6
+     - development, four levels
+     - 0.758
+     - 0
+     - 0.075
+     - 0
+     - 0
+     -
+     - spare cells in the base (base sign-off PASS, 30 checks, on the earlier machine); ECO revision 1 rebuilt, test_mode slew fix, 150 added; ECO revision 2 stage, frozen 8 of 8 nets; partial sign-off runs only, not recorded (``20-spares-and-eco2.rst``)

@@ -57,6 +57,22 @@ revision's routed database (`flow/fde/eco1.tcl`): no cell of the narrowed revisi
 release 1.0's, and the ECO's RTL, model and testbench changes are the
 patches in `eco/`. The chip takes the ECO revision.
 
+**Release 1.2 is in progress and not yet run.** Main now carries spare
+cell groups in the base (90 groups of 13 cells, 1.4% of the synthesized
+cells), ECO revision 1 rebuilt on the narrowed revision that inherits them,
+and ECO revision 2 (`fde_narrow_eco2`), the metal-only fix of design
+review E12 made from those spares, with its RTL and testbench patches in
+`eco/` and its sign-off configuration. `make signoff` now builds and judges
+all four levels. Their figures so far come from development builds and
+partial sign-off runs, not from a recorded run
+(`runs/20-spares-and-eco2.rst`), so the targets table below still gives
+run 63 and release 1.1's three levels. Still open for release 1.2: the
+release run itself with `--release` on each level, a whole sign-off of
+ECO revision 1's final build and of ECO revision 2, mutants and coverage
+on ECO revision 2's patched copy, ECO revision 2's hand-off views and
+integration notes, and the group tie net that ECO revision 2 reroutes
+within the group.
+
 Two items stay open in `signoff/pending`, both against figures of the
 requirements that the design cannot meet as the requirements state them:
 the size (80,282 logic cells against about 38,000, because the estimator
