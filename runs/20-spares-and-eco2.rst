@@ -122,6 +122,22 @@ changed, router and antenna clean, sign-off's ``frozen`` passed with 8 of
 group's tie net was rerouted within the group where the inputs left it,
 rather than only cut back.
 
+On this machine's build (ECO revision 1 at commit 135c6a6) the stage took
+the same group and pins, with the same figures. Sign-off's ``frozen``,
+``equiv`` (against ``eco2/reference.v``) and ``rtl`` then passed, but
+``electrical`` failed:
+
+.. code-block:: text
+
+   fail slew/func/ss_100C_1v60: 2 pins over; worst u_ahb._0613_/A1 1.355 ns (at most 0.75), spare_g05_a21o/X 1.355 ns (at most 0.75)
+   fail slew/func/tt_025C_1v80: 2 pins over; worst u_ahb._0613_/A1 0.8263 ns (at most 0.75)
+
+The group lies within reach of the four register nets (35 to 58 um) but
+393 um from the entry pin, and the AND-OR gate (``a21o_1``) drives that
+wire alone. The stage bounds only the distance to the existing nets. The
+fix is still to be made: bound the distance to the entry pin as well, or
+let the group's 8x buffer drive the long wire.
+
 The testbench patch passes on ECO revision 2's RTL and fails on ECO
 revision 1's RTL and on a copy without the written gate
 (``doc/verification.rst``, section 2.2).
@@ -132,9 +148,10 @@ revision 1's RTL and on a copy without the written gate
 * The release run: ``make signoff`` from a clean checkout for all four
   levels, ``--release`` on each, ``runs/signoff.csv`` and the README from
   it.
+* ECO revision 2's slew failure on the 393 um wire from the AND-OR gate
+  to the entry pin.
 * A whole sign-off of ECO revision 1 on the final build and of ECO
-  revision 2 (``rtl`` and ``equiv`` with ``eco2/reference.v``, antenna,
-  slack by mode and corner).
+  revision 2 (antenna, slack by mode and corner and the rest).
 * Mutants and coverage on ECO revision 2's patched copy.
 * ECO revision 2's hand-off views and the integration notes' section on
   it, with the generated spare table.

@@ -68,7 +68,9 @@ partial sign-off runs, not from a recorded run
 (`runs/20-spares-and-eco2.rst`), so the targets table below still gives
 run 63 and release 1.1's three levels. Still open for release 1.2: the
 release run itself with `--release` on each level, a whole sign-off of
-ECO revision 1's final build and of ECO revision 2, mutants and coverage
+ECO revision 1's final build and of ECO revision 2, whose `electrical`
+check fails on the 393 um wire from its AND-OR spare to the entry pin (1.355
+ns slew at ss, limit 0.75 ns), mutants and coverage
 on ECO revision 2's patched copy, ECO revision 2's hand-off views and
 integration notes, and the group tie net that ECO revision 2 reroutes
 within the group.
