@@ -31,11 +31,12 @@ keep   = ["base_layers", "pins", "outline", "clock_tree"]
 layers = ["via3", "met4", "via4", "met5"]
 
 # ECO targets, from the plan: no cell added, removed, moved or resized. The
-# patch changes eight nets: the flag of the core, core_up_q, ctrl_written_q
+# patch changes nine nets: the flag of the core, core_up_q, ctrl_written_q
 # and the net by which ctrl_sent_q enters the read path each gain a branch
-# to a spare input, the NAND's output, the new term and the new
-# CTRL_PENDING are new, and the group's tie net is cut back from the inputs
-# that leave it.
+# to a spare input; the NAND's output, the new term, the AND-OR gate's
+# output and the buffered CTRL_PENDING that runs to the read multiplexer
+# are new; and the group's tie net is cut back from the inputs that leave
+# it.
 [[goal]]
 figure = "cells_added"
 max    = 0
@@ -54,7 +55,7 @@ max    = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max    = 8
+max    = 9
 
 # ---------------------------------------------------------------------------
 # Modes

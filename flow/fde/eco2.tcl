@@ -728,6 +728,14 @@ set wiring_faults [check_wiring -verbose]
 set antennas [check_antennas -report_file $report_dir/antenna.rpt]
 
 set finish_figures [extracted_figures $report_dir/$design.spef]
+# slew, capacitance and fanout limits on the extracted wires, every scene
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/electrical.rpt
+set limit_pins 0
+set file [open $report_dir/electrical.rpt]
+while {[gets $file line] >= 0} {
+    if {[string match "*VIOLATED*" $line]} { incr limit_pins }
+}
+close $file
 report_checks -path_delay min_max -through [get_pins [lmap iterm $entry_pins {
     string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]
 }]] -group_path_count 5 -digits 3 > $report_dir/new_paths.rpt
@@ -808,6 +816,7 @@ foreach {name value} [list \
     spares_used        [llength $roles] \
     nets_changed       [llength $changed_nets] \
     nets_rerouted      [llength $rerouted] \
+    limit_violators    $limit_pins \
     router_violations  $violations \
     wiring_faults      $wiring_faults \
     antenna_violations $antennas \
@@ -827,6 +836,7 @@ if {[llength $layer_faults]} { lappend faults "wire changed on met4 or above: [l
 if {$violations} { lappend faults "$violations router violations (drc.rpt)" }
 if {$wiring_faults} { lappend faults "$wiring_faults wiring faults" }
 if {$antennas} { lappend faults "$antennas antenna violations (antenna.rpt)" }
+if {$limit_pins} { lappend faults "$limit_pins pins over a slew, capacitance or fanout limit (electrical.rpt)" }
 foreach scene $scenes {
     lassign [dict get $finish_figures $scene] setup setup_total hold
     if {$setup < 0 || $hold < 0} { lappend faults "$scene misses: setup [format %.3f $setup] ns, hold [format %.3f $hold] ns" }

@@ -127,10 +127,15 @@ foreach entry $entries {
 }
 set entry_pins [lmap entry $entries { lindex $entry 0 }]
 
+# The group lies by the registers, and the entry pins may lie some hundred
+# um away in the read multiplexer: the group's 8x buffer drives that wire,
+# since the AND-OR gate's output alone broke the slew limit on it (1.355 ns
+# at ss against 0.75 in a sign-off of the first mapping).
 # role, pin, net; the eco2_ names are new nets
 set patch [list \
     nand2_0 A  $flag_net               nand2_0 B  $written_net             nand2_0 Y "eco2_flag_written_n" \
     nor2_0  A  "eco2_flag_written_n"   nor2_0  B  $up_q_net                nor2_0  Y "eco2_core_rise_written" \
     a21o    A1 "eco2_core_rise_written" a21o   A2 "eco2_core_rise_written" a21o    B1 $entry_net \
-    a21o    X  "eco2_ctrl_pending"]
+    a21o    X  "eco2_ctrl_pending_local" \
+    buf     A  "eco2_ctrl_pending_local" buf   X  "eco2_ctrl_pending"]
 set roles [lsort -unique [lmap {role pin net} $patch { set role }]]

@@ -18,7 +18,8 @@ source flow/fde/eco2_patch.tcl
 set masters [dict create \
     nand2_0 sky130_fd_sc_hd__nand2_1 \
     nor2_0  sky130_fd_sc_hd__nor2_1 \
-    a21o    sky130_fd_sc_hd__a21o_1]
+    a21o    sky130_fd_sc_hd__a21o_1 \
+    buf     sky130_fd_sc_hd__buf_8]
 
 foreach role $roles {
     set master [$db findMaster [dict get $masters $role]]
