@@ -891,15 +891,24 @@ D pin, which the synchronizer's last flop drives, so that every input of the
 new term is a settled ``hclk`` register), and the input of the read data
 register ``hrdata_q[6]`` by their names. It builds the new term from a
 NAND of the flag and ``ctrl_written_q`` and a NOR of that with ``core_up_q``,
-and joins it to the existing CTRL_PENDING logic with one more spare gate, all
-taken from the free spare instances nearest the AHB slave's registers. The
-spare flip-flops are not used. If the patch needs more spare gates than lie
-within about 100 um, it is written again before any cell is added.
+and joins it to the existing CTRL_PENDING logic with the AND-OR gate, whose
+OR input takes the net by which ``ctrl_sent_q`` entered the read path. The
+pin where that net entered (the input of the gate at which ``ctrl_sent_q``
+and ``ctrl_dirty_q`` meet) moves onto the new CTRL_PENDING. The gates are
+the NAND, NOR, AND-OR and 8x buffer of the one group with all four free that
+lies nearest the pins they join. That group lies by the AHB slave's
+registers, and the read multiplexer's entry pin can be a few hundred um away,
+so the group's buffer drives that wire: the AND-OR gate alone broke the slew
+limit there. The spare flip-flops are not used. If the patch needs more
+spare gates than lie within about 100 um of the registers, it is written
+again before any cell is added.
 
 No cell is added, removed, moved or resized. A spare gate's input leaves the
 group's tie net by the removal of that pin's own branch of the tie wire, so
 every pin that stays tied keeps its connection, and the tie net's pin count
-falls by exactly the freed pins. A pin that moves to the new gate's output
+falls by exactly the freed pins. Where the router finds no way into a freed
+pin past the tie wire that remains, the tie net is routed again inside its
+group on met1 and met2. A pin that moves to the new gate's output
 leaves its old net in the same way, its wire back to the nearest branch point
 of that net being removed on met1 to met3. A gate of the old logic that loses
 its loads stays in place with its inputs on their old nets. The
