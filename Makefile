@@ -430,7 +430,7 @@ signoff: $(FINAL_GDS)
 	$(MAKE) arrival ARRIVAL_DEF=$(ECO1)/$(DESIGN).def ARRIVAL_RCX=$(RCX_MAX) || status=1; \
 	signoff run signoff/$(DESIGN)_narrow_eco1.toml -D build=$(BUILD) -j 8 --record \
 	    --out build/signoff/$(DESIGN)_narrow_eco1 || status=1; \
-	$(MAKE) eco2-src eco2-gds eco2-reference eco2-scan || status=1; \
+	$(MAKE) eco2-src eco2-gds eco2-reference eco2-scan eco2-masks || status=1; \
 	$(MAKE) arrival ARRIVAL_DEF=$(ECO2)/$(DESIGN).def ARRIVAL_RCX=$(RCX_MAX) || status=1; \
 	signoff run signoff/$(DESIGN)_narrow_eco2.toml -D build=$(BUILD) -j 8 --record \
 	    --out build/signoff/$(DESIGN)_narrow_eco2 || status=1; \

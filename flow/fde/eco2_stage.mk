@@ -11,7 +11,7 @@ TYPICAL_LIB  := $(CELL_LIB_DIR)/sky130_fd_sc_hd__tt_025C_1v80.lib
 
 ECO2_REFERENCE := $(ECO2)/reference.v
 
-.PHONY: eco2 eco2-gds eco2-reference eco2-scan
+.PHONY: eco2 eco2-gds eco2-reference eco2-scan eco2-masks eco2-masks-bad
 
 # ---------------------------------------------------------------------------
 # Stage
@@ -62,3 +62,21 @@ $(ECO2_REFERENCE): $(BUILD)/stamps/eco2-reference
 eco2-scan: $(ECO2_LAYOUT)
 	$(MAKE) -f tests/scan/Makefile shift NETLIST=$(ECO2)/$(DESIGN).v CHAINS=$(ECO1)/scan_chains.txt \
 	    SCAN_DIR=$(ECO2)/scan
+
+# ---------------------------------------------------------------------------
+# Masks
+# ---------------------------------------------------------------------------
+# ECO revision 1's and ECO revision 2's GDS compared layer by layer: only
+# mcon, met1, via, met2, via2 and met3 may differ. eco2-masks-bad must fail
+# when met3 is left out of that list (about 5 minutes each).
+ECO2_MASK_LAYERS := mcon,met1,via,met2,via2,met3
+
+eco2-masks: $(ECO1_GDS) $(ECO2_GDS)
+	$(PYTHON_EXE) flow/fde/mask_diff.py --before $(ECO1_GDS) --after $(ECO2_GDS) \
+	    --may $(ECO2_MASK_LAYERS) --out $(ECO2)/masks.txt
+
+eco2-masks-bad: $(ECO1_GDS) $(ECO2_GDS)
+	@if $(PYTHON_EXE) flow/fde/mask_diff.py --before $(ECO1_GDS) --after $(ECO2_GDS) \
+	    --may $(subst $(comma)met3,,$(ECO2_MASK_LAYERS)) --out $(ECO2)/masks_bad.txt; then \
+	    echo "eco2-masks-bad: the comparison passed without met3 in its list"; exit 1; \
+	else echo "eco2-masks-bad: failed as it must without met3 in its list"; fi
