@@ -557,7 +557,19 @@ V13. Checks that held are not listed.
      - Changed nets are routed on met1 to met3 as branches of their
        existing wiring, and ``layers`` names at most mcon, met1, via, met2,
        via2 and met3.
-     - Sign-off's ``frozen`` with base_layers and layers.
+     - Sign-off's ``frozen`` with base_layers and layers, and ``make
+       eco2-masks``, which compares the two revisions' GDS layer by layer
+       (only mcon, met1, via, met2, via2 and met3 differ; li1 does not).
+   * - S6
+     - The first mapping drove CTRL_PENDING from the AND-OR spare over the
+       393 um to the read multiplexer's entry pin, since the group lies by
+       the registers. Sign-off's ``electrical`` failed with 1.355 ns of
+       slew at ss against 0.75 ns, which the stage did not check.
+     - High
+     - The group's 8x buffer drives that wire, and the stage fails on any
+       pin over a slew, capacitance or fanout limit.
+     - The stage's limit check, seen failing with 2 pins on the first
+       mapping; sign-off's ``electrical`` on ECO revision 2.
    * - V1
      - The text left open which released layout first carries the spares,
        so the start of the metal-only change was undefined.
@@ -582,7 +594,9 @@ V13. Checks that held are not listed.
      - Cutting the tie wire at a freed pin can float every pin beyond it.
      - Medium
      - Only the freed pin's own branch is removed, and the tie net keeps
-       every other pin.
+       every other pin. Where the router then finds no way into a freed
+       pin past the remaining tie wire, the tie net is routed again inside
+       its group (Specification, section 11.2), as it was on this layout.
      - Sign-off's ``lvs`` on ECO revision 2.
    * - V5
      - The flag net was not named, and an earlier synchronizer stage would

@@ -327,6 +327,19 @@ made as the ``ungated`` revision of the CTRL crossing's unit test makes it.
      - ``core_reset``, ``registers``
      - pass, since no fabric reset precedes their core resets
 
+Sign-off's ``coverage`` and ``mutants`` checks on ECO revision 2's patched
+copy (``signoff run signoff/fde_narrow_eco2.toml --only coverage,mutants -j
+4`` on a development build of commit f9e9cab) passed: line coverage 96.5%
+(1,456 of 1,509) and branch coverage 96.5% (835 of 865), 29 of 30 mutants
+caught over all modules (1 set aside by rule) and 17 of 20 in control logic
+(3 proved equivalent). The draw included one mutant of the new term,
+``core_up_q`` inverted in ``core_rise``, which ``registers`` caught. The
+four survivors are those of section 6's table (the residual limit of branch
+6, the weight SRAM's write enable without reset, the FIFO's two-entry
+condition and the block former's write clash), each with the reason listed
+there. The changed register's cone is proved by sign-off's ``rtl`` check
+against the patched RTL, not left to the mutant draw.
+
 3. Figures
 ==========
 
