@@ -1,6 +1,13 @@
 # ---------------------------------------------------------------------------
 # slack_table.py   Setup and hold by mode and corner from sign-off
 # ---------------------------------------------------------------------------
+# Prints an RST list table with one column group a report. Setup is the
+# worst of sign-off's setup, recovery and output setup items of the mode
+# and corner, and hold the worst of hold, removal and output hold, as its
+# slack figures give them. A report without one of those figures stops the
+# run.
+#
+#   python3 runs/slack_table.py LABEL=build/signoff/NAME/report.json ...
 import argparse
 import json
 import sys
@@ -16,24 +23,21 @@ columns = []
 for entry in args.reports:
     label, _, path = entry.partition("=")
     try:
-        items = json.load(open(path))["checks"]["slack"]["items"]
+        figures = json.load(open(path))["checks"]["slack"]["figures"]
     except (OSError, KeyError, ValueError) as error:
-        sys.exit(f"slack_table: {path}: no slack items ({error})")
-    found = {}
-    for item in items:
-        check, mode, corner = item["name"].split("/")
-        found[(check, mode, corner)] = float(item["text"].split()[0])
-    columns.append((label, found))
+        sys.exit(f"slack_table: {path}: no slack figures ({error})")
+    columns.append((label, figures))
 
 header = ["Mode", "Check"] + [f"{label} {short}" for label, _ in columns for short, _ in CORNERS]
 rows = []
 for mode, check in CHECKS:
     row = [mode, f"{check} (ns)"]
-    for label, found in columns:
+    for label, figures in columns:
         for short, corner in CORNERS:
-            if (check, mode, corner) not in found:
-                sys.exit(f"slack_table: {label} has no {check}/{mode}/{corner}")
-            row.append(f"{found[(check, mode, corner)]:+.3f}")
+            name = f"{check}_slack_{mode}_{corner}_ns"
+            if name not in figures:
+                sys.exit(f"slack_table: {label} has no figure {name}")
+            row.append(f"{figures[name]['value']:+.3f}")
     rows.append(row)
 
 print(".. list-table::")
