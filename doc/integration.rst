@@ -10,28 +10,32 @@ FDE Integration Notes
 ========
 
 The FDE block is one flat hard block, ``fde``, with eight SRAMs inside. It
-is delivered in three revisions with the same ports and cell name ``fde``:
+is delivered in four revisions with the same ports and cell name ``fde``:
 the base revision, the narrowed revision ``fde_narrow``, which gives up a
-strip along the east edge to the east neighbour (section 8), and ECO
-revision 1, ``fde_narrow_eco1``, which adds CTRL bit 3 (BIT_INVERT) to the
-narrowed revision's routed layout (section 9). The chip takes the ECO
-revision. The base and the narrowed revision have the same netlist up to
-antenna diodes.
+strip along the east edge to the east neighbour (section 8), ECO revision
+1, ``fde_narrow_eco1``, which adds CTRL bit 3 (BIT_INVERT) to the narrowed
+revision's routed layout (section 9), and ECO revision 2,
+``fde_narrow_eco2``, which corrects STATUS.CTRL_PENDING by a change of
+metal and via layers alone on spare cells of ECO revision 1's layout
+(section 11). **The chip takes ECO revision 2, ``fde_narrow_eco2``.** The
+base and the narrowed revision have the same netlist up to antenna diodes.
+Every revision carries the spare cell groups of section 10.
 
-Every figure in these notes comes from run 63, which is ``make signoff``
-from a clean checkout at commit ef392be. The tables in sections 1 to 3
+Every figure in these notes comes from run 65, which is ``make signoff``
+from a clean checkout at commit f9e9cab. The tables in sections 1 to 3
 are generated from the hand-off views of that run's routed layouts, and
 ``make integration-tables RUN=n`` writes them again from the views of a
-later run. All three revisions are signed off (SIGNOFF PASS). The open items, which are against figures of the
+later run. All four revisions are signed off (SIGNOFF PASS), and each passed
+sign-off's release bars on the same build. The open items, which are against figures of the
 requirements and not sign-off checks, are listed with their figures in
-section 10.
+section 12.
 
 .. include:: generated/outline.rst
 
 The strip is 3% of the base's die width rounded up to whole placement sites,
 as the specification gives it (Narrowed Revision ``fde_narrow``). No macro
-and no south pin lies in it. The ECO revision keeps the narrowed revision's
-outline and every pin.
+and no south pin lies in it. Both ECO revisions keep the narrowed
+revision's outline and every pin.
 
 2. Pins
 =======
@@ -88,9 +92,9 @@ Each east output leaves from the last stage of its pipeline, which stands
 about 130 um west of the narrowed revision's east core edge beside its pin.
 The stages are spread along the route from the detector (FDE
 Frequency-Domain Equalizer and Detector, section 6.2), so the three outputs
-launch within 0.4 ns of one another. The next table gives each output's
-latest arc, with run 59's base of release 1.0 for comparison, where the last
-stage of ``bit_data`` stood at the west edge.
+launch within 0.53 ns of one another. The next table gives each output's
+latest arc in every revision. In run 59's base of release 1.0 the last
+stage of ``bit_data`` stood at the west edge and its arc at ss was 5.734 ns.
 
 .. include:: generated/east_outputs.rst
 
@@ -128,7 +132,7 @@ boundary within the port budgets. The floor of 2.6 ns protects the
 neighbours' hold, because a tree much faster than theirs would launch data
 into their registers before their own clock has arrived.
 
-Every revision meets the window. The table gives run 63's figures at ss.
+Every revision meets the window. The table gives run 65's figures at ss.
 
 .. list-table::
    :header-rows: 1
@@ -137,43 +141,52 @@ Every revision meets the window. The table gives run 63's figures at ss.
      - Window
      - Base
      - Narrowed
-     - ECO
+     - ECO 1
+     - ECO 2
    * - arrival at the registers and SRAM clock pins, project's arrival script
      - 2.6 to 3.2 ns
-     - 2.790 to 3.120 ns
-     - 2.791 to 3.121 ns
-     - 2.791 to 3.121 ns
+     - 2.756 to 3.087 ns
+     - 2.756 to 3.091 ns
+     - 2.756 to 3.098 ns
+     - 2.756 to 3.099 ns
    * - skew, project's arrival script
      - at most 0.6 ns
-     - 0.330 ns
-     - 0.330 ns
-     - 0.330 ns
+     - 0.331 ns
+     - 0.335 ns
+     - 0.342 ns
+     - 0.343 ns
    * - arrival at the west port registers (``smp_*``)
      -
-     - 2.984 to 3.020 ns
-     - 2.984 to 3.020 ns
-     - 2.984 to 3.020 ns
+     - 2.845 to 3.003 ns
+     - 2.845 to 3.003 ns
+     - 2.846 to 3.003 ns
+     - 2.846 to 3.003 ns
    * - arrival at the east port registers (``bit_*``)
      -
-     - 2.971 to 2.995 ns
-     - 2.977 to 3.000 ns
-     - 2.978 to 3.002 ns
+     - 2.961 to 3.050 ns
+     - 2.961 to 3.043 ns
+     - 2.961 to 3.044 ns
+     - 2.961 to 3.044 ns
    * - skew, sign-off
      - at most 0.6 ns
-     - 0.332 ns
-     - 0.331 ns
-     - 0.331 ns
+     - 0.342 ns
+     - 0.347 ns
+     - 0.347 ns
+     - 0.347 ns
    * - mean latency, sign-off
      -
-     - 2.950 ns
-     - 2.951 ns
-     - 2.952 ns
+     - 2.946 ns
+     - 2.946 ns
+     - 2.947 ns
+     - 2.947 ns
 
 ``clk`` enters on the west edge at the height of the lower belt, the
 corridor between the south and middle rows of SRAMs, and the tree runs only
 in the belts, channels and the vertical gaps between SRAMs. The narrowed
-and ECO revisions keep that entry, and the ECO revision's three new
-registers join existing leaf nets of their clocks. The insertion delay in the port timing tables is
+and ECO revisions keep that entry, ECO revision 1's three new registers
+join existing leaf nets of their clocks, and ECO revision 2 keeps ECO
+revision 1's tree. The spare flip-flops are sinks of the tree like any
+register (section 10). The insertion delay in the port timing tables is
 read from the models at an ideal edge on the pin, so it differs from the
 arrival script's figure, which is the one judged against the window.
 
@@ -228,9 +241,11 @@ Specification, section 4).
 
 ``test_mode`` and ``scan_en`` are held low in operation. In scan shift
 both are high, both clocks run at 20 MHz, and eight chains run from
-``scan_in[k]`` to ``scan_out[k]``: chains 0 to 6 on ``clk`` (2,189 or 2,190
-flip-flops each) and chain 7 on ``hclk`` (207 flip-flops). In the ECO
-revision chain 6 holds 2,190 and chain 7 209 flip-flops (section 9). In ``test_mode``
+``scan_in[k]`` to ``scan_out[k]``: chains 0 to 6 on ``clk`` (2,215 or 2,216
+flip-flops each) and chain 7 on ``hclk`` (209 flip-flops), the spare
+flip-flops of section 10 included. In both ECO revisions chains 0 to 2 hold
+2,216 and chains 3 to 6 2,215 flip-flops, and chain 7 holds 211 (section
+9). In ``test_mode``
 the reset synchronizer is bypassed, so ``rst_n`` reaches every core register
 directly. While ``scan_en`` is high every SRAM's chip selects are held
 inactive, so the shift neither reads nor writes an SRAM and their contents
@@ -248,22 +263,27 @@ every SRAM, as the specification sets it.
    :header-rows: 1
 
    * - Figure
-     - Base, run 63
-     - Narrowed, run 63
-     - ECO, run 63
+     - Base
+     - Narrowed
+     - ECO 1
+     - ECO 2
    * - total power at tt
-     - 128.7 mW
-     - 128.8 mW
-     - 128.8 mW
+     - 130.5 mW
+     - 130.6 mW
+     - 130.7 mW
+     - 130.7 mW
    * - SRAMs
      - 51.9 mW
      - 51.9 mW
      - 51.9 mW
+     - 51.9 mW
    * - clock network
-     - 22.3 mW
-     - 22.2 mW
-     - 22.2 mW
+     - 23.5 mW
+     - 23.5 mW
+     - 23.5 mW
+     - 23.5 mW
    * - leakage
+     - 0.10 mW
      - 0.10 mW
      - 0.10 mW
      - 0.10 mW
@@ -271,9 +291,12 @@ every SRAM, as the specification sets it.
      - 0.745 mV (0.041%)
      - 0.745 mV (0.041%)
      - 0.745 mV (0.041%)
+     - 0.745 mV (0.041%)
 
-The specification gives the block 2% of each rail for its static IR drop.
-Run 63's drop of 0.041% takes about 2% of that share. The drop in the chip
+The figures are run 65's. The spare flip-flops, which the clock tree
+drives, add to the clock network's power against release 1.1 (22.3 mW in
+run 63). The specification gives the block 2% of each rail for its static
+IR drop. Run 65's drop of 0.041% takes about 2% of that share. The drop in the chip
 grid up to the block's straps comes on top of it.
 
 6. Supplies
@@ -289,10 +312,11 @@ grid's pitch. Signals never use met5. The SRAM supplies (``vccd1``,
 7.1 Files
 ---------
 
-``make handoff`` writes the views of the three revisions from their routed
+``make handoff`` writes the views of the four revisions from their routed
 layouts, the base into ``build/fde/handoff/``, the narrowed revision into
-``build/fde/handoff_narrow/`` and the ECO revision into
-``build/fde/handoff_eco1/``, with the same file names. The routed
+``build/fde/handoff_narrow/``, ECO revision 1 into
+``build/fde/handoff_eco1/`` and ECO revision 2 into
+``build/fde/handoff_eco2/``, with the same file names. The routed
 layouts themselves are build products of ``make signoff``. The timing models
 and the SPEF are written once for each corner, each corner in a layout
 session of its own, because a session that holds several corners gives the
@@ -373,7 +397,7 @@ with the ss or ff SPEF.
 7.3 Read-back check
 -------------------
 
-``make handoff-check`` reads every view of the three revisions back into a
+``make handoff-check`` reads every view of the four revisions back into a
 fresh session. It checks the abstract's pins, supplies and obstructions, each row
 of the pin table against its LEF pin shape and edge, every model's pins
 against the LEF, the clock-to-output arc falling from ss to ff, the netlist
@@ -391,11 +415,12 @@ strip width, and the east pins keep their y coordinates, order and spacing.
 The SRAMs, the clock entry and the west and south pins keep their
 coordinates, so the neighbours to the west and south see no change. The
 tables of sections 1 and 2 give the revisions' outlines and pins. In run
-63 the narrowed revision moved or added 13.24% of the standard cells (at
-most 25%), and its synthesized cells take 45.4% of the reduced free area.
-Its sign-off read +0.558 ns of setup slack at ss and +0.076 ns of hold
-slack at ff, against +0.929 and +0.078 ns for the base, and its clock
-arrival at ss is 2.791 to 3.121 ns with 0.330 ns of skew.
+65 the narrowed revision moved or added 13.30% of the standard cells (at
+most 25%; 159 of them spare cells), and its synthesized cells take 45.4% of
+the reduced free area, with the spare cells' 12,049 um2 counted apart.
+Its sign-off read +0.450 ns of setup slack at ss and +0.075 ns of hold
+slack at ff, against +0.758 and +0.075 ns for the base, and its clock
+arrival at ss is 2.756 to 3.091 ns with 0.335 ns of skew.
 
 9. ECO Revision
 ===============
@@ -430,37 +455,164 @@ top sees are in the register map and on ``bit_data``.
        Specification, sections 4.2 and 4.3).
    * - scan
      - Three flip-flops more: CTRL bit 3 and its held bit in chain 7 on
-       ``hclk`` (209 flip-flops), the core's copy in chain 6 on ``clk``
-       (2,190 flip-flops, like chains 0 to 5). Every chain keeps its ports.
+       ``hclk`` (211 flip-flops), the core's copy in a chain on ``clk``
+       (chains 0 to 2 then hold 2,216 flip-flops, chains 3 to 6 2,215).
+       Every chain keeps its ports.
    * - port timing
-     - The port arcs of the ECO revision's models are given in section 3.2.
-       At ss the setup time of the AHB-Lite inputs grows from 2.927 to
-       4.168 ns and their hold time from 0.435 to 0.470 ns, because the
-       read-data cone of ``hrdata[3]`` is new and takes the address through
-       tap buffers. The AHB-Lite outputs' clock-to-output grows by about
-       0.05 ns and the ``hclk`` insertion delay by up to 0.04 ns, from the new
-       sinks on its leaf nets. The setup time of ``scan_in`` against ``hclk``
-       grows by 0.15 ns, since chain 7 gained two flip-flops. The arcs of
-       ``smp_*`` and ``bit_*`` change by 0.001 ns at most, and those of
-       ``hresetn`` by up to 0.04 ns.
+     - The port arcs of ECO revision 1's models are given in section 3.2.
+       In run 65, at ss, the setup time of the AHB-Lite inputs grows from
+       3.127 to 4.922 ns and their hold time from 0.289 to 0.308 ns,
+       because the read-data cone of ``hrdata[3]`` is new and takes the
+       address through tap buffers. The AHB-Lite outputs' latest
+       clock-to-output grows by 0.06 ns and the ``hclk`` insertion delay by
+       up to 0.02 ns, from the new sinks on its leaf nets. The setup time
+       of ``scan_in`` against ``hclk`` grows by 0.05 ns, since chain 7
+       gained two flip-flops. The arcs of ``smp_*`` and ``bit_*`` change by
+       0.001 ns at most, and those of ``hresetn`` by up to 0.06 ns.
        Every arc stays within the budgets of section 3.1.
 
 Software must write the reserved bits of CTRL as 0 on every revision,
-because a 1 in bit 3 inverts ``bit_data`` on the ECO revision.
+because a 1 in bit 3 inverts ``bit_data`` on both ECO revisions.
 
 The ECO kept every cell of the narrowed revision in its place and master,
-the clock tree, the pins and the outline. In run 63 sign-off counted
-138 cells added (the 3 flip-flops and 64 gates, with tap buffers,
-repeaters and the routed repair's buffers), 14 removed, none moved or resized, and 573 nets routed again.
-Its sign-off read +0.558 ns of setup slack at ss and +0.076 ns of hold slack
-at ff, the same as the narrowed revision, and its clock arrival at ss is
-2.791 to 3.121 ns with 0.330 ns of skew.
+the clock tree, the pins and the outline, and left every spare cell alone.
+In run 65 sign-off counted 143 cells added (the 3 flip-flops and the new
+gates, with tap buffers, repeaters and the routed repair's buffers; the
+stage's 7 antenna diodes are counted apart), 9 removed, none moved or
+resized, and 670 nets routed again. Its sign-off read +0.450 ns of setup
+slack at ss and +0.075 ns of hold slack at ff, the same as the narrowed
+revision, and its clock arrival at ss is 2.756 to 3.098 ns with 0.342 ns
+of skew.
 
-10. Open Items
+10. Spare Cells
+===============
+
+Every revision carries 90 spare cell groups, placed by script after the
+base's first global placement on a 150 um grid over the regions that hold
+logic, none in the strip that the narrowed revision gives up. A group holds
+a two-input NAND and NOR, two inverters, a 2:1 multiplexer, an XOR, an
+AND-OR and an OR-AND gate, an 8x buffer, an antenna diode, two scan
+flip-flops with asynchronous reset and its own tie cell: 13 cells, 1,170 in
+all, 12,049 um2 or 1.4% of the synthesized cells' count (Specification,
+section 10). The gates' inputs are tied low through the group's tie cell
+and their outputs are open. The spare flip-flops are clocked from a leaf of
+their region's clock (``hclk`` by the AHB port, ``clk`` elsewhere), reset
+by their domain's reset and in the scan chains of their domain, with only D
+tied, so they are timed and shifted like any register. They count in the
+chain lengths of section 4.2 and the clock figures of section 3.3.
+
+The next tables count the spare cells that ECO revision 2 leaves free by
+region and cell, list those that it uses, and give each group's place. They
+are generated from ECO revision 2's routed DEF by ``flow/fde/spare_table.py``
+(``make spare-table RUN=n``). The tie cells are counted with the free cells
+but are not spares of their own.
+
+.. include:: generated/spares.rst
+
+11. ECO Revision 2
+==================
+
+ECO revision 2, ``fde_narrow_eco2``, is ECO revision 1's routed layout with
+a change of metal and via layers alone: spare gates of one group are wired
+into the read path of STATUS bit 6. It is the revision the chip takes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Item
+     - ECO revision 2 against ECO revision 1
+   * - STATUS bit 6
+     - CTRL_PENDING reads 1 from the address phase at H4 after the core
+       leaves reset (C2) whenever CTRL was written since the fabric's own
+       reset, so no STATUS read finds CORE_RESET and CTRL_PENDING both 0
+       before the core has the written value. With nothing written since
+       the fabric's reset it reads 0 through either reset. The known
+       deviation of the earlier revisions is gone (FDE Interface
+       Specification, sections 3.2 and 5.1).
+   * - other registers
+     - No other register, bit, reset value or access changes. CTRL bit 3
+       (BIT_INVERT) is as in ECO revision 1.
+   * - ports and pins
+     - None changes: the same ports, pin shapes, outline and supplies.
+   * - scan
+     - No flip-flop is added or removed, and the chains are ECO revision
+       1's (section 4.2).
+   * - cells
+     - None added, removed, moved or resized. Four spare cells change
+       their connections (section 10).
+   * - clocks
+     - The clock tree is ECO revision 1's, and no clock net is touched.
+   * - port timing
+     - ECO revision 2's models (section 3.2) differ from ECO revision 1's
+       by 0.004 ns at most on every port arc and insertion delay at every
+       corner. The minimum period of ``hclk`` grows from 8.344 to 8.416 ns
+       at ss, from the new path to ``hrdata_q[6]``, against 20 ns.
+
+The layers that differ between ECO revision 1's and ECO revision 2's GDS,
+compared layer by layer by ``make eco2-masks`` in run 65, are those
+below. Every other layer, li1 and all base layers included, and via3, met4,
+via4 and met5, is the same, so a mask set of ECO revision 1 needs new
+masks of these six layers only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - GDS layer
+     - Polygons that differ
+     - Area that differs (um2)
+   * - mcon
+     - 67/44
+     - 6
+     - 0.173
+   * - met1
+     - 68/20
+     - 34
+     - 25.194
+   * - via
+     - 68/44
+     - 41
+     - 0.922
+   * - met2
+     - 69/20
+     - 40
+     - 44.889
+   * - via2
+     - 69/44
+     - 33
+     - 1.320
+   * - met3
+     - 70/20
+     - 18
+     - 94.641
+
+The spare cells used are the NAND, NOR, AND-OR gate and 8x buffer of
+``spare_g05``, in the south channel by the AHB slave's registers. The NAND
+takes the fabric's flag of the core and ``ctrl_written_q``, the NOR that
+and ``core_up_q``, and the AND-OR gate joins the new term to the net by
+which ``ctrl_sent_q`` entered the read path of ``hrdata_q[6]``. The buffer
+drives the new CTRL_PENDING over the 392 um to the gate where
+``ctrl_sent_q`` and ``ctrl_dirty_q`` met, whose input moves onto it. The
+nine nets changed are the four register and flag nets, each with a new
+branch, the four new nets and the group's tie net, which is routed again
+inside the group where the inputs left it. Section 10's tables give the
+spares left by region and cell.
+
+In run 65 the stage left no cell over a slew, capacitance or fanout limit
+and no router violation or antenna. Its sign-off passed 30 checks, with
+frozen figures of 0 cells added, removed, moved or resized and 9 nets
+rerouted (goal at most 9), no change on via3, met4, via4 and met5 or in
+the base layers, and setup and hold at every mode and corner equal to ECO
+revision 1's within 0.1 ps: +0.450 ns of setup at ss, +0.075 ns of hold at
+ff, +7.373 ns of shift setup at ss. Its clock arrival at ss is 2.756 to
+3.099 ns with 0.343 ns of skew.
+
+12. Open Items
 ==============
 
 The block's open items are those of the sign-off's pending list. The table
-gives each with its run 63 figure.
+gives each with its run 65 figure.
 
 .. list-table::
    :header-rows: 1
@@ -468,11 +620,13 @@ gives each with its run 63 figure.
 
    * - Item
      - Revision
-     - Run 63
+     - Run 65
    * - size
-     - all three
+     - all four
      - 80,874 synthesized cells (80,282 logic cells by sign-off, 80,342 in
-       the ECO revision) against about 38,000 in the requirements.
+       ECO revision 1 and 80,345 in ECO revision 2's reference netlist)
+       against about 38,000 in the requirements. The 1,170 spare cells are
+       not among them.
    * - narrowed revision's utilization
      - ``fde_narrow``
      - Synthesized cells at 45.4% of the reduced free area against about
@@ -480,6 +634,8 @@ gives each with its run 63 figure.
        the free area, not a tenth. Every other condition of the narrowed
        revision is met (section 8).
 
-In every revision a STATUS read whose address phase is at H4 after the core
-leaves reset can show neither CORE_RESET nor CTRL_PENDING. FDE Interface
-Specification, section 3.2 states it as a known deviation.
+In the base, the narrowed revision and ECO revision 1 a STATUS read whose
+address phase is at H4 after the core leaves reset can show neither
+CORE_RESET nor CTRL_PENDING. FDE Interface Specification, section 3.2
+states it as a known deviation of those revisions. ECO revision 2, which
+the chip takes, corrects it (section 11).
