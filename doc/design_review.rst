@@ -532,7 +532,9 @@ V13. Checks that held are not listed.
      - The spares stay in the base. The three levels are rebuilt and
        signed off again in release 1.2, and the exceptions are taken from
        the rebuilt run.
-     - The release run of all four levels.
+     - Run 65, the release run of all four levels: SIGNOFF PASS for each,
+       ECO revision 1's goals met (143 added, 9 removed, 670 nets) with no
+       stale exception, and ``--release`` PASS on each.
    * - S3
      - Spare flip-flops with tied clocks are unconstrained endpoints and
        scan flip-flops in no chain.

@@ -16,7 +16,8 @@ development builds with ``THREADS=4`` and from partial sign-off runs
 (``--only``). None of them is a recorded run, and the release run of
 release 1.2 (``make signoff`` from a clean checkout, then ``--release`` on
 each level) has not been made. The README's targets table therefore still
-gives run 63 (release 1.1).
+gives run 63 (release 1.1). Run 65, the release run, is recorded in
+``21-release-1-2.rst``, with the figures of every level.
 
 2. Spare cells in the base
 ==========================
@@ -134,9 +135,16 @@ the same group and pins, with the same figures. Sign-off's ``frozen``,
 
 The group lies within reach of the four register nets (35 to 58 um) but
 393 um from the entry pin, and the AND-OR gate (``a21o_1``) drives that
-wire alone. The stage bounds only the distance to the existing nets. The
-fix is still to be made: bound the distance to the entry pin as well, or
-let the group's 8x buffer drive the long wire.
+wire alone. The stage bounded only the distance to the existing nets.
+Commit 0157299 lets the group's 8x buffer drive the long wire, which adds
+one net (9 in all, the goal set to 9), and makes the stage fail on any pin
+over a slew, capacitance or fanout limit; on the first mapping that check
+failed with 2 pins (``u_ahb._0613_/A1`` and ``spare_g05_a21o/X``, 1.38 ns at
+ss on the stage's extraction). With the buffer the stage found no
+violator, and sign-off's ``electrical``, ``frozen``, ``equiv`` and
+``antenna`` passed on the development build (9 of 9 nets rerouted). A
+group nearer the entry pin would have put the registers' nets, driven by
+single flip-flops, on the long wires instead.
 
 The testbench patch passes on ECO revision 2's RTL and fails on ECO
 revision 1's RTL and on a copy without the written gate
@@ -145,15 +153,10 @@ revision 1's RTL and on a copy without the written gate
 6. Open
 =======
 
-* The release run: ``make signoff`` from a clean checkout for all four
-  levels, ``--release`` on each, ``runs/signoff.csv`` and the README from
-  it.
-* ECO revision 2's slew failure on the 393 um wire from the AND-OR gate
-  to the entry pin.
-* A whole sign-off of ECO revision 1 on the final build and of ECO
-  revision 2 (antenna, slack by mode and corner and the rest).
-* Mutants and coverage on ECO revision 2's patched copy.
-* ECO revision 2's hand-off views and the integration notes' section on
-  it, with the generated spare table.
-* The tie net's local reroute against the specification's rule that a pin
-  leaves a net by its own branch only.
+Each item that this record left open was closed in run 65 or before it
+(``21-release-1-2.rst``): the release run of four levels with
+``--release`` on each, ECO revision 2's slew failure (commit 0157299),
+whole sign-off runs of both ECO revisions, mutants and coverage on ECO
+revision 2's patched copy, its hand-off views and integration notes
+section with the generated spare table, and the tie net's reroute inside
+its group, which the specification (section 11.2) now states.

@@ -664,3 +664,13 @@ record says otherwise. Placement figures are estimates without a clock tree.
      - 0
      -
      - spare cells in the base (base sign-off PASS, 30 checks, on the earlier machine); ECO revision 1 rebuilt, test_mode slew fix, 150 added; ECO revision 2 stage, frozen 8 of 8 nets; partial sign-off runs only, not recorded (``20-spares-and-eco2.rst``)
+   * - 65
+     - f9e9cab
+     - sign-off, four levels
+     - 0.758
+     - 0
+     - 0.075
+     - 0
+     - 0
+     - 1,079,762 um2 of cells
+     - ``make signoff`` from a clean checkout: SIGNOFF PASS for the base (29 checks), the narrowed revision (30), ECO revision 1 (30, goals met: 143 added, 670 nets) and ECO revision 2 (30, goals met: 0 cells changed, 9 nets); ``--release`` PASS on all four; release 1.2 (``21-release-1-2.rst``)

@@ -16,64 +16,50 @@ per-survivor noise prediction, which sends one bit every four cycles
 each packet's preamble and writes the weights and predictor taps. Control and
 status are on an AHB-Lite port on a 50 MHz fabric clock. The specification is
 `doc/specification.rst`, the ports and registers are in `doc/interface.rst`,
-and the notes for chip integration of the three revisions are in
+and the notes for chip integration of the four revisions are in
 `doc/integration.rst`.
 
-<img src="doc/img/fde_routed.png" alt="Routed layout of the base, run 63" width="560">
+<img src="doc/img/fde_routed.png" alt="Routed layout of the base, run 65" width="560">
 
 ## Status
 
-Every figure below comes from run 63, which is `make signoff THREADS=8` in a
-fresh clone at commit ef392be with an empty `build/`
-(`runs/19-east-bits-and-eco1.rst`). It synthesized the RTL, ran every layout
-stage to GDS, the project's own checks and the whole sign-off of the base with
-`--record` (which wrote `runs/signoff.csv`), then built the narrowed revision
-and ran its sign-off, then built ECO revision 1 on the narrowed routed layout
-and ran its sign-off. All three ended in **SIGNOFF PASS**: the base with 29
-checks passed (frozen, rebuilt, levels, faults and record not applicable), the
-narrowed revision with 30 (`frozen` among them; rebuilt, levels, faults and
-record not applicable) and ECO revision 1 with 30 (`frozen` and the ECO's
-goals among them; rebuilt, levels, faults and record not applicable). The
-hand-off views of all three revisions were written from run 63's layouts and
-read back (`make handoff`, `make handoff-check`), and the tables of
-`doc/integration.rst` come from them. **Release 1.1** is commit ef392be, the
-commit of run 63.
-After run 63 all three levels also passed sign-off's release bars on its
-build: `signoff run signoff/fde_narrow_eco1.toml --release` ended in SIGNOFF
-PASS with 31 checks, and the same for `fde` with 30 and `fde_narrow` with 31,
-each `record` check finding every figure within 2% of `runs/signoff.csv`
-(record 19). The commits after ef392be add documents, a
-picture target and the pending rows' run 63 figures, and change no RTL,
-constraint, layout script or sign-off configuration file.
+Every figure below comes from run 65, which is `make signoff THREADS=8` in a
+fresh clone at commit f9e9cab with an empty `build/`
+(`runs/21-release-1-2.rst`). It synthesized the RTL, ran every layout
+stage of the base to GDS with its spare cells, the project's own checks and
+the whole sign-off of the base with `--record`, then built and signed off
+the narrowed revision, ECO revision 1 on the narrowed routed layout and ECO
+revision 2 on ECO revision 1's, each with `--record` (which wrote
+`runs/signoff.csv`). All four ended in **SIGNOFF PASS**: the base with 29
+checks passed (frozen, rebuilt, levels, faults and record not applicable),
+the narrowed revision with 30, ECO revision 1 with 30 and ECO revision 2
+with 30 (`frozen` and the ECO's goals among them; rebuilt, levels, faults
+and record not applicable). Then `signoff run signoff/LEVEL.toml --release`
+on the same build ended in SIGNOFF PASS for every level: `fde` with 30
+checks and `fde_narrow`, `fde_narrow_eco1` and `fde_narrow_eco2` with 31,
+each `record` check finding every figure within its bar of
+`runs/signoff.csv`. The hand-off views of all four revisions were written
+from run 65's layouts and read back (`make handoff`, `make
+handoff-check`), and the tables of `doc/integration.rst` come from them.
+**Release 1.2** is the commit that records run 65; its layouts, views and
+sign-off come from f9e9cab, and the commits after it add the mask
+comparison target, documents, the record and the figures, and change no
+RTL, constraint, layout stage script or sign-off configuration.
 
-Release 1.1 differs from release 1.0 (f806022) in three ways. The east bit
-pipelines are placed along their route, so each output leaves from a
-register beside its pin (`bit_data` at ss: 5.734 ns clock-to-output in run
-59, 4.043 ns in run 63). The GDS merge fills the nitride poly cut gaps
-that two abutting cells can leave (`runs/19-east-bits-and-eco1.rst`,
-section 3). ECO revision 1, `fde_narrow_eco1`, adds CTRL bit 3
-(BIT_INVERT), which inverts `bit_data`, by a scripted ECO on the narrowed
-revision's routed database (`flow/fde/eco1.tcl`): no cell of the narrowed revision moved or resized, 138 cells added and 14 removed, 573 nets routed again, setup at ss unchanged at +0.558 ns. `rtl/` is still
-release 1.0's, and the ECO's RTL, model and testbench changes are the
-patches in `eco/`. The chip takes the ECO revision.
-
-**Release 1.2 is in progress and not yet run.** Main now carries spare
-cell groups in the base (90 groups of 13 cells, 1.4% of the synthesized
-cells), ECO revision 1 rebuilt on the narrowed revision that inherits them,
-and ECO revision 2 (`fde_narrow_eco2`), the metal-only fix of design
-review E12 made from those spares, with its RTL and testbench patches in
-`eco/` and its sign-off configuration. `make signoff` now builds and judges
-all four levels. Their figures so far come from development builds and
-partial sign-off runs, not from a recorded run
-(`runs/20-spares-and-eco2.rst`), so the targets table below still gives
-run 63 and release 1.1's three levels. Still open for release 1.2: the
-release run itself with `--release` on each level, a whole sign-off of
-ECO revision 1's final build and of ECO revision 2, whose `electrical`
-check fails on the 393 um wire from its AND-OR spare to the entry pin (1.355
-ns slew at ss, limit 0.75 ns), mutants and coverage
-on ECO revision 2's patched copy, ECO revision 2's hand-off views and
-integration notes, and the group tie net that ECO revision 2 reroutes
-within the group.
+Release 1.2 differs from release 1.1 (ef392be) in three ways. Every
+revision carries 90 spare cell groups of 13 cells (1,170 cells, 1.4% of the
+synthesized cells, 12,049 um2), placed by script on a 150 um grid over the
+floorplan's logic regions, with the spare flip-flops clocked, reset and in
+the scan chains. ECO revision 1 is rebuilt on the narrowed revision that
+inherits them. ECO revision 2, `fde_narrow_eco2`, corrects design review
+E12 (a STATUS read at H4 after the core leaves reset could show neither
+CORE_RESET nor CTRL_PENDING) by a scripted change of metal and via layers
+alone (`flow/fde/eco2.tcl`): the NAND, NOR, AND-OR gate and 8x buffer of
+one spare group are wired into STATUS bit 6, no cell is added, removed,
+moved or resized, 9 nets change, and only mcon, met1, via, met2, via2 and
+met3 differ from ECO revision 1's GDS (`make eco2-masks`). `rtl/` is still
+release 1.0's, and both ECO revisions' RTL and testbench changes are the
+patches in `eco/`. **The chip takes ECO revision 2, `fde_narrow_eco2`.**
 
 Two items stay open in `signoff/pending`, both against figures of the
 requirements that the design cannot meet as the requirements state them:
@@ -86,54 +72,58 @@ tenth). Both are project rows, not sign-off checks.
 
 ## Targets and results
 
-The table gives each target of the specification with run 63's figure for
-the three revisions. Timing is sign-off's, on the routed layout extracted at
-each corner. Clock arrival is the project's arrival script, which reads
-every register and SRAM clock pin.
+The table gives each target of the specification with run 65's figure for
+the four revisions. Timing is sign-off's, on the routed layout extracted at
+each corner; setup is the worst of the setup, recovery and output setup
+items, hold the worst of hold, removal and output hold. Clock arrival is
+the project's arrival script, which reads every register and SRAM clock pin.
 
-| Target | Specification | Base, run 63 | Narrowed, run 63 | ECO revision 1, run 63 |
-|---|---|---|---|---|
-| Core clock at ss, 1.60 V, 100 C, 5% OCV, 0.38 ns uncertainty | 12.82 ns | met: setup +0.929 ns at ss, +2.694 at tt, +3.449 at ff | met: +0.558 ns at ss, +2.694 at tt, +3.449 at ff | met: +0.558 ns at ss, +2.647 at tt, +3.424 at ff |
-| Hold, 50 ps uncertainty | >= 0 at every corner | met: +0.358 ns at ss, +0.173 at tt, +0.078 at ff, both modes | met: +0.358, +0.173, +0.076 | met: +0.360, +0.173, +0.076 |
-| Fabric clock, 0.6 ns uncertainty | 20 ns | met, in the slack above (worst: `hresetn` recovery, +0.929 ns at ss) | met | met |
-| Modes | functional and scan shift at 20 MHz | met: both timed at ss, tt and ff, 48 slack items pass; shift setup +7.488 ns at ss | met: 48 items; shift +7.488 ns | met: 48 items; shift +7.488 ns |
-| Core-clock arrival at ss | 2.6 to 3.2 ns | met: 2.790 to 3.120 ns | met: 2.791 to 3.121 ns | met: 2.791 to 3.121 ns |
-| Core-clock skew | <= 0.6 ns | met: 0.330 ns by the arrival script, 0.332 ns by sign-off | met: 0.330, 0.331 | met: 0.330, 0.331 |
-| Clock slew at the registers, tt | <= 150 ps | met: 128.9 ps | met: 122.4 ps | met: 123.0 ps |
-| Slew, load and fanout limits | met | met: no pin over a limit at any corner | met | met |
-| Throughput | >= 19.5 Mbit/s | met: 19.501 Mbit/s | same netlist | met: 19.501 Mbit/s |
-| Estimator, preamble end to weights ready | <= 1,400 cycles | met: 590 cycles | same netlist | met: 590 cycles |
-| Outline | about 1.25:1, long side east-west, die at most 3,820,000 um2 | met: die 2,180.40 x 1,751.68 um (3,819,363 um2), core 1.249:1 | met: die 2,114.62 x 1,751.68 um, east strip of 65.78 um (3.02%) given up | narrowed outline kept |
-| Starting utilization over the free area | 43% | 42.7% (823,718 um2 of synthesized cells) | see the last row | - |
-| Layers | signals met1 to met4, met5 supply only | met: no signal wire on met5 | met | met |
-| Static IR drop, 4 mW a SRAM | <= 2% a rail | met: 0.041% (0.745 mV) | met: 0.041% | met: 0.041% |
-| DRC, LVS, antennas, routing | clean | met: 0 DRC markers, LVS clean, no antenna or router violation | met | met |
-| Size | about 38,000 cells | **open**: 80,282 logic cells (`NP_TAPS` = 1), 80,874 synthesized | same netlist | 80,342 logic cells |
-| Narrowed revision | 3% strip, at most 25% of cells moved or added, about 48% utilization | - | 13.24% of cells moved or added; SRAMs, clock pin and west and south pins unmoved, east pins' order and spacing kept (165 checks pass); **open**: synthesized cells 45.4% of the reduced free area (59.1% placed) against about 48% | - |
-| ECO on the routed narrowed revision (the ECO's own goals) | placement, pins, outline and clock tree kept | - | - | met: 0 cells moved, 0 resized, 138 added (at most 150), 14 removed (at most 14), 573 nets rerouted (at most 700) |
+| Target | Specification | Base, run 65 | Narrowed, run 65 | ECO revision 1, run 65 | ECO revision 2, run 65 |
+|---|---|---|---|---|---|
+| Core clock at ss, 1.60 V, 100 C, 5% OCV, 0.38 ns uncertainty | 12.82 ns | met: setup +0.758 ns at ss, +2.636 at tt, +3.423 at ff | met: +0.450 ns at ss, +2.636 at tt, +3.423 at ff | met: +0.450 ns at ss, +2.577 at tt, +3.388 at ff | met: +0.450 ns at ss, +2.577 at tt, +3.388 at ff |
+| Hold, 50 ps uncertainty | >= 0 at every corner | met: +0.363 ns at ss, +0.171 at tt, +0.075 at ff, both modes | met: +0.362, +0.171, +0.075 | met: +0.364, +0.172, +0.075 | met: +0.364, +0.172, +0.075 |
+| Fabric clock, 0.6 ns uncertainty | 20 ns | met, in the slack above (`hresetn` recovery +0.879 ns at ss) | met | met (recovery +0.766 ns at ss) | met |
+| Modes | functional and scan shift at 20 MHz | met: both timed at ss, tt and ff, 48 slack items pass; shift setup +7.402 ns at ss | met: 48 items; shift +7.402 ns | met: 48 items; shift +7.373 ns | met: 48 items; shift +7.373 ns |
+| Core-clock arrival at ss | 2.6 to 3.2 ns | met: 2.756 to 3.087 ns | met: 2.756 to 3.091 ns | met: 2.756 to 3.098 ns | met: 2.756 to 3.099 ns |
+| Core-clock skew | <= 0.6 ns | met: 0.331 ns by the arrival script, 0.342 ns by sign-off | met: 0.335, 0.347 | met: 0.342, 0.347 | met: 0.343, 0.347 |
+| Clock slew at the registers, tt | <= 150 ps | met: 129.7 ps | met: 123.5 ps | met: 123.5 ps | met: 123.5 ps |
+| Slew, load and fanout limits | met | met: no pin over a limit at any corner | met | met | met |
+| Throughput | >= 19.5 Mbit/s | met: 19.501 Mbit/s | same netlist | met: 19.501 Mbit/s | met: 19.501 Mbit/s |
+| Estimator, preamble end to weights ready | <= 1,400 cycles | met: 590 cycles | same netlist | met: 590 cycles | met: 590 cycles |
+| Outline | about 1.25:1, long side east-west, die at most 3,820,000 um2 | met: die 2,180.40 x 1,751.68 um (3,819,363 um2), core 1.249:1 | met: die 2,114.62 x 1,751.68 um, east strip of 65.78 um (3.02%) given up | narrowed outline kept | narrowed outline kept |
+| Starting utilization over the free area | 43% | 42.7% of synthesized cells (same netlist as run 63); spare cells 12,049 um2 apart | see the last rows | - | - |
+| Spare cells | about one group a 150 um square of logic, about 1% of the cells | 90 groups, 1,170 cells (1.4%), 12,049 um2; 94.5% of flops within 100 um of a group | inherited, 159 spare cells moved | inherited | 4 used, 1,166 left |
+| Layers | signals met1 to met4, met5 supply only | met: no signal wire on met5 | met | met | met |
+| Static IR drop, 4 mW a SRAM | <= 2% a rail | met: 0.041% (0.745 mV) | met: 0.041% | met: 0.041% | met: 0.041% |
+| DRC, LVS, antennas, routing | clean | met: 0 DRC markers, LVS clean, no antenna or router violation | met | met | met |
+| Size | about 38,000 cells | **open**: 80,282 logic cells (`NP_TAPS` = 1), 80,874 synthesized | same netlist | 80,342 logic cells | 80,345 logic cells (the reference netlist with the 4 spare gates) |
+| Narrowed revision | 3% strip, at most 25% of cells moved or added, about 48% utilization | - | 13.30% of cells moved or added (16,453 moved, 624 added of 128,398); SRAMs, clock pin and west and south pins unmoved, east pins' order and spacing kept (165 checks pass); **open**: synthesized cells 45.4% of the reduced free area (59.5% placed) against about 48% | - | - |
+| ECO on the routed narrowed revision (the ECO's own goals) | placement, pins, outline and clock tree kept | - | - | met: 0 cells moved, 0 resized, 143 added (at most 150), 9 removed (at most 14), 670 nets rerouted (at most 700) | - |
+| Metal-only ECO on ECO revision 1 (its goals) | no cell added, removed, moved or resized; only mcon to met3 change | - | - | - | met: 0 added, 0 removed, 0 moved, 0 resized, 9 nets rerouted (at most 9); via3, met4, via4, met5 and the base layers unchanged by sign-off's `frozen`; GDS differs on mcon, met1, via, met2, via2 and met3 only |
 
 The east outputs' clock-to-output at ss, tt and ff, read from the timing
-models, is in `doc/integration.rst` (section 3.2) with run 59's for
-comparison. Setup at ss by the flow's own timers in run 63: the place stage
-reads +0.193 ns and the clock stage +0.117 ns on placement estimates, the
-route stage +0.170 ns on its extraction and the ECO stage +0.941 ns; the
-narrowed stage reads +0.369 ns and the ECO revision's stage the same
-before and after its edit. Sign-off read +0.929 ns on the base, +0.558 ns
-on the narrowed revision and +0.558 ns on the ECO revision.
+models, is in `doc/integration.rst` (section 3.2). Timing by mode and
+corner before and after each ECO, the clock arrival on every layout and the
+ECO revisions' frozen figures are in `runs/21-release-1-2.rst`. ECO
+revision 2's stage read setup and hold at every scene equal before and
+after its edit (+0.317 ns setup at ss on its own extraction).
 
 Listed misses of the project's own checks: `make equiv-narrow`, the
 equivalence proof of the narrowed routed netlist against the RTL, did not
 decide in three tries of 1,500 s (exit 2, record 18), so that revision's
 equivalence rests on sign-off's `equiv`, `rtl` and `frozen` checks, which
-pass. `make ahb-ctrl-reset` exits non-zero on its STATUS check: a STATUS
-read whose address phase is at H4 after the core leaves reset shows neither
-CORE_RESET nor CTRL_PENDING (design review E12, 7,200 of 25,200 trials), stated as a
-known deviation in the interface specification.
+pass. `make ahb-ctrl-reset` exits non-zero on its STATUS check on the 1.0
+and ECO revision 1 RTL: a STATUS read whose address phase is at H4 after
+the core leaves reset shows neither CORE_RESET nor CTRL_PENDING (design
+review E12, 7,200 of 25,200 trials), stated as a known deviation of those
+revisions in the interface specification. ECO revision 2 fixes it: `make
+ahb-ctrl-reset-eco2` passes on its patched copy (25,200 of 25,200 trials).
 
 Review findings still open in `doc/design_review.rst`: R1, whose fix is in
 and whose weakness stays listed (on the ideal channel the equalizer costs
 about 5 dB, because the preamble barely excites DC and the tones next to
-it), E12 above, and E8 in part, whose case is checked only where the ports
+it), E12 above, fixed in ECO revision 2 and left in the earlier
+revisions, and E8 in part, whose case is checked only where the ports
 show it (the bench accepts either setting for a fabric reset between H4
 and 300 ns after C2). Every other finding is closed with its test or run.
 
@@ -147,12 +137,13 @@ It checks that the committed test cases are what the model writes, runs the
 estimator model's noise-variance and predictor checks (and sees each fail on
 a spoiled input), the sign-off checks of the function (`lock`, `design`,
 `bench`, `coverage`, `mutants`) on the RTL and `lock`, `design` and `bench`
-on the ECO revision's patched copy, the flow through placement with scan and
+on each ECO revision's patched copy, the CTRL crossing's unit test on ECO
+revision 2's RTL, the flow through placement with scan and
 its stage checks, the four-state check of the outputs after reset, the
 floorplan and scan checks (each also on a spoiled input that must fail), the
 equivalence of the placed netlist with the RTL and the early sign-off of the
-placed layout. It prints the count of steps that passed. CI took 9 minutes
-at ef392be.
+placed layout. It prints the count of steps that passed (15 steps). CI
+took about 10 minutes at 1ad7c39.
 
 `make signoff` builds every stage to GDS (`synth`, `floorplan`, `place`,
 `clock`, `route`, `eco`, `gds`), runs the project's own checks (`xprop`,
@@ -162,11 +153,15 @@ and runs the arrival script and its sign-off (`signoff/fde_narrow.toml`),
 then builds ECO revision 1 (`eco1-src`, `eco1-synth`, `eco1`, `eco1-gds`,
 `eco1-reference`), runs its shift simulation (`eco1-scan`), counts its
 cells moved or added against the base (`eco1-moved`), and runs the arrival
-script and its sign-off (`signoff/fde_narrow_eco1.toml`). The sign-off runs
-go one after the other, since two together need more memory than a 48 GB
-machine has. Run 63 took 99 minutes on 15 cores.
+script and its sign-off (`signoff/fde_narrow_eco1.toml`), then builds ECO
+revision 2 (`eco2-src`, `eco2`, `eco2-gds`, `eco2-reference`), runs its
+shift simulation (`eco2-scan`) and its mask comparison against ECO revision
+1 (`eco2-masks`; `make eco2-masks-bad` sees it fail), and runs the arrival
+script and its sign-off (`signoff/fde_narrow_eco2.toml`). The four sign-off
+runs go one after the other. Run 65 took 136 minutes on 15 cores, with
+the release runs of the first three levels beside it on 6 cores.
 
-`make handoff` writes the hand-off views of the three revisions (GDS, abstract
+`make handoff` writes the hand-off views of the four revisions (GDS, abstract
 LEF, pin table from the routed DEF, plain and power netlists, SPEF and
 Liberty at ss, tt and ff, SDC of both modes; `doc/integration.rst`), `make
 handoff-check` reads every one of them back, and `make handoff-check-bad`
@@ -174,7 +169,9 @@ sees that check fail on damaged copies. `make integration-tables RUN=n`
 writes the outline, pin, port timing and east output tables of
 `doc/integration.rst` from the views of run n (`BEFORE=folder BEFORE_RUN=m`
 adds an earlier run's base to the east output table). `make image-final` draws the routed base, of which
-`doc/img/fde_routed.png` is a copy, and `make area-classes` splits each
+`doc/img/fde_routed.png` is a copy, `make spare-table RUN=n` writes the
+spare cell tables of `doc/integration.rst` from ECO revision 2's routed DEF,
+and `make area-classes` splits each
 stage's cell area by origin. Other targets: `make bench` (every bench run,
 quickly), `make cases`, `make noise-variance`, `make est-predict` (the
 estimator model's predictor taps must lower the detector model's error count,
@@ -191,9 +188,12 @@ are never committed. The table gives the target that makes each.
 | narrowed layout and its GDS | `narrow/` | `make narrow narrow-gds`, part of `make signoff` |
 | hand-off views of the base | `handoff/` | `make handoff` |
 | hand-off views of the narrowed revision | `handoff_narrow/` | `make handoff` |
-| ECO revision's patched copy, its synthesis, cones and reference netlist | `eco1/src/`, `eco1/synth/`, `eco1/` | `make eco1-src eco1-synth eco1-reference`, part of `make signoff` |
-| ECO revision's layout and its GDS | `eco1/` | `make eco1 eco1-gds`, part of `make signoff` |
-| hand-off views of the ECO revision | `handoff_eco1/` | `make handoff` |
+| ECO revision 1's patched copy, its synthesis, cones and reference netlist | `eco1/src/`, `eco1/synth/`, `eco1/` | `make eco1-src eco1-synth eco1-reference`, part of `make signoff` |
+| ECO revision 1's layout and its GDS | `eco1/` | `make eco1 eco1-gds`, part of `make signoff` |
+| hand-off views of ECO revision 1 | `handoff_eco1/` | `make handoff` |
+| ECO revision 2's patched copy and reference netlist | `eco2/src/`, `eco2/` | `make eco2-src eco2-reference`, part of `make signoff` |
+| ECO revision 2's layout, its GDS and mask comparison | `eco2/` | `make eco2 eco2-gds eco2-masks`, part of `make signoff` |
+| hand-off views of ECO revision 2 | `handoff_eco2/` | `make handoff` |
 
 Required tools: the sign-off command `signoff` (the project's sign-off), the
 team's synthesis, layout, simulation and equivalence tools (`tools/README.rst`
@@ -211,7 +211,7 @@ OpenROAD, KLayout and Python 3 with NumPy, and the sky130A PDK with
 | `tests/` | test vectors (`cases/`), unit tests, flow and scan checks |
 | `constraints/` | SDC by mode |
 | `flow/` | floorplan, grid, placement, scan, clock, routing, ECO, narrowed-revision, ECO revision and hand-off scripts |
-| `eco/` | RTL, model and testbench patches of ECO revision 1 |
+| `eco/` | RTL, model and testbench patches of ECO revisions 1 and 2 |
 | `tools/` | everything that names the team's tools |
 | `signoff/` | sign-off configuration, locked limits and open items |
 | `doc/` | specification, interface, integration notes, verification plan, design review |
