@@ -44,8 +44,9 @@ handoff-check`), and the tables of `doc/integration.rst` come from them.
 **Release 1.2** is commit f9e9cab, the commit of run 65. The commits
 after it add the mask comparison (`make eco2-masks`, run on run 65's GDS
 with the script as committed), the slack table generator's change,
-documents, the record and the figures, and change no RTL, constraint,
-layout stage script or sign-off configuration.
+documents, the record and the figures (the pending list's reasons
+included), and change no RTL, constraint, layout stage script or sign-off
+configuration.
 
 Release 1.2 differs from release 1.1 (ef392be) in three ways. Every
 revision carries 90 spare cell groups of 13 cells (1,170 cells, 1.4% of the
