@@ -317,7 +317,9 @@ revision's reduced free area, counted apart from the synthesized cells
 (``narrow-check``). 94.5% of the flip-flops have a group within 100 um, the
 farthest lies 289 um away, and the AHB port's farthest 146 um (place
 stage log). The narrowed revision moved 159 of the spare cells, among
-16,453 moved and 624 added of 128,398 standard cells (13.30%). ECO revision
+16,453 moved and 624 added of 128,398 standard cells (13.30%,
+``narrow-check``); without the spare cells, 16,294 moved and 624 added of
+127,228 (13.30% again, counted from the same check's figures). ECO revision
 2 uses four (``spare_g05``'s NAND, NOR, AND-OR gate and 8x buffer) and
 leaves 1,166 (the 90 tie cells included), among them all 180 spare
 flip-flops, and 89 groups untouched. The
