@@ -145,7 +145,8 @@ its stage checks, the four-state check of the outputs after reset, the
 floorplan and scan checks (each also on a spoiled input that must fail), the
 equivalence of the placed netlist with the RTL and the early sign-off of the
 placed layout. It prints the count of steps that passed (15 steps). CI
-took about 10 minutes at 1ad7c39.
+took 648 s at ce0fade, in a clean clone with an empty HOME (15 passed, 0
+failed).
 
 `make signoff` builds every stage to GDS (`synth`, `floorplan`, `place`,
 `clock`, `route`, `eco`, `gds`), runs the project's own checks (`xprop`,
