@@ -88,7 +88,9 @@ $(VIEWS)/%.lef: $(SRAM_DIR)/lef/%.lef
 # ---------------------------------------------------------------------------
 synth: $(NETLIST)
 
-$(BUILD)/stamps/synth: FORCE
+# The SRAM views are written before the stamp hashes them. Hashed while
+# missing, they read as changed once written, and synthesis ran twice.
+$(BUILD)/stamps/synth: $(SRAM_LIBS) $(SRAM_LEFS) FORCE
 	$(call stamp,$@,$(RTL) $(SYNTH_SCRIPT) $(SDC_ALL) $(SLOW_LIB) $(SRAM_LIBS) $(TECH_LEF) $(CELL_LEF),$(NP_TAPS) $(SYNTH_VERSION) $(RTL))
 
 $(NETLIST): $(BUILD)/stamps/synth | views
