@@ -17,6 +17,8 @@ rtl_files=(
     rtl/fde_det_branch.v
     rtl/fde_det_clip.v
     rtl/fde_det_limit.v
+    rtl/fde_clkgate.v
+    tb/models/sky130_fd_sc_hd__sdlclkp_4.v
 )
 
 # cases and constants must match the model

@@ -40,6 +40,7 @@ module det_tb;
     fde_det #(.NP_TAPS(NP_TAPS)) dut (
         .clk           (clk),
         .rst_n         (rst_n),
+        .scan_en       (1'b0),
         .cfg_np_enable (np_enable),
         .fifo_valid    (fifo_valid),
         .fifo_word     (fifo_word),
