@@ -174,6 +174,11 @@ puts [format "clock: trunk of %d buffers over %.0f um to the root" [llength $tru
 # of about the gate's delay.
 set gate_master      sky130_fd_sc_hd__sdlclkp_4
 set free_head_master sky130_fd_sc_hd__clkbuf_8
+# A branch is named after its gate's place in the hierarchy, without the
+# u_ prefixes and the gate cell (u_est.u_clkgate.u_icg is est,
+# u_blockf.queue[2].u_gate.u_icg is blockf_queue_2). Every gate must hang
+# on the free clock, since a gate fed from another gate's output would lose
+# the outer enable when the tree takes its input.
 set branches [list free $root_net]
 set gates {}
 foreach inst [$block getInsts] {
@@ -181,9 +186,22 @@ foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne $gate_master} {
         $inst swapMaster [[ord::get_db] findMaster $gate_master]
     }
-    set unit [string range [lindex [split [$inst getName] .] 0] 2 end]
-    lappend branches $unit [[$inst findITerm GCLK] getNet]
-    dict set gates $unit $inst
+    if {[[$inst findITerm CLK] getNet] ne $root_net} {
+        error "clock: gate [$inst getName] is not fed from the free clock"
+    }
+    set parts {}
+    foreach part [lrange [split [$inst getName] .] 0 end-1] {
+        if {$part eq "port_gates"} continue
+        regsub {^u_} $part {} part
+        lappend parts [string trim [regsub -all {[^A-Za-z0-9]+} $part _] _]
+    }
+    if {[llength $parts] > 1 && [lindex $parts end] in {clkgate gate}} {
+        set parts [lrange $parts 0 end-1]
+    }
+    set branch [join $parts _]
+    if {[dict exists $gates $branch]} { error "clock: two gates named $branch" }
+    lappend branches $branch [[$inst findITerm GCLK] getNet]
+    dict set gates $branch $inst
     [$inst findITerm CLK] disconnect
 }
 puts "clock: [dict size $gates] clock gates to clone"
@@ -326,7 +344,7 @@ foreach {branch branch_net} $branches {
         foreach point $group { dict set parent [[lindex $point 0] getInst] [[lindex [lindex $heads end] 0] getInst] }
         incr count
     }
-    puts [format "clock: branch %-7s %6d sinks, %4d leaves, %3d heads" $branch [llength $sinks] \
+    puts [format "clock: branch %-28s %6d sinks, %4d leaves, %3d heads" $branch [llength $sinks] \
         [llength $leaves] $count]
 }
 
@@ -581,6 +599,14 @@ proc corridor_latest {times} {
 }
 set times [measure $leaf_cells]
 spread "leaves before padding" $times
+
+# the latest leaves set the tree's arrival, so they are listed with their
+# head and corridor buffer
+foreach {inst time} [lrange [lsort -stride 2 -index 1 -real -decreasing $times] 0 19] {
+    set head [dict get $parent $inst]
+    puts [format "clock: late leaf %-36s %7.3f ns, head %-30s from %s" [$inst getName] $time \
+        [$head getName] [[dict get $parent $head] getName]]
+}
 set latest [corridor_latest $times]
 set target [expr {[tcl::mathfunc::max {*}[dict values $latest]] - $corridor_window}]
 set padded [dict create]
