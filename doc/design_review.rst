@@ -658,3 +658,103 @@ V13. Checks that held are not listed.
      - Low
      - Specification, section 10 gives the reason.
      - Text only.
+
+4. Power Recovery
+=================
+
+The plan of release 2.0 (clock gating that brings ``power_mw`` at tt on the
+workload from 130.5 mW in run 65 to a target at the same function, ports,
+registers and timing) was read against the requirements with the
+specification, the SRAM wrappers, the clock stage, the constraints and the
+SRAM Liberty, which gave P1 to P5. P6 was found in the flow during the
+release. Checks that held are not listed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 9 28 28
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - P1
+     - A first target of 110 mW is out of reach. Of the SRAMs' 51.9 mW,
+       32 mW is the fixed 4 mW that sign-off adds to every macro. Port gates
+       on the six free SRAM clock pins (11.6 mW) save about 8.7 mW at the
+       workload's select rates, detector step gates at most 4.7 mW and
+       enable groups 1 to 2 mW, which ends near 115 mW.
+     - High
+     - The budget keeps the fixed term apart and adds the estimator's
+       transform and tap store as a further means. The target is 117 mW,
+       about 10% below 130.5 mW, and a breakdown of run 65 confirms each
+       means' yield before the RTL changes (Specification, section 7.4).
+     - Run record 22, the breakdown of run 65: the four means give 15.0 to
+       18.7 mW against 13.5 mW needed. Sign-off's ``power_mw`` at every
+       level of the release run, to be recorded.
+   * - P2
+     - The clock arrival cap. A gate head is about 0.1 ns slower than the
+       8x buffer head it replaces, the latest arrival was 3.087 ns at ss
+       (3.099 ns on ECO revision 2) on the free north feed, where the
+       detector and the block former's write ports sit, and splitting free
+       branches by enable adds heads, which moved the latest leaf from 3.01
+       to 3.17 ns in run 50.
+     - High
+     - The stage budget carries each gate's extra delay and the new heads. A
+       head becomes a gate only where its leaves have that padding to give
+       up, and the latest leaf must lie at least 0.1 ns inside the cap on
+       global routes before detailed routing (Specification, section 7.1).
+     - The clock stage's list of latest leaves and the arrival script on
+       global routes and on every routed level. On run 66's global routes
+       the latest leaf is at 3.026 ns, 0.17 ns inside the cap. The routed
+       levels are to be recorded from the release run.
+   * - P3
+     - A write-port gate on the weight SRAM opened by the estimator's write
+       enable loses the last word of each page, because the wrapper
+       registers the write and the macro needs the next edge, which that
+       gate closes.
+     - Medium
+     - A port gate is opened by the port's registered select at the pin,
+       and the weight SRAM's write port stays on ``u_wapply``'s gate, whose
+       enable covers the write and the cycle after it (Specification,
+       section 5.1).
+     - The testbench's weight checks and the weight-write probe, and the
+       wrappers' assertion that no select is active on a gated edge. The
+       locked testbench passed its twelve runs on the 2.0 RTL. The probe's
+       counts are to be recorded from the release run.
+   * - P4
+     - Nested gates lose the outer enable. The clock stage feeds every gate
+       from the ungated tree, so a port gate in a delay line's wrapper, or a
+       group gate inside the estimator, would load while its unit is stopped
+       (a group decoding the held step count during a page wait), and
+       sign-off's ``rtl`` and ``equiv`` would fail.
+     - Medium
+     - No gate is nested. A gate inside a gated unit takes the AND of the
+       unit's enable and its own in the RTL, and the wrappers under a unit
+       gate have no port gates (Specification, section 2.5).
+     - Sign-off's ``rtl`` and ``equiv`` on the base, to be recorded from the
+       release run. The clock stage stops on a gate not fed from the free
+       clock. On run 66 it cloned all 51 gates without stopping.
+   * - P5
+     - With the testbench locked, a surviving mutant of the new enable logic
+       cannot be answered by a new run, extra testbenches do not count at a
+       release, and ``make equiv-rtl`` cannot prove a macro clock pin that
+       changes source.
+     - Medium
+     - The gating checks are assertions in the RTL. Sign-off's mutant check
+       sets aside power-saving enables whose extra loads nothing uses, and a
+       survivor that neither catches is listed with its reason. ``make
+       equiv-rtl`` leaves the macro clock pins out, with the select
+       assertion as the reason.
+     - The assertions (FDE Verification Plan, section 8), seen to fail on
+       39 detector and 42 estimator enable mutants. Sign-off's ``mutants``
+       and ``coverage`` on the 2.0 RTL and ``make equiv-rtl`` against
+       release 1.0, to be recorded from the release run.
+   * - P6
+     - On an empty build folder synthesis ran twice, because the synthesis
+       stamp hashed the SRAM views before they were written and saw them
+       change.
+     - Low
+     - The SRAM views are written before the synthesis stamp hashes them.
+     - The release run's log, which must show one synthesis. To be
+       recorded.

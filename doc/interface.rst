@@ -53,6 +53,14 @@ not marked for a revision applies to all four.
      - STATUS.CTRL_PENDING shows the repeat of CTRL after a core reset one
        edge earlier (section 5.1)
 
+Release 2.0 adds clock gates inside the block to lower its power (FDE
+Frequency-Domain Equalizer and Detector, section 2.5) and builds all four
+revisions again. It changes no port, no register and no timing at the ports
+or registers, and the ports show the same function in every revision. The
+locked testbench passes bit-exact on the 2.0 RTL. The only new signal is a
+``scan_en`` input of the detector inside the block, driven from the block's
+``scan_en`` port.
+
 2. Ports
 ========
 

@@ -33,6 +33,11 @@ The sizing parameter ``NP_TAPS`` sets the number of noise-predictor taps
 (1 or 2). It changes the detector's and estimator's size but not the
 throughput.
 
+Release 2.0 adds clock gates to the RTL (section 2.5) to bring the power at
+the testbench's workload to at most 117 mW (section 7.4). The function, the
+ports, the registers and the timing targets are those of release 1.2, and all
+four levels are built again from the 2.0 RTL.
+
 2. Clocks, Resets and Modes
 ===========================
 
@@ -93,7 +98,184 @@ both clocks run at 50 ns (20 MHz) and ``scan_en`` and ``test_mode`` are held at 
 In ``test_mode`` the reset synchronizer is bypassed, so ``rst_n`` reaches every
 core register directly, and every clock gate is transparent while ``scan_en``
 is 1. While ``scan_en`` is 1 every SRAM chip select is also held inactive
-(section 5).
+(section 5.1).
+
+2.5 Clock gates
+---------------
+
+Every core register and SRAM clock pin is clocked from ``clk``, either
+directly or through one clock gate. A gate is an ``fde_clkgate``, which holds
+one ``sky130_fd_sc_hd__sdlclkp_4`` with ``scan_en`` as its test enable. The
+base netlist contains 51 gates. Four of them stop whole units when idle, as
+in release 1.0 (``u_fft``, ``u_ifft``, ``u_est`` and ``u_wapply``). The other
+47 were added in release 2.0. Most of these replace a load enable of release
+1.0 and are opened by that enable, so their registers load on the same edges
+as before and no path changes. The exceptions are the gates of the six free
+SRAM clock pins and of the wrappers' address and data registers, and the
+estimator's transform gate, whose registers loaded in every cycle before
+(section 5.5).
+
+No gate is nested under another. The clock stage feeds every gate from the
+free clock and stops when a gate is fed from anything else (section 7.1). A
+gate inside a gated unit therefore takes the AND of the unit's enable and its
+own, written so in the RTL, and the netlist keeps both conditions. The SRAM
+wrappers that sit under a unit gate (the FFT delay lines and the weight SRAM)
+have no port gates.
+
+The gate parameter ``RESET_OPEN`` sets what a gate does in reset. With
+``RESET_OPEN`` = 1, the default, the gate is open while the core reset is
+asserted, so that registers with a synchronous clear take their reset values.
+The four unit gates use it, and so does the estimator's transform gate, since
+its registers were clocked through a reset under the estimator's gate in
+release 1.0. Every other gate has ``RESET_OPEN`` = 0 and stays shut in reset,
+so its registers hold through a reset as the enable registers that they
+replace did. Registers behind these gates that need a reset value have an
+asynchronous reset.
+
+While ``scan_en`` is 1 every gate is transparent, so the scan shift clocks
+every flip-flop and SRAM clock pin as in release 1.2. The detector has a
+``scan_en`` input for its gates from release 2.0.
+
+The gates are listed below by unit. The register counts are those of the RTL
+with ``NP_TAPS`` = 1. Synthesis removes registers that nothing reads (the
+second tap's 32 registers in ``u_gate_finish`` and ``u_gate_solve``, unused
+read-data bits), so the clock pins of section 7.1 can be fewer.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 28 30 22
+
+   * - Unit
+     - Gate
+     - Enable
+     - Registers
+   * - ``u_fft``, ``u_ifft``
+     - ``u_clkgate``
+     - unit enable, as in release 1.0
+     - the unit and the clock pins of its two SRAMs
+   * - ``u_wapply``
+     - ``u_gate``
+     - unit enable, the estimator's weight write and the wrapper's cycle
+       after it
+     - the unit and the clock pins of the weight SRAM
+   * - ``u_est``
+     - ``u_clkgate``
+     - unit enable (``en``)
+     - the unit's registers not listed below
+   * - ``u_blockf.u_buffer0``, ``u_blockf.u_buffer1``, ``u_fifo.u_store``
+       (each)
+     - ``u_gate_stage_write``
+     - ``wr_en``
+     - ``wr_addr_q``, ``wr_data_q``, 41 (40 in the 256x32)
+   * - 
+     - ``u_gate_stage_read``
+     - ``rd_en``
+     - ``rd_addr_q``, 9 (8)
+   * - 
+     - ``u_gate_write``
+     - ``wr_en_q``
+     - macro ``clk0``
+   * - 
+     - ``u_gate_read``
+     - ``rd_en_q``
+     - macro ``clk1``
+   * - 
+     - ``u_gate_data``
+     - ``rd_pend_q``
+     - ``rd_data_q``, 32
+   * - ``u_blockf``
+     - ``queue[0]`` to ``queue[3]``, ``u_gate``
+     - ``push & (q_wr == entry)``
+     - ``q_base``, ``q_desc``, ``q_time`` of the entry, 43 each
+   * - 
+     - ``u_gate_read_desc``
+     - ``start_read``
+     - ``read_rc``, ``prev_rc``, ``read_desc``, 38
+   * - ``u_fifo``
+     - ``u_gate_entry0``
+     - ``pop_desc``, or a new descriptor with the queue empty
+     - ``dq_entry0``, 20
+   * - 
+     - ``u_gate_entry1``
+     - a new descriptor that goes to the second entry
+     - ``dq_entry1``, 20
+   * - 
+     - ``u_gate_cur``
+     - ``pop_desc``
+     - ``cur``, ``prev_rc``, 28
+   * - ``u_det``
+     - ``u_gate_step``
+     - ``launch``
+     - 49
+   * - 
+     - ``u_gate_taps``
+     - ``launch & load_pending``
+     - 20
+   * - 
+     - ``u_gate_predict``
+     - ``go1``
+     - 320
+   * - 
+     - ``u_gate_compare``
+     - ``go1``
+     - 30
+   * - 
+     - ``u_gate_best``
+     - ``go2``
+     - 16
+   * - 
+     - ``u_gate_subtract``
+     - ``go2``
+     - 192
+   * - 
+     - ``u_gate_square``
+     - ``go3``
+     - 104
+   * - 
+     - ``u_gate_normal``
+     - ``go3``
+     - 56
+   * - 
+     - ``u_gate_metric``
+     - ``go4``
+     - 56
+   * - 
+     - ``u_gate_survivor``
+     - ``go4``
+     - 208
+   * - ``u_est``
+     - ``u_gate_transform``
+     - ``en``, compute state, steps 4 to 77, 100 to 173 and 196 to 493
+     - ``u_sdf``, 1,675
+   * - 
+     - ``store_group[0]`` to ``store_group[7]``, ``u_gate_store``
+     - ``en`` and a tap-store write into the group's four words
+     - 128 each
+   * - 
+     - ``u_gate_write``
+     - ``en``, compute state, steps 255 to 510
+     - ``w_wr_addr``, ``w_wr_data``, 41
+   * - 
+     - ``u_gate_finish``
+     - ``en``, compute state, no start of packet, step 540
+     - ``est_pkt``, ``est_tap0``, ``est_tap1``, ``st_noise_var``,
+       ``st_ready_cycles``, 96
+   * - 
+     - ``u_gate_start``
+     - ``en & in_valid & in_sop``
+     - ``st_pkt_count``, ``st_abort_count``, 32
+   * - 
+     - ``u_gate_sums``
+     - ``en``, compute state, step 0 and steps 258 to 525
+     - ``acc0``, ``acc1_i``, ``acc1_q``, ``acc2_i``, ``acc2_q``, 129
+   * - 
+     - ``u_gate_solve``
+     - ``en`` at steps 539, 544, 545, 558 and 562, which load the taps,
+       the error and the numerator
+     - ``tap0``, ``tap1``, ``err_q``, ``num_i``, ``num_q``, 113
+
+With ``NP_TAPS`` = 2 the detector has three more gates (section 5.4), and
+the estimator's finish step moves from 540 to 563.
 
 3. Ports
 ========
@@ -273,6 +455,15 @@ records.
      - none
      - 1,000
 
+Each unit has a specification of its own beside this document, with its
+arithmetic, widths, latency and size: Block Former, FFT and Inverse FFT Units,
+Weight Multiplier, Estimator, Output FIFO and Trellis Detector. The reference
+model and its test cases are described in Reference Model and Test Cases.
+The clock gates of release 2.0 are given in this section and in section 2.5.
+
+5.1 SRAM wrappers
+-----------------
+
 Every SRAM sits behind a wrapper (``fde_sram_256x32``, ``fde_sram_512x32``).
 Port 0 only writes and port 1 only reads. Every SRAM input comes from a
 register at the macro, and the read data is captured in a register at the
@@ -288,14 +479,131 @@ and every cycle with the write select low would write an arbitrary word
 unit ports and is 0 in functional operation. The macros give read data
 after the falling edge of their clock, so that capture has about half a
 cycle. A read and a write of the same address in the same cycle are never
-issued, and the wrapper asserts this in simulation. Clock gates (``fde_clkgate``) stop ``u_fft``, ``u_wapply``,
-``u_ifft`` and ``u_est`` when idle, and a gate drives its unit's SRAM clock pins
-as well as its registers, so a paused delay line stops as a whole.
+issued, and the wrapper asserts this in simulation. Clock gates
+(``fde_clkgate``) stop ``u_fft``, ``u_wapply``, ``u_ifft`` and ``u_est`` when
+idle, and a gate drives its unit's SRAM clock pins as well as its registers,
+so a paused delay line stops as a whole.
 
-Each unit has a specification of its own beside this document, with its
-arithmetic, widths, latency and size: Block Former, FFT and Inverse FFT Units,
-Weight Multiplier, Estimator, Output FIFO and Trellis Detector. The reference
-model and its test cases are described in Reference Model and Test Cases.
+From release 2.0 the wrappers of the block former's two buffers and of the
+FIFO's store (``u_blockf.u_buffer0``, ``u_blockf.u_buffer1`` and
+``u_fifo.u_store``, parameter ``PORT_GATES`` = 1) clock each macro port
+through a gate of its own. The write clock (``clk0``) is opened by
+``wr_en_q`` and the read clock (``clk1``) by ``rd_en_q``, the registered
+selects at the pins. A register on the free clock makes each select one cycle
+ahead, so the gate opens on exactly the edge that latches the access, and a
+closed gate never stops the register that would open it. The pin registers
+are gated as well: ``wr_addr_q`` and ``wr_data_q`` load on ``wr_en``,
+``rd_addr_q`` on ``rd_en`` and ``rd_data_q`` on ``rd_pend_q``, the cycle
+after a read. The wrapper asserts in simulation that no chip select is
+active on an edge that its gate closed. The wrappers under a unit gate (the
+FFT delay lines and the weight SRAM) keep ``PORT_GATES`` = 0 and run on their
+unit's clock as before. The weight SRAM's write port stays on ``u_wapply``'s
+gate, whose enable covers the estimator's write and the wrapper's cycle after
+it (Design Review, finding P3).
+
+Behind a port gate the read clock usually stops at the edge after a read, so
+the read data must hold at the macro's output while that edge is gated. In
+the macro's simulation model the read data is written at the falling edge
+after a latched read and changes only at a later falling edge of a latched
+read. The Liberty views of both macros (tt, 1.8 V, 25 C) time ``dout0`` and
+``dout1`` from the falling edge of their own port clock alone, in one arc
+with no condition on the chip select (0.38 to 0.53 ns over the load table
+for the 512x32, 0.34 to 0.48 ns for the 256x32). They have no arc from the
+rising edge or from any other pin. Because the arc has no condition, the
+timing view lets the data change at every falling edge of the port clock,
+whether or not it reads. Behind a port gate that clock has a falling edge
+only in a cycle that reads, so in both views the data holds from one read's
+falling edge to the next, and ``rd_data_q`` takes it at the next edge of its
+own gate. A read in the following cycle changes the data only after that
+edge, so capture keeps the half cycle that it had in release 1.2.
+
+5.2 Block former and FIFO
+-------------------------
+
+The block former's completed-block queue has four entries, and an entry loads
+once a block, when a block is pushed into it. Each entry's ``q_base``,
+``q_desc`` and ``q_time`` are clocked by a gate of their own. The descriptor
+of the block being read (``read_rc``, ``prev_rc`` and ``read_desc``) loads on
+``start_read`` through one gate. In the FIFO, the two descriptor queue
+entries (``dq_entry0``, ``dq_entry1``) and the descriptor in use (``cur`` and
+``prev_rc``, on ``pop_desc``) have a gate each. The head entry takes the
+second entry on a pop and a new descriptor when it is free. The block
+former's addresses, counts and padding control and the FIFO's word entries
+stay on the free clock.
+
+5.3 Estimator
+-------------
+
+The estimator's own gate stops it when idle, as before. Inside it, fourteen
+gates clock groups of its registers only in their load cycles, each gate's
+enable being the AND of the unit's enable (``en``) and the group's own.
+
+The transform (``u_sdf``, 1,675 registers, of which 1,152 are in the
+butterflies, 423 in the twiddle multiplier and 100 in the eighth-turn
+twiddle) is clocked from the
+first product of each pass to its last bin, in steps 4 to 77 (pass A), 100 to
+173 (pass B) and 196 to 493 (pass C) of the cycle table. That is about 42% of
+the cycles in which the estimator's gate is open. Outside these spans the
+transform holds, and its outputs are not used. The tap store (32 words of 32
+bits) is gated in eight groups of four words, and a group's gate opens only
+for a write into one of its words. The weight-write registers, the results at
+completion, the packet and abort counts, the sums and the predictor solution
+each load through a gate opened by their load steps (section 2.5). The other
+registers stay on the estimator's gate (2,409 clock pins in run 66).
+
+5.4 Detector
+------------
+
+The detector works in four-cycle steps. ``launch`` loads the rotated sample
+pair and ``go1`` to ``go4`` load the pipeline groups in the step's four
+cycles. In release 1.2, 1,051 of its 1,105 registers held between these loads
+on load enables. In release 2.0 they are clocked by ten gates, one for each
+pipeline group, each opened by the group's old load enable (section 2.5), so
+they load on the same edges and no path changes. The 54 registers that stay on
+the free clock are ``first_word`` and ``second_word``, which load twice a
+step, the control flags and the bit outputs. With ``NP_TAPS`` = 2, three more
+gates clock the second tap's terms: ``u_gate_ahead`` (``go1`` or ``go2``, 160
+registers), ``u_gate_even`` (``go2``, 80) and ``u_gate_odd`` (``go3``, 80).
+
+5.5 Registers that hold other values
+------------------------------------
+
+Every register that a later cycle reads must keep the value it had in
+release 1.0. The registers below load in fewer cycles than in release 1.0, so
+between their loads they can hold values that differ from release 1.0's. No
+logic reads them in those cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 22 22 26
+
+   * - Registers
+     - Release 1.0
+     - Release 2.0
+     - Why the value is not read
+   * - ``wr_addr_q``, ``wr_data_q`` of ``u_blockf.u_buffer0``,
+       ``u_blockf.u_buffer1`` and ``u_fifo.u_store``
+     - loaded every cycle
+     - loaded on ``wr_en`` only
+     - The macro latches them only on an edge with ``wr_en_q``, which
+       follows a load.
+   * - ``rd_addr_q`` of the same wrappers
+     - loaded every cycle
+     - loaded on ``rd_en`` only
+     - The macro latches it only on an edge with ``rd_en_q``, which follows a
+       load.
+   * - The transform ``u_est.u_sdf`` (1,675)
+     - loaded in every cycle of the estimator's gate
+     - loaded in passes A, B and C only
+     - Bins are taken only inside the passes, and an assertion checks that
+       each comes from a transform that ticked.
+   * - ``pw_i``, ``pw_q``, the squaring multipliers, ``power``, ``denom``,
+       ``u_recip``, ``u_h_pipe``, ``op_i``, ``op_q``, the weight
+       multipliers, ``out_i``, ``out_q``, ``u_qn``, ``qn``, ``a``
+     - copy the transform's output every cycle
+     - logic unchanged, but the input holds outside the passes
+     - Only values that come from bins of a pass are used, and those are
+       the same as in release 1.0.
 
 6. Floorplan
 ============
@@ -409,20 +717,26 @@ reach the station straight up or down and then along its corridor. A head
 drives up to three leaves within 80 um, and a leaf up to 28 clock pins within
 120 um.
 
-The clock gates move down the tree to the heads. Every head of a gated
-branch is a clone of its unit's clock gate (``sdlclkp_4``), sharing its
-enable and test enable, so a gate takes the place of a buffer level instead
-of adding one to every path. Heads of the free registers are 8x clock
-buffers, about 0.1 ns faster than the gate, and their leaves are padded.
-Because every clone of a gate latches the same enable on the same edge, a
-delay line's SRAM clock pins stop and restart on the same edge as its address
-and read-data registers, and the weight SRAM's write port is clocked whenever
-the estimator writes. The clock-gating checks of sign-off hold at every
-clone. Each unit's clone count is its head count (table below), and each
-enable net is buffered by design repair. A gate drives only leaf inputs,
-whose limit is 0.75 ns of slew at ss. The 150 ps limit at tt applies at the
-register clock pins, which the leaves drive, and a gate would reach it at
-about 47 fF.
+The clock gates move down the tree to the heads. The clock stage makes one
+branch for each gate of section 2.5 and one free branch for the registers
+without a gate. A branch is named from its gate's place in the hierarchy
+without the ``u_`` prefixes (``u_det.u_gate_survivor`` gives
+``det_gate_survivor``, ``u_blockf.queue[2].u_gate`` gives
+``blockf_queue_2``). The stage stops when a gate is not fed from the free
+clock, because a gate fed from another would lose the outer enable when the
+tree takes its input. Every head of a gated branch is a clone of its gate
+(``sdlclkp_4``), sharing its enable and test enable, so a gate takes the
+place of a buffer level instead of adding one to every path. Heads of the
+free registers are 8x clock buffers, about 0.1 ns faster than the gate, and
+their leaves are padded. Because every clone of a gate latches the same
+enable on the same edge, a delay line's SRAM clock pins stop and restart on
+the same edge as its address and read-data registers, and the weight SRAM's
+write port is clocked whenever the estimator writes. The clock-gating checks
+of sign-off hold at every clone. Each gate's clone count is its branch's head
+count (table below), and each enable net is buffered by design repair. A gate
+drives only leaf inputs, whose limit is 0.75 ns of slew at ss. The 150 ps
+limit at tt applies at the register clock pins, which the leaves drive, and a
+gate would reach it at about 47 fF.
 
 The stage budget below gives each level at the slow corner on global routes,
 read on the tree of run 54. The load and slew columns are the worst over all
@@ -500,36 +814,251 @@ ahead of it. A leaf still more than 0.1 ns under 2.85 ns gets a second delay
 cell. No step may take a leaf past the latest arrival before balance. A leaf
 that drives an SRAM clock pin keeps at least the 8x clock buffer.
 
-The table gives the clone count of each gated unit in run 54.
+Release 2.0 splits the free branch by enable. A head becomes a gate clone
+only where all its leaves share one enable, so the tree gains heads, and each
+gate head is about 0.1 ns slower than the 8x buffer head it replaces. The
+stage budget carries that delay on every gated branch, and a head becomes a
+gate only where its leaves have that much padding to give up, which the
+balancing step takes back. The tree is judged on global routes before
+detailed routing, and its latest leaf must lie at least 0.1 ns inside the
+3.2 ns cap there.
+
+On run 66, the first layout of release 2.0, the stage cloned 51 gates. Its
+tree has 717 heads (540 gate clones and 177 8x buffers), 1,186 leaves and 54
+corridor buffers, against 977 leaves and 43 corridor buffers in run 54. The free branch fell from 2,769 clock pins, 304 leaves and 207 heads
+in release 1.2 to 1,080 clock pins, 248 leaves and 177 heads. On global
+routes at ss the leaves reached their pins at 2.109 to 3.026 ns before
+padding. Aimed at 2.850 ns, 504 leaves were resized and 993 given a delay
+cell, which brought them to 2.732 to 3.026 ns, against 2.739 to 2.951 ns in
+the clock stage of release 1.2. The latest leaves are the detector's survivor
+and step leaves, fed from the north channel's first corridor buffer (3.026 ns,
+0.17 ns inside the cap), followed by leaves of the forward and inverse
+transforms in the north lake. The routed arrival of release 2.0 comes from the
+arrival script on every level of its release run.
+
+The table gives each branch of run 66 with its clock pins, leaves and heads
+(gate clones, or 8x buffers on the free branch).
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 20 20 20
+   :widths: 40 20 20 20
 
-   * - Unit
+   * - Branch
      - Clock pins
      - Leaves
-     - Heads (gate clones)
-   * - ``u_est``
-     - 5,318
-     - 329
-     - 156
-   * - ``u_fft``
-     - 3,443
-     - 177
+     - Heads
+   * - ``blockf_buffer0_gate_data``
+     - 24
+     - 2
+     - 1
+   * - ``blockf_buffer0_gate_read``
+     - 1
+     - 1
+     - 1
+   * - ``blockf_buffer0_gate_stage_read``
+     - 9
+     - 3
+     - 2
+   * - ``blockf_buffer0_gate_stage_write``
+     - 41
+     - 9
+     - 7
+   * - ``blockf_buffer0_gate_write``
+     - 1
+     - 1
+     - 1
+   * - ``blockf_buffer1_gate_data``
+     - 24
+     - 2
+     - 1
+   * - ``blockf_buffer1_gate_read``
+     - 1
+     - 1
+     - 1
+   * - ``blockf_buffer1_gate_stage_read``
+     - 9
+     - 4
+     - 3
+   * - ``blockf_buffer1_gate_stage_write``
+     - 41
+     - 13
+     - 10
+   * - ``blockf_buffer1_gate_write``
+     - 1
+     - 1
+     - 1
+   * - ``blockf_gate_read_desc``
+     - 38
+     - 4
+     - 2
+   * - ``blockf_queue_0``
+     - 43
+     - 4
+     - 4
+   * - ``blockf_queue_1``
+     - 43
+     - 4
+     - 4
+   * - ``blockf_queue_2``
+     - 43
+     - 4
+     - 4
+   * - ``blockf_queue_3``
+     - 43
+     - 4
+     - 4
+   * - ``det_gate_best``
+     - 16
+     - 4
+     - 3
+   * - ``det_gate_compare``
+     - 30
+     - 2
+     - 1
+   * - ``det_gate_metric``
+     - 56
+     - 2
+     - 2
+   * - ``det_gate_normal``
+     - 56
+     - 3
+     - 3
+   * - ``det_gate_predict``
+     - 320
+     - 21
+     - 16
+   * - ``det_gate_square``
+     - 104
+     - 11
+     - 8
+   * - ``det_gate_step``
+     - 49
+     - 7
+     - 4
+   * - ``det_gate_subtract``
+     - 192
+     - 8
+     - 4
+   * - ``det_gate_survivor``
+     - 208
+     - 20
+     - 10
+   * - ``det_gate_taps``
+     - 20
+     - 5
+     - 3
+   * - ``est``
+     - 2,409
+     - 172
+     - 91
+   * - ``est_gate_finish``
+     - 64
+     - 5
+     - 4
+   * - ``est_gate_solve``
      - 81
-   * - ``u_ifft``
+     - 4
+     - 3
+   * - ``est_gate_start``
+     - 32
+     - 2
+     - 1
+   * - ``est_gate_sums``
+     - 129
+     - 10
+     - 7
+   * - ``est_gate_transform``
+     - 1,675
+     - 76
+     - 41
+   * - ``est_gate_write``
+     - 41
+     - 6
+     - 3
+   * - ``est_store_group_0_gate_store``
+     - 128
+     - 9
+     - 6
+   * - ``est_store_group_1_gate_store``
+     - 128
+     - 9
+     - 6
+   * - ``est_store_group_2_gate_store``
+     - 128
+     - 9
+     - 5
+   * - ``est_store_group_3_gate_store``
+     - 128
+     - 8
+     - 7
+   * - ``est_store_group_4_gate_store``
+     - 128
+     - 13
+     - 8
+   * - ``est_store_group_5_gate_store``
+     - 128
+     - 13
+     - 10
+   * - ``est_store_group_6_gate_store``
+     - 128
+     - 11
+     - 9
+   * - ``est_store_group_7_gate_store``
+     - 128
+     - 12
+     - 10
+   * - ``fft``
      - 3,443
-     - 159
-     - 80
-   * - ``u_wapply``
+     - 178
+     - 84
+   * - ``fifo_gate_cur``
+     - 27
+     - 1
+     - 1
+   * - ``fifo_gate_entry0``
+     - 19
+     - 1
+     - 1
+   * - ``fifo_gate_entry1``
+     - 19
+     - 1
+     - 1
+   * - ``fifo_store_gate_data``
+     - 24
+     - 1
+     - 1
+   * - ``fifo_store_gate_read``
+     - 1
+     - 1
+     - 1
+   * - ``fifo_store_gate_stage_read``
+     - 8
+     - 4
+     - 4
+   * - ``fifo_store_gate_stage_write``
+     - 40
+     - 6
+     - 4
+   * - ``fifo_store_gate_write``
+     - 1
+     - 1
+     - 1
+   * - ``ifft``
+     - 3,443
+     - 189
+     - 98
+   * - ``wapply``
      - 550
-     - 52
-     - 26
+     - 56
+     - 33
    * - free registers
-     - 2,591
-     - 260
-     - 145
+     - 1,080
+     - 248
+     - 177
+   * - Total
+     - 15,523
+     - 1,186
+     - 717
 
 Three earlier structures missed the window or its margin. A single tap at the
 lower belt with the four gates at the tap and sector wires to every region
@@ -541,8 +1070,8 @@ balance. Gated leaves, each a gate clone driving up to ten pins within 50 um
 (run 41), needed 2,133 clones and 36 relays on the trunk, which reached
 3.45 ns.
 
-7.2 Power
----------
+7.2 Power grid
+--------------
 
 The grid has met1 rails, met4 straps over the standard-cell areas and met5
 straps at the chip grid's pitch over the whole block, macros included. The
@@ -558,7 +1087,100 @@ so no chain crosses a clock domain and no lockup latch is needed. Flip-flops
 are replaced by scan flip-flops after the floorplan and stitched by location
 after global placement. No chain ends on a synchronizer's first stage.
 While ``scan_en`` is 1 the SRAM wrappers hold both chip selects of every
-macro inactive (section 5), so no shift cycle reads or writes an SRAM.
+macro inactive (section 5.1), so no shift cycle reads or writes an SRAM.
+
+7.4 Power at the workload
+-------------------------
+
+Sign-off computes the power at tt on the testbench's workload
+(``power_mw``) from the routed netlist, its parasitics and the simulated
+activity, and adds a fixed 4 mW to every SRAM. Release 1.2 draws 130.5 mW
+(run 65). Release 2.0 must draw at most 117 mW at every level, about 10%
+less, with the function, ports, registers and timing targets unchanged. The
+testbench and its cases are locked, so the activity on which the power is
+measured does not change.
+
+Run 65's power splits by class as below (Power of Run 65, section 1).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Class
+     - Power (mW)
+     - Share (%)
+   * - SRAM, fixed 4 mW each
+     - 32.00
+     - 24.5
+   * - SRAM, Liberty
+     - 19.94
+     - 15.3
+   * - Clock network
+     - 23.53
+     - 18.0
+   * - Register clock pins
+     - 26.81
+     - 20.5
+   * - Register data
+     - 6.96
+     - 5.3
+   * - Combinational logic
+     - 21.17
+     - 16.2
+   * - Other
+     - 0.05
+     - 0.0
+   * - Total
+     - 130.47
+     - 100.0
+
+The clock network and the register clock pins take 50.3 mW, most of what a
+design change can move. The fixed SRAM term is outside the design's reach.
+Nearly all of the SRAMs' Liberty power is drawn on their clock pins, on every
+edge whether the port is selected or not, and 11.6 mW of it on the six
+free pins of the block former's buffers and the FIFO's store, whose ports are
+selected 16% to 36% of the time.
+
+Release 2.0 gates the clock by four means. The breakdown estimated each
+from run 65's figures, as below (Power of Run 65, section 4).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Means
+     - Saving, low (mW)
+     - Saving, high (mW)
+   * - Port gates on the six free SRAM clock pins
+     - 7.69
+     - 8.70
+   * - Detector step gates
+     - 3.91
+     - 4.35
+   * - Estimator transform and tap store gates
+     - 1.69
+     - 2.72
+   * - Gates for groups of registers with one load enable
+     - 1.72
+     - 2.96
+   * - Total
+     - 15.01
+     - 18.72
+   * - Needed
+     - 13.47
+     - 13.47
+
+The low figures reach the target with 1.5 mW to spare. The estimate of the
+last means counted 22 groups (543 registers), among them the status hold
+word of ``u_ahb``, the FIFO's word entries and the weight multiplier's
+descriptor queue, which release 2.0 leaves on their load enables. It gates
+instead the wrappers' address and data registers and the estimator's write,
+result, count, sum and solution groups, which the estimate did not count.
+The estimate also leaves out the enables' own logic, the rebuilt clock tree
+and any change of data activity. The power of release 2.0 is therefore taken
+from sign-off at every level of its release run.
+
+.. power figures of release 2.0 follow from its release run
 
 8. Narrowed Revision
 ====================
@@ -617,9 +1239,11 @@ reset (FDE Interface Specification, sections 4 and 5.2). A write of 1 to bit
 which is why software must write the reserved bits of CTRL as 0 (FDE
 Interface Specification, section 3.2).
 
-The RTL in ``rtl/`` stays at release 1.0, so the flow still rebuilds both 1.0
-revisions from it. The RTL, model and testbench changes of the ECO are kept
-as patches in ``eco/``, which are applied to a copy of the tree. The ECO
+Up to release 1.2 the RTL in ``rtl/`` stayed at release 1.0. Release 2.0
+adds the clock gates of section 2.5 to it and builds all four levels again
+from it, and release 1.2 stays buildable from its commit (f9e9cab). The RTL,
+model and testbench changes of the ECO are kept as patches in ``eco/``, which
+are applied to a copy of the tree, from release 2.0 on top of the 2.0 RTL. The ECO
 revision is signed off as its own level against the same targets, and its
 netlist must be equivalent to the RTL with the patch applied.
 
@@ -924,4 +1548,10 @@ generates the test vectors in ``tests/cases/``, each file naming its
 generator, and reports the bit error rate with and without equalization. The
 self-checking testbench is written from this specification and the interface
 specification, and its runs are listed in the verification plan (FDE
-Verification Plan).
+Verification Plan). The testbench and its cases are locked for release 2.0.
+The clock gates are checked by assertions in the RTL, which the testbench's
+simulator evaluates in every run. The 2.0 RTL is proved register by register
+against release 1.0's synthesized RTL, with the six gated macro clock pins
+and a listed set of registers left out (FDE Verification Plan, section 8),
+among them those of section 5.5. The pins are left out because the wrappers
+assert that no chip select is active on an edge that its gate closed.

@@ -67,9 +67,11 @@ Otherwise the model prints a ``BENCH FAIL`` line with its instance and the
 word, and the run fails. The weight SRAM is clocked by the weight
 multiplier's gate while the estimator writes at any time, so a gate that
 closes before the wrapper's second write cycle leaves the word waiting at the
-pins, where a reset would lose it (Design Review, finding 2-C4). The block
-former's two buffers run on the core clock and always meet the check. The
-256x32 model has no such check, because the FFT delay lines pause together
+pins, where a reset would lose it (Design Review, finding 2-C4). From
+release 2.0 the block former's two buffers are clocked through port gates,
+which open on the edge that latches each write, so they meet the check. The
+model then sees only the edges of writes, and its shortest period is the
+closest spacing of two writes. The 256x32 model has no such check, because the FFT delay lines pause together
 with their SRAM clock and a write held at the pins lands when the clock
 restarts (Design Review, finding R6).
 
@@ -408,6 +410,10 @@ logic behind them:
 * Scan shift and ``test_mode``, which stay low.
 * Two core events of one kind within four ``clk`` cycles, which are merged.
 * Any ``clk`` period other than the one given by ``+period_ns``.
+* The clock gates while ``scan_en`` is 1. Their assertions are off in shift.
+* The values of the registers that hold other values than in release 1.0
+  between their loads (FDE Frequency-Domain Equalizer and Detector, section
+  5.5), which nothing reads.
 * STATUS bits 0 to 4 at H3 after ``rst_n`` falls. The interface
   specification gives them as 0 while the core is unavailable, but the read
   at H3 of reset D in ``core_reset`` returned 0x30, EST_BUSY from the
@@ -421,6 +427,9 @@ logic behind them:
 
 6. Results
 ==========
+
+This section gives the results up to release 1.2, on the RTL of release 1.0
+and its ECO patches. Those of release 2.0 are in section 8.
 
 The table gives the result of ``tb/run_bench.sh`` on the committed RTL with
 Verilator 5.046 at ``+period_ns=12.82``. The first eleven runs took 3.5 s of
@@ -657,6 +666,10 @@ never enters (section 5). The table lists them with their results in run 38.
        Run 35's routed netlist, made before the change, fails on all 16
        chip selects.
 
+From release 2.0 ``make equiv-rtl`` and ``make equiv-rtl-bad`` run the proof
+of section 8 instead. The chip selects in shift stay covered by ``make scan``
+and ``make scan-final``.
+
 The estimator model's noise variance is checked against the noise that was
 added, since the testbench compares the RTL with the model bit for bit but
 never with the channel (design review finding R5). ``make noise-variance``
@@ -690,3 +703,73 @@ table gives the figures of the check as committed.
      - -0.000
      - +1.882
      - 0.135
+
+8. Clock Gating
+===============
+
+Release 2.0 adds 47 clock gates to the RTL (FDE Frequency-Domain Equalizer
+and Detector, section 2.5). The testbench and its cases are locked for the
+release, so the gates are checked by assertions in the RTL and by a proof
+against release 1.0. The simulator evaluates the assertions in every run of
+the testbench, and a failed assertion stops the run. The tick and bin checks
+are armed from the second ``clk`` edge after the core's reset is released,
+and every check is off while ``scan_en`` is 1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 52
+
+   * - Assertion
+     - Where
+     - What it catches
+   * - Select on a gated edge
+     - ``u_blockf.u_buffer0``, ``u_blockf.u_buffer1``, ``u_fifo.u_store``
+     - A chip select active on an edge that its port gate closed, that is an
+       access the macro would miss, as from a gate opened a cycle late or a
+       lost term of its enable.
+   * - Gate ticks
+     - ``u_det``, one for each gate (10, and 13 with ``NP_TAPS`` = 2)
+     - A gated clock that ticks in a cycle other than its group's load
+       cycles, or misses one. The load cycles are written from ``launch``
+       and ``go1`` to ``go4`` apart from the gate enables, so a wrong enable
+       differs from them.
+   * - Gate ticks
+     - ``u_est``, one for each of its 14 gates
+     - As for the detector. The transform's load cycles are written as the
+       complement of its idle spans, and the store groups', the finish,
+       start, write, sum and solve cycles from the step decodes.
+   * - Transform bins
+     - ``u_est``
+     - A bin of pass A, B or C taken from a transform that did not tick in
+       the last cycle with the unit enabled. A page wait closes every gate,
+       so the last tick can be older than one cycle.
+   * - Same-address access
+     - every SRAM wrapper
+     - A read and a write of one address in one cycle, as before.
+
+A tick check toggles a flip-flop on the gated clock and compares the toggle
+with the load cycle one ``clk`` edge later, so it does not depend on the
+order of the gated and free edges.
+
+Each tick assertion was seen to fail on a wrong enable. In scratch copies of
+the RTL, 39 mutants of the detector's gate enables and 42 of the
+estimator's each failed their gate's assertion. The same was not recorded for
+the wrappers' select assertion. The locked testbench passed its twelve runs
+bit-exact after the port gates, the detector's gates and the estimator's
+gates were added.
+
+``make equiv-rtl`` proves the 2.0 RTL against release 1.0's synthesized RTL
+(``EQUIV_BASE``, the commit of release 1.2, f9e9cab, whose RTL is release
+1.0's), register by register with ``scan_en`` held at 0. It leaves out the
+six macro clock pins behind the port gates, since the select assertion shows
+that no access falls on a gated edge, and the registers listed in
+``tests/cases/equiv_rtl_unpaired.txt`` with the reason for each group. The
+list must include the registers whose value while gated differs from release
+1.0's (FDE Frequency-Domain Equalizer and Detector, section 5.5). ``make
+equiv-rtl-bad`` runs the same proof with the macro clock pins compared and
+must end in a difference.
+
+The results of ``make equiv-rtl`` and ``make equiv-rtl-bad``, and sign-off's
+``coverage`` and ``mutants`` on the 2.0 RTL, are to be recorded from the
+release run. A mutant that survives both the testbench and the assertions is
+to be listed there with its reason.
