@@ -113,9 +113,11 @@ set gate_count 0
 # has a pin nearest to it. Where that pin is farther than the tap span, a
 # tap buffer beside it drives a new net to the load, which the repeater
 # step then buffers along its path; a start driver so never sees a long new
-# wire. One tap serves every new load beside the same neighbour.
+# wire. One tap serves every new load beside the same neighbour. The tap
+# drives up to half a repeater span of wire: a 2x tap reached the 0.75 ns
+# slew limit at ss on a 560 um path with one repeater (run 66).
 set tap_span   40.0
-set tap_master sky130_fd_sc_hd__buf_2
+set tap_master sky130_fd_sc_hd__buf_4
 set taps       {}
 
 proc tree_pins {net} {
