@@ -32,9 +32,10 @@ start  = "$start"
 keep   = ["placement", "pins", "outline", "clock_tree"]
 except = [
     "u_ahb.u_regs.ctrl_q[3]$_DFFE_PN0P_", "u_ahb.u_ctrl.held_q[3]$_DFFE_PP_", "u_ahb.u_ctrl.copy_q[3]$_DFFE_PN0P_",
-    "rebuffer27666", "rebuffer27669", "rebuffer27670", "rebuffer37224", "u_ahb._0393_", "u_ahb._0394_", "u_ahb._0605_", "u_ahb._0614_", "u_ahb._0643_",
+    "remap28199", "remap28200", "remap28201", "remap36496", "remap36497", "remap36498", "remap36499", "remap36713",
+    "u_ahb._0482_", "u_ahb._0483_", "u_ahb._0485_",
 ]
-reason = "The three new registers of CTRL.BIT_INVERT join existing leaf nets of their clocks as new sinks. The other names are the gates and repair buffers of the replaced cones of the AHB read data bit 3, the readback word's load and the bit pipeline's first data stage, which the ECO stage removes once nothing reads them (its changed_cells.txt lists them). The names are those of the release 1.2 build, whose base carries the spare cells; a rebuild of the base renames repair buffers, so the list follows the build that it judges."
+reason = "The three new registers of CTRL.BIT_INVERT join existing leaf nets of their clocks as new sinks. The other names are the gates and repair buffers of the replaced cones of the AHB read data bit 3, the readback word's load and the bit pipeline's first data stage, which the ECO stage removes once nothing reads them (its changed_cells.txt lists them). The names are those of the release 2.0 build (the base with its clock gates and spare cells); a rebuild of the base renames repair buffers, so the list follows the build that it judges."
 
 # ECO targets, from the plan: 3 registers and 64 gates of the cones, tap
 # buffers where a cone input's nearest start pin is over 40 um away (38),
