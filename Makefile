@@ -284,21 +284,24 @@ equiv: $(PLACED)
 equiv-narrow: $(BUILD)/narrow/$(DESIGN).odb
 	$(EQUIV_RUN) $(BUILD)/narrow/$(DESIGN).v $(BUILD)/equiv_narrow $(SLOW_LIB) $(SRAM_LIBS) -- $(RTL)
 
-# The RTL against the synthesized RTL of EQUIV_BASE, the revision before the
-# SRAM chip selects were held in shift, with scan_en held at 0. Held at 1 the
-# same proof must fail.
-EQUIV_BASE    ?= 83555f3
-EQUIV_RTL_ENV  = SYNTH_LIBS="$(SLOW_LIB) $(SRAM_LIBS)" SYNTH_LEFS="$(TECH_LEF) $(CELL_LEF)" \
-                 SYNTH_SDC=$(SDC_FUNC) SYNTH_DONT_USE="$(DONT_USE)" NP_TAPS=$(NP_TAPS) \
-                 SYNTH_THREADS=$(THREADS) EQUIV_THREADS=$(THREADS)
+# The RTL against release 1.0's (EQUIV_BASE), both synthesized, register by
+# register with scan_en held at 0. EQUIV_UNPAIRED lists the macro clock pins
+# behind the port gates and the registers left out. With those pins compared
+# the same proof must fail at those pins alone, which the script reports as
+# exit 1.
+EQUIV_BASE     ?= f9e9cab
+EQUIV_UNPAIRED := tests/cases/equiv_rtl_unpaired.txt
+EQUIV_RTL_ENV   = SYNTH_LIBS="$(SLOW_LIB) $(SRAM_LIBS)" SYNTH_LEFS="$(TECH_LEF) $(CELL_LEF)" \
+                  SYNTH_SDC=$(SDC_FUNC) SYNTH_DONT_USE="$(DONT_USE)" NP_TAPS=$(NP_TAPS) \
+                  SYNTH_THREADS=$(THREADS) EQUIV_THREADS=$(THREADS)
 
 equiv-rtl: views
-	$(EQUIV_RTL_ENV) $(EQUIV_RTL_RUN) $(EQUIV_BASE) $(BUILD)/equiv_rtl 0 $(SLOW_LIB) $(SRAM_LIBS) -- $(RTL)
+	$(EQUIV_RTL_ENV) $(EQUIV_RTL_RUN) $(EQUIV_BASE) $(BUILD)/equiv_rtl $(EQUIV_UNPAIRED) cut $(SLOW_LIB) $(SRAM_LIBS) -- $(RTL)
 
 equiv-rtl-bad: views
-	@$(EQUIV_RTL_ENV) $(EQUIV_RTL_RUN) $(EQUIV_BASE) $(BUILD)/equiv_rtl 1 $(SLOW_LIB) $(SRAM_LIBS) -- $(RTL); status=$$?; \
-	if [ $$status -eq 1 ]; then echo "equiv-rtl-bad: the proof with scan_en at 1 failed, as it must"; \
-	else echo "equiv-rtl-bad: exit $$status with scan_en at 1, where only 1 (not equivalent) passes"; exit 1; fi
+	@$(EQUIV_RTL_ENV) $(EQUIV_RTL_RUN) $(EQUIV_BASE) $(BUILD)/equiv_rtl $(EQUIV_UNPAIRED) compared $(SLOW_LIB) $(SRAM_LIBS) -- $(RTL); status=$$?; \
+	if [ $$status -eq 1 ]; then echo "equiv-rtl-bad: not equivalent at exactly the listed macro clock pins, as it must be"; \
+	else echo "equiv-rtl-bad: exit $$status with the macro clock pins compared, where only 1 (not equivalent at those pins alone) passes"; exit 1; fi
 
 # ---------------------------------------------------------------------------
 # Verification
