@@ -806,7 +806,7 @@ puts "clock: $port_buffers ports given a buffer"
 set hold_margin 0.05
 
 estimate_parasitics -placement
-repair_design
+repair_design_with_test_mode
 detailed_placement
 
 estimate_parasitics -placement

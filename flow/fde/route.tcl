@@ -55,7 +55,7 @@ set hold_margin 0.0
 set limit_margin 20
 
 estimate_parasitics -global_routing
-repair_design -slew_margin $limit_margin -cap_margin $limit_margin
+repair_design_with_test_mode -slew_margin $limit_margin -cap_margin $limit_margin
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
