@@ -32,8 +32,8 @@ start  = "$start"
 keep   = ["placement", "pins", "outline", "clock_tree"]
 except = [
     "u_ahb.u_regs.ctrl_q[3]$_DFFE_PN0P_", "u_ahb.u_ctrl.held_q[3]$_DFFE_PP_", "u_ahb.u_ctrl.copy_q[3]$_DFFE_PN0P_",
-    "remap28199", "remap28200", "remap28201", "remap36496", "remap36497", "remap36498", "remap36499", "remap36713",
-    "u_ahb._0482_", "u_ahb._0483_", "u_ahb._0485_",
+    "rebuffer7499", "rebuffer22777", "rebuffer24022", "rebuffer24023", "remap25496", "remap25497", "remap25498",
+    "u_ahb._0540_", "u_ahb._0541_", "u_ahb._0542_", "u_ahb._0543_", "u_ahb._0544_",
 ]
 reason = "The three new registers of CTRL.BIT_INVERT join existing leaf nets of their clocks as new sinks. The other names are the gates and repair buffers of the replaced cones of the AHB read data bit 3, the readback word's load and the bit pipeline's first data stage, which the ECO stage removes once nothing reads them (its changed_cells.txt lists them). The names are those of the release 2.0 build (the base with its clock gates and spare cells); a rebuild of the base renames repair buffers, so the list follows the build that it judges."
 
