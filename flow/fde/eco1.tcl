@@ -97,7 +97,10 @@ proc chain_of {name} {
 }
 
 # the pin on the Q net of the flop at a chain position that leads, through
-# buffers, to the next flop's scan input or the chain's port
+# buffers, to the next flop's scan input or the chain's port. The walk stops
+# at a net that has other loads: a repair buffer shared with functional
+# loads must keep its input, or those loads would follow the new flop
+# (run 68 moved copy_q[2]'s own hold term to copy_q[3] so).
 proc chain_link {chain position} {
     global chains block scan_data_pin
     set links [dict get $chains $chain]
@@ -110,8 +113,14 @@ proc chain_link {chain position} {
         set pin [$block findBTerm "scan_out\[$chain\]"]
     }
     for {set step 0} {$step < 16} {incr step} {
-        if {[$pin getNet] eq $q_net} { return $pin }
-        set driver [[$pin getNet] getFirstOutput]
+        set net [$pin getNet]
+        if {$net eq $q_net} { return $pin }
+        set loads [llength [$net getBTerms]]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} { incr loads }
+        }
+        if {$loads > 1} { return $pin }
+        set driver [$net getFirstOutput]
         set inputs [lmap iterm [[$driver getInst] getITerms] {
             expr {[$iterm isInputSignal] ? $iterm : [continue]}
         }]
