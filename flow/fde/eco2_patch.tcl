@@ -17,7 +17,16 @@ set dirty_net   [q_net u_ahb.u_regs.ctrl_dirty_q]
 set written_net [q_net u_ahb.u_regs.ctrl_written_q]
 set up_q_net    [q_net u_ahb.u_regs.core_up_q]
 set flag_net    [[[find_register $block u_ahb.u_regs.core_up_q] findITerm D] getNet]
-if {$flag_net ne [q_net u_ahb.u_core_flag.u_sync.sync_q]} {
+
+# Repair may buffer the flag on its way to core_up_q (run 68), and a buffer
+# carries the same settled value.
+set source_net $flag_net
+for {set step 0} {$step < 4 && $source_net ne [q_net u_ahb.u_core_flag.u_sync.sync_q]} {incr step} {
+    set driver [$source_net getFirstOutput]
+    if {$driver eq "NULL" || ![regexp {__(clk)?buf_} [[[$driver getInst] getMaster] getName]]} break
+    set source_net [[[$driver getInst] findITerm A] getNet]
+}
+if {$source_net ne [q_net u_ahb.u_core_flag.u_sync.sync_q]} {
     error "eco2: core_up_q's D is not the flag synchronizer's output"
 }
 set target [find_register $block {u_ahb.u_slave.hrdata_q[6]}]
