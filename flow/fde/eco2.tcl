@@ -526,9 +526,11 @@ foreach net $changed_nets {
 # still covers an input that left it, the router finds no way into that
 # pin, and a second trial routes the tie net with the others.
 
-# segment ends kept and least segment length for a tap, in database units
+# Segment ends kept and least segment length for a tap, in database units.
+# On run 68's layout the longest met1 to met3 segment of ctrl_sent_q's
+# net was 4.76 um, which leaves 2.76 um between the kept ends.
 set tap_ends  1000
-set tap_least 5000
+set tap_least 4000
 proc tap_segment {net x y} {
     global tap_least
     set best {}
