@@ -366,6 +366,9 @@ def analyse(folder):
                     out = netlist[name][1].get(cell["follows"][1])
                     if out:
                         queue.append((out, name))
+                elif "__diode_" in netlist[name][0]:
+                    # an antenna diode on a clock wire is no sink
+                    continue
                 else:
                     if (name, pin) in sinks:
                         fail(f"{folder}: clock sink {name}/{pin} is reached twice")
