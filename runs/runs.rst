@@ -674,3 +674,33 @@ record says otherwise. Placement figures are estimates without a clock tree.
      - 0
      - 1,079,762 um2 of cells
      - ``make signoff`` from a clean checkout: SIGNOFF PASS for the base (29 checks), the narrowed revision (30), ECO revision 1 (30, goals met: 143 added, 670 nets) and ECO revision 2 (30, goals met: 0 cells changed, 9 nets); ``--release`` PASS on all four; release 1.2 (``21-release-1-2.rst``)
+   * - 66
+     - 94a152f to 8bfd6d5
+     - development, four levels
+     - 0.840
+     - 0
+     - 0.081
+     - 0
+     - 0
+     - 1,056,503 um2 of cells
+     - release 2.0's clock gates (51 gates): base sign-off failed only the stale pending power row and ``record`` (108.74 mW, all else passed), ECO revision 1 failed its goal of 700 nets rerouted (1,034), ECO revision 2 passed; ECO revision 1's taps made 4x after 2 slew violators; partial runs, not recorded (``23-release-2-0.rst``)
+   * - 67
+     - 8bfd6d5
+     - sign-off, base only
+     - -
+     - 0
+     - -
+     - 0
+     - 0
+     -
+     - ``make signoff`` from a clean checkout, stopped after the base's sign-off failed ``electrical``: ``test_mode``'s net at 0.843 ns of slew at ss, hidden from the repair by its case analysis (``23-release-2-0.rst``)
+   * - 68
+     - 517a948, 20f90ad
+     - sign-off, three levels
+     - 0.813
+     - 0
+     - 0.073
+     - 0
+     - 0
+     - 1,056,139 um2 of cells
+     - release 2.0: base SIGNOFF PASS (29 checks) and ``--release`` PASS (30), narrowed revision PASS (30) and ``--release`` PASS (31), 106.93 and 107.07 mW; ECO revision 1 rebuilt after a scan-stitch fault, FAIL on its goal of 150 cells added (158), 107.11 mW; ECO revision 2 not built, its metal-only stage stopping on an entry pin (``23-release-2-0.rst``)
