@@ -690,8 +690,8 @@ release. Checks that held are not listed.
        about 10% below 130.5 mW, and a breakdown of run 65 confirms each
        means' yield before the RTL changes (Specification, section 7.4).
      - Run record 22, the breakdown of run 65: the four means give 15.0 to
-       18.7 mW against 13.5 mW needed. Sign-off's ``power_mw`` at every
-       level of the release run, to be recorded.
+       18.7 mW against 13.5 mW needed. Sign-off's ``power_mw`` in run 68,
+       the release run: 106.93 mW on the base, 107.07 mW on the narrowed revision and 107.11 mW on ECO revision 1, against at most 117; ECO revision 2 was not built on the 2.0 layout.
    * - P2
      - The clock arrival cap. A gate head is about 0.1 ns slower than the
        8x buffer head it replaces, the latest arrival was 3.087 ns at ss
@@ -706,8 +706,9 @@ release. Checks that held are not listed.
        global routes before detailed routing (Specification, section 7.1).
      - The clock stage's list of latest leaves and the arrival script on
        global routes and on every routed level. On run 66's global routes
-       the latest leaf is at 3.026 ns, 0.17 ns inside the cap. The routed
-       levels are to be recorded from the release run.
+       the latest leaf was at 3.026 ns, 0.17 ns inside the cap. On run 68's
+       it was at 3.101 ns, so the 0.1 ns margin was missed by 1 ps (listed
+       as open). The routed arrival at ss of run 68: 2.740 to 3.134 ns on the base and the narrowed revision and 2.741 to 3.138 ns on ECO revision 1, skew at most 0.397 ns.
    * - P3
      - A write-port gate on the weight SRAM opened by the estimator's write
        enable loses the last word of each page, because the wrapper
@@ -720,8 +721,10 @@ release. Checks that held are not listed.
        section 5.1).
      - The testbench's weight checks and the weight-write probe, and the
        wrappers' assertion that no select is active on a gated edge. The
-       locked testbench passed its twelve runs on the 2.0 RTL. The probe's
-       counts are to be recorded from the release run.
+       locked testbench passed its twelve runs on the 2.0 RTL of release
+       2.0 (commit 4a68474 on), with the probe counting 329 weight words
+       written in a multiplier pause in the workload, 854 in a pause and
+       119 after a drain in the drain run, and none missing.
    * - P4
      - Nested gates lose the outer enable. The clock stage feeds every gate
        from the ungated tree, so a port gate in a delay line's wrapper, or a
@@ -732,9 +735,10 @@ release. Checks that held are not listed.
      - No gate is nested. A gate inside a gated unit takes the AND of the
        unit's enable and its own in the RTL, and the wrappers under a unit
        gate have no port gates (Specification, section 2.5).
-     - Sign-off's ``rtl`` and ``equiv`` on the base, to be recorded from the
-       release run. The clock stage stops on a gate not fed from the free
-       clock. On run 66 it cloned all 51 gates without stopping.
+     - Sign-off's ``rtl`` and ``equiv`` passed on the three levels of run
+       68.
+       The clock stage stops on a gate not fed from the free clock, and on
+       runs 66 and 68 it cloned all 51 gates without stopping.
    * - P5
      - With the testbench locked, a surviving mutant of the new enable logic
        cannot be answered by a new run, extra testbenches do not count at a
@@ -747,14 +751,17 @@ release. Checks that held are not listed.
        equiv-rtl`` leaves the macro clock pins out, with the select
        assertion as the reason.
      - The assertions (FDE Verification Plan, section 8), seen to fail on
-       39 detector and 42 estimator enable mutants. Sign-off's ``mutants``
-       and ``coverage`` on the 2.0 RTL and ``make equiv-rtl`` against
-       release 1.0, to be recorded from the release run.
+       39 detector and 42 estimator enable mutants. In run 68 sign-off's
+       ``mutants`` passed with 26 of 30 and 15 of 20 caught and
+       ``coverage`` with 96.2% of lines and branches. No survivor is in the
+       new enable logic, and the survivors are listed with their reasons
+       (FDE Verification Plan, section 8). ``make equiv-rtl`` against
+       release 1.0 is equivalent on the RTL of 8bfd6d5, which release 2.0
+       keeps.
    * - P6
      - On an empty build folder synthesis ran twice, because the synthesis
        stamp hashed the SRAM views before they were written and saw them
        change.
      - Low
      - The SRAM views are written before the synthesis stamp hashes them.
-     - The release run's log, which must show one synthesis. To be
-       recorded.
+     - Run 68's log shows one synthesis, after the views were written.

@@ -836,6 +836,15 @@ and step leaves, fed from the north channel's first corridor buffer (3.026 ns,
 transforms in the north lake. The routed arrival of release 2.0 comes from the
 arrival script on every level of its release run.
 
+The release build of run 68 placed the same gates with 648 heads, 1,081
+leaves and 66 corridor buffers. Its leaves reached their pins at 2.129 to
+3.101 ns before padding and 2.734 to 3.101 ns after it (366 resized, 751
+given a delay cell). The latest are the leaves of the estimator's fifth
+tap-store group, fed from the north channel's first corridor buffer, at
+0.099 ns inside the cap, so the budget's margin of 0.1 ns on global routes
+was missed by 1 ps on that layout. The routed arrival at ss stays within
+the window (section 2.2 and the run's record).
+
 The table gives each branch of run 66 with its clock pins, leaves and heads
 (gate clones, or 8x buffers on the free branch).
 
@@ -1180,7 +1189,38 @@ The estimate also leaves out the enables' own logic, the rebuilt clock tree
 and any change of data activity. The power of release 2.0 is therefore taken
 from sign-off at every level of its release run.
 
-.. power figures of release 2.0 follow from its release run
+In release 2.0 (run 68) every level that was built lies within the target.
+
+The table below gives sign-off's power at tt on the workload by class for each level, release 1.2 (run 65) against release 2.0 (run 68), in mW.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Base 1.2 / 2.0
+     - Narrowed 1.2 / 2.0
+     - ECO revision 1 1.2 / 2.0
+   * - Total
+     - 130.47 / 106.93
+     - 130.63 / 107.07
+     - 130.67 / 107.11
+   * - SRAMs (32 mW fixed)
+     - 51.94 / 43.21
+     - 51.94 / 43.21
+     - 51.94 / 43.21
+   * - Clock network
+     - 23.53 / 19.92
+     - 23.52 / 19.91
+     - 23.53 / 19.93
+   * - Registers
+     - 33.77 / 25.84
+     - 33.80 / 25.87
+     - 33.81 / 25.88
+   * - Logic
+     - 21.23 / 17.95
+     - 21.37 / 18.07
+     - 21.39 / 18.09
+
 
 8. Narrowed Revision
 ====================

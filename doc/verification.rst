@@ -758,18 +758,63 @@ the wrappers' select assertion. The locked testbench passed its twelve runs
 bit-exact after the port gates, the detector's gates and the estimator's
 gates were added.
 
-``make equiv-rtl`` proves the 2.0 RTL against release 1.0's synthesized RTL
-(``EQUIV_BASE``, the commit of release 1.2, f9e9cab, whose RTL is release
-1.0's), register by register with ``scan_en`` held at 0. It leaves out the
-six macro clock pins behind the port gates, since the select assertion shows
-that no access falls on a gated edge, and the registers listed in
-``tests/cases/equiv_rtl_unpaired.txt`` with the reason for each group. The
-list must include the registers whose value while gated differs from release
-1.0's (FDE Frequency-Domain Equalizer and Detector, section 5.5). ``make
-equiv-rtl-bad`` runs the same proof with the macro clock pins compared and
-must end in a difference.
+``make equiv-rtl`` proves the 2.0 RTL against release 1.0's (``EQUIV_BASE``,
+the commit of release 1.2, f9e9cab, whose RTL is release 1.0's). Both are
+synthesized, because the RTL of 1.0 proved against its own netlist leaves
+unpaired the low product bits that synthesis drops, and the netlists are
+compared register by register with ``scan_en`` and ``test_mode`` held at 0
+and a clock gate read as the enable of its flip-flops. The proof leaves out
+the six macro clock pins behind the port gates, since the select assertion
+shows that no access falls on a gated edge, and the registers listed in
+``tests/cases/equiv_rtl_unpaired.txt``: the three gated wrappers'
+``wr_addr_q``, ``wr_data_q`` and ``rd_addr_q`` and the estimator
+transform's 67 registers (1,675 flip-flops), whose values while gated differ
+from release 1.0's (FDE Frequency-Domain Equalizer and Detector, section
+5.5). Every other register pairs and proves, the detector's ten step groups,
+the tap store, the block former's queue and the FIFO's descriptors among
+them. The pipeline registers behind the transform pair without being
+listed, since their own logic is unchanged.
 
-The results of ``make equiv-rtl`` and ``make equiv-rtl-bad``, and sign-off's
-``coverage`` and ``mutants`` on the 2.0 RTL, are to be recorded from the
-release run. A mutant that survives both the testbench and the assertions is
-to be listed there with its reason.
+On the RTL of commit 8bfd6d5 ``make equiv-rtl`` ended equivalent (exit 0,
+23 s of proof), and ``make equiv-rtl-bad``, the same proof with the macro
+clock pins compared, ended not equivalent at exactly those six pins, with
+the other 31,653 compare points as in the passing proof. An earlier form of
+the estimator's solve gate, shut in reset, ended with no answer on its four
+registers (a reset state that the unit gate of 1.0 had treated with the
+step decodes alone), and the gate now opens in reset as the unit gate did.
+
+In the base's sign-off of run 68 (release 2.0) ``coverage`` and ``mutants``
+passed on the 2.0 RTL: 26 of 30 mutants caught over all modules (the bar is
+26) and 15 of 20 in control logic (the bar is 14), against 28 and 17 in
+release 1.2. The sign-off's prover, which in release 1.2 set aside mutants
+that change no output, could not run this time: the queue entries of the
+block former and the estimator's tap store, each written from its own
+clock gate so that their registers keep release 1.0's names, reach it as
+memories with one write port per gate, which it cannot model. Four of the
+nine survivors were drawn in release 1.2 as well (section 6). The others
+are these, with what is known of each:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Mutant
+     - Why it survives
+   * - Detector predictor, bit 0 of a carry register of state 2 stuck at 0
+     - The carry-save adder's carry vector is its majority shifted up by
+       one, so bit 0 is 0 in every cycle and the mutant changes nothing.
+   * - Estimator, end of the noise normalization window stuck open
+     - Normalization shifts ``sigma_work`` until it lies in range and then
+       leaves it, which it does within the window, so the steps after the
+       window change nothing. Not proved, since the prover could not run.
+   * - Core reset synchronizer, ``rst_n`` stuck at 1 behind ``test_mode``
+     - It acts only while ``test_mode`` is 1, which the testbench never
+       drives, and the scan shift check does not release a reset.
+   * - Block former, ``pad_active`` stuck at 1 in the padding step's
+       condition
+     - Not analysed in this release. The padding steps run only after 384
+       idle cycles, and the change is not seen at the outputs of any of
+       the twelve runs.
+
+No assertion was added for these, because none of them is in the new
+enable logic.

@@ -19,96 +19,102 @@ status are on an AHB-Lite port on a 50 MHz fabric clock. The specification is
 and the notes for chip integration of the four revisions are in
 `doc/integration.rst`.
 
-<img src="doc/img/fde_routed.png" alt="Routed layout of the base, run 65" width="560">
+<img src="doc/img/fde_routed.png" alt="Routed layout of the base, run 68" width="560">
 
 ## Status
 
-Every figure below comes from run 65, which is `make signoff THREADS=8` in a
-fresh clone at commit f9e9cab with an empty `build/`
-(`runs/21-release-1-2.rst`). It synthesized the RTL, ran every layout
-stage of the base to GDS with its spare cells, the project's own checks and
-the whole sign-off of the base with `--record`, then built and signed off
-the narrowed revision, ECO revision 1 on the narrowed routed layout and ECO
+Every figure below comes from run 68, which is `make signoff THREADS=8` in
+a fresh clone at commit 517a948 with an empty `build/`
+(`runs/23-release-2-0.rst`), followed by `signoff run signoff/LEVEL.toml
+--release` on each level in the same folder. It synthesized the RTL, built
+every stage of the base to GDS, ran the project's own checks and the whole
+sign-off of the base with `--record`, then built and signed off the
+narrowed revision, ECO revision 1 on the narrowed routed layout and ECO
 revision 2 on ECO revision 1's, each with `--record` (which wrote
-`runs/signoff.csv`). All four ended in **SIGNOFF PASS**: the base with 29
-checks passed (frozen, rebuilt, levels, faults and record not applicable),
-the narrowed revision with 30, ECO revision 1 with 30 and ECO revision 2
-with 30 (`frozen` and the ECO's goals among them; rebuilt, levels, faults
-and record not applicable). Then `signoff run signoff/LEVEL.toml --release`
-on the same build ended in SIGNOFF PASS for every level: `fde` with 30
-checks and `fde_narrow`, `fde_narrow_eco1` and `fde_narrow_eco2` with 31,
-each `record` check finding every figure within its bar of
-`runs/signoff.csv`. The hand-off views of all four revisions were written
-from run 65's layouts and read back (`make handoff`, `make
-handoff-check`), and the tables of `doc/integration.rst` come from them.
-**Release 1.2** is commit f9e9cab, the commit of run 65. The commits
-after it add the mask comparison (`make eco2-masks`, run on run 65's GDS
-with the script as committed), the slack table generator's change,
-documents, the record and the figures (the pending list's reasons
-included), and change no RTL, constraint, layout stage script or sign-off
-configuration.
+`runs/signoff.csv`). The base ended in **SIGNOFF PASS** (29 checks passed) and the narrowed revision in **SIGNOFF PASS** (30), and `--release` passed on both (30 and 31 checks). ECO revision 1 passed 29 checks and failed `goals` on its own target of at most 150 cells added, with 158 (listed below). ECO revision 2 is not built on the 2.0 layout: its metal-only stage stops on the entry pin of its new term, which the router cannot reach with the other nets held (listed below). **Release 2.0 is therefore signed off for the base and the narrowed revision only.**
 
-Release 1.2 differs from release 1.1 (ef392be) in three ways. Every
-revision carries 90 spare cell groups of 13 cells (1,170 cells, 1.4% of the
-synthesized cells, 12,049 um2), placed by script on a 150 um grid over the
-floorplan's logic regions, with the spare flip-flops clocked, reset and in
-the scan chains. ECO revision 1 is rebuilt on the narrowed revision that
-inherits them. ECO revision 2, `fde_narrow_eco2`, corrects design review
-E12 (a STATUS read at H4 after the core leaves reset could show neither
-CORE_RESET nor CTRL_PENDING) by a scripted change of metal and via layers
-alone (`flow/fde/eco2.tcl`): the NAND, NOR, AND-OR gate and 8x buffer of
-one spare group are wired into STATUS bit 6, no cell is added, removed,
-moved or resized, 9 nets change, and only mcon, met1, via, met2, via2 and
-met3 differ from ECO revision 1's GDS (`make eco2-masks`). `rtl/` is still
-release 1.0's, and both ECO revisions' RTL and testbench changes are the
-patches in `eco/`. **The chip takes ECO revision 2, `fde_narrow_eco2`.**
+**Release 2.0** is commit b362462. Run 68 built the base and the narrowed
+revision at 517a948, whose inputs to those stages are the same, and ECO
+revision 1 with the scan-stitch fix of 20f90ad (`runs/23-release-2-0.rst`
+says why). The commits after b362462 add documents and figures only.
 
-Two items stay open in `signoff/pending`, both against figures of the
-requirements that the design cannot meet as the requirements state them:
-the size (80,282 logic cells against about 38,000, because the estimator
-and the transforms need far more than the requirements' estimate; the
-cause is in `runs/01-first-synthesis.rst`) and the narrowed revision's
-utilization (45.4% of the reduced free area against about 48%, because at
-the real size the 3% strip takes about a twentieth of the free area, not a
-tenth). Both are project rows, not sign-off checks.
+Release 2.0 recovers power by clock gating, at the same function, ports,
+registers, SRAMs, outline and timing targets. The RTL gained 47 clock
+gates (51 with the four unit gates of release 1.0): a gate on each of the
+six SRAM clock pins that ran on the free clock (the block former's two
+SRAMs and the FIFO's), opened by the port's registered select, with gates
+for the wrappers' pin registers; gates for the block former's and FIFO's
+once-a-block registers; ten step gates in the detector, which hold 1,051 of
+its registers; and fourteen gates inside the estimator for its transform,
+tap store, results and sums. No gate is nested, and every gate opens in
+scan shift. The locked testbench passes its twelve runs bit-exact, RTL
+assertions check every gate, and `make equiv-rtl` proves the RTL against
+release 1.0's register by register. Power at tt on the workload fell from
+130.5 mW to 106.93 mW on the base and 107.07 mW on the narrowed revision (107.11 mW on ECO revision 1; `doc/generated/power_run68.rst`
+splits it by class, unit and SRAM port).
+
+**Release 1.2** stays buildable: `git checkout f9e9cab` and `make signoff
+THREADS=8` on an empty `build/` rebuild it, and its figures are in
+`runs/21-release-1-2.rst` and the last column below. Its ECO revision 2,
+`fde_narrow_eco2` (130.7 mW), is the last metal-only fix that was signed
+off, and the integration notes (`doc/integration.rst`) still describe
+release 1.2's four revisions; they were not rewritten from release 2.0's
+views.
+
+Open items (`signoff/pending`, each with its figure and cause): ECO
+revision 2's metal-only stage on the 2.0 layout (above); ECO revision 1's
+own goal of at most 150 cells added (158 on run 68's layout, where the cone
+inputs lie farther from the new registers and 54 repeaters go on the new
+wires);
+the clock stage's margin on global routes (the latest leaf at 3.101 ns at
+ss against the budget's 3.1 ns, while the routed arrival is 2.740 to
+3.134 ns); the size (77,389 synthesized cells against about 38,000, whose
+cause is in `runs/01-first-synthesis.rst`); and the narrowed revision's
+utilization (43.7% of the reduced free area against about 48%, so `make
+narrow-check` fails its 45% to 51% window; the strip takes a twentieth of
+the free area at the real size, and the gates took out about 3,500 cells).
+
 
 ## Targets and results
 
-The table gives each target of the specification with run 65's figure for
-the four revisions. Timing is sign-off's, on the routed layout extracted at
-each corner; setup is the worst of the setup, recovery and output setup
-items, hold the worst of hold, removal and output hold. Clock arrival is
-the project's arrival script, which reads every register and SRAM clock pin.
+The table gives each target of the specification with run 68's figure for
+the four revisions of release 2.0, and release 1.2's base (run 65) for
+comparison. Timing is sign-off's, on the routed layout extracted at each
+corner; setup is the worst of the setup, recovery and output setup items,
+hold the worst of hold, removal and output hold. Clock arrival is the
+project's arrival script, which reads every register and SRAM clock pin.
+Power is sign-off's, at tt on the testbench's workload.
 
-| Target | Specification | Base, run 65 | Narrowed, run 65 | ECO revision 1, run 65 | ECO revision 2, run 65 |
-|---|---|---|---|---|---|
-| Core clock at ss, 1.60 V, 100 C, 5% OCV, 0.38 ns uncertainty | 12.82 ns | met: setup +0.758 ns at ss, +2.636 at tt, +3.423 at ff | met: +0.450 ns at ss, +2.636 at tt, +3.423 at ff | met: +0.450 ns at ss, +2.577 at tt, +3.388 at ff | met: +0.450 ns at ss, +2.577 at tt, +3.388 at ff |
-| Hold, 50 ps uncertainty | >= 0 at every corner | met: +0.363 ns at ss, +0.171 at tt, +0.075 at ff, both modes | met: +0.362, +0.171, +0.075 | met: +0.364, +0.172, +0.075 | met: +0.364, +0.172, +0.075 |
-| Fabric clock, 0.6 ns uncertainty | 20 ns | met, in the slack above (`hresetn` recovery +0.879 ns at ss) | met | met (recovery +0.766 ns at ss) | met |
-| Modes | functional and scan shift at 20 MHz | met: both timed at ss, tt and ff, 48 slack items pass; shift setup +7.402 ns at ss | met: 48 items; shift +7.402 ns | met: 48 items; shift +7.373 ns | met: 48 items; shift +7.373 ns |
-| Core-clock arrival at ss | 2.6 to 3.2 ns | met: 2.756 to 3.087 ns | met: 2.756 to 3.091 ns | met: 2.756 to 3.098 ns | met: 2.756 to 3.099 ns |
-| Core-clock skew | <= 0.6 ns | met: 0.331 ns by the arrival script, 0.342 ns by sign-off | met: 0.335, 0.347 | met: 0.342, 0.347 | met: 0.343, 0.347 |
-| Clock slew at the registers, tt | <= 150 ps | met: 129.7 ps | met: 123.5 ps | met: 123.5 ps | met: 123.5 ps |
-| Slew, load and fanout limits | met | met: no pin over a limit at any corner | met | met | met |
-| Throughput | >= 19.5 Mbit/s | met: 19.501 Mbit/s | same netlist | met: 19.501 Mbit/s | met: 19.501 Mbit/s |
-| Estimator, preamble end to weights ready | <= 1,400 cycles | met: 590 cycles | same netlist | met: 590 cycles | met: 590 cycles |
-| Outline | about 1.25:1, long side east-west, die at most 3,820,000 um2 | met: die 2,180.40 x 1,751.68 um (3,819,363 um2), core 1.249:1 | met: die 2,114.62 x 1,751.68 um, east strip of 65.78 um (3.02%) given up | narrowed outline kept | narrowed outline kept |
-| Starting utilization over the free area | 43% | 42.7% of synthesized cells (same netlist as run 63); spare cells 12,049 um2 apart | see the last rows | - | - |
-| Spare cells | about one group a 150 um square of logic, about 1% of the cells | 90 groups, 1,170 cells (1.4%), 12,049 um2; 94.5% of flops within 100 um of a group | inherited, 159 spare cells moved | inherited | 4 used, 1,166 left |
-| Layers | signals met1 to met4, met5 supply only | met: no signal wire on met5 | met | met | met |
-| Static IR drop, 4 mW a SRAM | <= 2% a rail | met: 0.041% (0.745 mV) | met: 0.041% | met: 0.041% | met: 0.041% |
-| DRC, LVS, antennas, routing | clean | met: 0 DRC markers, LVS clean, no antenna or router violation | met | met | met |
-| Size | about 38,000 cells | **open**: 80,282 logic cells (`NP_TAPS` = 1), 80,874 synthesized | same netlist | 80,342 logic cells | 80,345 logic cells (the reference netlist with the 4 spare gates) |
-| Narrowed revision | 3% strip, at most 25% of cells moved or added, about 48% utilization | - | 13.30% of cells moved or added (16,453 moved, 624 added of 128,398); SRAMs, clock pin and west and south pins unmoved, east pins' order and spacing kept (165 checks pass); **open**: synthesized cells 45.4% of the reduced free area (59.5% placed) against about 48% | - | - |
-| ECO on the routed narrowed revision (the ECO's own goals) | placement, pins, outline and clock tree kept | - | - | met: 0 cells moved, 0 resized, 143 added (at most 150), 9 removed (at most 14), 670 nets rerouted (at most 700) | - |
-| Metal-only ECO on ECO revision 1 (its goals) | no cell added, removed, moved or resized; only mcon to met3 change | - | - | - | met: 0 added, 0 removed, 0 moved, 0 resized, 9 nets rerouted (at most 9); via3, met4, via4, met5 and the base layers unchanged by sign-off's `frozen`; GDS differs on mcon, met1, via, met2, via2 and met3 only |
+| Target | Specification | Base, run 68 | Narrowed, run 68 | ECO revision 1, run 68 | ECO revision 2 | Release 1.2 base, run 65 |
+|---|---|---|---|---|---|---|
+| Power at tt on the workload | <= 117 mW | met: 106.93 mW | met: 107.07 mW | met: 107.11 mW | not built | 130.47 mW |
+| Core clock at ss, 1.60 V, 100 C, 5% OCV, 0.38 ns uncertainty | 12.82 ns | met: setup +0.909 ns at ss, +3.294 at tt, +3.861 at ff | met: +0.813, +3.294, +3.861 | met: +0.813 ns at ss, +3.271 at tt, +3.848 at ff | not built | +0.758, +2.636, +3.423 |
+| Hold, 50 ps uncertainty | >= 0 at every corner | met: +0.285 ns at ss, +0.126 at tt, +0.073 at ff, both modes | met: +0.285, +0.126, +0.073 | met: +0.299, +0.134, +0.077 | not built | +0.363, +0.171, +0.075 |
+| Clock-gating setup and hold at every gate | >= 0 | met: setup +1.297 ns, hold +0.382 ns at worst over 490 gates and clones, both modes, ss to ff | met: +1.293, +0.382 | met: +1.272, +0.382 | not built | - |
+| Fabric clock, 0.6 ns uncertainty | 20 ns | met, in the slack above | met | met | not built | met |
+| Modes | functional and scan shift at 20 MHz | met: both timed at ss, tt and ff, 48 slack items; shift setup +7.668 ns at ss | met: shift +7.668 ns | met: shift +7.666 ns | not built | shift +7.402 ns |
+| Core-clock arrival at ss | 2.6 to 3.2 ns | met: 2.740 to 3.134 ns | met: 2.740 to 3.134 ns | met: 2.741 to 3.138 ns | not built | 2.756 to 3.087 ns |
+| Core-clock skew | <= 0.6 ns | met: 0.394 ns by the arrival script, 0.387 ns by sign-off | met: 0.394, 0.387 | met: 0.397, 0.390 | not built | 0.331, 0.342 |
+| Clock slew at the registers, tt | <= 150 ps | met: 144.0 ps | met: 144.4 ps | met: 144.4 ps | not built | 129.7 ps |
+| Slew, load and fanout limits | met | met: no pin over a limit at any corner | met | met | not built | met |
+| Throughput | >= 19.5 Mbit/s | met: 19.501 Mbit/s | same netlist | met: 19.501 Mbit/s | not built | 19.501 |
+| Estimator, preamble end to weights ready | <= 1,400 cycles | met: 590 cycles | same netlist | met: 590 cycles | not built | 590 |
+| Outline | about 1.25:1, long side east-west, die at most 3,820,000 um2 | met: die 2,180.40 x 1,751.68 um (3,819,363 um2), core 1.249:1 | met: die 2,114.62 x 1,751.68 um, east strip of 65.78 um (3.02%) given up | narrowed outline kept | not built | same |
+| Starting utilization over the free area | 43% | 41.1% of synthesized cells (77,389) in the outline frozen at release 1.0, within the floorplan check's 40% to 46%; spare cells 11,918 um2 apart | see the last rows | - | not built | 42.7% |
+| Spare cells | about one group a 150 um square of logic, about 1% of the cells | 89 groups, 1,157 cells (1.5%), 11,918 um2; 92.0% of flops within 100 um of a group | inherited, 163 spare cells moved | inherited | not built | 90 groups, 1,170 cells |
+| Layers | signals met1 to met4, met5 supply only | met | met | met | not built | met |
+| Static IR drop, 4 mW a SRAM | <= 2% a rail | met: 0.044% (0.793 mV) | met: 0.044% | met | not built | 0.041% |
+| DRC, LVS, antennas, routing | clean | met: 0 DRC markers, LVS clean, no antenna or router violation | met | met | not built | met |
+| Size | about 38,000 cells | **open**: 77,389 synthesized cells (`NP_TAPS` = 1) | same netlist | 77,443 synthesized cells | not built | 80,874 |
+| Narrowed revision | 3% strip, at most 25% of cells moved or added, about 48% utilization | - | 12.71% of cells moved or added (15,261 moved, 584 added of 124,679); SRAMs, clock pin and west and south pins unmoved, east pins' order and spacing kept (164 checks pass); **open**: synthesized cells 43.7% of the reduced free area (58.2% placed) against about 48% | - | not built | 45.4% |
+| ECO on the routed narrowed revision (the ECO's own goals) | placement, pins, outline and clock tree kept | - | - | **open**: 158 added (at most 150), 12 removed (at most 14), 0 moved, 0 resized, 623 nets rerouted (at most 700) | not built | 143 added, 9 removed, 670 nets |
+| Metal-only ECO on ECO revision 1 (its goals) | no cell added, removed, moved or resized; only mcon to met3 change | - | - | - | not built | 0 cells, 9 nets |
 
-The east outputs' clock-to-output at ss, tt and ff, read from the timing
-models, is in `doc/integration.rst` (section 3.2). Timing by mode and
-corner before and after each ECO, the clock arrival on every layout and the
-ECO revisions' frozen figures are in `runs/21-release-1-2.rst`. ECO
-revision 2's stage read setup and hold at every scene equal before and
-after its edit (+0.317 ns setup at ss on its own extraction).
+
+The east outputs' clock-to-output and port timing are those of release 1.2
+(`doc/integration.rst`, section 3.2, run 65). Timing by mode and corner,
+clock arrival, power by class and the clock-gating checks of every level
+are in `runs/23-release-2-0.rst`.
 
 Listed misses of the project's own checks: `make equiv-narrow`, the
 equivalence proof of the narrowed routed netlist against the RTL, did not
@@ -145,8 +151,9 @@ its stage checks, the four-state check of the outputs after reset, the
 floorplan and scan checks (each also on a spoiled input that must fail), the
 equivalence of the placed netlist with the RTL and the early sign-off of the
 placed layout. It prints the count of steps that passed (15 steps). CI
-took 648 s at ce0fade, in a clean clone with an empty HOME (15 passed, 0
-failed).
+took 439 s at 517a948, the commit of release 2.0, in a clean clone with an
+empty HOME (15 passed, 0 failed), beside the release run on the same
+machine.
 
 `make signoff` builds every stage to GDS (`synth`, `floorplan`, `place`,
 `clock`, `route`, `eco`, `gds`), runs the project's own checks (`xprop`,
@@ -161,8 +168,9 @@ revision 2 (`eco2-src`, `eco2`, `eco2-gds`, `eco2-reference`), runs its
 shift simulation (`eco2-scan`) and its mask comparison against ECO revision
 1 (`eco2-masks`; `make eco2-masks-bad` sees it fail), and runs the arrival
 script and its sign-off (`signoff/fde_narrow_eco2.toml`). The four sign-off
-runs go one after the other. Run 65 took 136 minutes on 15 cores, with
-the release runs of the first three levels beside it on 6 cores.
+runs go one after the other. In run 68 the base and narrowed revision took 61 minutes from an empty
+`build/` on 15 cores, beside CI and the base's `--release` run, and ECO
+revision 1's rebuild and sign-off about 30 more.
 
 `make handoff` writes the hand-off views of the four revisions (GDS, abstract
 LEF, pin table from the routed DEF, plain and power netlists, SPEF and
@@ -179,8 +187,12 @@ stage's cell area by origin. Other targets: `make bench` (every bench run,
 quickly), `make cases`, `make noise-variance`, `make est-predict` (the
 estimator model's predictor taps must lower the detector model's error count,
 and the same taps negated must fail), `make equiv`, `make equiv-rtl`
-(the RTL against an earlier revision with `scan_en` at 0), `make scan`,
-`make image`. Results go to `build/`, which should be a link to a folder
+(the RTL against release 1.0's, register by register, with the gated SRAM
+clock pins and the listed registers left out; `make equiv-rtl-bad` must
+find exactly those pins differ when they are compared), `make scan`,
+`make image`. `runs/power_breakdown.py` splits a level's sign-off power by
+class, unit and SRAM port, and `runs/gate_checks.py` gives the worst
+clock-gating setup and hold at every gate by mode and corner. Results go to `build/`, which should be a link to a folder
 outside the checkout. The routed databases and views are build products and
 are never committed. The table gives the target that makes each.
 
