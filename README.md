@@ -23,15 +23,22 @@ and the notes for chip integration of the four revisions are in
 
 ## Status
 
-Every figure below comes from run 68, which is `make signoff THREADS=8` in
-a fresh clone at commit 517a948 with an empty `build/`
-(`runs/23-release-2-0.rst`), followed by `signoff run signoff/LEVEL.toml
---release` on each level in the same folder. It synthesized the RTL, built
-every stage of the base to GDS, ran the project's own checks and the whole
-sign-off of the base with `--record`, then built and signed off the
-narrowed revision, ECO revision 1 on the narrowed routed layout and ECO
-revision 2 on ECO revision 1's, each with `--record` (which wrote
-`runs/signoff.csv`). The base ended in **SIGNOFF PASS** (29 checks passed) and the narrowed revision in **SIGNOFF PASS** (30), and `--release` passed on both (30 and 31 checks). ECO revision 1 passed 29 checks and failed `goals` on its own target of at most 150 cells added, with 158 (listed below). ECO revision 2 is not built on the 2.0 layout: its metal-only stage stops on the entry pin of its new term, which the router cannot reach with the other nets held (listed below). **Release 2.0 is therefore signed off for the base and the narrowed revision only.**
+Every figure below comes from run 68 (`runs/23-release-2-0.rst`). `make
+signoff THREADS=8` in a fresh clone at commit 517a948 with an empty
+`build/` synthesized the RTL, built every stage of the base to GDS, ran the
+project's own checks and the base's whole sign-off with `--record`, then
+built, checked and signed off the narrowed revision; `signoff run
+signoff/LEVEL.toml --release` followed on both in the same folder. ECO
+revision 1's stage had a scan-stitch fault there, so it was built again in
+that folder with the fixed script and signed off with `--record`, as `make
+signoff` runs it. The base ended in **SIGNOFF PASS** (29 checks passed) and
+the narrowed revision in **SIGNOFF PASS** (30), and `--release` passed on
+both (30 and 31 checks). ECO revision 1 passed 29 checks and failed `goals`
+on its own target of at most 150 cells added, with 158. ECO revision 2 is
+not built on the 2.0 layout: its metal-only stage stops on the entry pin of
+its new term, which the router cannot reach with the other nets held.
+**Release 2.0 is therefore signed off for the base and the narrowed
+revision only.**
 
 **Release 2.0** is commit b362462. Run 68 built the base and the narrowed
 revision at 517a948, whose inputs to those stages are the same, and ECO
@@ -65,8 +72,7 @@ Open items (`signoff/pending`, each with its figure and cause): ECO
 revision 2's metal-only stage on the 2.0 layout (above); ECO revision 1's
 own goal of at most 150 cells added (158 on run 68's layout, where the cone
 inputs lie farther from the new registers and 54 repeaters go on the new
-wires);
-the clock stage's margin on global routes (the latest leaf at 3.101 ns at
+wires); the clock stage's margin on global routes (the latest leaf at 3.101 ns at
 ss against the budget's 3.1 ns, while the routed arrival is 2.740 to
 3.134 ns); the size (77,389 synthesized cells against about 38,000, whose
 cause is in `runs/01-first-synthesis.rst`); and the narrowed revision's
