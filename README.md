@@ -157,9 +157,8 @@ its stage checks, the four-state check of the outputs after reset, the
 floorplan and scan checks (each also on a spoiled input that must fail), the
 equivalence of the placed netlist with the RTL and the early sign-off of the
 placed layout. It prints the count of steps that passed (15 steps). CI
-took 439 s at 517a948, the commit of release 2.0, in a clean clone with an
-empty HOME (15 passed, 0 failed), beside the release run on the same
-machine.
+took 390 s at 3377176 in a clean clone with an empty HOME (15 passed, 0
+failed); the commits after it change the README only.
 
 `make signoff` builds every stage to GDS (`synth`, `floorplan`, `place`,
 `clock`, `route`, `eco`, `gds`), runs the project's own checks (`xprop`,
