@@ -129,9 +129,10 @@ The verdicts of run 68 are these.
    * - ``fde_narrow_eco1``
      - SIGNOFF FAIL: 29 checks passed, ``goals`` failed. ``cells_added``
        158 against at most 150, and the pending row of run 66's nets
-       rerouted had nothing under it (623 nets, within 700). The pending
-       list now holds ``cells_added`` in place of that row; the level was
-       not run again.
+       rerouted had nothing under it (623 nets, within 700). With the
+       pending list holding ``cells_added`` in place of that row, the same
+       layout's sign-off ran again: SIGNOFF OPEN, 30 checks passed, only
+       ``goals`` open.
      - not run, since an open item fails it
    * - ``fde_narrow_eco2``
      - not built: the metal-only stage stopped (above)

@@ -33,8 +33,10 @@ revision 1's stage had a scan-stitch fault there, so it was built again in
 that folder with the fixed script and signed off with `--record`, as `make
 signoff` runs it. The base ended in **SIGNOFF PASS** (29 checks passed) and
 the narrowed revision in **SIGNOFF PASS** (30), and `--release` passed on
-both (30 and 31 checks). ECO revision 1 passed 29 checks and failed `goals`
-on its own target of at most 150 cells added, with 158. ECO revision 2 is
+both (30 and 31 checks). ECO revision 1 ended in SIGNOFF OPEN (30 checks
+passed, `goals` open on its own target of at most 150 cells added, with
+158; its first run, with the pending list of 517a948, failed the same
+item). ECO revision 2 is
 not built on the 2.0 layout: its metal-only stage stops on the entry pin of
 its new term, which the router cannot reach with the other nets held.
 **Release 2.0 is therefore signed off for the base and the narrowed
