@@ -50,9 +50,9 @@ case $revision in
         cp -r "$root/rtl" "$out/src/"
         rtl=$out/src/rtl
         bits=3
-        sed -i -e 's/^\( *\)\(ack_delay1_q <= ack_sync;\)/\1if (!src_quiet) \2/' \
-               -e 's/^\( *\)\(ack_delay2_q <= ack_delay1_q;\)/\1if (!src_quiet) \2/' "$rtl/fde_cdc_word.v"
-        if [ "$(grep -c 'if (!src_quiet) ack_delay' "$rtl/fde_cdc_word.v")" -ne 2 ]; then
+        sed -i -e 's/^\( *\)\(ack_delay_q <= ack_sync;\)/\1if (!src_quiet) \2/' \
+               -e 's/^\( *\)\(busy_q *<= (req_q ^ src_accept) ^ ack_delay_q;\)/\1if (!src_quiet) \2/' "$rtl/fde_cdc_word.v"
+        if [ "$(grep -c 'if (!src_quiet) \(ack_delay_q\|busy_q\)' "$rtl/fde_cdc_word.v")" -ne 2 ]; then
             echo "bad copy: the edit of fde_cdc_word.v did not apply"
             exit 1
         fi
