@@ -101,4 +101,5 @@ reason = "The fabric reset sets the core's flag of it at once; two clk flops fol
 [[crossing]]
 scheme = "reset"
 from   = ["u_rst_core.sync_q"]
+to     = ["u_ahb.u_core_flag.catch_q"]
 reason = "The synchronized core reset sets the fabric's flag of it at once; two hclk flops follow that flop before any logic reads it."
