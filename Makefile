@@ -365,6 +365,49 @@ ahb-ctrl-reset:
 	else echo "ahb-ctrl-reset: the copy that holds its acknowledge passed the held-word check"; status=1; fi; \
 	exit $$status
 
+# STATUS across the fall of rst_n, and a copy without the mask of the
+# snapshot bits, which must read them beside CORE_RESET at H3
+.PHONY: ahb-status-reset cdc-word-reset sram-gates
+
+UNIT_SIM             ?= sim4
+AHB_STATUS_RESET_OUT ?= $(BUILD)/ahb_status_reset
+AHB_STATUS_RESET_RUN  = SIM4_RUN=$(SIM4_RUN) AHB_STATUS_RESET_OUT=$(AHB_STATUS_RESET_OUT) tests/unit/run_ahb_status_reset.sh
+
+ahb-status-reset:
+	@status=0; \
+	$(AHB_STATUS_RESET_RUN) base $(UNIT_SIM) || status=1; \
+	$(AHB_STATUS_RESET_RUN) bad $(UNIT_SIM) > /dev/null 2>&1 || true; \
+	if grep -q '^FAIL status: STATUS at H3' $(AHB_STATUS_RESET_OUT)/bad/run.log; then \
+	    grep -m 1 '^FAIL status' $(AHB_STATUS_RESET_OUT)/bad/run.log; \
+	    echo "ahb-status-reset: the copy without the mask failed the check at H3, as it must"; \
+	else echo "ahb-status-reset: the copy without the mask passed the check at H3"; status=1; fi; \
+	exit $$status
+
+# both crossings across a source reset with the inputs held stale, and a
+# copy whose reset opens the held word's load enable, which must fail the
+# held-word check
+CDC_WORD_RESET_OUT ?= $(BUILD)/cdc_word_reset
+CDC_WORD_RESET_RUN  = SIM4_RUN=$(SIM4_RUN) CDC_WORD_RESET_OUT=$(CDC_WORD_RESET_OUT) tests/unit/run_cdc_word_reset.sh
+
+cdc-word-reset:
+	@status=0; \
+	$(CDC_WORD_RESET_RUN) base $(UNIT_SIM) || status=1; \
+	$(CDC_WORD_RESET_RUN) bad $(UNIT_SIM) > /dev/null 2>&1 || true; \
+	for crossing in ctrl status; do \
+	    if grep -q '^FAIL held' $(CDC_WORD_RESET_OUT)/bad/$$crossing.log; then \
+	        grep -m 1 '^FAIL held' $(CDC_WORD_RESET_OUT)/bad/$$crossing.log; \
+	        echo "cdc-word-reset: the $$crossing copy that loads in reset failed the held-word check, as it must"; \
+	    else echo "cdc-word-reset: the $$crossing copy that loads in reset passed the held-word check"; status=1; fi; \
+	done; \
+	exit $$status
+
+# the port-gate checks of both SRAM wrappers, which must pass, and must
+# fail on each of 32 mutants of the gate enables
+SRAM_GATES_OUT ?= $(BUILD)/sram_gates
+
+sram-gates:
+	SIM4_RUN=$(SIM4_RUN) SRAM_GATES_OUT=$(SRAM_GATES_OUT) tests/unit/run_sram_gates.sh mutants $(UNIT_SIM)
+
 # shift through every chain of the placed netlist, and see a broken chain fail
 scan: $(PLACED)
 	$(MAKE) -f tests/scan/Makefile shift shift-broken shift-bad-end \
@@ -384,7 +427,7 @@ xprop:
 
 # the landing checks: function, the flow through placement, equivalence,
 # the early sign-off of the placed layout, the floorplan and scan checks
-CI_STEPS := cases noise-variance est-predict ci-function eco1-function eco2-function ahb-ctrl-reset-eco2 place xprop check check-bad check-stage-bad scan equiv ci-early
+CI_STEPS := cases noise-variance est-predict ci-function eco1-function eco2-function ahb-ctrl-reset-eco2 ahb-status-reset cdc-word-reset sram-gates place xprop check check-bad check-stage-bad scan equiv ci-early
 
 .PHONY: ci-function ci-early
 
