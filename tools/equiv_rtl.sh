@@ -76,9 +76,9 @@ mkdir -p "$run/in"
 cd "$run"
 
 # Listed registers become ports in both copies. The port gates' macro clock
-# pins are disconnected in both unless they are compared, because each wrapper asserts that no select
-# is active on an edge that its gate closed, so the macro does nothing on
-# the edges that differ.
+# pins are disconnected in both unless they are compared, because each
+# wrapper checks that its macro clocks tick in exactly the cycles of their
+# selects, so the macro does nothing on the edges that differ.
 keep_pins=""
 [ "$clock_pins" = compared ] && keep_pins=--keep-pins
 python3 "$root/tools/equiv_cut.py" "$list" "$old/fde.v" in/old.v $keep_pins || exit 5
