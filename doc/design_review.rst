@@ -34,11 +34,11 @@ has been made on the current design and what it showed.
      - Blocker
      - The channel is estimated in the 32-tone domain with a stored
        regularized inverse of the pattern's spectrum.
-     - Model error-rate table (Reference Model and Test Cases): on the two-ray
-       channel at 9 dB equalization lowers the error rate from 0.25 to
-       1.4e-2. On the ideal channel it costs about 5 dB, because the preamble
-       barely excites DC and the tones next to it; listed as a weakness. The
-       workload run on a two-ray case passes bit for bit.
+     - Model error-rate table (Reference Model and Test Cases, section 5): on
+       the two-ray channel at 9 dB equalization lowers the error rate from
+       0.24 to 2.1e-2. On the ideal channel it costs 5 to 6 dB, because the
+       preamble barely excites DC and the tones next to it; listed as a
+       weakness. The workload run on a two-ray case passes bit for bit.
    * - R2
      - Two multiply-accumulate units need about 144L + 344 cycles for L taps,
        over the 1,400-cycle limit.

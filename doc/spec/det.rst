@@ -224,8 +224,8 @@ its own step.
 A pad step keeps the path metrics, residuals and products of every state,
 shifts a 0 with a clear valid flag into every survivor and emits no bit of its
 own, so the pad steps after a burst push its last D bits out. A pad step that
-opens a packet also clears the residuals and products and copies the best
-survivor into all four states.
+opens a packet also zeroes the path metrics (section 5.4), clears the
+residuals and products and copies the best survivor into all four states.
 
 6. Pipeline and Timing
 ======================

@@ -222,9 +222,12 @@ cycles (``--min-margin``).
 
 The table gives the bit error rate over the data bits (the preamble and sync
 word are excluded, because they precede the page switch) with the bit-exact
-chain, one predictor tap, 8 packets of 1,200 data bits per point, each packet
-alone after reset. It was made with ``python3 -m model.ber --ebn0 6 9 12 15
-inf``, where inf is the channel without noise.
+chain, one predictor tap, 400 packets of 1,200 data bits per point, each
+packet alone after reset. Errors come in clusters by packet, because every
+packet has its own channel estimate, so a point needs some hundreds of
+packets. The table was made with ``python3 -m model.ber --ebn0 6 9 12 15 inf
+--packets 400 --seed 11``, where inf is the channel without noise. With
+``--seed 7`` every equalized entry stays within 16% of the table.
 The columns are without equalization (EQ_ENABLE = 0, NP_ENABLE = 0), with
 equalization, and with equalization and noise prediction.
 
@@ -240,73 +243,74 @@ equalization, and with equalization and noise prediction.
      - equalization and prediction
    * - ``ideal``
      - 6.0
-     - 9,600
-     - 3.75e-03
-     - 4.94e-02
-     - 4.81e-02
+     - 480,000
+     - 3.99e-03
+     - 4.67e-02
+     - 4.68e-02
    * - ``ideal``
      - 9.0
-     - 9,600
-     - 1.04e-04
-     - 1.30e-02
-     - 1.35e-02
+     - 480,000
+     - 2.00e-04
+     - 1.22e-02
+     - 1.25e-02
    * - ``ideal``
      - 12.0
-     - 9,600
-     - 0.00e+00
-     - 2.50e-03
-     - 3.23e-03
+     - 480,000
+     - 8.33e-06
+     - 2.22e-03
+     - 2.44e-03
    * - ``ideal``
      - 15.0
-     - 9,600
-     - 0.00e+00
-     - 1.04e-04
-     - 3.13e-04
+     - 480,000
+     - 2.08e-06
+     - 1.98e-04
+     - 2.79e-04
    * - ``ideal``
      - no noise
-     - 9,600
+     - 480,000
      - 0.00e+00
      - 0.00e+00
      - 0.00e+00
    * - ``tworay``
      - 6.0
-     - 9,600
-     - 2.47e-01
-     - 5.66e-02
-     - 4.91e-02
+     - 480,000
+     - 2.46e-01
+     - 6.42e-02
+     - 5.72e-02
    * - ``tworay``
      - 9.0
-     - 9,600
-     - 2.46e-01
-     - 1.35e-02
-     - 1.17e-02
+     - 480,000
+     - 2.43e-01
+     - 2.06e-02
+     - 1.81e-02
    * - ``tworay``
      - 12.0
-     - 9,600
-     - 2.48e-01
-     - 8.33e-04
-     - 1.15e-03
+     - 480,000
+     - 2.44e-01
+     - 3.70e-03
+     - 3.65e-03
    * - ``tworay``
      - 15.0
-     - 9,600
-     - 2.52e-01
-     - 2.08e-04
-     - 3.13e-04
+     - 480,000
+     - 2.49e-01
+     - 3.35e-04
+     - 3.81e-04
    * - ``tworay``
      - no noise
-     - 9,600
-     - 2.78e-01
+     - 480,000
+     - 2.77e-01
      - 0.00e+00
      - 0.00e+00
 
 Equalization removes the error floor of about 0.25 that the two-ray channel
-leaves, and reaches 2e-4 at 15 dB. On the ideal channel it costs 5 to 6 dB
-(1.3e-2 at 9 dB against 1e-4 without it). The cause is the channel estimate.
-The preamble pattern puts almost all of its energy into 8 of the 32 tones (1,
-3, 4, 5 and their negatives), while the tones at DC and at plus and minus 2,
-where the data spectrum peaks, are 20 to 30 dB lower. The regularized inverse
-passes the noise on those tones into the weights near DC, and the tap window
-of delays -4 to 11 removes only part of it. Noise prediction lowers the rate
-on the two-ray channel at 6 and 9 dB and raises it slightly at 12 and 15 dB,
-where the differences are 1 to 3 errors in 9,600 bits. Without noise, both
-equalized columns are free of errors on both channels.
+leaves, and reaches 3.4e-4 at 15 dB. On the ideal channel it costs 5 to 6 dB
+(1.2e-2 at 9 dB against 2.0e-4 without it). The cause is the channel
+estimate. The preamble pattern puts almost all of its energy into 8 of the 32
+tones (1, 3, 4, 5 and their negatives), while the tones at DC and at plus and
+minus 2, where the data spectrum peaks, are 20 to 30 dB lower. The
+regularized inverse passes the noise on those tones into the weights near DC,
+and the tap window of delays -4 to 11 removes only part of it. Noise
+prediction lowers the rate on the two-ray channel by about 11% at 6 and 9 dB,
+leaves it unchanged at 12 dB and raises it by 14% at 15 dB. On the ideal
+channel it raises the rate at 12 and 15 dB. Without noise, both equalized
+columns are free of errors on both channels.

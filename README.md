@@ -106,7 +106,7 @@ Power is sign-off's, at tt on the testbench's workload.
 | Clock slew at the registers, tt | <= 150 ps | met: 144.0 ps | met: 144.4 ps | met: 144.4 ps | not built | 129.7 ps |
 | Slew, load and fanout limits | met | met: no pin over a limit at any corner | met | met | not built | met |
 | Throughput | >= 19.5 Mbit/s | met: 19.501 Mbit/s | same netlist | met: 19.501 Mbit/s | not built | 19.501 |
-| Estimator, preamble end to weights ready | <= 1,400 cycles | met: 590 cycles | same netlist | met: 590 cycles | not built | 590 |
+| Estimator, preamble end to weights ready | <= 1,400 cycles | met: 590 cycles on the workload, 1,228 at most at the rated input (Estimator, section 4) | same netlist | met: 590 cycles | not built | 590 |
 | Outline | about 1.25:1, long side east-west, die at most 3,820,000 um2 | met: die 2,180.40 x 1,751.68 um (3,819,363 um2), core 1.249:1 | met: die 2,114.62 x 1,751.68 um, east strip of 65.78 um (3.02%) given up | narrowed outline kept | not built | same |
 | Starting utilization over the free area | 43% | 41.1% of synthesized cells (77,389) in the outline frozen at release 1.0, within the floorplan check's 40% to 46%; spare cells 11,918 um2 apart | see the last rows | - | not built | 42.7% |
 | Spare cells | about one group a 150 um square of logic, about 1% of the cells | 89 groups, 1,157 cells (1.5%), 11,918 um2; 92.0% of flops within 100 um of a group | inherited, 163 spare cells moved | inherited | not built | 90 groups, 1,170 cells |
@@ -137,7 +137,7 @@ ahb-ctrl-reset-eco2` passes on its patched copy (25,200 of 25,200 trials).
 
 Review findings still open in `doc/design_review.rst`: R1, whose fix is in
 and whose weakness stays listed (on the ideal channel the equalizer costs
-about 5 dB, because the preamble barely excites DC and the tones next to
+5 to 6 dB, because the preamble barely excites DC and the tones next to
 it), E12 above, fixed in ECO revision 2 and left in the earlier
 revisions, and E8 in part, whose case is checked only where the ports
 show it (the bench accepts either setting for a fabric reset between H4
