@@ -320,7 +320,7 @@ alone, as the table shows. The first matching row applies.
      - ERROR
    * - core-domain register while the core is unavailable (section 4.4)
      - ERROR
-   * - read, in the data phase of a write
+   * - read, in the data phase of a write answered OKAY
      - OKAY after one wait state
    * - any other read
      - OKAY with no wait state
@@ -355,8 +355,10 @@ The read data of a zero-wait read is taken from the registers at the edge that
 samples the address phase. A write takes effect one edge later, so a read in
 the data phase of a write would see the register before the write. The slave
 therefore adds one wait state to every read whose address phase falls in the
-data phase of a write and takes the read data at the end of that wait state.
-Every read returns the current contents of the register.
+data phase of a write answered OKAY and takes the read data at the end of
+that wait state. A write answered ERROR has no effect, so the read after it
+is served with no wait state. Every read returns the current contents of the
+register.
 
 ``hrdata`` holds the last read data outside a read's data phase and after an
 ERROR. A write to a read-only register, or to the reserved bits of a writable
@@ -428,15 +430,15 @@ while the core is unavailable (section 4.4).
      - RO
      - 0x0000_0000
      - core
-     - Predictor tap 0 of the page in use, I in [31:16] and Q in [15:0],
-       Q2.14
+     - Predictor tap 0 of the page that STATUS.IN_USE names, I in [31:16]
+       and Q in [15:0], Q2.14. After a core reset that is page 0, whose taps
+       show from its first ``est_done``, before any page is in use.
    * - 0x020
      - TAP1
      - RO
      - 0x0000_0000
      - core
-     - Predictor tap 1 of the page in use, as TAP0. Reads 0 when ``NP_TAPS``
-       is 1.
+     - Predictor tap 1, as TAP0. Reads 0 when ``NP_TAPS`` is 1.
    * - 0x024
      - READY_CYCLES
      - RO
@@ -444,7 +446,11 @@ while the core is unavailable (section 4.4).
      - core
      - ``st_ready_cycles[11:0]`` in [11:0], cycles of ``clk`` from the last
        preamble sample to the weights being ready, for the latest completed
-       estimate
+       estimate. At one sample every two cycles it is at most 1,228, within
+       the limit of 1,400 (Estimator, section 4). At a lower input rate a
+       wait for a free page lasts until the previous packet's switch block,
+       which fills at the input rate, so it can exceed 1,400 while the
+       weights are still ready before the packet's own switch block.
    * - 0x028
      - ID
      - RO
@@ -503,6 +509,8 @@ The bits of STATUS are as follows. Bits 0 to 4 come from the status snapshot
    * - 4
      - EST_BUSY
      - The estimator is collecting a preamble or computing (``st_busy``).
+       It falls one ``clk`` edge before the completed page's PAGE_VALID bit
+       is set, so one snapshot can show neither.
    * - 5
      - CORE_RESET
      - The core registers are unavailable: the core is in reset, or no
@@ -553,7 +561,7 @@ lets the status bit drive ``irq``.
    * - 4
      - SWITCH
      - ``evt_switch``
-     - the page in use switched
+     - the page in use switched to another page
 
 ``irq`` is a register loaded at every ``hclk`` edge with the OR of IRQ_STATUS
 AND IRQ_ENABLE, so it follows a change of either register one edge later.
@@ -775,8 +783,15 @@ copy into the held word and toggles the request. The core copies the held
 word into its CTRL copy when it sees the toggle, and returns the toggle as the
 acknowledge. The receiving copy resets to 0x7, with BIT_INVERT at 0.
 
-The held word is cleared by neither reset. ``hresetn`` resets the request and
-the fabric's synchronizer and delay flops of the acknowledge. ``rst_n`` resets
+The held word is cleared by neither reset. It loads only when the sending
+side is not busy, has a value to send and is not settling after a reset. The
+busy flag is a register that resets to busy, and the other two terms fall
+with the sending side's reset, so a reset can close the load but never open
+it, whatever the skew of the reset tree. The held word therefore never
+changes while the receiving side may copy it. The status snapshot's held word
+(section 5.3) is loaded the same way under ``rst_n``. ``hresetn`` resets the
+request, the busy flag and the fabric's synchronizer and delay flops of the
+acknowledge. ``rst_n`` resets
 the core's synchronizer and delay flops of the request, the acknowledge and
 the receiving copy. After a core reset the core's request flops therefore
 refill from the request. The detector is quiet for the five edges after C2
@@ -984,7 +999,7 @@ register or resource.
    * - Read of a core register while a snapshot is captured
      - The read returns either the previous or the new snapshot's field,
        never a mix. Two reads can return fields of different snapshots.
-   * - Read in the data phase of a write to any register
+   * - Read in the data phase of a write answered OKAY, to any register
      - One wait state, and the read returns the value after the write.
    * - Read of STATUS in the data phase of a CTRL write
      - One wait state, and CTRL_PENDING reads 1.

@@ -373,10 +373,27 @@ later one restarts the pairing and is marked on ``bit_sop``.
 4.5 Page switch and hold-back
 -----------------------------
 
-For a packet whose start of packet is sample S, the first sample after its
-256-sample preamble is S + 256. The first block whose window contains that
-sample switches the weight page to that packet's page, and the detector loads
-that page's predictor taps with the block's first bit.
+A packet's preamble ends with its 256th real sample counted from the start of
+packet (n = 255), provided no other start of packet comes first. Each ended
+preamble gets the next 4-bit preamble number, which names the packet's weight
+page. The packet's switch position is the next position written after that
+sample, whether a real sample or a pad sample (section 4.3) fills it. For a
+start of packet at sample S and no padding inside the preamble, it is
+S + 256. Pad samples inside a preamble do not count toward its 256 samples,
+so there the switch position lies later than S + 256. When no real sample
+follows the preamble, the switch position is the first pad position after
+it. When the next real sample is a new start of packet, the packet has no
+switch position, because that sample abandons its estimate.
+
+The first block whose window contains the switch position switches the
+weight page to the packet's page, and the detector loads that page's
+predictor taps with the block's first bit. A switch never acts on the page
+in use and never for an abandoned estimate. When the block that carries a
+switch is dropped in an overrun, the switch passes to the next block. A
+completed page whose switch block has passed unused is freed at the next
+switch block, so every completed page is either switched to or freed, and the
+page protocol never stops. The block former and weight multiplier sections
+give the details.
 
 The block former holds every block for HOLD = 1,145 cycles after its last new
 sample is written before it reads it. A switching block ends at least 32

@@ -722,11 +722,14 @@ and every check is off while ``scan_en`` is 1.
    * - Assertion
      - Where
      - What it catches
-   * - Select on a gated edge
-     - ``u_blockf.u_buffer0``, ``u_blockf.u_buffer1``, ``u_fifo.u_store``
-     - A chip select active on an edge that its port gate closed, that is an
-       access the macro would miss, as from a gate opened a cycle late or a
-       lost term of its enable.
+   * - Port gate ticks
+     - ``u_blockf.u_buffer0``, ``u_blockf.u_buffer1``, ``u_fifo.u_store``,
+       one for each of the five port gates
+     - A macro clock, stage clock or read-data clock that ticks in a cycle
+       other than its enable's (``wr_en``, ``rd_en``, ``wr_en_q``,
+       ``rd_en_q``, ``rd_pend_q``), or misses one, such as an access the
+       macro would miss from a gate opened a cycle late or a lost term of its
+       enable.
    * - Gate ticks
      - ``u_det``, one for each gate (10, and 13 with ``NP_TAPS`` = 2)
      - A gated clock that ticks in a cycle other than its group's load
@@ -753,8 +756,13 @@ order of the gated and free edges.
 
 Each tick assertion was seen to fail on a wrong enable. In scratch copies of
 the RTL, 39 mutants of the detector's gate enables and 42 of the
-estimator's each failed their gate's assertion. The same was not recorded for
-the wrappers' select assertion. The locked testbench passed its twelve runs
+estimator's each failed their gate's assertion. ``make sram-gates`` runs
+each gated wrapper against a reference memory with random reads and writes,
+a reset and a scan burst, and requires each of 32 mutants of the port-gate
+enables (stuck at 0, stuck at 1, one cycle early or late, for the five gates
+of both wrappers) to fail its tick check. All 32 fail. Release 2.0's wrappers
+asserted ``csb0 || open_write`` and ``csb1 || open_read`` instead, which
+reduce to 1, and passed all 32. The twelve runs of the testbench passed
 bit-exact after the port gates, the detector's gates and the estimator's
 gates were added.
 
@@ -764,8 +772,9 @@ synthesized, because the RTL of 1.0 proved against its own netlist leaves
 unpaired the low product bits that synthesis drops, and the netlists are
 compared register by register with ``scan_en`` and ``test_mode`` held at 0
 and a clock gate read as the enable of its flip-flops. The proof leaves out
-the six macro clock pins behind the port gates, since the select assertion
-shows that no access falls on a gated edge, and the registers listed in
+the six macro clock pins behind the port gates, since the port gate tick
+checks show that each macro clock ticks in exactly its select's cycles, and
+the registers listed in
 ``tests/cases/equiv_rtl_unpaired.txt``: the three gated wrappers'
 ``wr_addr_q``, ``wr_data_q`` and ``rd_addr_q`` and the estimator
 transform's 67 registers (1,675 flip-flops), whose values while gated differ

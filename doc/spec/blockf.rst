@@ -97,10 +97,11 @@ The descriptor fields are given below.
      - window position (0 to 191) of the last such start of packet
    * - 17
      - SWITCH
-     - the window holds the first sample after a packet's preamble
+     - the window holds a packet's switch position, or a dropped block's
+       switch was passed on
    * - 21:18
      - SW_PKT
-     - that packet's number
+     - that packet's preamble number
 
 3. Operation
 ============
@@ -113,16 +114,20 @@ written to the buffer in that cycle. A sample is real when ``in_valid`` and
 ``cfg_enable`` are both 1 in its cycle. The input register drives ``est_*``
 directly, so the estimator sees exactly the samples that are buffered.
 
-A real sample with ``in_sop`` increments the 4-bit packet counter PKT (reset
-0), so the first packet after reset is packet 1. The 256th real sample after
-the start of packet (the sample with n = 256, where the start of packet has
-n = 0) is the first sample after the preamble. The block whose window holds it
-gets SWITCH = 1 and SW_PKT = PKT. A new start of packet restarts the count.
-Without padding inside the preamble this sample is s = S + 256.
+The unit counts the real samples from each start of packet (n = 0). The
+sample n = 255 ends the preamble and increments the 4-bit preamble number PRE
+(reset 0), so the first preamble after reset is number 1. The next position
+written, by a real sample or a pad sample, is the packet's switch position
+(FDE Frequency-Domain Equalizer and Detector, section 4.5), and the block
+whose window holds it gets SWITCH = 1 and SW_PKT = PRE. A new start of
+packet restarts the count, and one at the switch position marks no switch.
+When two switch positions fall in one window, the later one is kept. The
+estimator counts preambles by the same rule, because it sees exactly the
+buffered samples.
 
-A real sample at block position j (0 to 191) lies in the window of its own
-block at position j + 32 when j < 160, and otherwise in the window of the next
-block at position j - 160. SOP_POS is the position of the last start of packet
+A sample, real or pad, at block position j (0 to 191) lies in the window of
+its own block at position j + 32 when j < 160, and otherwise in the window of
+the next block at position j - 160. SOP_POS is the position of the last start of packet
 in the window.
 
 3.2 Completion and padding
@@ -173,7 +178,9 @@ It adds 192 when a block is queued and subtracts one for each of the first
 at block position j overflows when ``held_base`` + j >= 1,024. The sample is
 then not written. A block that completes while four are queued is dropped
 and its slots count as free. Either event gives one ``evt_overflow`` pulse in
-the next cycle.
+the next cycle. A dropped block's SWITCH and SW_PKT pass to the next block,
+unless that block holds a later switch position, so a completed page still
+reaches the page table.
 
 A dropped block leaves its slots to the next block: the base moves on only
 for a queued block, and a real sample that completes an open block into a

@@ -82,7 +82,7 @@ registered.
    * - ``est_done``, ``est_pkt``
      - out
      - 1, 4
-     - one-cycle completion, packet number of the estimate
+     - one-cycle completion, preamble number of the estimate
    * - ``est_tap0``, ``est_tap1``
      - out
      - 32
@@ -363,9 +363,57 @@ free page.
      - completion, ``est_done`` in the next cycle
 
 ``est_done`` follows the preamble's last sample by 542 cycles with one tap
-and 565 with two, the value that ``st_ready_cycles`` then shows. The limit is
-1,400 cycles with at least 15% to spare (1,190), so a page wait of up to 648
-cycles (625 with two taps) still meets it.
+and 565 with two, the value that ``st_ready_cycles`` then shows. A claim that
+finds no free page waits until a switch block reaches the weight multiplier
+and frees a page, and it is taken two cycles later. The switch block that
+ends the wait is the previous packet's. At the rated input of one sample
+every two cycles the wait is longest when the previous packet's first sample
+after its preamble lies at window position 0 of its switch block and the
+packet's start of packet is the first sample at or after the previous
+``est_done``. The table gives that case in cycles from the previous packet's
+last preamble sample at the estimator input.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - One tap
+     - Two taps
+   * - previous switch block complete, 224 samples after the preamble
+     - 446
+     - 446
+   * - previous ``est_done``
+     - 542
+     - 565
+   * - start of packet
+     - 542
+     - 566
+   * - last preamble sample, 255 samples later
+     - 1,052
+     - 1,076
+   * - previous switch block's ``fft_first``, ``HOLD`` after completion
+     - 1,591
+     - 1,591
+   * - its first bin at the weight multiplier, 17 cycles into the read of
+       the next block, which starts 384 cycles later
+     - 1,992
+     - 1,992
+   * - ``est_claim``
+     - 1,994
+     - 1,994
+   * - ``est_done``
+     - 2,280
+     - 2,303
+   * - ``st_ready_cycles``
+     - 1,228
+     - 1,227
+
+The limit of 1,400 cycles is set for the rated input, and ``st_ready_cycles``
+stays within 1,228 there. At a lower input rate the wait lasts until the
+previous switch block, which fills at the input rate, so ``st_ready_cycles``
+can exceed 1,400. The weights are still ready in time, because the packet's
+own switch block reaches the weight multiplier at least 382 cycles after the
+previous one, and ``est_done`` follows that one by 288 or 311 cycles.
 
 5. Page Protocol
 ================
@@ -383,14 +431,19 @@ are updated.
 6. Start of Packet and Abort
 ============================
 
-Every sample with ``in_sop`` increments the packet number (4 bits, reset 0)
-and ``st_pkt_count``, asserts ``evt_sop`` and starts a collection, so the
-first packet after reset is packet 1. An estimate is in progress from its
-start of packet up to ``est_done``. A start of packet in that time abandons
-it: ``st_abort_count`` increments, ``evt_abort`` is asserted for one cycle,
-and the new packet's collection starts with that sample. A page already
-claimed is left without ``est_done``, so it stays not valid and free.
-``st_busy`` is high while an estimate is in progress.
+Every sample with ``in_sop`` increments ``st_pkt_count``, asserts
+``evt_sop`` and starts a collection. The 256th sample of a collection ends
+the preamble and increments the preamble number (4 bits, reset 0), which
+``est_pkt`` carries, so the first preamble after reset is number 1. The
+block former numbers the switch blocks by the same rule.
+
+An estimate is in progress from its start of packet up to ``est_done``. A
+start of packet in that time abandons it: ``st_abort_count`` increments,
+``evt_abort`` is asserted for one cycle, and the new packet's collection
+starts with that sample. A page already claimed is left without
+``est_done``, so it stays not valid and free. The abandoned packet's switch
+block, if it has one, matches no page. ``st_busy`` is high while an estimate
+is in progress.
 
 7. Clocking
 ===========

@@ -105,14 +105,22 @@ The page table holds VALID, PKT and the taps of each page, the page in use
 (IN_USE) and its flag IN_USE_VALID, and the claimed page. Every flag resets to
 0, and the taps reset to 0.
 
-At a block's first bin the descriptor at the head of the queue is popped. If
-its SWITCH is set, the page other than IN_USE is tried first, then IN_USE. A
-page matches when VALID is set and PKT equals SW_PKT. On a match IN_USE
-becomes that page, IN_USE_VALID is set and TAP_LOAD = 1. If the block switches
-away from a page in use, that page's VALID is cleared, so it becomes free. A
-match on the page already in use loads its taps again and clears nothing.
-Every bin of the block then uses the page chosen at its first bin, and unit
-weights when IN_USE_VALID or ``cfg_eq_enable`` is 0 at that bin.
+At a block's first bin the descriptor at the head of the queue is popped. A
+page is waiting when its VALID is set and it is not the page in use (IN_USE
+with IN_USE_VALID set). If the descriptor's SWITCH is set, a waiting page
+matches when its PKT equals SW_PKT. On a match IN_USE becomes that page,
+IN_USE_VALID is set and TAP_LOAD = 1, and the page switched away from, if
+IN_USE_VALID was set, has its VALID cleared, so it becomes free. The page in
+use never matches, so a switch block always changes the page. Every bin of the
+block then uses the page chosen at its first bin, and unit weights when
+IN_USE_VALID or ``cfg_eq_enable`` is 0 at that bin.
+
+PKT and SW_PKT are preamble numbers, which advance once for each completed
+preamble, so two packets whose blocks are in flight together never share one.
+A switch block also clears VALID of a waiting page whose PKT is 1 to 7 behind
+SW_PKT (modulo 16). Blocks reach the page table in the order of their
+preambles, so such a page's own switch block has passed or was lost, and the
+clear frees it for the next claim.
 
 A page is free when it is not the valid page in use and its VALID is clear.
 ``est_claim`` clears VALID of ``est_claim_page`` and records it as the claimed
