@@ -95,7 +95,7 @@
       "+test=predictor",
       "+test=wrap",
       "+test=limits",
-      "+test=overrun_tail"
+      "+test=overrun_tail,lost_switch,abandoned_switch"
     ]
   },
   "spec": "doc/specification.rst",

@@ -8,7 +8,7 @@
      wire [15:0] st_pkt_count;
      wire [15:0] st_abort_count;
      wire [15:0] st_noise_var;
-@@ -331,9 +332,14 @@
+@@ -332,9 +333,14 @@
          .q     (bit_valid)
      );
  
@@ -24,7 +24,7 @@
          .q   ({bit_data, bit_sop})
      );
  
-@@ -360,6 +366,7 @@
+@@ -361,6 +367,7 @@
          .cfg_enable      (cfg_enable),
          .cfg_eq_enable   (cfg_eq_enable),
          .cfg_np_enable   (cfg_np_enable),
@@ -106,7 +106,7 @@
                  ctrl_written_q <= 1'b1;
              end
              ctrl_dirty_q <= ctrl_write | (core_rise & ctrl_written_q) | (ctrl_dirty_q & ~ctrl_accept);
-@@ -144,7 +144,7 @@
+@@ -148,7 +148,7 @@
  
      always @(*) begin
          case (rd_index)

@@ -11,24 +11,37 @@
        "+test=predictor",
        "+test=wrap",
        "+test=limits",
--      "+test=overrun_tail"
-+      "+test=overrun_tail",
+-      "+test=overrun_tail,lost_switch,abandoned_switch"
++      "+test=overrun_tail,lost_switch,abandoned_switch",
 +      "+test=invert_switch,invert_readback,invert_resets,invert_first_access"
      ]
    },
    "spec": "doc/specification.rst",
 --- a/tb/fde_tb.sv
 +++ b/tb/fde_tb.sv
-@@ -951,7 +951,7 @@
-             "wrap":         run_wrap();
-             "limits":       run_limits();
-             "overrun_tail": run_overrun_tail();
--            default:        fail($sformatf("unknown run %s", test_name));
-+            default:        run_list(test_name);
+@@ -980,6 +980,12 @@
+     endtask
+ 
+     task automatic restart_run();
++        invert_on       = 1'b0;
++        invert_now      = 1'b0;
++        core_down       = 1'b0;
++        step_count      = 0;
++        quiet_at        = 0.0;
++        first_bit_from  = 0.0;
+         bits_mode       = BITS_OFF;
+         play_stop       = 1'b0;
+         isr_stop        = 1'b1;
+@@ -1008,7 +1014,7 @@
+             "overrun_tail":     run_overrun_tail();
+             "lost_switch":      run_page_cases(0, 1);
+             "abandoned_switch": run_page_cases(2, 3);
+-            default:            fail($sformatf("unknown run %s", name));
++            default:            run_invert(name);
          endcase
-         finish_run();
-     end
-@@ -1398,7 +1398,7 @@
+     endtask
+ 
+@@ -1454,7 +1460,7 @@
          xq_write_word(A_IRQ_ENABLE, 32'h0, R_OKAY);
          xq_read(A_IRQ_ENABLE, R_OKAY);
          ahb_run();
@@ -37,8 +50,8 @@
          check(xr_rdata[3] == 32'h0, $sformatf("CTRL after writing 0 0x%08h", xr_rdata[3]));
          check((xr_rdata[5] & ST_CTRL_PENDING) != 0, "CTRL_PENDING clear in the data phase of a CTRL write");
          check(xr_rdata[6] == 32'h5, $sformatf("CTRL after writing 5 0x%08h", xr_rdata[6]));
-@@ -1649,4 +1649,6 @@
-         overflow_wanted = 1'b0;
+@@ -1763,4 +1769,6 @@
+         end
      endtask
  
 +    `include "fde_tb_eco1.svh"
@@ -46,59 +59,22 @@
  endmodule
 --- a/tb/fde_tb_eco1.svh
 +++ b/tb/fde_tb_eco1.svh
-@@ -0,0 +1,975 @@
+@@ -0,0 +1,938 @@
 +// ---------------------------------------------------------------------------
 +// fde_tb_eco1.svh   BIT_INVERT runs of the ECO revision
 +// ---------------------------------------------------------------------------
 +
 +    // ------------------------------------------------------------------
-+    // Run lists
++    // Runs of the ECO revision
 +    // ------------------------------------------------------------------
-+    // Sign-off takes twelve runs at most, so one entry can name several
-+    // runs separated by commas. Each run after the first starts from a
-+    // reset of both domains.
-+    task automatic run_list(input string names);
-+        string  name;
-+        integer start;
-+        integer k;
-+        start = 0;
-+        for (k = 0; k <= names.len(); k = k + 1) begin
-+            if (k == names.len() || names[k] == ",") begin
-+                name = names.substr(start, k - 1);
-+                if (start > 0) begin
-+                    restart_run();
-+                end
-+                start = k + 1;
-+                $display("run %s", name);
-+                case (name)
-+                    "gaps", "drain", "odd": play_case(name, IRQ_ALL);
-+                    "invert_switch":        run_invert_switch();
-+                    "invert_readback":      run_invert_readback();
-+                    "invert_resets":        run_invert_resets();
-+                    "invert_first_access":  run_invert_first_access();
-+                    default:                fail($sformatf("unknown run %s", name));
-+                endcase
-+            end
-+        end
-+    endtask
-+
-+    task automatic restart_run();
-+        invert_on       = 1'b0;
-+        invert_now      = 1'b0;
-+        core_down       = 1'b0;
-+        step_count      = 0;
-+        quiet_at        = 0.0;
-+        first_bit_from  = 0.0;
-+        bits_mode       = BITS_OFF;
-+        play_stop       = 1'b0;
-+        isr_stop        = 1'b1;
-+        isr_pause       = 1'b0;
-+        ctrl_kept       = 1'b0;
-+        irq_forbid      = 1'b0;
-+        overflow_wanted = 1'b0;
-+        watchdog_extend(2.0e5);
-+        power_on_reset();
-+        bits_mode = BITS_OFF;
++    task automatic run_invert(input string name);
++        case (name)
++            "invert_switch":       run_invert_switch();
++            "invert_readback":     run_invert_readback();
++            "invert_resets":       run_invert_resets();
++            "invert_first_access": run_invert_first_access();
++            default:               fail($sformatf("unknown run %s", name));
++        endcase
 +    endtask
 +
 +    // ------------------------------------------------------------------
@@ -1022,14 +998,3 @@
 +        invert_on = 1'b0;
 +        $display("write at E1 in core reset: %0d of %0d bits inverted", bits_inverted, exp_count);
 +    endtask
---- a/tb/run_bench.sh
-+++ b/tb/run_bench.sh
-@@ -29,7 +29,7 @@
- # build
- rtl=${BENCH_RTL:-$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')}
- if [ "${BENCH_BUILD:-1}" != 0 ]; then
--    verilator --binary --timing -Wno-fatal -j 2 --top-module fde_tb \
-+    verilator --binary --timing -Wno-fatal -j 2 --top-module fde_tb -Itb \
-         -Mdir "$out/obj" -o fde_tb \
-         $rtl tb/models/*.v tb/*.sv tb/probes/*.sv > "$out/build.log" 2>&1
-     if [ $? -ne 0 ]; then

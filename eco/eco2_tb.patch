@@ -1,6 +1,6 @@
 --- a/tb/fde_tb.sv
 +++ b/tb/fde_tb.sv
-@@ -1029,8 +1029,8 @@
+@@ -1091,8 +1091,8 @@
      // core_reset
      // ------------------------------------------------------------------
      // Core registers answer ERROR from the third hclk edge after rst_n falls
@@ -11,7 +11,7 @@
      localparam [11:0] CORE_REGS [0:5] = '{A_PKT_COUNT, A_EST_ABORTS, A_NOISE_VAR,
                                           A_TAP0, A_TAP1, A_READY_CYCLES};
  
-@@ -1040,25 +1040,6 @@
+@@ -1102,25 +1102,6 @@
          return HCLK_PHASE + HCLK_PERIOD / 2.0 + k * HCLK_PERIOD;
      endfunction
  
@@ -37,7 +37,7 @@
      // a start of packet sampled at C2 (where 1), which is still in reset,
      // or at C3 (where 2), the first edge after the core has left reset
      task automatic core_release_with_sample(input integer where);
-@@ -1145,9 +1126,11 @@
+@@ -1207,9 +1188,11 @@
          check_core_regs_error("in core reset");
          hclk_wait(60);
  
@@ -52,7 +52,7 @@
  
          // the written CTRL comes back: samples are ignored
          clk_wait(60);
-@@ -1159,32 +1142,49 @@
+@@ -1221,32 +1204,49 @@
          ahb_read_expect(A_IRQ_STATUS, 32'hffff_ffff, 32'h0, "IRQ_STATUS with ENABLE clear");
  
          // reset B: a sample at C2 is never taken; first OKAY address phase at H4
@@ -111,7 +111,7 @@
          clk_wait(60);
          ahb_release();
          play_stop = 1'b0;
-@@ -1196,7 +1196,8 @@
+@@ -1258,7 +1258,8 @@
      // fabric_reset
      // ------------------------------------------------------------------
      // Fabric registers are served from E1; core registers answer ERROR
@@ -121,7 +121,7 @@
      task automatic fabric_release_probe();
          integer k;
          integer index;
-@@ -1204,8 +1205,8 @@
+@@ -1266,8 +1267,8 @@
          xq_clear();
          xq_read(A_ID, R_OKAY);
          xq_read(A_CTRL, R_OKAY);
@@ -131,7 +131,7 @@
          xq_read(A_IRQ_STATUS, R_OKAY);
          for (k = 0; k < 12; k = k + 1) begin
              xq_read(A_PKT_COUNT, R_ANY);
-@@ -1215,8 +1216,8 @@
+@@ -1277,8 +1278,8 @@
          check(xr_rdata[0][31:4] == 28'h4644_450 && (xr_rdata[0][3:0] == 1 || xr_rdata[0][3:0] == 2),
                $sformatf("ID at E1 read 0x%08h", xr_rdata[0]));
          check(xr_rdata[1] == CTRL_DEFAULT, $sformatf("CTRL at E2 read 0x%08h", xr_rdata[1]));
@@ -142,7 +142,7 @@
          check(xr_rdata[4] == 0, $sformatf("IRQ_STATUS at E5 read 0x%08h", xr_rdata[4]));
          seen_okay = 1'b0;
          for (k = 5; k < xq_count; k = k + 1) begin
-@@ -1254,7 +1255,11 @@
+@@ -1316,7 +1317,11 @@
              #(7.0);
              hresetn = 1'b0;
              hclk_wait(4);
@@ -155,7 +155,7 @@
              ahb_write(A_IRQ_ENABLE, IRQ_ALL);
              ahb_release();
          end
-@@ -1308,6 +1313,21 @@
+@@ -1370,6 +1375,21 @@
          ahb_read_expect(A_PKT_COUNT, 32'hffff_ffff, count_before + 1,
                          "PKT_COUNT after CTRL is written again");
  
@@ -177,7 +177,7 @@
          // the equalizer stays off through a fabric reset: a core reset
          // clears the data path and takes the repeated CTRL first
          ahb_write(A_CTRL, CTRL_EQ_OFF);
-@@ -1650,5 +1670,6 @@
+@@ -1770,5 +1790,6 @@
      endtask
  
      `include "fde_tb_eco1.svh"
@@ -186,7 +186,7 @@
  endmodule
 --- a/tb/fde_tb_eco1.svh
 +++ b/tb/fde_tb_eco1.svh
-@@ -708,15 +708,17 @@
+@@ -671,15 +671,17 @@
      localparam integer PREFIX_BITS = 24;
  
      task automatic run_invert_resets();
@@ -213,7 +213,7 @@
          monitor_clear();
          invert_on = 1'b1;
  
-@@ -773,7 +775,10 @@
+@@ -736,7 +738,10 @@
          bus_run();
          hclk_wait(16);
          bus_expect(A_STATUS, ST_CTRL_PENDING, ST_CTRL_PENDING, "CTRL_PENDING with the core in reset");
@@ -225,7 +225,7 @@
          invert_released(1'b0);
          invert_prefix("odd", PREFIX_BITS);
  
-@@ -789,7 +794,10 @@
+@@ -752,7 +757,10 @@
          check(invert_now == 1'b1, "BIT_INVERT lost in a fabric reset");
          core_cut();
          hclk_wait(8);
@@ -237,7 +237,7 @@
          invert_released(1'b0);
          clk_wait(60);
          bus_expect(A_CTRL, 32'hffff_ffff, CTRL_DEFAULT, "CTRL after both resets");
-@@ -818,9 +826,16 @@
+@@ -781,9 +789,16 @@
              hclk_wait(4);
              xq_clear();
              xq_read(A_CTRL, R_OKAY);

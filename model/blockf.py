@@ -50,6 +50,7 @@ class Result:
     max_occupancy: int = 0
     max_pending: int = 0
     sops: list = field(default_factory=list)
+    preambles: list = field(default_factory=list)
 
 
 def to_signed(value, bits):
@@ -93,7 +94,7 @@ def run(stream, enable=1, hold=HOLD, tail=None):
     fill = 0
     cur = Accumulator()
     nxt = Accumulator()
-    pkt = 0
+    preamble = 0
     since = PREAMBLE
     idle = 0
     armed = 0
@@ -172,6 +173,9 @@ def run(stream, enable=1, hold=HOLD, tail=None):
                 overflow = True
             else:
                 memory[(base + wpos) % BUFFER] = (si, sq)
+            # the 256th real sample numbers the preamble, and the next
+            # position written after it, real or pad, is its switch position
+            pre_end = (not sop) and since == PREAMBLE - 2
             sw_event = (not sop) and since == PREAMBLE - 1
 
             if int_open:
@@ -192,7 +196,7 @@ def run(stream, enable=1, hold=HOLD, tail=None):
                 target.sop_pos = wpos_window
             if sw_event:
                 target.switch = 1
-                target.sw_pkt = pkt
+                target.sw_pkt = preamble
             fill += 1
             if fill == STEP:
                 completed = (base, cur, 'real')
@@ -202,13 +206,20 @@ def run(stream, enable=1, hold=HOLD, tail=None):
                 base = (base + step) % BUFFER
                 fill = 0
 
+            if pre_end:
+                preamble = (preamble + 1) % PKT_MODULUS
+                res.preambles.append((u, preamble))
             if sop:
-                pkt = (pkt + 1) % PKT_MODULUS
                 since = 0
-                res.sops.append((u, pkt))
+                res.sops.append(u)
             elif since < PREAMBLE:
                 since += 1
         elif pad_tick:
+            if since == PREAMBLE - 1:
+                target = cur if fill < WINDOW_SPLIT else nxt
+                target.switch = 1
+                target.sw_pkt = preamble
+                since = PREAMBLE
             fill += 1
             if fill == STEP:
                 completed = (base, cur, 'open' if pad_open else 'pad')
@@ -248,6 +259,11 @@ def run(stream, enable=1, hold=HOLD, tail=None):
             cbase, acc, kind = completed
             if len(queue) >= QUEUE_DEPTH:
                 overflow = True
+
+                # a dropped switch moves on, unless the next block has its own
+                if acc.switch and not cur.switch:
+                    cur.switch = 1
+                    cur.sw_pkt = acc.sw_pkt
             else:
                 held_base += STEP
                 block = Block(block_count, cbase, kind, complete_cycle=u)

@@ -61,23 +61,30 @@ class Result:
 # Estimator and page timeline
 # ---------------------------------------------------------------------------
 def estimator_runs(est_stream):
-    """Preamble samples per start of packet, with the cycle of the last one."""
+    """Preamble samples per start of packet, with the cycle of the last one.
+
+    A run that completes its preamble takes the next 4-bit preamble number,
+    the first after reset being 1. Other runs keep -1.
+    """
     runs = []
     current = None
+    number = 0
     for cycle, (valid, is_sop, si, sq) in enumerate(est_stream):
         if not valid:
             continue
         if is_sop:
-            current = {"sop_cycle": cycle, "samples": [], "end_cycle": -1}
+            current = {"sop_cycle": cycle, "samples": [], "end_cycle": -1, "number": -1}
             runs.append(current)
         if current is not None and len(current["samples"]) < PREAMBLE:
             current["samples"].append((si, sq))
             if len(current["samples"]) == PREAMBLE:
                 current["end_cycle"] = cycle
+                number = (number + 1) % blockf.PKT_MODULUS
+                current["number"] = number
     return runs
 
 
-def page_timeline(blocks, sops, runs, units):
+def page_timeline(blocks, runs, units):
     """Replays estimator claims, completions and page switches in cycle order.
 
     A block's page decision is taken at its first FFT output, which leaves
@@ -85,8 +92,8 @@ def page_timeline(blocks, sops, runs, units):
     """
     timing = units.timing
     packets = []
-    for (cycle, pkt), run in zip(sops, runs):
-        packet = Packet(pkt=pkt, sop_cycle=run["sop_cycle"])
+    for run in runs:
+        packet = Packet(pkt=run["number"], sop_cycle=run["sop_cycle"])
         packet.preamble_end_cycle = run["end_cycle"]
         packet.samples = run["samples"]
         packets.append(packet)
@@ -109,6 +116,7 @@ def page_timeline(blocks, sops, runs, units):
 
     pages = wapply.PageTable(units.np_taps)
     page_weights = {}
+    page_owner = {}
     active = None
     waiting = None
     decisions = {}
@@ -160,20 +168,21 @@ def page_timeline(blocks, sops, runs, units):
                 packet.weights, packet.taps, packet.noise_var = units.estimate(packet.samples)
                 pages.step(None, 0, 0, 1, packet.pkt, packet.taps[0], packet.taps[1])
                 page_weights[packet.page] = packet.weights
+                page_owner[packet.page] = data
                 active = None
         elif kind == "first_out":
             block = blocks[data]
             load, page, in_use_valid = pages.step(block.desc, 0, 0, 0, 0, 0, 0)
             if load:
-                for packet in packets:
-                    if packet.pkt == block.sw_pkt and packet.page == page \
-                            and packet.done_cycle >= 0 and not packet.switched:
-                        packet.switched = True
-                        packet.switch_block = data
-                        packet.switch_cycle = cycle
-                        keep_least("switch_after_done", cycle - packet.done_cycle)
-                if waiting is not None:
-                    claim(waiting, cycle + 1)
+                packet = packets[page_owner[page]]
+                packet.switched = True
+                packet.switch_block = data
+                packet.switch_cycle = cycle
+                keep_least("switch_after_done", cycle - packet.done_cycle)
+
+            # a claim waiting for a page takes one freed by a switch or a stale clear
+            if waiting is not None and any(pages.free()):
+                claim(waiting, cycle + 1)
             weights = page_weights[page] if in_use_valid else None
             taps = (pages.tap0[page], pages.tap1[page]) if in_use_valid else (0, 0)
             decisions[data] = (load, page, in_use_valid, weights, taps)
@@ -223,7 +232,7 @@ def run(valid, sop, smp_i, smp_q, ctrl=None, units=None):
     blocks = former.blocks
     est_stream = [(0, 0, 0, 0)] * BLOCKF_TO_EST + former.est
     runs = estimator_runs(est_stream)
-    packets, decisions, margins = page_timeline(blocks, former.sops, runs, units)
+    packets, decisions, margins = page_timeline(blocks, runs, units)
 
     result = Result(packets=packets, blocks=blocks, margins=margins)
     words = []

@@ -69,26 +69,38 @@ class PageTable:
         return [int(not (self.in_use_valid and self.in_use == j) and not self.valid[j])
                 for j in range(2)]
 
+    def waiting(self):
+        """Valid pages other than the valid page in use."""
+        return [int(self.valid[j] and not (self.in_use_valid and self.in_use == j))
+                for j in range(2)]
+
     def switch(self, desc):
-        """Decision at a block's first bin: (tap_load, page, new state)."""
+        """Decision at a block's first bin: (tap_load, page, stale pages)."""
         sw = (desc >> 17) & 1
         sw_pkt = (desc >> 18) & 0xF
-        other = 1 - self.in_use
-        match = [self.valid[j] and self.pkt[j] == sw_pkt for j in range(2)]
-        sel = other if match[other] else self.in_use
-        load = int(bool(sw) and match[sel])
-        return load, sel
+        waiting = self.waiting()
+        behind = [(sw_pkt - self.pkt[j]) % 16 for j in range(2)]
+        match = [waiting[j] and behind[j] == 0 for j in range(2)]
+
+        # A waiting page up to seven preambles behind has lost its own
+        # switch block, so it is freed for the next claim.
+        stale = [j for j in range(2) if sw and waiting[j] and 1 <= behind[j] <= 7]
+        if sw and match[1]:
+            return 1, 1, stale
+        if sw and match[0]:
+            return 1, 0, stale
+        return 0, self.in_use, stale
 
     def step(self, pop_desc, claim, claim_page, done, pkt, tap0, tap1):
         """One cycle of page updates; returns (tap_load, page used, unity)."""
         result = None
-        clear = None
+        clear = []
         done_page = self.claimed
         if pop_desc is not None:
-            load, sel = self.switch(pop_desc)
+            load, sel, clear = self.switch(pop_desc)
             if load:
-                if self.in_use_valid and sel != self.in_use:
-                    clear = self.in_use
+                if self.in_use_valid:
+                    clear.append(self.in_use)
                 new_use = sel
                 new_valid = 1
             else:
@@ -97,8 +109,8 @@ class PageTable:
             result = (load, new_use, new_valid)
             self.in_use = new_use
             self.in_use_valid = new_valid
-        if clear is not None:
-            self.valid[clear] = 0
+        for page in clear:
+            self.valid[page] = 0
         if claim:
             self.valid[claim_page] = 0
             self.claimed = claim_page
