@@ -24,7 +24,9 @@ edge of its clock, and every output is sampled at the edge.
 
 A case consists of three files written by the model's vector generator. The
 cases gaps_eq_off, predictor, predictor_np_off, wrap, loud, pad_race,
-late_abort, impulse, overrun and overrun_tail come from ``tb/gen_cases.py``,
+late_abort, impulse, overrun, overrun_tail, lost_switch_pad,
+lost_switch_overrun, abandoned_switch and abandoned_reload come from
+``tb/gen_cases.py``,
 which runs the same model on streams and CTRL values of its own. The ``.smp``
 file holds one word per valid sample with its cycle number, the ``.bits`` file
 the expected output bits in order, and the ``.cfg`` file the sample count, the
@@ -34,8 +36,10 @@ cycle pattern of the ``.smp`` file exactly.
 The bit checker compares ``bit_data`` and ``bit_sop`` at every ``bit_valid``
 with the next expected bit. The comparison is in order and not cycle exact.
 An entry of 4 in a ``.bits`` file lets every bit up to the next ``bit_sop``
-pass unchecked. It is used only where the design leaves the model's
-reach (section 5). A case passes when every expected bit has left, no further
+pass unchecked. An entry of 5 lets every bit pass up to the first
+``bit_sop`` after the case's last start of packet has been driven, for an
+overrun, whose number of ``bit_sop`` is undefined. Both are used only where
+the design leaves the model's reach (section 5). A case passes when every expected bit has left, no further
 bit follows within 3,000 cycles, and no two bits are closer than four cycles.
 
 The AHB-Lite master issues queues of transfers back to back, so that the
@@ -160,7 +164,7 @@ the bits of its case. design.json lists them for sign-off.
        with the predictor off must come out bit for bit.
    * - ``wrap``
      - wrap
-     - Eighteen packets, so the 4-bit packet number passes through zero.
+     - Eighteen packets, so the 4-bit preamble number passes through zero.
        Every packet gets its weights and its page switch.
    * - ``limits``
      - loud, pad_race, impulse, overrun
@@ -188,6 +192,50 @@ an abort or a weights-ready event.
 The run ``overrun_tail`` plays overrun_tail, the overrun case with 599
 further samples at the rated rate after the lost one, so that the rated input
 meets the reads of the blocks queued during the overrun.
+
+Sign-off takes at most twelve runs, so an entry of design.json can name
+several runs, separated by commas, each after a reset of both domains. The
+last entry plays ``overrun_tail``, ``lost_switch`` and ``abandoned_switch``.
+The two later runs check the page protocol (FDE Frequency-Domain Equalizer
+and Detector, section 4.5) with the bits of every case, the weights-ready and
+switch events counted against the model, EST_ABORTS and STATUS.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 20 62
+
+   * - Run
+     - Case
+     - Checks
+   * - ``lost_switch``
+     - lost_switch_pad, lost_switch_overrun
+     - A lone preamble of 256 samples, 3,000 idle cycles, then two packets
+       on different channels: the preamble's page goes into use at a pad
+       block, and both packets are estimated and switched. A packet, then
+       samples at one a cycle with a start of packet about every 500, which
+       overrun the buffer and drop switch blocks, then idle and a last
+       packet on a channel of its own: OVERFLOW is raised, and the last
+       packet's estimate completes, its page goes into use and its bits
+       come out exactly. The overrun's own bits are passed unchecked up to
+       the first ``bit_sop`` after the last start of packet (marker 5 in
+       the ``.bits`` file).
+   * - ``abandoned_switch``
+     - abandoned_switch, abandoned_reload
+     - With CTRL 0x3, a packet, an estimate cut 8 to 48 samples after its
+       switch position, 15 single-sample starts of packet 2 to 22 cycles
+       apart and a packet 16 starts after the cut one: the abandoned
+       estimate's switch block switches nothing, and the last packet's page
+       goes into use at its own switch block. A packet in use, 15 single
+       starts and a packet abandoned after its claim: no SWITCH event and
+       no reload of the page in use. Both enable only the DONE and SWITCH
+       events, because the single starts come faster than the interrupt
+       service, and read EST_ABORTS directly.
+
+On release 2.0's RTL the four cases fail: lost_switch_pad with 320 errors
+(one estimate never completes, and the later packets run on the wrong
+page), lost_switch_overrun with 54 (the last estimate never completes),
+abandoned_switch with 25 wrong bits and three switches for two, and
+abandoned_reload with three switches for two. On 0e66c0b they pass.
 
 2.1 ECO Revision 1
 ------------------
@@ -703,6 +751,45 @@ table gives the figures of the check as committed.
      - -0.000
      - +1.882
      - 0.135
+
+Three unit tests check mends of release 2.1 at the ports of their units,
+where the testbench cannot reach: a reset that falls at a chosen phase of
+``hclk``, a reset whose effect reaches the flops around a unit at different
+times, and a single SRAM wrapper driven at random. Each runs in CI with a
+spoiled copy that must fail. The table gives their results on the RTL of
+0e66c0b and on the RTL before the mends (release 2.0).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 44 36
+
+   * - Check
+     - What it shows
+     - Result
+   * - ``make ahb-status-reset``
+     - STATUS read at every address phase from H0 to H8 around the fall of
+       ``rst_n`` at 24 phases of ``hclk``, with page 0 valid and in use
+       (STATUS 0x09). From H3, where CORE_RESET is first shown, bits 0 to 4
+       must read 0 (interface specification, section 3.2).
+     - 216 reads pass. Release 2.0 read 0x29 at H3 after every one of the 24
+       falls. The copy without the mask must fail, and does.
+   * - ``make cdc-word-reset``
+     - Both crossing words (CTRL, 3 bits; the status snapshot, 97 bits)
+       across 400 source resets each, falling 0.355 ns to 179.5 ns after an
+       accept, with ``src_send``, ``src_quiet`` and the word held stale for
+       one or two edges after the fall, as the skew of the reset tree
+       outside the unit leaves them. The held word must not change while
+       the source is in reset, and the destination must take only words
+       that were sent.
+     - No failure on either crossing. Release 2.0 changed the held word in
+       all 400 trials of each and copied a word never sent in 50 (CTRL) and
+       71 (status). A copy that opens the load in reset must fail, and does,
+       and so does a copy whose busy register has no reset.
+   * - ``make sram-gates``
+     - Each gated wrapper against a reference memory with random reads and
+       writes, a reset and a scan burst, and 32 mutants of the port-gate
+       enables (section 8).
+     - Both wrappers pass, and all 32 mutants fail their tick check.
 
 8. Clock Gating
 ===============

@@ -32,10 +32,11 @@ start  = "$start"
 keep   = ["placement", "pins", "outline", "clock_tree"]
 except = [
     "u_ahb.u_regs.ctrl_q[3]$_DFFE_PN0P_", "u_ahb.u_ctrl.held_q[3]$_DFFE_PP_", "u_ahb.u_ctrl.copy_q[3]$_DFFE_PN0P_",
-    "rebuffer7499", "rebuffer22777", "rebuffer24022", "rebuffer24023", "remap25496", "remap25497", "remap25498",
-    "u_ahb._0540_", "u_ahb._0541_", "u_ahb._0542_", "u_ahb._0543_", "u_ahb._0544_",
+    "rebuffer23378", "rebuffer23285",
+    "u_ahb._0638_", "u_ahb._0637_", "u_ahb._0491_", "u_ahb._0454_", "u_ahb._0450_",
+    "u_ahb._0451_", "u_ahb._0452_", "u_ahb._0453_",
 ]
-reason = "The three new registers of CTRL.BIT_INVERT join existing leaf nets of their clocks as new sinks. The other names are the gates and repair buffers of the replaced cones of the AHB read data bit 3, the readback word's load and the bit pipeline's first data stage, which the ECO stage removes once nothing reads them (its changed_cells.txt lists them). The names are those of the release 2.0 build (the base with its clock gates and spare cells); a rebuild of the base renames repair buffers, so the list follows the build that it judges."
+reason = "The three new registers of CTRL.BIT_INVERT join existing leaf nets of their clocks as new sinks. The other names are the gates and repair buffers of the replaced cones of the AHB read data bit 3, the readback word's load and the bit pipeline's first data stage, which the ECO stage removes once nothing reads them (its changed_cells.txt lists them). The names are those of the release 2.1 build; a rebuild of the base renames repair buffers, so the list follows the build that it judges."
 
 # ECO targets, from the plan: 3 registers and 64 gates of the cones, tap
 # buffers where a cone input's nearest start pin is over 40 um away (38),
