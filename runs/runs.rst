@@ -704,3 +704,23 @@ record says otherwise. Placement figures are estimates without a clock tree.
      - 0
      - 1,056,139 um2 of cells
      - release 2.0: base SIGNOFF PASS (29 checks) and ``--release`` PASS (30), narrowed revision PASS (30) and ``--release`` PASS (31), 106.93 and 107.07 mW; ECO revision 1 rebuilt after a scan-stitch fault, SIGNOFF OPEN (30 checks) on its goal of 150 cells added (158), 107.11 mW; ECO revision 2 not built, its metal-only stage stopping on an entry pin (``23-release-2-0.rst``)
+   * - 69
+     - 0e66c0b, f167f05
+     - development, four levels
+     - 0.556
+     - 0
+     - 0.081
+     - 0
+     - 0
+     - 1,051,684 um2 of cells
+     - release 2.1's RTL mends (page protocol, STATUS mask, crossing busy register, port-gate checks): every level's sign-off passed all but ``record`` (not recorded), and ECO revision 1 also ``goals`` on its stale pending row of cells added (129 against 150); ECO revision 2's metal-only stage built, 4 spares of group g14 (``24-release-2-1.rst``)
+   * - 70
+     - 6536f98
+     - sign-off, four levels
+     - 0.556
+     - 0
+     - 0.081
+     - 0
+     - 0
+     - 1,051,684 um2 of cells
+     - release 2.1: base SIGNOFF PASS (29 checks), narrowed revision, ECO revisions 1 and 2 PASS (30 each), 107.40 to 107.58 mW; every stage taken from run 69 unchanged; the narrowed revision's first sign-off killed by the memory limit and run again (``24-release-2-1.rst``)

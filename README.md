@@ -19,121 +19,121 @@ status are on an AHB-Lite port on a 50 MHz fabric clock. The specification is
 and the notes for chip integration of the four revisions are in
 `doc/integration.rst`.
 
-<img src="doc/img/fde_routed.png" alt="Routed layout of the base, run 68" width="560">
+<img src="doc/img/fde_routed.png" alt="Routed layout of the base, run 70" width="560">
 
 ## Status
 
-Every figure below comes from run 68 (`runs/23-release-2-0.rst`). `make
-signoff THREADS=8` in a fresh clone at commit 517a948 with an empty
-`build/` synthesized the RTL, built every stage of the base to GDS, ran the
-project's own checks and the base's whole sign-off with `--record`, then
-built, checked and signed off the narrowed revision; `signoff run
-signoff/LEVEL.toml --release` followed on both in the same folder. ECO
-revision 1's stage had a scan-stitch fault there, so it was built again in
-that folder with the fixed script and signed off with `--record`, as `make
-signoff` runs it. The base ended in **SIGNOFF PASS** (29 checks passed) and
-the narrowed revision in **SIGNOFF PASS** (30), and `--release` passed on
-both (30 and 31 checks). ECO revision 1 ended in SIGNOFF OPEN (30 checks
-passed, `goals` open on its own target of at most 150 cells added, with
-158; its first run, with the pending list of 517a948, failed the same
-item). ECO revision 2 is
-not built on the 2.0 layout: its metal-only stage stops on the entry pin of
-its new term, which the router cannot reach with the other nets held.
-**Release 2.0 is therefore signed off for the base and the narrowed
-revision only.**
+Every figure below comes from run 70 (`runs/24-release-2-1.rst`), the
+release run of **release 2.1**, commit 6536f98. A fresh clone at that
+commit, whose `build/` linked to the folder of run 69 (the development
+build of the same RTL, flow and configuration), took every stage as built,
+since no input of any stage had changed, ran the project's own checks
+(`xprop`, `check`, `scan-final`, `narrow-check`, `eco1-scan`, `eco2-scan`,
+`eco2-masks`, the arrival script on every level) and `signoff run
+signoff/LEVEL.toml --record` on each of the four levels, two at a time,
+then `--release` on each. The base, the narrowed revision and ECO
+revisions 1 and 2 each ended in **SIGNOFF PASS** (29, 30, 30 and 30 checks
+passed). The `--release` runs of run 70 were still running at this commit. The commits after 6536f98 add documents and figures only.
 
-**Release 2.0** is commit b362462. Run 68 built the base and the narrowed
-revision at 517a948, whose inputs to those stages are the same, and ECO
-revision 1 with the scan-stitch fix of 20f90ad (`runs/23-release-2-0.rst`
-says why). The commits after b362462 add documents and figures only.
+Release 2.1 mends the weight-page protocol, STATUS at a core reset, the
+held crossing words under reset and the SRAM port-gate checks, at the same
+ports, registers, SRAMs, outline and targets:
 
-Release 2.0 recovers power by clock gating, at the same function, ports,
-registers, SRAMs, outline and timing targets. The RTL gained 47 clock
-gates (51 with the four unit gates of release 1.0): a gate on each of the
-six SRAM clock pins that ran on the free clock (the block former's two
-SRAMs and the FIFO's), opened by the port's registered select, with gates
-for the wrappers' pin registers; gates for the block former's and FIFO's
-once-a-block registers; ten step gates in the detector, which hold 1,051 of
-its registers; and fourteen gates inside the estimator for its transform,
-tap store, results and sums. No gate is nested, and every gate opens in
-scan shift. The locked testbench passes its twelve runs bit-exact, RTL
-assertions check every gate, and `make equiv-rtl` proves the RTL against
-release 1.0's register by register. Power at tt on the workload fell from
-130.5 mW to 106.93 mW on the base and 107.07 mW on the narrowed revision (107.11 mW on ECO revision 1; `doc/generated/power_run68.rst`
-splits it by class, unit and SRAM port).
+* Every completed weight page is switched to or freed. The switch position
+  is the first position after the preamble's last sample, real or pad, so a
+  preamble with no sample behind it still switches; a block dropped in an
+  overrun passes its switch on; and a switch block frees a waiting page
+  whose own switch block has passed. Before, such a page stayed valid and
+  every later estimate waited until `rst_n`.
+* Pages and switch blocks carry a 4-bit preamble number, which only a
+  completed preamble advances, so an abandoned estimate's switch block no
+  longer matches a page after sixteen starts of packet, and a switch never
+  reloads the page in use.
+* STATUS reads 0x20 from H3 after `rst_n` falls (0x29 before).
+* The held crossing words load through a busy register that resets to
+  busy, so no reset skew can load a word while the other side copies it.
+* Each SRAM port gate has a tick check against its enable (32 enable
+  mutants fail it; the select assertion that it replaces reduced to 1).
 
-**Release 1.2** stays buildable: `git checkout f9e9cab` and `make signoff
-THREADS=8` on an empty `build/` rebuild it, and its figures are in
-`runs/21-release-1-2.rst` and the last column below. Its ECO revision 2,
-`fde_narrow_eco2` (130.7 mW), is the last metal-only fix that was signed
-off, and the integration notes (`doc/integration.rst`) still describe
-release 1.2's four revisions; they were not rewritten from release 2.0's
-views.
+The specification states the switch rule once (FDE Frequency-Domain
+Equalizer and Detector, section 4.5). Two new testbench runs and three
+unit tests, all in CI, fail on release 2.0's RTL and pass on 2.1's (FDE
+Verification Plan, sections 2 and 7). ECO revision 2's metal-only stage,
+which could not reach its entry pin on release 2.0's layout, wires four
+spare cells on this one, and ECO revision 1 adds 129 cells against its goal
+of 150 (158 on 2.0's layout), so both ECO revisions are signed off again.
 
-Open items (`signoff/pending`, each with its figure and cause): ECO
-revision 2's metal-only stage on the 2.0 layout (above); ECO revision 1's
-own goal of at most 150 cells added (158 on run 68's layout, where the cone
-inputs lie farther from the new registers and 54 repeaters go on the new
-wires); the clock stage's margin on global routes (the latest leaf at 3.101 ns at
-ss against the budget's 3.1 ns, while the routed arrival is 2.740 to
-3.134 ns); the size (77,389 synthesized cells against about 38,000, whose
-cause is in `runs/01-first-synthesis.rst`); and the narrowed revision's
-utilization (43.7% of the reduced free area against about 48%, so `make
-narrow-check` fails its 45% to 51% window; the strip takes a twentieth of
-the free area at the real size, and the gates took out about 3,500 cells).
+**Release 2.0** (b362462, run 68, `runs/23-release-2-0.rst`) and **release
+1.2** (f9e9cab, run 65) stay buildable with `git checkout` and `make
+signoff THREADS=8` on an empty `build/`. ECO revision 2's stage and patches
+run unchanged on 2.1. The integration notes (`doc/integration.rst`) and
+their generated tables still describe release 1.2's views; they were not
+rewritten from release 2.1's.
+
+Open items (`signoff/pending`, each with its figure and cause): the size
+(76,982 synthesized cells against about 38,000, whose cause is in
+`runs/01-first-synthesis.rst`); the narrowed revision's utilization (43.5%
+of the reduced free area against about 48%, so `make narrow-check` fails
+its 45% to 51% window; the strip takes a twentieth of the free area at the
+real size); the clock stage's margin on global routes (the latest leaf at
+3.112 ns at ss against the budget's 3.1 ns, while the routed arrival is
+2.717 to 3.116 ns); and `make equiv-rtl`, the proof against release 1.0's
+RTL, which ends with no answer on 2.1's RTL because the crossing words'
+busy registers have no partner there (it stands for release 2.0's RTL).
 
 
 ## Targets and results
 
-The table gives each target of the specification with run 68's figure for
-the four revisions of release 2.0, and release 1.2's base (run 65) for
+The table gives each target of the specification with run 70's figure for
+the four revisions of release 2.1, and release 2.0's base (run 68) for
 comparison. Timing is sign-off's, on the routed layout extracted at each
 corner; setup is the worst of the setup, recovery and output setup items,
 hold the worst of hold, removal and output hold. Clock arrival is the
 project's arrival script, which reads every register and SRAM clock pin.
 Power is sign-off's, at tt on the testbench's workload.
 
-| Target | Specification | Base, run 68 | Narrowed, run 68 | ECO revision 1, run 68 | ECO revision 2 | Release 1.2 base, run 65 |
+| Target | Specification | Base, run 70 | Narrowed, run 70 | ECO revision 1, run 70 | ECO revision 2, run 70 | Release 2.0 base, run 68 |
 |---|---|---|---|---|---|---|
-| Power at tt on the workload | <= 117 mW | met: 106.93 mW | met: 107.07 mW | met: 107.11 mW | not built | 130.47 mW |
-| Core clock at ss, 1.60 V, 100 C, 5% OCV, 0.38 ns uncertainty | 12.82 ns | met: setup +0.909 ns at ss, +3.294 at tt, +3.861 at ff | met: +0.813, +3.294, +3.861 | met: +0.813 ns at ss, +3.271 at tt, +3.848 at ff | not built | +0.758, +2.636, +3.423 |
-| Hold, 50 ps uncertainty | >= 0 at every corner | met: +0.285 ns at ss, +0.126 at tt, +0.073 at ff, both modes | met: +0.285, +0.126, +0.073 | met: +0.299, +0.134, +0.077 | not built | +0.363, +0.171, +0.075 |
-| Clock-gating setup and hold at every gate | >= 0 | met: setup +1.297 ns, hold +0.382 ns at worst over 490 gates and clones, both modes, ss to ff | met: +1.293, +0.382 | met: +1.272, +0.382 | not built | - |
-| Fabric clock, 0.6 ns uncertainty | 20 ns | met, in the slack above | met | met | not built | met |
-| Modes | functional and scan shift at 20 MHz | met: both timed at ss, tt and ff, 48 slack items; shift setup +7.668 ns at ss | met: shift +7.668 ns | met: shift +7.666 ns | not built | shift +7.402 ns |
-| Core-clock arrival at ss | 2.6 to 3.2 ns | met: 2.740 to 3.134 ns | met: 2.740 to 3.134 ns | met: 2.741 to 3.138 ns | not built | 2.756 to 3.087 ns |
-| Core-clock skew | <= 0.6 ns | met: 0.394 ns by the arrival script, 0.387 ns by sign-off | met: 0.394, 0.387 | met: 0.397, 0.390 | not built | 0.331, 0.342 |
-| Clock slew at the registers, tt | <= 150 ps | met: 144.0 ps | met: 144.4 ps | met: 144.4 ps | not built | 129.7 ps |
-| Slew, load and fanout limits | met | met: no pin over a limit at any corner | met | met | not built | met |
-| Throughput | >= 19.5 Mbit/s | met: 19.501 Mbit/s | same netlist | met: 19.501 Mbit/s | not built | 19.501 |
-| Estimator, preamble end to weights ready | <= 1,400 cycles | met: 590 cycles on the workload, 1,228 at most at the rated input (Estimator, section 4) | same netlist | met: 590 cycles | not built | 590 |
-| Outline | about 1.25:1, long side east-west, die at most 3,820,000 um2 | met: die 2,180.40 x 1,751.68 um (3,819,363 um2), core 1.249:1 | met: die 2,114.62 x 1,751.68 um, east strip of 65.78 um (3.02%) given up | narrowed outline kept | not built | same |
-| Starting utilization over the free area | 43% | 41.1% of synthesized cells (77,389) in the outline frozen at release 1.0, within the floorplan check's 40% to 46%; spare cells 11,918 um2 apart | see the last rows | - | not built | 42.7% |
-| Spare cells | about one group a 150 um square of logic, about 1% of the cells | 89 groups, 1,157 cells (1.5%), 11,918 um2; 92.0% of flops within 100 um of a group | inherited, 163 spare cells moved | inherited | not built | 90 groups, 1,170 cells |
-| Layers | signals met1 to met4, met5 supply only | met | met | met | not built | met |
-| Static IR drop, 4 mW a SRAM | <= 2% a rail | met: 0.044% (0.793 mV) | met: 0.044% | met | not built | 0.041% |
-| DRC, LVS, antennas, routing | clean | met: 0 DRC markers, LVS clean, no antenna or router violation | met | met | not built | met |
-| Size | about 38,000 cells | **open**: 77,389 synthesized cells (`NP_TAPS` = 1) | same netlist | 77,443 synthesized cells | not built | 80,874 |
-| Narrowed revision | 3% strip, at most 25% of cells moved or added, about 48% utilization | - | 12.71% of cells moved or added (15,261 moved, 584 added of 124,679); SRAMs, clock pin and west and south pins unmoved, east pins' order and spacing kept (164 checks pass); **open**: synthesized cells 43.7% of the reduced free area (58.2% placed) against about 48% | - | not built | 45.4% |
-| ECO on the routed narrowed revision (the ECO's own goals) | placement, pins, outline and clock tree kept | - | - | **open**: 158 added (at most 150), 12 removed (at most 14), 0 moved, 0 resized, 623 nets rerouted (at most 700) | not built | 143 added, 9 removed, 670 nets |
-| Metal-only ECO on ECO revision 1 (its goals) | no cell added, removed, moved or resized; only mcon to met3 change | - | - | - | not built | 0 cells, 9 nets |
-
+| Power at tt on the workload | <= 117 mW | met: 107.40 mW | met: 107.55 mW | met: 107.58 mW | met: 107.58 mW | 106.93 mW |
+| Core clock at ss, 1.60 V, 100 C, 5% OCV, 0.38 ns uncertainty | 12.82 ns | met: setup +0.709 ns at ss, +3.885 at tt, +4.248 at ff | met: +0.556, +3.885, +4.248 | met: +0.556, +3.876, +4.244 | met: +0.556, +3.876, +4.243 | +0.909, +3.294, +3.861 |
+| Hold, 50 ps uncertainty | >= 0 at every corner | met: +0.363 ns at ss, +0.172 at tt, +0.082 at ff, both modes | met: +0.363, +0.170, +0.081 | met: +0.363, +0.170, +0.081 | met: +0.363, +0.170, +0.081 | +0.285, +0.126, +0.073 |
+| Clock-gating setup and hold at every gate | >= 0 | met: setup +1.385 ns, hold +0.467 ns at worst over 529 gates and clones, both modes, ss to ff | met: +1.385, +0.467 | met: +1.380, +0.467 | met: +1.380, +0.467 | +1.297, +0.382 |
+| Fabric clock, 0.6 ns uncertainty | 20 ns | met, in the slack above | met | met | met | met |
+| Modes | functional and scan shift at 20 MHz | met: both timed at ss, tt and ff, 48 slack items; shift setup +7.690 ns at ss | met: shift +7.690 ns | met: shift +7.470 ns | met: shift +7.470 ns | shift +7.668 ns |
+| Core-clock arrival at ss | 2.6 to 3.2 ns | met: 2.717 to 3.116 ns | met: 2.717 to 3.116 ns | met: 2.717 to 3.117 ns | met: 2.717 to 3.117 ns | 2.740 to 3.134 ns |
+| Core-clock skew | <= 0.6 ns | met: 0.399 ns by the arrival script, 0.410 ns by sign-off | met: 0.399, 0.410 | met: 0.399, 0.410 | met: 0.399, 0.410 | 0.394, 0.387 |
+| Clock slew at the registers, tt | <= 150 ps | met: 142.6 ps | met: 142.6 ps | met: 143.2 ps | met: 143.2 ps | 144.0 ps |
+| Slew, load and fanout limits | met | met: no pin over a limit at any corner | met | met | met | met |
+| Throughput | >= 19.5 Mbit/s | met: 19.501 Mbit/s | same netlist | met: 19.501 Mbit/s | met: 19.501 Mbit/s | 19.501 |
+| Estimator, preamble end to weights ready | <= 1,400 cycles | met: 590 cycles on the workload, 1,228 at most at the rated input (Estimator, section 4) | same netlist | met: 590 cycles | met: 590 cycles | 590 |
+| Outline | about 1.25:1, long side east-west, die at most 3,820,000 um2 | met: die 2,180.40 x 1,751.68 um (3,819,363 um2), core 1.249:1 | met: die 2,114.62 x 1,751.68 um, east strip of 65.78 um (3.02%) given up | narrowed outline kept | narrowed outline kept | same |
+| Starting utilization over the free area | 43% | 40.9% of synthesized cells (76,982) in the outline frozen at release 1.0, within the floorplan check's 40% to 46%; spare cells 11,916 um2 apart | see the last rows | - | - | 41.1% |
+| Spare cells | about one group a 150 um square of logic, about 1% of the cells | 89 groups, 1,157 cells (1.5%), 11,916 um2 | inherited | inherited | 4 spares of group g14 used | 89 groups, 1,157 cells |
+| Layers | signals met1 to met4, met5 supply only | met | met | met | met | met |
+| Static IR drop, 4 mW a SRAM | <= 2% a rail | met: 0.031% (0.562 mV) | met: 0.031% | met: 0.031% | met: 0.031% | 0.044% |
+| DRC, LVS, antennas, routing | clean | met: 0 DRC markers, LVS clean, no antenna or router violation | met | met | met | met |
+| Size | about 38,000 cells | **open**: 76,982 synthesized cells (`NP_TAPS` = 1) | same netlist | 77,038 synthesized cells | 77,038 and 4 spares | 77,389 |
+| Narrowed revision | 3% strip, at most 25% of cells moved or added, about 48% utilization | - | 12.71% of cells moved or added (15,257 moved, 697 added of 125,561); SRAMs, clock pin and west and south pins unmoved, east pins' order and spacing kept (164 checks pass); **open**: synthesized cells 43.5% of the reduced free area (58.0% placed) against about 48% | - | - | 43.7% |
+| ECO on the routed narrowed revision (the ECO's own goals) | placement, pins, outline and clock tree kept | - | - | met: 129 added (at most 150), 10 removed (at most 14), 0 moved, 0 resized, 385 nets rerouted (at most 700) | - | 158 added, 12 removed, 623 nets |
+| Metal-only ECO on ECO revision 1 (its goals) | no cell added, removed, moved or resized; only mcon to met3 change | - | - | - | met: 0 cells, 9 nets rerouted (at most 9), masks differ in mcon, met1, via, met2, via2 and met3 only | not built |
 
 The east outputs' clock-to-output and port timing are those of release 1.2
 (`doc/integration.rst`, section 3.2, run 65). Timing by mode and corner,
-clock arrival, power by class and the clock-gating checks of every level
-are in `runs/23-release-2-0.rst`.
+clock arrival, power and the clock-gating checks of every level are in
+`runs/24-release-2-1.rst`, and power by class, unit and SRAM port in
+`doc/generated/power_run70.rst`.
 
-Listed misses of the project's own checks: `make equiv-narrow`, the
-equivalence proof of the narrowed routed netlist against the RTL, did not
-decide in three tries of 1,500 s (exit 2, record 18), so that revision's
-equivalence rests on sign-off's `equiv`, `rtl` and `frozen` checks, which
-pass. `make ahb-ctrl-reset` exits non-zero on its STATUS check on the 1.0
-and ECO revision 1 RTL: a STATUS read whose address phase is at H4 after
-the core leaves reset shows neither CORE_RESET nor CTRL_PENDING (design
-review E12, 7,200 of 25,200 trials), stated as a known deviation of those
-revisions in the interface specification. ECO revision 2 fixes it: `make
-ahb-ctrl-reset-eco2` passes on its patched copy (25,200 of 25,200 trials).
+Listed misses of the project's own checks: `make equiv-rtl` (above);
+`make equiv-narrow`, the equivalence proof of the narrowed routed netlist
+against the RTL, did not decide in three tries of 1,500 s (exit 2, record
+18), so that revision's equivalence rests on sign-off's `equiv`, `rtl` and
+`frozen` checks, which pass. `make ahb-ctrl-reset` exits non-zero on its
+STATUS check on the base and ECO revision 1 RTL: a STATUS read whose
+address phase is at H4 after the core leaves reset shows neither
+CORE_RESET nor CTRL_PENDING (design review E12, 7,200 of 25,200 trials),
+stated as a known deviation of those revisions in the interface
+specification. ECO revision 2 fixes it: `make ahb-ctrl-reset-eco2` passes
+on its patched copy (25,200 of 25,200 trials).
 
 Review findings still open in `doc/design_review.rst`: R1, whose fix is in
 and whose weakness stays listed (on the ideal channel the equalizer costs
@@ -154,13 +154,15 @@ estimator model's noise-variance and predictor checks (and sees each fail on
 a spoiled input), the sign-off checks of the function (`lock`, `design`,
 `bench`, `coverage`, `mutants`) on the RTL and `lock`, `design` and `bench`
 on each ECO revision's patched copy, the CTRL crossing's unit test on ECO
-revision 2's RTL, the flow through placement with scan and
+revision 2's RTL, the unit tests of the STATUS mask, the held crossing words
+across a source reset and the SRAM port-gate checks (`ahb-status-reset`,
+`cdc-word-reset`, `sram-gates`), the flow through placement with scan and
 its stage checks, the four-state check of the outputs after reset, the
 floorplan and scan checks (each also on a spoiled input that must fail), the
 equivalence of the placed netlist with the RTL and the early sign-off of the
-placed layout. It prints the count of steps that passed (15 steps). CI
-took 390 s at 3377176 in a clean clone with an empty HOME (15 passed, 0
-failed); the commits after it change the README only.
+placed layout. It prints the count of steps that passed (18 steps).
+CI took 638 s at 6536f98 in a clean clone with an empty HOME (18 passed,
+0 failed); the commits after it change documents and figures only.
 
 `make signoff` builds every stage to GDS (`synth`, `floorplan`, `place`,
 `clock`, `route`, `eco`, `gds`), runs the project's own checks (`xprop`,
@@ -175,9 +177,9 @@ revision 2 (`eco2-src`, `eco2`, `eco2-gds`, `eco2-reference`), runs its
 shift simulation (`eco2-scan`) and its mask comparison against ECO revision
 1 (`eco2-masks`; `make eco2-masks-bad` sees it fail), and runs the arrival
 script and its sign-off (`signoff/fde_narrow_eco2.toml`). The four sign-off
-runs go one after the other. In run 68 the base and narrowed revision took 61 minutes from an empty
-`build/` on 15 cores, beside CI and the base's `--release` run, and ECO
-revision 1's rebuild and sign-off about 30 more.
+runs go one after the other, and each takes 20 to 30 minutes and up to
+about 15 GB on 15 cores; four side by side ran out of the machine's 47 GB
+in run 70. The layout of the base takes about twelve minutes to GDS.
 
 `make handoff` writes the hand-off views of the four revisions (GDS, abstract
 LEF, pin table from the routed DEF, plain and power netlists, SPEF and
@@ -196,7 +198,8 @@ estimator model's predictor taps must lower the detector model's error count,
 and the same taps negated must fail), `make equiv`, `make equiv-rtl`
 (the RTL against release 1.0's, register by register, with the gated SRAM
 clock pins and the listed registers left out; `make equiv-rtl-bad` must
-find exactly those pins differ when they are compared), `make scan`,
+find exactly those pins differ when they are compared; on release 2.1's RTL
+it ends with no answer, listed above), `make scan`,
 `make image`. `runs/power_breakdown.py` splits a level's sign-off power by
 class, unit and SRAM port, and `runs/gate_checks.py` gives the worst
 clock-gating setup and hold at every gate by mode and corner. Results go to `build/`, which should be a link to a folder
