@@ -908,9 +908,37 @@ are these, with what is known of each:
        drives, and the scan shift check does not release a reset.
    * - Block former, ``pad_active`` stuck at 1 in the padding step's
        condition
-     - Not analysed in this release. The padding steps run only after 384
-       idle cycles, and the change is not seen at the outputs of any of
-       the twelve runs.
+     - The condition ``done_pad`` is evaluated only inside the branch taken
+       while ``pad_active`` is 1, so the stuck value equals the real one and
+       the mutant changes nothing. Not proved, since the prover could not
+       run.
 
 No assertion was added for these, because none of them is in the new
 enable logic.
+
+In the base's sign-off of run 70 (release 2.1) the draw changed with the
+RTL, and ``mutants`` passed with 26 of 30 caught over all modules and 14 of
+20 in control logic, both at their bars. The prover still could not run.
+Nine of the ten survivors are in the tables above or in section 6: the
+inverse FFT stage 8 read enable and the weight SRAM write enable with their
+resets lost, the FIFO descriptor queue's two-entry condition, the residual
+limit of branch 6, the block former's write clash, the detector's carry bit,
+the normalization window, the reset synchronizer behind ``test_mode`` and
+the block former's ``pad_active`` in the padding step. The tenth is new:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Mutant
+     - Why it survives
+   * - CTRL crossing, ``busy_q`` with its reset lost
+     - Its reset value matters only while the sending side is in reset and
+       the flops around the crossing change at different times, which a
+       simulation without delays cannot show at the ports. ``make
+       cdc-word-reset`` holds those inputs stale over two edges and fails on
+       this mutant (224 of 400 trials of the CTRL crossing and 237 of 400 of
+       the status crossing fail).
+
+The new runs ``lost_switch`` and ``abandoned_switch`` caught no survivor of
+release 2.0's list, since none of those lies in the page protocol.

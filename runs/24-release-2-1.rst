@@ -132,15 +132,15 @@ The table gives sign-off's figures of run 70 by level.
      - 0.031%, 0.031%
      - 0.031%, 0.031%
 
-The clock-gating checks give the same worst figures on the ECO revisions
-(+1.380 ns of setup, +0.467 ns of hold). The base's ``coverage`` passed with 96.3% of lines and 96.1% of branches,
+The base's ``coverage`` passed with 96.3% of lines and 96.1% of branches,
 and ``mutants`` with 26 of 30 caught over all modules and 14 of 20 in
 control logic, both at their bars. The draw changed with the RTL, and nine
 of its ten survivors are those of release 2.0 or earlier. The tenth is the
 new busy register with its reset lost, which only the unit test can show
 (FDE Verification Plan, section 8). The clock-gating checks
 (``runs/gate_checks.py``) give at worst +1.385 ns of setup and +0.467 ns of
-hold over 529 gates and clones, in both modes at ss, tt and ff.
+hold over 529 gates and clones, in both modes at ss, tt and ff (the narrowed
+revision the same, the ECO revisions +1.380 ns and +0.467 ns).
 
 ECO revision 1 adds 129 cells by sign-off's count (its goal is at most
 150), removes 10 and reroutes 385 nets (at most 700); its stage changes 195.
