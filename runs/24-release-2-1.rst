@@ -157,6 +157,9 @@ added of 125,561), and its synthesized cells take 43.5% of the reduced free
 area, so ``make narrow-check`` fails its 45% to 51% window as in release
 2.0 (listed).
 
+``signoff run signoff/LEVEL.toml --release`` then passed on every level,
+with 30 checks on the base and 31 on each of the other three.
+
 3 Failures on the way
 =====================
 
