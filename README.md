@@ -33,8 +33,11 @@ since no input of any stage had changed, ran the project's own checks
 signoff/LEVEL.toml --record` on each of the four levels, two at a time,
 then `--release` on each. The base, the narrowed revision and ECO
 revisions 1 and 2 each ended in **SIGNOFF PASS** (29, 30, 30 and 30 checks
-passed). `--release` then passed on every level (30, 31, 31 and 31 checks), so
-**release 2.1 is signed off at every level**. The commits after 6536f98 add documents and figures only.
+passed). `--release` then passed on every level (30, 31, 31 and 31 checks). The
+sign-off command therefore passes release 2.1 at every level. Of the
+project's own checks, `make narrow-check` (the narrowed utilization) and
+`make equiv-rtl` stay open, with the size and the clock stage's margin
+(below). The commits after 6536f98 add documents and figures only.
 
 Release 2.1 mends the weight-page protocol, STATUS at a core reset, the
 held crossing words under reset and the SRAM port-gate checks, at the same
