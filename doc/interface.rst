@@ -283,9 +283,10 @@ in progress when the overrun starts, and of any packet that overlaps it, are
 undefined in value and in number. A block that finds the queue full leaves
 its buffer slots to the next block, so no write reaches a sample of a block
 still waiting for its read. A packet whose bits have all left before the
-overrun starts is not affected. A
-packet that starts after the input has been idle for at least 3,000 cycles is
-processed as if no overrun had happened.
+overrun starts is not affected. A packet that starts after the input has been
+idle for at least 3,000 cycles is processed as if no overrun had happened,
+except that its blocks before its switch block use the page left in use,
+which can hold an estimate made from the overrun's samples.
 ``bit_valid`` is high for single cycles separated by at least three low cycles,
 so the sustained rate is one bit every four cycles (19.5 Mbit/s). ``bit_data``
 and ``bit_sop`` are meaningful only in a cycle with ``bit_valid``.
