@@ -123,7 +123,9 @@ def region(x, y):
 
 
 # A spare is used once a pin of it is on a net other than its group's tie,
-# or its output drives a net.
+# or its output drives a net. A spare flip-flop is used once its D input
+# leaves the tie, whatever its size, because repair can upsize one to drive
+# its chain.
 def used(name):
     group = re.match(r"(spare_g\d+)", name).group(1)
     tie = f"{group}_tie_lo"
@@ -131,7 +133,7 @@ def used(name):
     for pin, net in pins[name].items():
         if master.endswith("conb_1"):
             continue
-        if master.endswith("sdfrtp_1"):
+        if "__sdfrtp_" in master:
             if pin == "D" and net != tie:
                 return True
             continue
