@@ -21,14 +21,14 @@ metal and via layers alone on spare cells of ECO revision 1's layout
 base and the narrowed revision have the same netlist up to antenna diodes.
 Every revision carries the spare cell groups of section 10.
 
-Every figure in these notes comes from run 65, which is ``make signoff``
-from a clean checkout at commit f9e9cab. The tables in sections 1 to 3
-are generated from the hand-off views of that run's routed layouts, and
-``make integration-tables RUN=n`` writes them again from the views of a
-later run. All four revisions are signed off (SIGNOFF PASS), and each passed
-sign-off's release bars on the same build. The open items, which are against figures of the
-requirements and not sign-off checks, are listed with their figures in
-section 12.
+These notes describe release 2.1, commit 6536f98. Every figure in them
+comes from run 70, the sign-off run of that commit, in which all four
+revisions passed sign-off (SIGNOFF PASS) and its release bars on the same
+build. ``make handoff`` wrote the views of section 7 from run 70's routed
+layouts, and ``make integration-tables RUN=70`` generated the tables of
+sections 1 to 3 from those views. The open items, which are against figures
+of the requirements and not sign-off checks, are listed with their figures
+in section 12.
 
 .. include:: generated/outline.rst
 
@@ -88,21 +88,26 @@ read from the models by ``doc/generated/integration_tables.py``.
 
 .. include:: generated/port_timing.rst
 
-Each east output leaves from the last stage of its pipeline, which stands
-about 130 um west of the narrowed revision's east core edge beside its pin.
-The stages are spread along the route from the detector (FDE
-Frequency-Domain Equalizer and Detector, section 6.2), so the three outputs
-launch within 0.53 ns of one another. The next table gives each output's
-latest arc in every revision. In run 59's base of release 1.0 the last
-stage of ``bit_data`` stood at the west edge and its arc at ss was 5.734 ns.
+Each east output leaves from the last stage of its pipeline. The stages are
+spread along the route from the detector (FDE Frequency-Domain Equalizer and
+Detector, section 6.2), and the last stages stand at x = 1,982 to 1,997 um,
+118 to 133 um west of the narrowed revision's east edge and level with the
+pins. The next table gives each output's latest arc in every revision.
 
 .. include:: generated/east_outputs.rst
 
+``bit_data`` and ``bit_sop`` take 0.58 to 0.77 ns longer than ``bit_valid``.
+Between its last stage and its pin each runs through a chain of three or
+four cells that the place stage's timing repair put as far as 410 um north
+of the stages, so the wire goes north and back. The arcs still leave most of the budget.
+Timed from ECO revision 2's views (netlist, ss SPEF and ``fde_func.sdc``),
+``bit_sop`` has +4.955 ns of slack at ss against its output delay of 5.1 ns.
+
 The picture below (``make image-pipes``) shows the four stages of each east
-bit pipeline, drawn larger from the first stage to the last, and the line to
-its pin, in run 59's routed base (above) and run 63's (below), with
-``bit_data`` in red, ``bit_sop`` in blue and ``bit_valid`` in green over the
-SRAM footprints.
+bit pipeline, drawn larger from the first stage to the last, and the line
+from the last stage to its pin, in run 70's routed base, with ``bit_data``
+in red, ``bit_sop`` in blue and ``bit_valid`` in green over the SRAM
+footprints. The repair chains are not drawn.
 
 .. image:: img/bit_pipes.png
    :width: 360
@@ -132,7 +137,7 @@ boundary within the port budgets. The floor of 2.6 ns protects the
 neighbours' hold, because a tree much faster than theirs would launch data
 into their registers before their own clock has arrived.
 
-Every revision meets the window. The table gives run 65's figures at ss.
+Every revision meets the window. The table gives run 70's figures at ss.
 
 .. list-table::
    :header-rows: 1
@@ -145,44 +150,46 @@ Every revision meets the window. The table gives run 65's figures at ss.
      - ECO 2
    * - arrival at the registers and SRAM clock pins, project's arrival script
      - 2.6 to 3.2 ns
-     - 2.756 to 3.087 ns
-     - 2.756 to 3.091 ns
-     - 2.756 to 3.098 ns
-     - 2.756 to 3.099 ns
+     - 2.717 to 3.116 ns
+     - 2.717 to 3.116 ns
+     - 2.717 to 3.117 ns
+     - 2.717 to 3.117 ns
    * - skew, project's arrival script
      - at most 0.6 ns
-     - 0.331 ns
-     - 0.335 ns
-     - 0.342 ns
-     - 0.343 ns
+     - 0.399 ns
+     - 0.399 ns
+     - 0.399 ns
+     - 0.399 ns
    * - arrival at the west port registers (``smp_*``)
      -
-     - 2.845 to 3.003 ns
-     - 2.845 to 3.003 ns
-     - 2.846 to 3.003 ns
-     - 2.846 to 3.003 ns
+     - 2.803 to 2.973 ns
+     - 2.803 to 2.973 ns
+     - 2.803 to 2.973 ns
+     - 2.803 to 2.973 ns
    * - arrival at the east port registers (``bit_*``)
      -
-     - 2.961 to 3.050 ns
-     - 2.961 to 3.043 ns
-     - 2.961 to 3.044 ns
-     - 2.961 to 3.044 ns
+     - 3.018 ns
+     - 3.032 ns
+     - 3.031 to 3.032 ns
+     - 3.031 to 3.032 ns
    * - skew, sign-off
      - at most 0.6 ns
-     - 0.342 ns
-     - 0.347 ns
-     - 0.347 ns
-     - 0.347 ns
+     - 0.410 ns
+     - 0.410 ns
+     - 0.410 ns
+     - 0.410 ns
    * - mean latency, sign-off
      -
-     - 2.946 ns
-     - 2.946 ns
-     - 2.947 ns
-     - 2.947 ns
+     - 2.938 ns
+     - 2.939 ns
+     - 2.940 ns
+     - 2.940 ns
 
 ``clk`` enters on the west edge at the height of the lower belt, the
 corridor between the south and middle rows of SRAMs, and the tree runs only
-in the belts, channels and the vertical gaps between SRAMs. The narrowed
+in the belts, channels and the vertical gaps between SRAMs. It holds 51
+clock gates, each fed from the free clock and with ``scan_en`` as its test
+enable (FDE Frequency-Domain Equalizer and Detector, section 2.5). The narrowed
 and ECO revisions keep that entry, ECO revision 1's three new registers
 join existing leaf nets of their clocks, and ECO revision 2 keeps ECO
 revision 1's tree. The spare flip-flops are sinks of the tree like any
@@ -241,22 +248,21 @@ Specification, section 4).
 
 ``test_mode`` and ``scan_en`` are held low in operation. In scan shift
 both are high, both clocks run at 20 MHz, and eight chains run from
-``scan_in[k]`` to ``scan_out[k]``: chains 0 to 6 on ``clk`` (2,215 or 2,216
+``scan_in[k]`` to ``scan_out[k]``: chains 0 to 6 on ``clk`` (2,215
 flip-flops each) and chain 7 on ``hclk`` (209 flip-flops), the spare
-flip-flops of section 10 included. In both ECO revisions chains 0 to 2 hold
-2,216 and chains 3 to 6 2,215 flip-flops, and chain 7 holds 211 (section
-9). In ``test_mode``
-the reset synchronizer is bypassed, so ``rst_n`` reaches every core register
-directly. While ``scan_en`` is high every SRAM's chip selects are held
-inactive, so the shift neither reads nor writes an SRAM and their contents
-are kept through it.
+flip-flops of section 10 included. In both ECO revisions chain 0 holds
+2,216 flip-flops and chain 7 holds 211 (section 9). In ``test_mode`` the
+reset synchronizer is bypassed, so ``rst_n`` reaches every core register
+directly. While ``scan_en`` is high every clock gate is transparent and
+every SRAM's chip selects are held inactive, so the shift clocks every
+flip-flop, neither reads nor writes an SRAM, and keeps the SRAMs' contents.
 
 5. Power
 ========
 
 The power below is that of sign-off at tt (``tt_025C_1v80`` with the
 nominal extraction), with the switching activity of the workload testbench
-over 248.8 us of simulated time. The static IR drop is computed with 4 mW in
+over 249 us of simulated time. The static IR drop is computed with 4 mW in
 every SRAM, as the specification sets it.
 
 .. list-table::
@@ -268,36 +274,35 @@ every SRAM, as the specification sets it.
      - ECO 1
      - ECO 2
    * - total power at tt
-     - 130.5 mW
-     - 130.6 mW
-     - 130.7 mW
-     - 130.7 mW
+     - 107.40 mW
+     - 107.55 mW
+     - 107.58 mW
+     - 107.58 mW
    * - SRAMs
-     - 51.9 mW
-     - 51.9 mW
-     - 51.9 mW
-     - 51.9 mW
+     - 43.22 mW
+     - 43.22 mW
+     - 43.22 mW
+     - 43.22 mW
    * - clock network
-     - 23.5 mW
-     - 23.5 mW
-     - 23.5 mW
-     - 23.5 mW
+     - 20.62 mW
+     - 20.61 mW
+     - 20.62 mW
+     - 20.62 mW
    * - leakage
      - 0.10 mW
      - 0.10 mW
      - 0.10 mW
      - 0.10 mW
    * - worst static IR drop in the block
-     - 0.745 mV (0.041%)
-     - 0.745 mV (0.041%)
-     - 0.745 mV (0.041%)
-     - 0.745 mV (0.041%)
+     - 0.562 mV (0.031%)
+     - 0.562 mV (0.031%)
+     - 0.562 mV (0.031%)
+     - 0.562 mV (0.031%)
 
-The figures are run 65's. The spare flip-flops, which the clock tree
-drives, add to the clock network's power against release 1.1 (22.3 mW in
-run 63). The specification gives the block 2% of each rail for its static
-IR drop. Run 65's drop of 0.041% takes about 2% of that share. The drop in the chip
-grid up to the block's straps comes on top of it.
+The figures are run 70's. The specification gives the block 2% of each rail
+for its static IR drop, and the drop of 0.031% takes about 1.6% of that
+share. The drop in the chip grid up to the block's straps comes on top of
+it.
 
 6. Supplies
 ===========
@@ -405,7 +410,7 @@ with each corner's SPEF and ``fde_func.sdc``, the power netlist with
 ``fde_shift.sdc``, and the GDS's top cell, outline, pin labels and pin metal
 against the abstract and the pin table. ``make handoff-check-bad`` shows the
 check failing on a truncated fast model, on a pin table with one pin moved
-by 5 um and on a truncated GDS.
+by 5 um and on a truncated GDS. Both passed on the views of run 70.
 
 8. Narrowed Revision
 ====================
@@ -415,12 +420,12 @@ strip width, and the east pins keep their y coordinates, order and spacing.
 The SRAMs, the clock entry and the west and south pins keep their
 coordinates, so the neighbours to the west and south see no change. The
 tables of sections 1 and 2 give the revisions' outlines and pins. In run
-65 the narrowed revision moved or added 13.30% of the standard cells (at
-most 25%; 159 of them spare cells), and its synthesized cells take 45.4% of
-the reduced free area, with the spare cells' 12,049 um2 counted apart.
-Its sign-off read +0.450 ns of setup slack at ss and +0.075 ns of hold
-slack at ff, against +0.758 and +0.075 ns for the base, and its clock
-arrival at ss is 2.756 to 3.091 ns with 0.335 ns of skew.
+70 the narrowed revision moved or added 12.71% of the standard cells (at
+most 25%; 156 of them spare cells), and its synthesized cells take 43.5% of
+the reduced free area, with the spare cells' 11,916 um2 counted apart.
+Its sign-off read +0.556 ns of setup slack at ss and +0.081 ns of hold
+slack at ff, against +0.709 and +0.082 ns for the base, and its clock
+arrival at ss is 2.717 to 3.116 ns with 0.399 ns of skew.
 
 9. ECO Revision
 ===============
@@ -455,20 +460,21 @@ top sees are in the register map and on ``bit_data``.
        Specification, sections 4.2 and 4.3).
    * - scan
      - Three flip-flops more: CTRL bit 3 and its held bit in chain 7 on
-       ``hclk`` (211 flip-flops), the core's copy in a chain on ``clk``
-       (chains 0 to 2 then hold 2,216 flip-flops, chains 3 to 6 2,215).
-       Every chain keeps its ports.
+       ``hclk`` (211 flip-flops), the core's copy in chain 0 on ``clk``
+       (2,216 flip-flops, chains 1 to 6 2,215). Every chain keeps its
+       ports.
    * - port timing
      - The port arcs of ECO revision 1's models are given in section 3.2.
-       In run 65, at ss, the setup time of the AHB-Lite inputs grows from
-       3.127 to 4.922 ns and their hold time from 0.289 to 0.308 ns,
+       In run 70, at ss, the setup time of the AHB-Lite inputs grows from
+       3.560 to 4.837 ns and their hold time from 0.006 to 0.008 ns,
        because the read-data cone of ``hrdata[3]`` is new and takes the
        address through tap buffers. The AHB-Lite outputs' latest
-       clock-to-output grows by 0.06 ns and the ``hclk`` insertion delay by
-       up to 0.02 ns, from the new sinks on its leaf nets. The setup time
-       of ``scan_in`` against ``hclk`` grows by 0.05 ns, since chain 7
-       gained two flip-flops. The arcs of ``smp_*`` and ``bit_*`` change by
-       0.001 ns at most, and those of ``hresetn`` by up to 0.06 ns.
+       clock-to-output grows by 0.02 ns and the ``hclk`` insertion delay by
+       up to 0.01 ns, from the new sinks on its leaf nets. ``scan_out[7]``
+       leaves 0.10 ns later, since chain 7 gained two flip-flops, and the
+       ``hresetn`` setup time against ``hclk`` grows by 0.05 ns. The arcs
+       of ``smp_*``, ``bit_*`` and ``scan_in`` change by 0.005 ns at most.
+       The minimum period of ``hclk`` grows from 6.784 to 6.892 ns at ss.
        Every arc stays within the budgets of section 3.1.
 
 Software must write the reserved bits of CTRL as 0 on every revision,
@@ -476,30 +482,31 @@ because a 1 in bit 3 inverts ``bit_data`` on both ECO revisions.
 
 The ECO kept every cell of the narrowed revision in its place and master,
 the clock tree, the pins and the outline, and left every spare cell alone.
-In run 65 sign-off counted 143 cells added (the 3 flip-flops and the new
-gates, with tap buffers, repeaters and the routed repair's buffers; the
-stage's 7 antenna diodes are counted apart), 9 removed, none moved or
-resized, and 670 nets routed again. Its sign-off read +0.450 ns of setup
-slack at ss and +0.075 ns of hold slack at ff, the same as the narrowed
-revision, and its clock arrival at ss is 2.756 to 3.098 ns with 0.342 ns
-of skew.
+In run 70 sign-off counted 129 cells added (the 3 flip-flops and the new
+gates, with tap buffers, 20 repeaters and the routed repair's buffers), 10
+removed, none moved or resized, and 385 nets routed again. Its sign-off
+read +0.556 ns of setup slack at ss and +0.081 ns of hold slack at ff, the
+same as the narrowed revision, and its clock arrival at ss is 2.717 to
+3.117 ns with 0.399 ns of skew.
 
 10. Spare Cells
 ===============
 
-Every revision carries 90 spare cell groups, placed by script after the
+Every revision carries 89 spare cell groups, placed by script after the
 base's first global placement on a 150 um grid over the regions that hold
 logic, none in the strip that the narrowed revision gives up. A group holds
 a two-input NAND and NOR, two inverters, a 2:1 multiplexer, an XOR, an
 AND-OR and an OR-AND gate, an 8x buffer, an antenna diode, two scan
-flip-flops with asynchronous reset and its own tie cell: 13 cells, 1,170 in
-all, 12,049 um2 or 1.4% of the synthesized cells' count (Specification,
-section 10). The gates' inputs are tied low through the group's tie cell
+flip-flops with asynchronous reset and its own tie cell: 13 cells, 1,157 in
+all, 11,916 um2 or 1.5% of the synthesized cells' count (FDE
+Frequency-Domain Equalizer and Detector, section 10). The gates' inputs are tied low through the group's tie cell
 and their outputs are open. The spare flip-flops are clocked from a leaf of
 their region's clock (``hclk`` by the AHB port, ``clk`` elsewhere), reset
 by their domain's reset and in the scan chains of their domain, with only D
 tied, so they are timed and shifted like any register. They count in the
-chain lengths of section 4.2 and the clock figures of section 3.3.
+chain lengths of section 4.2 and the clock figures of section 3.3. The
+place stage's repair upsized one of them, ``spare_g09_dff_1``, to
+``sdfrtp_2``, and it is as free as the others.
 
 The next tables count the spare cells that ECO revision 2 leaves free by
 region and cell, list those that it uses, and give each group's place. They
@@ -545,12 +552,12 @@ into the read path of STATUS bit 6. It is the revision the chip takes.
      - The clock tree is ECO revision 1's, and no clock net is touched.
    * - port timing
      - ECO revision 2's models (section 3.2) differ from ECO revision 1's
-       by 0.004 ns at most on every port arc and insertion delay at every
-       corner. The minimum period of ``hclk`` grows from 8.344 to 8.416 ns
+       by 0.002 ns at most on every port arc and insertion delay at every
+       corner. The minimum period of ``hclk`` grows from 6.892 to 6.927 ns
        at ss, from the new path to ``hrdata_q[6]``, against 20 ns.
 
 The layers that differ between ECO revision 1's and ECO revision 2's GDS,
-compared layer by layer by ``make eco2-masks`` in run 65, are those
+compared layer by layer by ``make eco2-masks`` in run 70, are those
 below. Every other layer, li1 and all base layers included, and via3, met4,
 via4 and met5, is the same, so a mask set of ECO revision 1 needs new
 masks of these six layers only.
@@ -564,55 +571,56 @@ masks of these six layers only.
      - Area that differs (um2)
    * - mcon
      - 67/44
-     - 6
-     - 0.173
+     - 8
+     - 0.231
    * - met1
      - 68/20
-     - 34
-     - 25.194
+     - 22
+     - 10.777
    * - via
      - 68/44
-     - 41
-     - 0.922
+     - 18
+     - 0.405
    * - met2
      - 69/20
-     - 40
-     - 44.889
+     - 19
+     - 24.370
    * - via2
      - 69/44
-     - 33
-     - 1.320
+     - 15
+     - 0.600
    * - met3
      - 70/20
-     - 18
-     - 94.641
+     - 7
+     - 19.538
 
 The spare cells used are the NAND, NOR, AND-OR gate and 8x buffer of
-``spare_g05``, in the south channel by the AHB slave's registers. The NAND
-takes the fabric's flag of the core and ``ctrl_written_q``, the NOR that
-and ``core_up_q``, and the AND-OR gate joins the new term to the net by
-which ``ctrl_sent_q`` entered the read path of ``hrdata_q[6]``. The buffer
-drives the new CTRL_PENDING over the 392 um to the gate where
-``ctrl_sent_q`` and ``ctrl_dirty_q`` met, whose input moves onto it. The
+``spare_g14``, in the gaps of the south row of SRAMs beside the AHB slave's
+registers. The NAND takes the fabric's flag of the core and
+``ctrl_written_q``, the NOR that and ``core_up_q``, and the AND-OR gate
+joins the new term to the net by which ``ctrl_sent_q`` entered the read path
+of ``hrdata_q[6]``. The buffer drives the new CTRL_PENDING over the 65 um
+to the gate where ``ctrl_sent_q`` and ``ctrl_dirty_q`` met, whose input
+moves onto it. The
 nine nets changed are the four register and flag nets, each with a new
 branch, the four new nets and the group's tie net, which is routed again
 inside the group where the inputs left it. Section 10's tables give the
 spares left by region and cell.
 
-In run 65 the stage left no cell over a slew, capacitance or fanout limit
+In run 70 the stage left no cell over a slew, capacitance or fanout limit
 and no router violation or antenna. Its sign-off passed 30 checks, with
 frozen figures of 0 cells added, removed, moved or resized and 9 nets
 rerouted (goal at most 9), no change on via3, met4, via4 and met5 or in
 the base layers, and setup and hold at every mode and corner equal to ECO
-revision 1's within 0.1 ps: +0.450 ns of setup at ss, +0.075 ns of hold at
-ff, +7.373 ns of shift setup at ss. Its clock arrival at ss is 2.756 to
-3.099 ns with 0.343 ns of skew.
+revision 1's within 1 ps: +0.556 ns of setup at ss, +0.081 ns of hold at
+ff, +7.470 ns of shift setup at ss. Its clock arrival at ss is 2.717 to
+3.117 ns with 0.399 ns of skew.
 
 12. Open Items
 ==============
 
 The block's open items are those of the sign-off's pending list. The table
-gives each with its run 65 figure.
+gives each with its run 70 figure.
 
 .. list-table::
    :header-rows: 1
@@ -620,19 +628,30 @@ gives each with its run 65 figure.
 
    * - Item
      - Revision
-     - Run 65
+     - Run 70
    * - size
      - all four
-     - 80,874 synthesized cells (80,282 logic cells by sign-off, 80,342 in
-       ECO revision 1 and 80,345 in ECO revision 2's reference netlist)
-       against about 38,000 in the requirements. The 1,170 spare cells are
+     - 76,982 synthesized cells (76,642 logic cells by sign-off, 76,698 in
+       ECO revision 1 and 76,701 in ECO revision 2's reference netlist)
+       against about 38,000 in the requirements. The 1,157 spare cells are
        not among them.
    * - narrowed revision's utilization
      - ``fde_narrow``
-     - Synthesized cells at 45.4% of the reduced free area against about
+     - Synthesized cells at 43.5% of the reduced free area against about
        48%, because at the real size the 3% strip takes about a twentieth of
        the free area, not a tenth. Every other condition of the narrowed
        revision is met (section 8).
+   * - clock stage margin
+     - all four
+     - The clock stage's latest leaf on global routes reads 3.112 ns at ss
+       against its budget of 3.1 ns. The routed arrival, which the window
+       of section 3.3 judges, is 2.717 to 3.117 ns.
+   * - proof against release 1.0's RTL
+     - all four
+     - The register-by-register proof of the RTL against release 1.0's
+       ends with no answer on release 2.1's RTL, because of registers that
+       have no partner there. Sign-off's own equivalence and RTL checks
+       pass on every revision.
 
 In the base, the narrowed revision and ECO revision 1 a STATUS read whose
 address phase is at H4 after the core leaves reset can show neither

@@ -1437,12 +1437,11 @@ at the centroid of that logic, so groups follow the belts, lakes and channels
 and none stands over a macro. No group lies in the east strip or within 20 um
 of it. The fabric's flip-flops are too few to fill a square of their own, so
 the group nearest their centroid is moved there and clocked by ``hclk``. Every
-other group is clocked by ``clk``. In the base this gives 90 groups of 13
-cells, 1,170 cells or 1.4% of the 80,874 synthesized cells. 94.5% of the
-flip-flops lie within 100 um of a group. The farthest, up to 290 um away,
-stand in the gaps between macros and along the west edge beside the north
-row, where no square holds enough logic for a group. The AHB slave's
-farthest flip-flop lies 146 um from a group.
+other group is clocked by ``clk``. In release 2.1's base (run 70) this gives
+89 groups of 13 cells, 1,157 cells or 1.5% of the 76,982 synthesized cells.
+93.3% of the flip-flops lie within 100 um of a group. The farthest lies
+281 um from one, in a region where no square holds enough logic for a group.
+The AHB slave's farthest flip-flop lies 118 um from a group.
 
 The groups are placed by script after the first global placement and ahead
 of the scan stitch. Gate inputs are tied through the group's own tie cell and
