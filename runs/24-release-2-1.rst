@@ -2,9 +2,9 @@
 .. 24-release-2-1.rst   Runs 69 and 70: page protocol mends, release 2.1
 .. ---------------------------------------------------------------------------
 
-==================================================
+===================================================
 24 Runs 69 and 70: Page Protocol Mends, Release 2.1
-==================================================
+===================================================
 
 Release 2.1 mends five faults that release 2.0 showed at its ports, in one
 RTL change (0e66c0b), and lays out every level again.
@@ -181,5 +181,78 @@ and the proof stands for release 2.0's RTL.
 The reset-skew case of the crossing words is checked only at the unit's
 ports with inputs held stale, not on a layout with its reset tree. The
 ready-time figures of Estimator section 4 come from a trace of the RTL
-outside the testbench. The integration notes and hand-off tables still
-describe release 1.2.
+outside the testbench. The hand-off views were written after the sign-off
+runs (section 5).
+
+5 Hand-off views
+================
+
+``make handoff THREADS=8`` then wrote the views of the four revisions from
+run 70's routed layouts, in a checkout of main whose ``build/`` linked to
+run 70's folder. Its only stamps that changed were those of the four view
+folders, so every layout was taken as signed off, and the views took about
+a minute a revision. ``flow/fde/views.tcl`` and the Makefile are as at
+6536f98. ``make handoff-check`` read every view of every revision back,
+and ``make handoff-check-bad`` failed on the truncated fast model (STA-0164
+at line 3,988), the pin table with ``bit_data`` 5 um off and the truncated
+GDS, as it must. ``make integration-tables RUN=70`` and ``make spare-table
+RUN=70`` wrote the tables of the integration notes, and ``make
+image-pipes`` the picture of the east bit pipelines.
+
+The read-back times each revision's netlist with its own SPEF, written with
+the flow's extraction rules, and the typical SRAM views, so its figures are
+estimates. They sit below sign-off's at ss, which extracts with its own
+rules:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Setup at ss, views (ns)
+     - Setup at ss, sign-off (ns)
+     - Hold at ff, views (ns)
+     - Hold at ff, sign-off (ns)
+   * - base
+     - +0.606
+     - +0.709
+     - +0.082
+     - +0.082
+   * - narrowed
+     - +0.281
+     - +0.556
+     - +0.083
+     - +0.081
+   * - ECO revision 1
+     - +0.281
+     - +0.556
+     - +0.083
+     - +0.081
+   * - ECO revision 2
+     - +0.281
+     - +0.556
+     - +0.083
+     - +0.081
+
+The models' minimum period of ``clk`` at ss is 12.215 ns for the base and
+12.540 ns for the other three, against 12.82 ns, both estimates for the same
+reason.
+
+The tables showed two things that sign-off does not judge. ``bit_data`` and
+``bit_sop`` leave 0.58 to 0.77 ns after ``bit_valid`` at ss (base 4.177,
+4.753 and 4.951 ns), against 0.53 ns in release 1.2. Timing ECO revision 2's
+views shows why: after the last stages at (1,982, 915) um, the cells that
+repair put on each path (four inverters on ``bit_sop``, two inverters and a
+buffer on ``bit_data``) stand first at y = 916 to 938 um and last at
+y = 1,325 to 1,327 um, and the port buffers back at y = 914 to 917 um, so
+each wire runs about 410 um north and back. The chains are in the place stage's database, so the placement repair
+put them there. ``bit_sop`` still has +4.955 ns of slack at ss against its
+5.1 ns output delay. The layout was not changed for it. Second, the west
+and south pins are not where release 1.2's views put them (for example
+``smp_valid`` at y = 1,201.2 um against 1,293.7 um), which the integration
+notes' pin tables now give.
+
+The spare table first listed ``spare_g09_dff_1`` as used: the place stage's
+repair had upsized it to ``sdfrtp_2``, and the generator treated only
+``sdfrtp_1`` as a flip-flop whose clock, reset and scan pins are connected
+by design. It now treats every ``sdfrtp`` size so, and lists the four spare
+gates of group g14 that ECO revision 2 uses.

@@ -723,4 +723,4 @@ record says otherwise. Placement figures are estimates without a clock tree.
      - 0
      - 0
      - 1,051,684 um2 of cells
-     - release 2.1: base SIGNOFF PASS (29 checks), narrowed revision, ECO revisions 1 and 2 PASS (30 each), ``--release`` PASS on all four (30, 31, 31, 31), 107.40 to 107.58 mW; every stage taken from run 69 unchanged; the narrowed revision's first sign-off killed by the memory limit and run again (``24-release-2-1.rst``)
+     - release 2.1: base SIGNOFF PASS (29 checks), narrowed revision, ECO revisions 1 and 2 PASS (30 each), ``--release`` PASS on all four (30, 31, 31, 31), 107.40 to 107.58 mW; every stage taken from run 69 unchanged; the narrowed revision's first sign-off killed by the memory limit and run again; hand-off views of the four revisions written from its layouts afterwards, read back by ``make handoff-check`` (``24-release-2-1.rst``)

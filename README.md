@@ -37,7 +37,9 @@ passed). `--release` then passed on every level (30, 31, 31 and 31 checks). The
 sign-off command therefore passes release 2.1 at every level. Of the
 project's own checks, `make narrow-check` (the narrowed utilization) and
 `make equiv-rtl` stay open, with the size and the clock stage's margin
-(below). The commits after 6536f98 add documents and figures only.
+(below). The commits after 6536f98 add documents, figures and hand-off
+tables, and mend the spare table's generator, which counted an upsized
+spare flip-flop as used; no RTL, constraint or layout script changed.
 
 Release 2.1 mends the weight-page protocol, STATUS at a core reset, the
 held crossing words under reset and the SRAM port-gate checks, at the same
@@ -70,9 +72,16 @@ of 150 (158 on 2.0's layout), so both ECO revisions are signed off again.
 **Release 2.0** (b362462, run 68, `runs/23-release-2-0.rst`) and **release
 1.2** (f9e9cab, run 65) stay buildable with `git checkout` and `make
 signoff THREADS=8` on an empty `build/`. ECO revision 2's stage and patches
-run unchanged on 2.1. The integration notes (`doc/integration.rst`) and
-their generated tables still describe release 1.2's views; they were not
-rewritten from release 2.1's.
+run unchanged on 2.1.
+
+The hand-off views of the four revisions of release 2.1 were written from
+run 70's routed layouts by `make handoff`, and `make handoff-check` read
+every one of them back (`make handoff-check-bad` failed on its three
+damaged copies, as it must). The integration notes (`doc/integration.rst`)
+and their generated tables describe release 2.1 from those views, and the
+chip takes ECO revision 2, `fde_narrow_eco2`. The west and south pins are
+not where release 1.2's views put them, so a top floorplanned on 1.2 must
+take the new pin table.
 
 Open items (`signoff/pending`, each with its figure and cause): the size
 (76,982 synthesized cells against about 38,000, whose cause is in
@@ -121,8 +130,12 @@ Power is sign-off's, at tt on the testbench's workload.
 | ECO on the routed narrowed revision (the ECO's own goals) | placement, pins, outline and clock tree kept | - | - | met: 129 added (at most 150), 10 removed (at most 14), 0 moved, 0 resized, 385 nets rerouted (at most 700) | - | 158 added, 12 removed, 623 nets |
 | Metal-only ECO on ECO revision 1 (its goals) | no cell added, removed, moved or resized; only mcon to met3 change | - | - | - | met: 0 cells, 9 nets rerouted (at most 9), masks differ in mcon, met1, via, met2, via2 and met3 only | not built |
 
-The east outputs' clock-to-output and port timing are those of release 1.2
-(`doc/integration.rst`, section 3.2, run 65). Timing by mode and corner,
+The port timing of every revision, read from run 70's timing models, is in
+`doc/integration.rst` (section 3.2). `bit_data` and `bit_sop` leave their
+last stage through an inverter chain that the place stage's repair put
+about 410 um north of it, so their clock-to-output at ss (4.75 to 4.95 ns)
+is 0.58 to 0.77 ns longer than `bit_valid`'s; `bit_sop` keeps +4.955 ns of
+slack against its 5.1 ns output delay in ECO revision 2's views. Timing by mode and corner,
 clock arrival, power and the clock-gating checks of every level are in
 `runs/24-release-2-1.rst`, and power by class, unit and SRAM port in
 `doc/generated/power_run70.rst`.
