@@ -199,6 +199,12 @@ GDS, as it must. ``make integration-tables RUN=70`` and ``make spare-table
 RUN=70`` wrote the tables of the integration notes, and ``make
 image-pipes`` the picture of the east bit pipelines.
 
+The views are written with the constraints' driving cell on every input,
+the clock ports included. With ``set_drive 0`` on ``clk`` and ``hclk`` in a
+scratch session, the base's ss and ff models came out the same as the
+hand-off's, line for line, so the driving cell adds nothing to the clock
+arcs here.
+
 The read-back times each revision's netlist with its own SPEF, written with
 the flow's extraction rules, and the typical SRAM views, so its figures are
 estimates. They sit below sign-off's at ss, which extracts with its own
