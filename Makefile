@@ -367,7 +367,7 @@ ahb-ctrl-reset:
 
 # STATUS across the fall of rst_n, and a copy without the mask of the
 # snapshot bits, which must read them beside CORE_RESET at H3
-.PHONY: ahb-status-reset cdc-word-reset sram-gates
+.PHONY: ahb-status-reset cdc-word-reset sram-gates ready-time
 
 UNIT_SIM             ?= sim4
 AHB_STATUS_RESET_OUT ?= $(BUILD)/ahb_status_reset
@@ -408,6 +408,25 @@ SRAM_GATES_OUT ?= $(BUILD)/sram_gates
 sram-gates:
 	SIM4_RUN=$(SIM4_RUN) SRAM_GATES_OUT=$(SRAM_GATES_OUT) tests/unit/run_sram_gates.sh mutants $(UNIT_SIM)
 
+# the estimator's longest ready time over all start phases at the rated
+# input, which must equal the cycle table's figure and stay within 1,400
+# cycles, and the same sweep at one sample every four cycles, which must
+# exceed that limit
+READY_TIME_OUT    ?= $(BUILD)/ready_time
+READY_TIME_FIGURE  = $(if $(filter 2,$(NP_TAPS)),1227,1228)
+READY_TIME_RUN     = SIM4_RUN=$(SIM4_RUN) READY_TIME_OUT=$(READY_TIME_OUT) READY_TIME_TAPS=$(NP_TAPS) tests/unit/run_ready_time.sh
+
+ready-time:
+	@status=0; \
+	$(READY_TIME_RUN) 2 1400 $(UNIT_SIM) +expect=$(READY_TIME_FIGURE) || status=1; \
+	$(READY_TIME_RUN) 4 1400 $(UNIT_SIM) > /dev/null 2>&1 || true; \
+	bad_log=$(READY_TIME_OUT)/period4_np$(NP_TAPS)/run.log; \
+	if grep -q '^FAIL limit' $$bad_log && ! grep -q '^FAIL trial' $$bad_log; then \
+	    grep -m 1 '^period 4: worst' $$bad_log; \
+	    echo "ready-time: one sample every four cycles failed the limit of 1,400 cycles, as it must"; \
+	else echo "ready-time: one sample every four cycles did not fail on the limit of 1,400 cycles"; status=1; fi; \
+	exit $$status
+
 # shift through every chain of the placed netlist, and see a broken chain fail
 scan: $(PLACED)
 	$(MAKE) -f tests/scan/Makefile shift shift-broken shift-bad-end \
@@ -427,7 +446,7 @@ xprop:
 
 # the landing checks: function, the flow through placement, equivalence,
 # the early sign-off of the placed layout, the floorplan and scan checks
-CI_STEPS := cases noise-variance est-predict ci-function eco1-function eco2-function ahb-ctrl-reset-eco2 ahb-status-reset cdc-word-reset sram-gates place xprop check check-bad check-stage-bad scan equiv ci-early
+CI_STEPS := cases noise-variance est-predict ci-function eco1-function eco2-function ahb-ctrl-reset-eco2 ahb-status-reset cdc-word-reset sram-gates ready-time place xprop check check-bad check-stage-bad scan equiv ci-early
 
 .PHONY: ci-function ci-early
 
