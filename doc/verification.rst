@@ -791,6 +791,36 @@ spoiled copy that must fail. The table gives their results on the RTL of
        enables (section 8).
      - Both wrappers pass, and all 32 mutants fail their tick check.
 
+The estimator's longest ready time at the rated input (Estimator, section
+4) is checked on the RTL by ``make ready-time``, which also runs in CI. In
+one simulation it plays three packets of random samples after each core
+reset. The first packet is 576 to 767 samples long, one length for each of
+the 192 positions of its switch block in the block grid. For each length
+the testbench bisects the shortest second packet whose estimate completes,
+and it reads ``st_ready_cycles`` of the third packet. The worst figure must
+equal the cycle table's and stay within 1,400 cycles. The first and third
+estimates must complete, and at most one estimate may be aborted. A second
+packet of 256 samples must cause an abort. The same sweep at one sample
+every four cycles must exceed 1,400 cycles, and it does. The table gives
+the worst figures on the RTL of 0e66c0b, each at a first packet of 672
+samples.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Input
+     - One tap
+     - Two taps
+   * - one sample every two cycles
+     - 1,228 (second packet 526 samples)
+     - 1,227 (538)
+   * - one sample every three cycles
+     - 1,388 (436)
+     - 1,387 (444)
+   * - one sample every four cycles
+     - 1,548 (391)
+     - 1,547 (397)
+
 8. Clock Gating
 ===============
 

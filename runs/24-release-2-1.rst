@@ -180,8 +180,9 @@ and the proof stands for release 2.0's RTL.
 
 The reset-skew case of the crossing words is checked only at the unit's
 ports with inputs held stale, not on a layout with its reset tree. The
-ready-time figures of Estimator section 4 come from a trace of the RTL
-outside the testbench. The hand-off views were written after the sign-off
+ready-time figures of Estimator section 4 came from a trace of the RTL
+outside the testbench; ``make ready-time`` (FDE Verification Plan, section
+7), added after the release on the same RTL, now sweeps them in CI. The hand-off views were written after the sign-off
 runs (section 5).
 
 5 Hand-off views

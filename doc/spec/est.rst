@@ -409,7 +409,8 @@ last preamble sample at the estimator input.
      - 1,227
 
 The limit of 1,400 cycles is set for the rated input, and ``st_ready_cycles``
-stays within 1,228 there. At a lower input rate the wait lasts until the
+stays within 1,228 there. ``make ready-time`` finds the same worst figures
+on the RTL over every start position (FDE Verification Plan, section 7). At a lower input rate the wait lasts until the
 previous switch block, which fills at the input rate, so ``st_ready_cycles``
 can exceed 1,400. The weights are still ready in time, because the packet's
 own switch block reaches the weight multiplier at least 382 cycles after the

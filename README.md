@@ -37,9 +37,10 @@ passed). `--release` then passed on every level (30, 31, 31 and 31 checks). The
 sign-off command therefore passes release 2.1 at every level. Of the
 project's own checks, `make narrow-check` (the narrowed utilization) and
 `make equiv-rtl` stay open, with the size and the clock stage's margin
-(below). The commits after 6536f98 add documents, figures and hand-off
-tables, and mend the spare table's generator, which counted an upsized
-spare flip-flop as used; no RTL, constraint or layout script changed.
+(below). The commits after 6536f98 add documents, figures, hand-off
+tables and the estimator's ready-time test (`make ready-time`), and mend
+the spare table's generator, which counted an upsized spare flip-flop as
+used; no RTL, constraint or layout script changed.
 
 Release 2.1 mends the weight-page protocol, STATUS at a core reset, the
 held crossing words under reset and the SRAM port-gate checks, at the same
@@ -118,7 +119,7 @@ Power is sign-off's, at tt on the testbench's workload.
 | Clock slew at the registers, tt | <= 150 ps | met: 142.6 ps | met: 142.6 ps | met: 143.2 ps | met: 143.2 ps | 144.0 ps |
 | Slew, load and fanout limits | met | met: no pin over a limit at any corner | met | met | met | met |
 | Throughput | >= 19.5 Mbit/s | met: 19.501 Mbit/s | same netlist | met: 19.501 Mbit/s | met: 19.501 Mbit/s | 19.501 |
-| Estimator, preamble end to weights ready | <= 1,400 cycles | met: 590 cycles on the workload, 1,228 at most at the rated input (Estimator, section 4) | same netlist | met: 590 cycles | met: 590 cycles | 590 |
+| Estimator, preamble end to weights ready | <= 1,400 cycles | met: 590 cycles on the workload, 1,228 at most at the rated input (Estimator, section 4; `make ready-time` over every start position) | same netlist | met: 590 cycles | met: 590 cycles | 590 |
 | Outline | about 1.25:1, long side east-west, die at most 3,820,000 um2 | met: die 2,180.40 x 1,751.68 um (3,819,363 um2), core 1.249:1 | met: die 2,114.62 x 1,751.68 um, east strip of 65.78 um (3.02%) given up | narrowed outline kept | narrowed outline kept | same |
 | Starting utilization over the free area | 43% | 40.9% of synthesized cells (76,982) in the outline frozen at release 1.0, within the floorplan check's 40% to 46%; spare cells 11,916 um2 apart | see the last rows | - | - | 41.1% |
 | Spare cells | about one group a 150 um square of logic, about 1% of the cells | 89 groups, 1,157 cells (1.5%), 11,916 um2 | inherited | inherited | 4 spares of group g14 used | 89 groups, 1,157 cells |
@@ -173,11 +174,12 @@ a spoiled input), the sign-off checks of the function (`lock`, `design`,
 on each ECO revision's patched copy, the CTRL crossing's unit test on ECO
 revision 2's RTL, the unit tests of the STATUS mask, the held crossing words
 across a source reset and the SRAM port-gate checks (`ahb-status-reset`,
-`cdc-word-reset`, `sram-gates`), the flow through placement with scan and
+`cdc-word-reset`, `sram-gates`), the estimator's longest ready time over
+every start position at the rated input (`ready-time`), the flow through placement with scan and
 its stage checks, the four-state check of the outputs after reset, the
 floorplan and scan checks (each also on a spoiled input that must fail), the
 equivalence of the placed netlist with the RTL and the early sign-off of the
-placed layout. It prints the count of steps that passed (18 steps).
+placed layout. It prints the count of steps that passed (19 steps).
 CI took 638 s at 6536f98 in a clean clone with an empty HOME (18 passed,
 0 failed); the commits after it change documents and figures only.
 
