@@ -180,8 +180,8 @@ its stage checks, the four-state check of the outputs after reset, the
 floorplan and scan checks (each also on a spoiled input that must fail), the
 equivalence of the placed netlist with the RTL and the early sign-off of the
 placed layout. It prints the count of steps that passed (19 steps).
-CI took 638 s at 6536f98 in a clean clone with an empty HOME (18 passed,
-0 failed); the commits after it change documents and figures only.
+CI took 531 s at f4f4544 in a clean clone with an empty HOME (19 passed,
+0 failed); the commits after it change documents only.
 
 `make signoff` builds every stage to GDS (`synth`, `floorplan`, `place`,
 `clock`, `route`, `eco`, `gds`), runs the project's own checks (`xprop`,
