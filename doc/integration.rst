@@ -444,8 +444,8 @@ top sees are in the register map and on ``bit_data``.
      - ECO revision
    * - CTRL bit 3
      - BIT_INVERT, read and write, reset 0. CTRL still resets to
-       0x0000_0007. In the 1.0 revisions bit 3 reads 0 and a write to it has
-       no effect.
+       0x0000_0007. In the base and the narrowed revision bit 3 reads 0
+       and a write to it has no effect.
    * - ``bit_data``
      - Inverted while the core's copy of BIT_INVERT is 1. ``bit_valid``,
        ``bit_sop`` and the bit timing do not change. A write reaches the
